@@ -1,0 +1,957 @@
+.. ============================================================================
+.. spec.rst    Nsanje-BIE block specification
+.. ============================================================================
+
+========================
+Nsanje-BIE Specification
+========================
+
+Nsanje-BIE is the back-invalidation eviction engine of one slice of an inclusive last-level cache
+(LLC). It takes each victim from the slice's tag pipeline, snoops every core that may hold a copy,
+collects the answers and any dirty data, and writes the line to memory as one 512-bit beat. While a
+victim is held, the LLC pipeline can look its address up and forward the line to the requesting
+core. The block is built on ASAP7 for 1.0 GHz, hardened once as a single flat level, and placed 32
+times on the die, once beside the tag pipeline of each slice.
+
+Ports, handshakes and registers as seen from outside are given in the Nsanje-BIE Interface.
+
+
+1. Function
+===========
+
+A victim arrives on the west edge with its 40-bit line address, its 64-bit core-valid vector and the
+full 576-bit line (512 data bits and 64 SEC-DED check bits). It waits in a two-slot intake queue
+until the write port of the victim buffer is free, and then takes the lowest-numbered free entry.
+The snoop issuer sends a back-invalidation snoop to each core named in the core-valid vector, over
+two credited snoop channels on the east edge. Each core answers on one of two response channels with
+CLEAN, with DIRTY and its modified line, or with FILLPEND when a fill of the line was still on its
+way to it. DIRTY data overwrites the line in the buffer. When all its snoops have been answered, the
+line is read, corrected and sent to memory on the east edge, and the entry is freed once the memory
+write has been accepted.
+
+Each new LLC request is looked up against the held victims. The answer (MISS, STALL or HIT) comes
+three cycles after the request. On a HIT the corrected line follows three cycles later, and the
+requesting core becomes a new holder, which is snooped in its turn.
+
+The number of entries is the parameter ``ENTRIES``, 48 unless changed and legal from 32 to 64. The
+rules of this document hold over that range, and figures that hold for 48 alone say so.
+
+The block is built from the units below, one module each.
+
+===============  ==================  ================================================================
+Module           Unit                Owns
+===============  ==================  ================================================================
+``bie_intake``   Intake              Two-slot intake queue, free list, intake write request.
+``bie_match``    Address match       Tags, lookup pipeline, intake address check, HIT read request.
+``bie_snoop``    Snoop issuer        P vectors, entry and core pickers, snoop credits, snoop outputs.
+``bie_collect``  Response collector  Response buffers and their select, N, D and W of each entry,
+                                     fill race, memory-write accounting.
+``bie_vbuf``     Victim buffer       Nine SRAMs, write and read arbiters, SEC-DED correction, ECC
+                                     counters.
+``bie_mwrite``   Memory write        Four-beat queue, output register, address read-out.
+``bie_regs``     Register port       Registers on ``reg_clk`` and the crossings to ``clk``.
+``bie_mbist``    Memory BIST         March C- controller and nine comparators on ``clk``.
+===============  ==================  ================================================================
+
+The SRAM, the clock gate and the synchronizers sit behind the wrappers ``bie_sram``,
+``bie_clock_gate`` and ``bie_sync``. The top level ``nsanje_bie`` instantiates the units and names
+the signals between them.
+
+
+2. Pipelines
+============
+
+Cycle numbers count cycles of ``clk``. Cycle 0 of a transfer is the cycle in which it is on the port
+and accepted, and Ek is the rising edge that ends cycle k, so a register loaded at Ek is visible in
+cycle k+1. All outputs are driven from registers, and all inputs except ``mw_ready`` are captured in
+registers before any logic. The exceptions are an enable mux in front of a capture register and the
+mux by which ``vic_valid`` selects the next value of ``vic_ready`` (Nsanje-BIE Interface, section
+4.1).
+
+2.1 Lookup and HIT read
+-----------------------
+
+A lookup accepted in cycle 0 moves through the stages below.
+
+=====  ================================================================
+Cycle  Lookup and HIT read
+=====  ================================================================
+0      Address and core captured at E0.
+1      Address compared with the tags of all live entries and with both
+       intake slots. Match registered at E1.
+2      Resolve (section 3.4), answer registered at E2. On HIT the read
+       address goes to all nine macros, which capture it at E2, the
+       requesting core is armed and D is cleared at E2.
+3      ``lkp_ans_valid`` and ``lkp_ans`` on the port. Raw read data
+       registered at E3.
+4      Syndromes and data registered at E4.
+5      Corrected data registered at E5 in the ``hit_data`` register at
+       the west edge.
+6      ``hit_valid`` and ``hit_data`` on the port.
+=====  ================================================================
+
+The answer is in cycle 3 and the hit data in cycle 6 whatever other traffic is present, because the
+HIT read has the read port whenever no BIST run is active.
+
+2.2 Intake and write port
+-------------------------
+
+A victim handed over in cycle h moves as below.
+
+=====  ================================================================
+Cycle  Intake
+=====  ================================================================
+h      ``vic_valid`` and ``vic_ready`` high. The victim is captured in
+       an intake slot at Eh.
+h+1    The victim is in the queue and is seen by the lookups compared
+       in this cycle. The head requests the write port.
+w      Write granted (w is h+1 or later). The line is written into the
+       nine macros at Ew, the entry's tag, live bit, P and N are loaded
+       at Ew, and the victim leaves the queue.
+w+1    The tag is live and the pending snoops are visible to the snoop
+       issuer.
+w+2    First snoop on the port, at the earliest.
+=====  ================================================================
+
+The write port takes one write a cycle, covering all nine macros. It serves, in order of priority:
+
+1. The BIST controller, while a run is active.
+2. A DIRTY response at the head of a response buffer. When both channels hold one, the port
+   alternates between them. A DIRTY response whose entry is HIT-read in this cycle waits a cycle,
+   and the port then serves the other channel's DIRTY response or the intake head. This happens when
+   the lookup in resolve matched the entry and D of the entry is set, because a pending DIRTY
+   response keeps N above 0 and only D can make that lookup a HIT. The condition is known from
+   registers at the start of the cycle. A lookup that matches without D set does not hold the DIRTY
+   response back, so lookups retried in every cycle cannot starve it.
+3. The intake head, when a free entry exists and no live entry holds its address (section 3.2).
+
+A read and a write of one entry are never issued in one cycle, because the macro's result is then
+undefined.
+
+2.3 Responses
+-------------
+
+A response that arrives on channel K in cycle q moves as below.
+
+=====  ================================================================
+Cycle  Response on channel K
+=====  ================================================================
+q      ``rspK_valid`` and its fields on the port, captured in the
+       channel's four-slot buffer at Eq.
+q+1    At the head of the buffer, at the earliest. A CLEAN or FILLPEND
+       response is applied at E(q+1) and its slot freed. A DIRTY
+       response requests the write port.
+g      DIRTY response granted the write port (g is q+1 or later). The
+       line is written, N is decremented and D and W are set at Eg, and
+       the slot is freed.
+f+1    Credit pulse on ``rspK_credit`` at the earliest, where Ef is the
+       edge that freed the slot.
+=====  ================================================================
+
+Each buffer applies one response a cycle from its head, in arrival order, so a DIRTY response that
+waits for the write port holds back the responses behind it. The two response buffers are merged by
+one 576-bit select beside them, and a single response bus crosses to the write mux.
+
+2.4 Snoop issue
+---------------
+
+A snoop picked in cycle t leaves as below.
+
+=====  ================================================================
+Cycle  Snoop on channel K
+=====  ================================================================
+t      P[e][c] set and a credit held for channel K. The pair is picked,
+       P[e][c] is cleared (section 3.3 gives the exception), the snoop
+       register is loaded and the credit count decremented at Et.
+t+1    ``snpK_valid`` with ``snpK_addr`` (the entry's tag),
+       ``snpK_entry`` and ``snpK_core`` on the port.
+=====  ================================================================
+
+At most one snoop leaves on each channel per cycle, and only against a credit. A pulse on
+``snpK_credit`` in cycle c can pay for a snoop on the port in cycle c+2 at the earliest. How pending
+pairs are shared between the channels, and in which order they leave, is free, but every pending
+pair must be sent eventually. A snoop created by a HIT resolved in cycle 2 is on the port in cycle 4
+at the earliest, before the hit data (finding R13 of the Nsanje-BIE Design Review).
+
+2.5 Memory write
+----------------
+
+A memory-write read issued in cycle r moves as below.
+
+=====  ================================================================
+Cycle  Memory write
+=====  ================================================================
+r      Read address captured at Er. W is cleared and the entry's count
+       of outstanding writes incremented at Er.
+r+1    Raw read data registered at E(r+1).
+r+2    Syndromes and data registered at E(r+2).
+r+3    Corrected data enters the four-beat memory-write queue at the
+       east edge at E(r+3).
+r+4    The output register loads from the queue head at E(r+4) if it is
+       empty or ``mw_ready`` is high.
+r+5    ``mw_valid``, ``mw_addr`` and ``mw_data`` on the port, at the
+       earliest. The beat is accepted in the first cycle with
+       ``mw_ready`` high.
+=====  ================================================================
+
+The read port takes one read a cycle. It serves BIST while a run is active, else the HIT read, else
+a memory-write read. The memory-write read goes to the next entry with W set, round robin over the
+entries. It is issued only when the queue has a free slot, counting the reads still in flight, and
+never to the entry written in the same cycle. Beats leave in the order of their reads. ``mw_addr``
+is the entry's tag, which stays valid because the entry cannot free before its last write is
+accepted. Acceptance (``mw_valid`` and ``mw_ready`` high) is reported to the collector in the same
+cycle. ``mw_ready`` drives the load of the output register directly, so a beat can leave each cycle
+while the queue holds one.
+
+Note that lookups which HIT in every cycle hold off memory writes. A HIT makes later lookups of its
+address stall, and the LLC issues at most one lookup a cycle, so this lasts only while the LLC keeps
+finding different final lines.
+
+
+3. Entry protocol
+=================
+
+3.1 Entry state
+---------------
+
+Each entry holds one victim from the write of its line until its last memory write has been accepted
+and no snoop is outstanding. Its state is listed below.
+
+======  ====  ===============================================================
+Field   Bits  Meaning
+======  ====  ===============================================================
+tag     40    Line address of the victim.
+live    1     The entry holds a victim. Set when the line is written, cleared
+              when the entry frees.
+P       64    Pending snoops, one bit per core.
+N       8     Outstanding snoops, pending or in flight (at most 128).
+D       1     A DIRTY response has been written since the last HIT.
+W       1     The line must be written to memory.
+writes  3     Memory-write reads issued and not yet accepted.
+======  ====  ===============================================================
+
+N always equals the number of bits set in P plus the snoops of the entry that have been sent and not
+yet answered. The rules below keep it true.
+
+3.2 Allocation
+--------------
+
+1. The intake queue holds up to two victims in its capture registers. A victim handed over in cycle
+   h is in the queue from cycle h+1. ``vic_ready`` follows the queue count as the Nsanje-BIE
+   Interface, section 4.1, gives.
+2. The head takes the lowest-numbered free entry and requests the write port. In the cycle w in
+   which the write is granted, the macros capture the line at Ew, and the tag, the live bit, P =
+   ``vic_cv`` and N = popcount(``vic_cv``) are loaded at Ew. The tag is live from cycle w+1, and the
+   head leaves the queue at Ew. A victim with an all-zero core-valid vector also gets W set at Ew,
+   because its N is 0 from the start.
+3. The head does not request the port while a live entry holds its address, counting an entry
+   written in the cycle before. When that entry frees at Et, the head can write in cycle t+1 at the
+   earliest. The LLC never hands over a victim whose address is live (Nsanje-BIE Interface, section
+   8.1), so this rule is a guard, and at most one live entry holds any address.
+
+3.3 Snoops and arms
+-------------------
+
+The snoop issuer sends a snoop for any (entry, core) pair whose P bit is set, and clears the bit at
+the edge that loads the snoop register.
+
+A core is armed on an entry by a HIT (the requesting core ``lkp_core``) or by a FILLPEND response
+(the answering core ``rspK_core``). An arm of core c on entry e sets P[e][c] at the edge that ends
+the cycle. N increments by one when P[e][c] is clear after this cycle's snoop issue. So when a snoop
+of (e, c) leaves in the same cycle, the bit stays set and N increments, counting both the snoop in
+flight and the new pending bit. Several arms of one (e, c) in one cycle count once. A cycle can hold
+three arms, the HIT of the lookup in resolve and one FILLPEND on each response channel.
+
+3.4 Lookup resolve
+------------------
+
+The resolve in cycle 2 takes the match registered at E1 and the state of cycle 2, with the updates
+that take effect at E2. The first line below that applies gives the answer.
+
+1. A BIST run is active: MISS.
+2. The address matched an intake slot in cycle 1: STALL, ahead of any live entry.
+3. The address matched no entry: MISS.
+4. The matched entry e is not live in cycle 2, or frees at E2: MISS.
+5. Entry e is final: HIT.
+6. Otherwise: STALL.
+
+Entry e is final when D is set, or when N is 0 after this cycle's updates. These updates are the
+responses of e applied in cycle 2 and the FILLPEND arms they bring, whose increment is judged after
+this cycle's snoop issue. A DIRTY response of e never counts toward the answer in the cycle in which
+it would be written, because a HIT read would then meet a write of the same row. When the answer is
+HIT, that DIRTY response waits a cycle (section 2.2). When it is STALL, the DIRTY response can be
+written in cycle 2, and the next lookup of the address finds D set.
+
+A HIT issues the HIT read in cycle 2, arms the requesting core on e (section 3.3) and clears D at
+E2. A lookup resolving in cycle 3 therefore finds N at 1 or more and D clear, and answers STALL
+until N returns to 0 or a new DIRTY response is written.
+
+A victim handed over in cycle h is seen by every lookup accepted in cycle h or later, in its intake
+slot until its write and by its tag after it. A lookup accepted in cycle h-1 or earlier does not see
+it.
+
+3.5 Responses
+-------------
+
+Each applied response decrements N of its entry by one. CLEAN and FILLPEND responses are applied
+from the head of their buffer without the write port, and a FILLPEND also arms its core. A DIRTY
+response is applied in the cycle in which the write port writes its line. N decrements and D and W
+are set at that edge, so the line in the buffer is final when N reaches 0. Responses of one channel
+are applied in arrival order, and the order between the two channels is free.
+
+A response is a stray when its entry is not live, or is live with N at 0. A stray is dropped without
+a write or an arm, its credit is returned and RSP_DROP counts it. When both channels apply a
+response to one entry whose N is 1 in the same cycle, the response on channel 1 is the stray, so N
+cannot wrap. Responses during a BIST run are strays, and so is a response that names an entry at or
+above ``ENTRIES``.
+
+3.6 Write flag and free
+-----------------------
+
+W is set when N reaches 0 and by every DIRTY write. It is cleared when the memory-write read of the
+entry is issued. When N reaches 0 in the cycle that issues that read, W ends clear, because the read
+already takes the final line (a CLEAN response leaves the line as it is, and no DIRTY write to the
+entry shares a cycle with its read). Each time N reaches 0 a memory write follows, so a HIT whose
+core answers CLEAN still costs one.
+
+Each entry counts its memory-write reads that have been issued and not yet accepted. The entry frees
+at the edge that ends the cycle in which, after that cycle's events, N is 0, W is clear and no
+memory write is outstanding. This includes the cycle in which its last write is accepted. At that
+edge the live bit clears and the entry returns to the free list.
+
+
+4. Memories and ECC
+===================
+
+4.1 Victim buffer
+-----------------
+
+The buffer is nine ``fakeregfile_64x64`` macros of the ASAP7 platform. Each is a two-port register
+file of 64 words of 64 bits, 8.36 um by 28 um, with its signal pins on M4 along one long edge. Row e
+of each macro belongs to entry e, and the line is spread over the macros as below.
+
+======  ===============================================================
+Macro   Row e holds
+======  ===============================================================
+0 to 7  Data word k of the line of entry e in macro k (line bits 64k+63
+        to 64k).
+8       The eight check bytes, the byte of word k in bits 8k+7 to 8k
+        (line bits 512+8k+7 to 512+8k).
+======  ===============================================================
+
+Rows 0 to ``ENTRIES``-1 hold entries, and the rows above them are used by BIST alone. A macro
+captures its read address at a rising edge and presents the data after it, and the read path
+registers that data at the next edge. A read and a write of one row in one cycle give an undefined
+result and are not issued.
+
+The platform gives the macro a typical-only Liberty, so its arcs take a 10% derate. The macro has no
+GDS and is a black box in DRC and LVS, and the project models it with the pins of its LEF. Each
+macro counts as 4 mW at one read and one write per cycle. This is an estimate, because the macro has
+no characterized power.
+
+4.2 SEC-DED code
+----------------
+
+Each of the eight 64-bit words of a line is a (72,64) extended Hamming codeword. Data bit i (0 to
+63) sits at code position pos(i), the i-th integer from 3 to 71, counting from 0, that is not a
+power of two. So pos(0) = 3, pos(1) = 5, pos(2) = 6, pos(3) = 7, pos(4) = 9 and pos(63) = 71. Check
+bit j (0 to 6) sits at position 2^j and is the XOR of the data bits whose position has bit j set.
+Check bit 7 is the XOR of the 64 data bits and check bits 0 to 6, so the 72 bits have even parity.
+Bit j of a word's check byte is check bit j.
+
+The check bytes of a few data words are listed below as examples.
+
+==================  ==========
+Data word           Check byte
+==================  ==========
+0x0000000000000000  0x00
+0x0000000000000001  0x83
+0x8000000000000000  0xC7
+0x0123456789ABCDEF  0x9C
+0xFFFFFFFFFFFFFFFF  0xFF
+==================  ==========
+
+All eight words of a HIT read or a memory-write read are decoded. The syndrome s is the 7-bit XOR of
+check bits 0 to 6 as recomputed from the stored data and as stored. The parity p is the XOR of all
+72 stored bits. The outcome follows from p and s as below.
+
+=  =========  =============  ================================================================
+p  s          Counted as     Outcome
+=  =========  =============  ================================================================
+0  0          no error       Data unchanged.
+1  0          correctable    Check bit 7 in error. Data unchanged.
+1  2^j        correctable    Check bit j in error. Data unchanged.
+1  pos(i)     correctable    Data bit i in error. It is inverted when CTRL.CORRECT_EN is set.
+1  72 to 127  correctable    No position matches, so three or more bits are in error. Data
+                             passed unchanged.
+0  not 0      uncorrectable  Two bits in error. Data passed unchanged.
+=  =========  =============  ================================================================
+
+The block does not generate check bits. The LLC sends them with each victim and a core with each
+DIRTY response, and the block stores them as received. ``hit_data`` and ``mw_data`` carry the 512
+data bits alone. No error flag travels with the data, so an uncorrectable word leaves unchanged and
+shows only in ECC_UE.
+
+4.3 Error counters
+------------------
+
+ECC_CE and ECC_UE count reads, not words. A read adds one to ECC_CE when any of its words had a
+correctable error and none an uncorrectable one, and one to ECC_UE when any word had an
+uncorrectable error. HIT reads and memory-write reads count alike, and BIST reads do not count.
+Correctable errors are counted also while CTRL.CORRECT_EN is clear. Both counters are 16 bits wide,
+live in the ``clk`` domain and saturate at 0xFFFF.
+
+4.4 Memory BIST
+---------------
+
+``bie_mbist`` runs March C- on all 64 rows of all nine macros at the speed of ``clk``. The march's 0
+and 1 are the all-zero and all-ones 64-bit words, and each read is compared. The start is a
+four-phase request and acknowledge between the register port and the core side (section 6.1).
+
+The core side honours a request only when all of these hold:
+
+- Intake is closed. ``vic_ready`` is driven low from the cycle after the request is seen in the
+  ``clk`` domain.
+- No victim taken in the closing cycle is still outside the queue.
+- The intake queue is empty.
+- All entries are free.
+
+Lookups, snoops, responses and memory writes go on normally while the block drains. While the run is
+active, ``vic_ready`` stays low, lookups answer MISS, both ports of all nine macros belong to BIST,
+and responses are dropped and counted in RSP_DROP. At the end the core side raises the acknowledge
+with DONE and one FAIL bit per macro, and holds them until the request falls. Intake reopens when
+both the request and the acknowledge have fallen. A request that falls before the end (a write of 0
+to BIST_CTRL.START, or a register reset) aborts the run, and the core side returns to idle. A
+request that is still up after a core reset starts a new run once the core logic runs again.
+
+The length of a run is measured in run test=regs_bist.
+
+
+5. Register map
+===============
+
+The register port runs on ``reg_clk`` with a four-phase request and acknowledge. Settings and the
+BIST result are held in the register domain, and the counters are held in the ``clk`` domain and
+read across the crossing. The map is summarized below, and the fields, reset values and access rules
+are given in the Nsanje-BIE Interface, section 5.
+
+=======  ===========  ===========  ====================================
+Address  Name         Domain       Purpose
+=======  ===========  ===========  ====================================
+0x00     ID           ``reg_clk``  Constant identifier.
+0x04     CTRL         ``reg_clk``  Intake enable and correction enable.
+0x08     STATUS       ``reg_clk``  Core domain running, BIST busy.
+0x0C     BIST_CTRL    ``reg_clk``  BIST start and abort.
+0x10     BIST_RESULT  ``reg_clk``  BIST done and a fail bit per macro.
+0x14     ECC_CE       ``clk``      Reads with a correctable error.
+0x18     ECC_UE       ``clk``      Reads with an uncorrectable error.
+0x1C     RSP_DROP     ``clk``      Dropped responses.
+=======  ===========  ===========  ====================================
+
+
+6. Clocks and resets
+====================
+
+6.1 Clocks and crossings
+------------------------
+
+``clk`` runs at 1.0 GHz and ``reg_clk`` at 100 MHz, asynchronous to each other. ``clk`` is the
+memory controllers' clock, so memory writes leave without a crossing. ``reg_clk`` clocks the
+register port alone. Signals cross between the domains as below.
+
+===============================  ===========  ===========  ==============================================================
+Signal                           From         To           Scheme
+===============================  ===========  ===========  ==============================================================
+CTRL.INTAKE_EN, CTRL.CORRECT_EN  ``reg_clk``  ``clk``      Quasi-static levels, two-flop synchronizers.
+BIST request                     ``reg_clk``  ``clk``      Request of a four-phase handshake, two-flop synchronizer.
+BIST acknowledge, DONE, FAIL     ``clk``      ``reg_clk``  Acknowledge through a two-flop synchronizer. DONE and FAIL are
+                                                           held while it is up.
+Counter access request           ``reg_clk``  ``clk``      Four-phase handshake, request synchronized, address and clear
+                                                           held.
+Counter acknowledge and data     ``clk``      ``reg_clk``  Acknowledge synchronized, 16-bit count held while it is up.
+Core running (STATUS.CORE_UP)    ``clk``      ``reg_clk``  Two-flop synchronizer.
+``rst_n``                        outside      ``clk``      Two-flop reset synchronizer.
+``reg_rst_n``                    outside      ``reg_clk``  Two-flop reset synchronizer.
+===============================  ===========  ===========  ==============================================================
+
+A synchronized signal is seen two to three cycles of the receiving clock after it changes. A change
+of CTRL therefore takes effect in the ``clk`` domain within three cycles, and a victim or a read in
+flight at that moment can see either value.
+
+6.2 Resets
+----------
+
+Both resets are synchronous, behind a two-flop synchronizer in its own domain (``bie_sync`` on
+``rst_n`` gives the core reset, on ``reg_rst_n`` the register reset). There are no asynchronous
+flip-flops, because the ASAP7 scan flip-flops have no asynchronous reset. Only control state is
+reset. Wide data registers (lines, tags, P vectors, queue and buffer data) keep their contents and
+are used only behind a valid or live bit. ``vic_ready`` and ``lkp_ready`` are registered, low in
+reset, and rise only once the logic behind them runs.
+
+``rst_n`` is the slice's core reset, which the LLC pipeline and the mesh stop share. A core reset
+discards everything in flight on both sides of the ports. Each credit receiver starts granting
+``CREDIT_START_DELAY`` = 16 cycles after its own reset release, so a neighbour that leaves reset up
+to 15 cycles later loses no credit. The cycles at the ports are given in the Nsanje-BIE Interface,
+section 6.
+
+6.3 Reset of one domain alone
+-----------------------------
+
+Either reset can be asserted while the other domain runs. The effect of each on the block's state is
+listed below.
+
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| State                              | ``rst_n`` alone                              | ``reg_rst_n`` alone                          |
++====================================+==============================================+==============================================+
+| Intake queue, live bits, N, D, W   | Cleared, so all entries are free.            | Kept. Traffic goes on.                       |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| Response buffers and credits       | Cleared. Snoop credits restart at zero and   | Kept.                                        |
+|                                    | response credits are granted again 16 cycles |                                              |
+|                                    | after the release.                           |                                              |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| Lookup, read and memory-write      | Cleared.                                     | Kept.                                        |
+| pipelines                          |                                              |                                              |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| ECC_CE, ECC_UE, RSP_DROP           | Cleared.                                     | Kept, still counting.                        |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| BIST controller                    | Idle, acknowledge low. A request that is     | The request falls. A run in progress is      |
+|                                    | still up starts a new run after the release. | aborted and the controller returns to idle.  |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| CTRL, BIST_CTRL, BIST_RESULT       | Kept.                                        | Back to 0x00000003, 0 and 0.                 |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| Register port                      | Keeps running. Core-domain registers read 0  | ``reg_ack`` low. An access in progress is    |
+|                                    | and ignore writes.                           | dropped.                                     |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+| Ports on ``clk``                   | Valid, ready and credit outputs low.         | Unaffected.                                  |
++------------------------------------+----------------------------------------------+----------------------------------------------+
+
+
+7. Modes
+========
+
+The block is timed in the three modes below.
+
+=========  ===============================  ===================================  ============================================================
+Mode       Clocks                           Settings                             Paths timed
+=========  ===============================  ===================================  ============================================================
+``func``   ``clk`` 1 ns, ``reg_clk`` 10 ns  ``scan_en`` low, BIST idle           Mission paths, ports at their budgets.
+``shift``  both clocks 10 ns                ``scan_en`` high                     Scan shift through the 16 chains.
+``mbist``  ``clk`` 1 ns, ``reg_clk`` 10 ns  ``scan_en`` low, BIST path selected  The BIST controller to both ports of the macros and back, at
+                                                                                 speed.
+=========  ===============================  ===================================  ============================================================
+
+In ``mbist`` the BIST controller drives both ports of the macros, and in ``func`` the mission logic
+does. Setup is met at SS (0.63 V, 100 C) with 30 ps of uncertainty and 5% OCV, and hold at FF with
+10 ps of uncertainty. Placed timing must come within 5% of the period before routing.
+
+
+8. Floorplan and clocking
+=========================
+
+8.1 Outline and macros
+----------------------
+
+The block is one flat level, because about 50,000 cells and nine small macros fit one
+place-and-route run of about two hours on eight threads, and a single clock tree is the simplest way
+to meet the insertion cap. The outline is a rectangle 1.5 times taller than wide at 52% utilization
+(cells, taps and macros over the core area). The first estimate (section 9.6) gives a core of about
+123 um by 184 um, which the first synthesis corrects.
+
+The macros stand in two columns on either side of a central datapath channel about 20 um wide, with
+their pins facing the channel. Macros in a column are 32.064 um apart (28 um macros and gaps of
+about 4 um, a pitch that keeps their pins on the M4 tracks). The columns hold the macros below.
+
+======  ===========  ======================  ====================================
+Column  Orientation  Macros, south to north  Height
+======  ===========  ======================  ====================================
+West    MY           1, 3, 4, 6              124.2 um (three pitches and a macro)
+East    R0           0, 2, 8, 5, 7           156.3 um (four pitches and a macro)
+======  ===========  ======================  ====================================
+
+The east column is centred in height, with macro 8 in its middle so that the check bytes sit near
+the middle of the channel. The west column sits half a pitch higher, so that each west macro is
+level with a gap of the east column. The macro centres then step by 16 um in the order 0, 1, 2, 3,
+8, 4, 5, 6, 7 from south to north. The columns sit west of the middle of the core, because the east
+side holds about twice the flip-flops of the west side (P vectors, response buffers, memory-write
+queue). At the first estimate the west column starts about 29 um from the west edge and the east
+region is about 57 um wide. The split is set again from the first synthesis.
+
+8.2 Regions
+-----------
+
+The units are placed by data flow, in the regions below.
+
+==========  ===============================================================
+Region      Contents
+==========  ===============================================================
+West        Intake queue, tags, lookup pipeline, ``hit_data`` register.
+Channel     Write registers and mux, raw read and syndrome registers, eight
+            correctors.
+East        Response buffers and their select, collector, snoop issuer,
+            memory-write queue and output register.
+South band  Register port, BIST controller, clock and reset entry.
+==========  ===============================================================
+
+8.3 Pins and layers
+-------------------
+
+Signals route on M1 to M7, and M8 and M9 carry power alone. Pins sit on M4 and M6 on the west and
+east edges and on M5 and M7 on the south edge. The pins of the 576-bit and 512-bit buses are ordered
+by word along their edge, level with the macro of that word, so each word runs straight to its
+macro, and the check-bit pins are level with macro 8. The word bands therefore follow the order of
+the macro centres (section 8.1). The other pins of each edge fill the space beside the word bands.
+``clk`` enters at the middle of the south edge.
+
+Only M5 to M7 cross a macro, and M6 is the only horizontal layer among them, so M6 over the macros
+is kept for signals. The buses cross the columns on M6 and through the gaps between macros.
+
+8.4 Power grid and bumps
+------------------------
+
+The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, M7 straps, and wide M8 and M9
+straps for power alone. Each macro is fed from M6 straps in the gaps at both of its ends and from
+two M5 straps about 1.5 um wide per rail across it, which reach its M4 supply pins. M6 over the
+macros then stays free for signals.
+
+The block is fed from bumps. Each rail has its own 50 um square grid, and the VSS grid is offset
+from the VDD grid by 25 um in x and in y. The drop runs place a VSS bump at the centre of the core
+and every 50 um from it, and a VDD bump 25 um away from each VSS grid point in both x and y, keeping
+the bumps that fall inside the core. At 123 um by 184 um that gives 9 VSS and 8 VDD bumps. Each bump
+feeds an M9 strap of its own rail beneath it, so the M9 straps of each rail are spaced to put one
+under each bump of that rail, and the M8 straps likewise. The drop budget by layer is derived in
+section 9.7, and a grid-only drop run with the macros at 36 mW checks the grid before placement.
+
+8.5 Clock tree
+--------------
+
+A placed trunk carries ``clk`` from the middle of the south edge to the centre of an H-tree, whose
+taps drive the local trees. Clock wires run on M5 and above. The 18 macro clock pins (``wclk`` and
+``rclk`` of each macro) hang on the same tree as the registers and are balanced with them. Registers
+with a load enable are clocked through ``bie_clock_gate``, which ``scan_en`` opens in shift.
+``reg_clk`` has a separate small tree in the south band. The targets of the ``clk`` tree are listed
+below.
+
+====================================================================  ==============  ================
+Figure                                                                Target          Limit
+====================================================================  ==============  ================
+Insertion delay, mean clock arrival at the registers, at each corner  300 ps or less  250 ps to 350 ps
+Skew                                                                  60 ps or less   80 ps
+====================================================================  ==============  ================
+
+The slice's tag and data arrays are balanced to an insertion delay of 350 ps, so the block's clock
+must stay near that figure and not only below it. A tree much faster than the slice launches the
+outputs early, which can fail hold at the slice's registers while port budgets counted from the
+block's own mean arrival still pass (finding S5 of the Nsanje-BIE Design Review). The ``clk`` ports
+are therefore also timed against an external clock at the slice's insertion delay of 350 ps, for
+setup and hold on every west and east port in ``func`` and ``mbist``.
+
+Clock buffers crowded at the macro clock pins are both a drop hot spot and the main risk to the
+insertion cap. They are spread along the channel, and straps and vias are added where the drop map
+at virus power shows a hot spot, with timing kept closed.
+
+8.6 Threshold voltages and scan
+-------------------------------
+
+Flip-flops and clock cells are LVT, RVT cells serve for power recovery, and SLVT is held to 25% of
+the cells. Scan is full, in 16 chains whose lengths differ by one flip-flop at most, and all clock
+gates are enabled by ``scan_en``. Flip-flops are swapped to SDFH scan flip-flops in the database,
+because OpenROAD's scan_replace fails on ASAP7. A chain that passes between ``clk`` and ``reg_clk``
+flip-flops gets a lockup latch at the change, and no chain ends on the first stage of a
+synchronizer. ``scan_in`` and ``scan_out`` are ports of the RTL, with ``scan_out`` tied low until
+the chains are stitched in layout. Scan shift runs at 100 MHz.
+
+
+9. Budgets
+==========
+
+9.1 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers, with a BUFx2 LVT driver on each
+input and a load of 4 fF (8 fF on the east edge) on each output. The time left inside the block is
+the period less the outside delay and the 30 ps setup uncertainty, before setup time,
+clock-to-output delay and 5% OCV. The budgets are listed below.
+
+=====  ===========  ===========  ============  =================  ==================
+Edge   Clock        Input delay  Output delay  Left for an input  Left for an output
+=====  ===========  ===========  ============  =================  ==================
+West   ``clk``      400 ps       450 ps        570 ps             520 ps
+East   ``clk``      500 ps       550 ps        470 ps             420 ps
+South  ``reg_clk``  4 ns         4 ns          5.97 ns            5.97 ns
+=====  ===========  ===========  ============  =================  ==================
+
+Because each port has a register beside it, the west and east budgets hold at any placement of the
+logic behind them. ``mw_ready`` is the one input with more than a mux before its register. Its 470
+ps must cover the load enable of the memory-write output register and queue head (about 560
+flip-flops) and the collector's count of accepted writes. An entry frees in the cycle in which its
+last write is accepted, and a lookup resolving in that cycle answers MISS, so ``mw_ready`` also
+reaches the lookup answer register at the west edge. That is the longest port path of the block and
+is watched from the first placement.
+
+9.2 Loads
+---------
+
+The sustained target is one victim every two cycles, each with up to three core-valid bits, and one
+DIRTY response in every two victims, with no lookups. The loads it puts on each resource are listed
+below.
+
+=================  ==============================================  ========================================================
+Resource           Sustained load                                  Capacity
+=================  ==============================================  ========================================================
+Intake             0.5 victims a cycle                             1 a cycle while the write port is free
+Write port         0.75 writes a cycle (0.5 intake, 0.25 DIRTY)    1 a cycle
+Snoop channels     1.5 snoops a cycle, 0.75 on each                1 a cycle on each
+Response channels  0.75 responses a cycle on each                  1 a cycle on each with 4 credits (section 9.3)
+Read port          0.5 memory-write reads a cycle, plus HIT reads  1 a cycle
+Memory write       0.5 beats a cycle, plus rewrites                0.8 beats a cycle sustained, 1 a cycle from a full queue
+                                                                   (section 9.5)
+=================  ==============================================  ========================================================
+
+The sustained victim rate is measured in run test=workload (figure victims_per_kcycle, at least
+500).
+
+9.3 Credit depths
+-----------------
+
+A response on the port in cycle q frees its buffer slot at E(q+1) at the earliest, and its credit
+pulse is on the port in cycle q+2. A mesh stop that captures the pulse in a register and drives its
+responses from a register sends the next response on that credit in cycle q+4. The loop is therefore
+4 cycles for CLEAN and FILLPEND responses, and 5 for a DIRTY response that waits one cycle for the
+write port. ``RSP_DEPTH`` = 4 credits carry 4/4 = 1.0 and 4/5 = 0.8 responses a cycle on each
+channel, above the 0.75 needed. A DIRTY response that waits two cycles (a lost turn and a HIT read
+of its entry) drops its loop to 0.67 while it lasts, which the buffer absorbs. A mesh stop that
+spends a credit in the cycle after the pulse shortens the loop by one cycle.
+
+A pulse on ``snpK_credit`` in cycle c pays for a snoop on the port in cycle c+2 at the earliest. If
+the mesh stop returns the credit of a snoop d cycles after the snoop is on the port, the loop is d+2
+cycles and ``SNP_CREDITS`` = 8 carry 8/(d+2) snoops a cycle. The sustained 0.75 snoops a cycle on
+each channel therefore hold while d is 8 cycles or less, and a burst of one snoop a cycle while d is
+6 or less.
+
+9.4 Stay bound
+--------------
+
+The number of entries in use equals the victim rate times the average time an entry is held. At 0.5
+victims a cycle, ``ENTRIES`` entries carry the rate only while the average stay of a victim, from
+handover to its accepted memory write, is under twice ``ENTRIES`` cycles (96 cycles at 48, 64 at 32
+and 128 at 64). With the write port free the block itself adds 10 cycles to each stay, 3 from
+handover to the first snoop on the port (section 2.2) and 7 from the last response on the port to
+the accepted write. A CLEAN response on the port in cycle q is applied at E(q+1), which sets W, the
+read is issued in q+2, and the beat is on the port in q+7. The cores and the mesh stop therefore
+have, on average, less than 2 x ``ENTRIES`` - 10 cycles from the first snoop to the last response
+(86 cycles at 48). The longest stay is measured in run test=workload.
+
+9.5 Queue depths
+----------------
+
+Intake queue, 2 slots. With a registered ``vic_ready``, a single slot could take a victim only every
+other cycle, and each cycle in which a DIRTY response wins the write port would be lost for good
+(about 0.43 victims a cycle). Two slots take a victim each cycle while the write port is free, and
+absorb a lost cycle.
+
+Response buffers, ``RSP_DEPTH`` = 4 slots on each channel, as derived in section 9.3.
+
+Memory-write queue, 4 beats and the output register. A read counts against the queue from the cycle
+after it is issued until its beat moves to the output register, which is 4 cycles while the output
+register is free. A read is issued only while fewer than 4 are counted, so at most 4 reads leave in
+every 5 cycles, and the sustained rate is 0.8 beats a cycle. Because reads in flight are counted,
+the beats already in the pipeline always find a slot when ``mw_ready`` falls, and none is lost.
+
+9.6 Area and pins
+-----------------
+
+The first estimate counts flip-flops from the widths in this document. The table gives the count at
+``ENTRIES`` = 48.
+
+=======================================================================  ============
+Group                                                                    Flip-flops
+=======================================================================  ============
+Response buffers, 2 x 4 slots of 591 bits                                4,728
+P vectors, ENTRIES x 64                                                  3,072
+Memory-write queue (4 x 518) and output register (559)                   2,631
+Tags, ENTRIES x 40                                                       1,920
+Read path: raw read, syndromes and data, ``hit_data``                    about 1,690
+Intake queue, 2 slots of 681 bits                                        1,362
+Entry control (live, N, D, W, writes), ENTRIES x 14                      672
+Lookup pipeline, snoop outputs, credits, registers, BIST, synchronizers  about 600
+Total                                                                    about 16,700
+=======================================================================  ============
+
+Each entry costs about 118 flip-flops, with the compare, pick and count logic beside them. The area
+uses round figures, 17,000 scan flip-flops at 0.36 um2 (an SDFHx1) and 36,000 other cells at 0.10
+um2, which give 9,700 um2, and the nine macros add 2,100 um2. At 52% the core is about 22,700 um2,
+or about 123 um by 184 um at 1.5 times taller than wide. The cell count is measured in the first
+synthesis run, and ``ENTRIES`` is then set within 32 to 64 to bring it nearest to 50,000 cells.
+
+The edges carry the pins below. Slots count every second routing track of the pin layers along the
+edge.
+
+=====  =====  ======  ======  ===========
+Edge   Pins   Length  Layers  Slots
+=====  =====  ======  ======  ===========
+West   1,246  184 um  M4, M6  about 3,350
+East   1,846  184 um  M4, M6  about 3,350
+South  112    123 um  M5, M7  about 2,240
+=====  =====  ======  ======  ===========
+
+9.7 IR drop by layer
+--------------------
+
+Static drop is held to 3% of the supply on each rail at 1.25 times the virus power. Static drop is
+linear in current, so the bar at the virus power itself is 3% / 1.25 = 2.4%, or 16.8 mV at the
+nominal 0.70 V. The block is fed straight from bumps, so the whole bar is its own. It is shared out
+by layer on each rail as below.
+
+=======================================================  =====  =========
+Part of the supply path                                  Share  At 0.70 V
+=======================================================  =====  =========
+Bump to M7: M9 and M8 straps and their vias              0.6%   4.2 mV
+M7 straps and the vias down to M6                        0.3%   2.1 mV
+M6 and M5 straps, with the macro feeds to their M4 pins  0.7%   4.9 mV
+Via stacks down to M2, and the M2 and M1 rails           0.6%   4.2 mV
+Held for hot-spot repair                                 0.2%   1.4 mV
+Total                                                    2.4%   16.8 mV
+=======================================================  =====  =========
+
+The top straps carry the current of the whole block from a few bumps, and the M6 and M5 share
+includes the macro feeds, where the virus draws most. The rails carry the current of a cell only as
+far as the nearest strap. The grid-only drop run loads the nine macros at 4 mW each (36 mW) before
+any cell is placed, and the drop it shows at each macro supply pin must stay within the shares of
+the layers above M4 (1.6%). Cell current later adds to the same straps, so that run gives a lower
+bound, and the sign-off drop check at the virus power decides. The virus power is measured in run
+test=virus.
+
+
+10. Test plan
+=============
+
+10.1 Bench runs
+---------------
+
+The self-checking testbench has twelve runs, each with a watchdog, which take less than 40 s
+together. Each run checks all outputs against the reference model. The runs differ in their stimulus
+and in what they must show, as below, where findings are numbered as in the Nsanje-BIE Design
+Review.
+
++------------------------+------------------------------------------------+----------------------------------------------------+
+| Run                    | Stimulus                                       | Must show                                          |
++========================+================================================+====================================================+
+| ``+test=workload``     | One victim every two cycles, each with up to   | Each line reaches memory with its final data.      |
+|                        | three core-valid bits, and one DIRTY response  | Prints FIGURE victims_per_kcycle over the steady   |
+|                        | in every two victims, with no lookups. The     | state, at least 500. The longest stay of a victim, |
+|                        | testbench's mesh model returns snoop credits,  | against 2 x ENTRIES cycles, is measured here. Its  |
+|                        | responses and response credits after realistic | activity is the sustained workload that the virus  |
+|                        | delays.                                        | is compared with.                                  |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=virus``        | Intake, both response channels and the lookup  | Passes its data checks with a read and a write of  |
+|                        | loaded in every cycle with alternating data,   | all nine macros in every cycle of the window. Its  |
+|                        | so that all nine macros are read and written   | activity gives sign-off's power and drop. Its      |
+|                        | in each cycle of the measuring window.         | standard-cell power is at least 1.3 times that of  |
+|                        |                                                | test=workload, measured in runs test=virus and     |
+|                        |                                                | test=workload.                                     |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=latency``      | Lookups on an otherwise idle block that miss,  | Answer in cycle 3 and hit data in cycle 6 for each |
+|                        | stall and hit.                                 | lookup. The only run that prints FIGURE            |
+|                        |                                                | lookup_answer_cycles (at most 3) and FIGURE        |
+|                        |                                                | hit_data_cycles (at most 6), the worst case seen.  |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=fill_race``    | FILLPEND responses and HIT-added holders, with | Each holder is snooped, no snoop is lost or sent   |
+|                        | the sequence of finding R6 and its same-cycle  | twice, and each entry frees with N at 0.           |
+|                        | form, and three arms of one entry in one       |                                                    |
+|                        | cycle.                                         |                                                    |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=dirty_burst``  | DIRTY responses on both channels in every      | Both channels progress, the block takes no         |
+|                        | cycle until the mesh model's credits run out,  | response beyond the credits it granted and sends   |
+|                        | with intake competing for the write port and   | no snoop beyond the credits it received, intake    |
+|                        | ``mw_ready`` low in bursts.                    | resumes, and no memory-write beat is lost, doubled |
+|                        |                                                | or reordered.                                      |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=buffer_full``  | ``mw_ready`` held low until all entries are    | ``vic_ready`` stays low while no entry is free and |
+|                        | taken and ``vic_ready`` falls, with lookups of | the queue is full, lookups answer by the rules,    |
+|                        | the held lines, then released.                 | nothing is lost, and the buffer drains.            |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=ecc``          | Single-bit errors at every data and check      | Corrected data with CTRL.CORRECT_EN set and        |
+|                        | position of a word, double-bit and triple-bit  | unchanged data without, one count per read in      |
+|                        | errors, CTRL.CORRECT_EN cleared, and enough    | ECC_CE or ECC_UE, saturation at 0xFFFF, and        |
+|                        | errored reads to saturate both counters.       | clearing by a write.                               |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=core_reset``   | ``rst_n`` alone in mid-traffic, with register  | No transfer taken in reset, response credits from  |
+|                        | accesses during the reset, the mesh model      | cycle R+16, no snoop before a credit, core-domain  |
+|                        | leaving reset up to 15 cycles before or after  | registers read as 0 and acknowledged, the first    |
+|                        | the block, and a lookup and a victim in the    | lookup answering MISS and the first victim handled |
+|                        | first cycle that their ready is high.          | normally.                                          |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=reg_reset``    | ``reg_rst_n`` alone in mid-traffic and during  | Core traffic undisturbed, CTRL back to 0x00000003, |
+|                        | a BIST run, with a register access in the      | the BIST run aborted and intake reopened,          |
+|                        | first ``reg_clk`` cycle after the reset ends.  | BIST_RESULT at 0, and the first access             |
+|                        |                                                | acknowledged with the right data.                  |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=regs_bist``    | All registers read and written, unmapped       | Reset values and access rules hold. The queued     |
+|                        | addresses, then a BIST request under traffic   | victim is written and its entry drained before the |
+|                        | with a victim handed over in the closing       | run starts, lookups answer MISS during the run,    |
+|                        | cycle, and a full run.                         | DONE rises with no FAIL bit, and intake reopens    |
+|                        |                                                | after the handshake. The run length is measured    |
+|                        |                                                | here.                                              |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=review``       | The cases of findings R5, S1 and S3, a DIRTY   | The outcome given for each case in the Nsanje-BIE  |
+|                        | response at a buffer head while lookups of its | Interface, section 7.                              |
+|                        | address arrive in every cycle, strays          |                                                    |
+|                        | (responses naming a free entry or an entry     |                                                    |
+|                        | with N at 0, also in the cycle its entry       |                                                    |
+|                        | frees) and each counterexample of the protocol |                                                    |
+|                        | models.                                        |                                                    |
++------------------------+------------------------------------------------+----------------------------------------------------+
+| ``+test=lookup_sweep`` | Workload traffic with a lookup of each         | STALL from the lookup accepted in the handover     |
+|                        | victim's address in every cycle from its       | cycle on, never MISS for a queued victim, and hit  |
+|                        | handover until after its tag write, and of     | data equal to the final line. Reports the extra    |
+|                        | lines at each later stage of their stay.       | snoops that HITs cause (finding R13).              |
++------------------------+------------------------------------------------+----------------------------------------------------+
+
+10.2 Assertions
+---------------
+
+Assertions in the RTL or the testbench hold in all runs:
+
+- No read and write of one macro row are issued in one cycle.
+- The snoops sent on a channel up to cycle t never exceed the credits received on it up to cycle
+  t-2.
+- The responses taken on a channel never exceed the credits granted on it.
+- N of each live entry equals the bits set in its P plus its snoops in flight (checked by the
+  testbench's model).
+- A BIST run is active only with an empty intake queue and no live entry.
+- No port takes a transfer while the logic behind it is in reset.
+
+10.3 Models and flow checks
+---------------------------
+
+The protocol is model-checked in Murphi (rumur) before the RTL of the collector, the snoop issuer
+and the address match is written. Each model runs in less than five minutes or is cut down, and what
+it then leaves out is written here. Each counterexample becomes a case of run test=review. The
+models and the flow checks are listed below. None of them has run yet.
+
++------------------------------------------+------------------------------------------------------------------------------+
+| Check                                    | What it must show                                                            |
++==========================================+==============================================================================+
+| The message model                        | The messages of the entry protocol at 2 cores, 2 entries and 1 address, with |
+| (``model/murphi/messages.m``)            | the LLC's lookups and installs and the cores' fills. A message that a state  |
+|                                          | does not expect is an error. Ownership, data, order and freedom from         |
+|                                          | deadlock hold.                                                               |
++------------------------------------------+------------------------------------------------------------------------------+
+| The pipeline model                       | The lookup and count pipeline cycle by cycle, with the tables of sections 2  |
+| (``model/murphi/pipeline.m``)            | and 3 and only the stalls and bypasses they state. The same properties hold, |
+|                                          | including the cases of findings R6, S1 and S3.                               |
++------------------------------------------+------------------------------------------------------------------------------+
+| Grid-only drop run                       | Before placement, with the nine macros at 36 mW together, each macro supply  |
+|                                          | pin within 1.6% (section 9.7).                                               |
++------------------------------------------+------------------------------------------------------------------------------+
+| Placement utilization by region check    | At the first placement, the west and east regions each near 52%.             |
++------------------------------------------+------------------------------------------------------------------------------+
+| First global route congestion map        | No overflow on M6 over the macro columns. The map is kept with the run       |
+|                                          | record.                                                                      |
++------------------------------------------+------------------------------------------------------------------------------+
+| Insertion window check                   | After clock tree synthesis, the mean clock arrival at the registers within   |
+|                                          | 250 ps to 350 ps at each corner.                                             |
++------------------------------------------+------------------------------------------------------------------------------+
+| Port timing against the slice clock      | Setup and hold met on every west and east port against an external clock at  |
+|                                          | an insertion of 350 ps.                                                      |
++------------------------------------------+------------------------------------------------------------------------------+

@@ -1,0 +1,531 @@
+// ============================================================================
+// bie_collect.sv    Response collector and entry counts
+// ============================================================================
+
+module bie_collect
+  import bie_pkg::*;
+#(
+  parameter int ENTRIES = 48
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+
+  // Response channels
+  input  logic                 rsp0_valid,
+  input  logic [ENTRY_W-1:0]   rsp0_entry,
+  input  logic [CORE_W-1:0]    rsp0_core,
+  input  logic [1:0]           rsp0_kind,
+  input  logic [LINE_W-1:0]    rsp0_data,
+  output logic                 rsp0_credit,
+  input  logic                 rsp1_valid,
+  input  logic [ENTRY_W-1:0]   rsp1_entry,
+  input  logic [CORE_W-1:0]    rsp1_core,
+  input  logic [1:0]           rsp1_kind,
+  input  logic [LINE_W-1:0]    rsp1_data,
+  output logic                 rsp1_credit,
+
+  // Allocation
+  input  logic                 alloc_valid,
+  input  logic [ENTRY_W-1:0]   alloc_entry,
+  input  logic [6:0]           alloc_count,
+
+  // Lookup resolve
+  input  logic                 hit_event,
+  input  logic [ENTRY_W-1:0]   hit_entry,
+  input  logic                 resolve_match,
+  input  logic [ENTRY_W-1:0]   resolve_entry,
+
+  // Arms
+  input  logic                 hit_arm_count,
+  output logic [1:0]           fill_arm_valid,
+  output logic [2*ENTRY_W-1:0] fill_arm_entry,
+  output logic [2*CORE_W-1:0]  fill_arm_core,
+  input  logic [1:0]           fill_arm_count,
+
+  // Dirty write
+  output logic                 dw_request,
+  output logic [ENTRY_W-1:0]   dw_entry,
+  output logic [LINE_W-1:0]    dw_data,
+  input  logic                 dw_grant,
+
+  // Memory write
+  output logic                 mr_request,
+  output logic [ENTRY_W-1:0]   mr_entry,
+  input  logic                 mr_grant,
+  input  logic                 mw_done_valid,
+  input  logic [ENTRY_W-1:0]   mw_done_entry,
+
+  // Entry state
+  output logic                 free_valid,
+  output logic [ENTRY_W-1:0]   free_entry,
+  output logic [ENTRIES-1:0]   entry_final,
+  output logic [ENTRIES-1:0]   entry_freeing,
+  output logic                 all_free,
+  input  logic                 bist_active,
+  output logic [1:0]           rsp_drop
+);
+
+  localparam int SLOTS    = RSP_DEPTH;
+  localparam int SLOT_W   = $clog2(SLOTS);
+  localparam int BANKS    = LINE_W / 64;
+  localparam int START_W  = $clog2(CREDIT_START_DELAY);
+  localparam int OWED_W   = $clog2(RSP_DEPTH + 2);
+
+  // Lowest set bit of an entry vector, as a one-hot vector
+  function automatic logic [ENTRIES-1:0] lowest_entry(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] below;
+    below = vector;
+    for (int d = 1; d < ENTRIES; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return vector & ~(below << 1);
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] encode_entry(input logic [ENTRIES-1:0] onehot);
+    logic [ENTRY_W-1:0] index;
+    index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      index = index | (ENTRY_W'(e) & {ENTRY_W{onehot[e]}});
+    end
+    return index;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] decode_entry(input logic [ENTRY_W-1:0] index);
+    logic [ENTRIES-1:0] onehot;
+    for (int e = 0; e < ENTRIES; e++) begin
+      onehot[e] = index == ENTRY_W'(e);
+    end
+    return onehot;
+  endfunction
+
+  // ==========================================================================
+  // Port bundles
+  // ==========================================================================
+
+  logic [1:0]         port_valid;
+  logic [ENTRY_W-1:0] port_entry [2];
+  logic [CORE_W-1:0]  port_core  [2];
+  logic [1:0]         port_kind  [2];
+  logic [LINE_W-1:0]  port_data  [2];
+
+  assign port_valid    = {rsp1_valid, rsp0_valid};
+  assign port_entry[0] = rsp0_entry;
+  assign port_entry[1] = rsp1_entry;
+  assign port_core[0]  = rsp0_core;
+  assign port_core[1]  = rsp1_core;
+  assign port_kind[0]  = rsp0_kind;
+  assign port_kind[1]  = rsp1_kind;
+  assign port_data[0]  = rsp0_data;
+  assign port_data[1]  = rsp1_data;
+
+  // ==========================================================================
+  // Response buffers
+  // ==========================================================================
+
+  // Each slot captures a response straight from the port. Only a DIRTY
+  // response clocks the data bank of its slot.
+  logic [SLOTS-1:0]   slot_valid [2];
+  logic [ENTRY_W-1:0] slot_entry [2][SLOTS];
+  logic [CORE_W-1:0]  slot_core  [2][SLOTS];
+  logic [1:0]         slot_kind  [2][SLOTS];
+  logic [LINE_W-1:0]  slot_data  [2][SLOTS];
+  logic [SLOT_W-1:0]  write_slot [2];
+  logic [SLOT_W-1:0]  read_slot  [2];
+  logic [1:0]         pop;
+
+  for (genvar k = 0; k < 2; k++) begin : g_channel
+    logic [SLOTS-1:0] capture;
+    logic [SLOTS-1:0] release_slot;
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign capture[s]      = port_valid[k] && write_slot[k] == SLOT_W'(s);
+      assign release_slot[s] = pop[k] && read_slot[k] == SLOT_W'(s);
+
+      always_ff @(posedge clk) begin
+        if (capture[s]) begin
+          slot_entry[k][s] <= port_entry[k];
+          slot_core[k][s]  <= port_core[k];
+          slot_kind[k][s]  <= port_kind[k];
+        end
+      end
+
+      for (genvar w = 0; w < BANKS; w++) begin : g_bank
+        logic        bank_clk;
+        logic [63:0] word;
+
+        bie_clock_gate u_bank_gate (
+          .clk         (clk),
+          .enable      (capture[s] && port_kind[k] == KIND_DIRTY),
+          .test_enable (test_enable),
+          .gated_clk   (bank_clk)
+        );
+
+        always_ff @(posedge bank_clk) begin
+          word <= port_data[k][64*w +: 64];
+        end
+
+        assign slot_data[k][s][64*w +: 64] = word;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid[k] <= '0;
+        write_slot[k] <= '0;
+        read_slot[k]  <= '0;
+      end else begin
+        slot_valid[k] <= (slot_valid[k] & ~release_slot) | capture;
+        if (port_valid[k]) begin
+          write_slot[k] <= write_slot[k] + 1'b1;
+        end
+        if (pop[k]) begin
+          read_slot[k] <= read_slot[k] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Buffer heads
+  // ==========================================================================
+
+  logic [1:0]         head_valid;
+  logic [ENTRY_W-1:0] head_entry  [2];
+  logic [CORE_W-1:0]  head_core   [2];
+  logic [1:0]         head_dirty;
+  logic [1:0]         head_fill;
+  logic [ENTRIES-1:0] head_select [2];
+  logic [1:0]         head_live;
+  logic [1:0]         head_zero;
+  logic               second_one;
+
+  logic [ENTRIES-1:0] live;
+  logic [ENTRIES-1:0] count_zero;
+  logic [ENTRIES-1:0] count_one;
+
+  for (genvar k = 0; k < 2; k++) begin : g_head
+    logic [1:0] kind;
+
+    assign head_valid[k]  = slot_valid[k][read_slot[k]];
+    assign head_entry[k]  = slot_entry[k][read_slot[k]];
+    assign head_core[k]   = slot_core[k][read_slot[k]];
+    assign kind           = slot_kind[k][read_slot[k]];
+    assign head_dirty[k]  = head_valid[k] && kind == KIND_DIRTY;
+    assign head_fill[k]   = head_valid[k] && kind == KIND_FILLPEND;
+    assign head_select[k] = decode_entry(head_entry[k]);
+    assign head_live[k]   = |(head_select[k] & live);
+    assign head_zero[k]   = |(head_select[k] & count_zero);
+  end
+
+  assign second_one = |(head_select[1] & count_one);
+
+  // ==========================================================================
+  // Response application
+  // ==========================================================================
+
+  // Channel 0 is applied first. A channel 1 response that finds its count
+  // taken to zero by channel 0 in the same cycle is a stray, like one that
+  // names a free entry or an entry already at zero.
+  logic [1:0] base_stray;
+  logic [1:0] dirty_candidate;
+  logic       same_entry;
+  logic       clean_apply;
+  logic       last_taken;
+  logic       select_one;
+  logic       dirty_turn;
+  logic [1:0] dirty_write;
+  logic [1:0] applied;
+  logic [1:0] stray;
+
+  assign same_entry = head_entry[0] == head_entry[1];
+
+  for (genvar k = 0; k < 2; k++) begin : g_stray
+    assign base_stray[k]      = bist_active || !head_live[k] || head_zero[k];
+    assign dirty_candidate[k] = head_dirty[k] && !(resolve_match && resolve_entry == head_entry[k]);
+  end
+
+  assign clean_apply = head_valid[0] && !head_dirty[0] && !base_stray[0];
+
+  // Dirty write select, round robin between the channels
+  assign select_one = dirty_candidate[1] && (!dirty_candidate[0] || dirty_turn);
+
+  always_comb begin
+    if (select_one) begin
+      dw_request = !base_stray[1] && !(same_entry && second_one && clean_apply);
+      dw_entry   = head_entry[1];
+    end else begin
+      dw_request = dirty_candidate[0] && !base_stray[0];
+      dw_entry   = head_entry[0];
+    end
+  end
+
+  always_comb begin
+    dw_data = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      dw_data = dw_data
+              | (slot_data[0][s] & {LINE_W{!select_one && read_slot[0] == SLOT_W'(s)}})
+              | (slot_data[1][s] & {LINE_W{select_one && read_slot[1] == SLOT_W'(s)}});
+    end
+  end
+
+  assign dirty_write[0] = dw_grant && !select_one;
+  assign dirty_write[1] = dw_grant && select_one;
+
+  assign applied[0]  = head_valid[0] && !base_stray[0] && (!head_dirty[0] || dirty_write[0]);
+  assign last_taken  = same_entry && second_one && applied[0];
+  assign applied[1]  = head_valid[1] && !base_stray[1] && !last_taken && (!head_dirty[1] || dirty_write[1]);
+  assign stray[0]    = head_valid[0] && base_stray[0];
+  assign stray[1]    = head_valid[1] && (base_stray[1] || last_taken);
+  assign pop         = applied | stray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dirty_turn <= 1'b0;
+    end else if (dw_grant) begin
+      dirty_turn <= !select_one;
+    end
+  end
+
+  // FILLPEND arms
+  assign fill_arm_valid[0] = head_fill[0] && !base_stray[0];
+  assign fill_arm_valid[1] = head_fill[1] && !base_stray[1] && !last_taken;
+  assign fill_arm_entry    = {head_entry[1], head_entry[0]};
+  assign fill_arm_core     = {head_core[1], head_core[0]};
+
+  // ==========================================================================
+  // Entry counts and flags
+  // ==========================================================================
+
+  logic [6:0]         count       [ENTRIES];
+  logic [ENTRIES-1:0] count_two;
+  logic [ENTRIES-1:0] dirty;
+  logic [ENTRIES-1:0] write_needed;
+  logic [2:0]         outstanding [ENTRIES];
+
+  logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] hit_select;
+  logic [ENTRIES-1:0] read_select;
+  logic [ENTRIES-1:0] done_select;
+  logic [ENTRIES-1:0] free_ready;
+  logic [ENTRIES-1:0] left_zero;
+  logic [ENTRIES-1:0] dirty_event;
+
+  assign alloc_select = decode_entry(alloc_entry) & {ENTRIES{alloc_valid}};
+  assign hit_select   = decode_entry(hit_entry);
+  assign read_select  = decode_entry(mr_entry);
+  assign done_select  = decode_entry(mw_done_entry);
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [1:0] decrement;
+    logic [1:0] increment;
+    logic       count_three;
+    logic       count_four;
+    logic       left_one;
+    logic       left_two;
+    logic       read_issued;
+    logic       write_done;
+    logic       freeing;
+    logic [6:0] count_next;
+    logic       zero_next;
+    logic       one_next;
+    logic       two_next;
+
+    assign decrement = 2'(applied[0] && head_select[0][e])
+                     + 2'(applied[1] && head_select[1][e]);
+    assign increment = 2'(fill_arm_count[0] && head_select[0][e])
+                     + 2'(fill_arm_count[1] && head_select[1][e])
+                     + 2'(hit_arm_count && hit_select[e]);
+
+    assign dirty_event[e] = (dirty_write[0] && head_select[0][e])
+                         || (dirty_write[1] && head_select[1][e]);
+
+    // Flags of the count after this cycle's decrements
+    assign count_three  = count[e] == 7'd3;
+    assign count_four   = count[e] == 7'd4;
+    assign left_zero[e] = count_zero[e]
+                       || (count_one[e] && decrement == 2'd1)
+                       || (count_two[e] && decrement == 2'd2);
+    assign left_one     = (count_one[e] && decrement == 2'd0)
+                       || (count_two[e] && decrement == 2'd1)
+                       || (count_three && decrement == 2'd2);
+    assign left_two     = (count_two[e] && decrement == 2'd0)
+                       || (count_three && decrement == 2'd1)
+                       || (count_four && decrement == 2'd2);
+
+    // Arms settle last in the cycle, so they only select among these flags.
+    assign count_next = count[e] - 7'(decrement) + 7'(increment);
+    assign zero_next  = left_zero[e] && increment == 2'd0;
+    assign one_next   = (left_one && increment == 2'd0) || (left_zero[e] && increment == 2'd1);
+    assign two_next   = (left_two && increment == 2'd0) || (left_one && increment == 2'd1)
+                     || (left_zero[e] && increment == 2'd2);
+
+    assign entry_final[e] = left_zero[e] || dirty[e] || dirty_event[e];
+
+    // Write and free
+    assign read_issued    = mr_grant && read_select[e];
+    assign write_done     = mw_done_valid && done_select[e];
+    assign free_ready[e]  = live[e] && count_zero[e] && !write_needed[e] && outstanding[e] == 3'd1;
+    assign freeing        = write_done && free_ready[e];
+    assign entry_freeing[e] = freeing;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live[e] <= 1'b0;
+      end else if (alloc_select[e]) begin
+        live[e] <= 1'b1;
+      end else if (freeing) begin
+        live[e] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[e]        <= '0;
+        count_zero[e]   <= 1'b1;
+        count_one[e]    <= 1'b0;
+        count_two[e]    <= 1'b0;
+        dirty[e]        <= 1'b0;
+        write_needed[e] <= 1'b0;
+        outstanding[e]  <= '0;
+      end else if (alloc_select[e]) begin
+        count[e]        <= alloc_count;
+        count_zero[e]   <= alloc_count == 7'd0;
+        count_one[e]    <= alloc_count == 7'd1;
+        count_two[e]    <= alloc_count == 7'd2;
+        dirty[e]        <= 1'b0;
+        write_needed[e] <= alloc_count == 7'd0;
+        outstanding[e]  <= '0;
+      end else begin
+        count[e]        <= count_next;
+        count_zero[e]   <= zero_next;
+        count_one[e]    <= one_next;
+        count_two[e]    <= two_next;
+        dirty[e]        <= (dirty[e] && !(hit_event && hit_select[e])) || dirty_event[e];
+        // A read issued in the cycle the count reaches zero already sees the final line.
+        write_needed[e] <= !read_issued
+                        && (write_needed[e] || (!count_zero[e] && left_zero[e]) || dirty_event[e]);
+        outstanding[e]  <= outstanding[e] + 3'(read_issued) - 3'(write_done);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Freeing
+  // ==========================================================================
+
+  // An entry can only reach N = 0, W = 0 with no write outstanding at the
+  // acceptance of its last write, so at most one entry frees in a cycle.
+  assign free_valid = mw_done_valid && |(done_select & free_ready);
+  assign free_entry = mw_done_entry;
+  assign all_free   = !(|live);
+
+  // ==========================================================================
+  // Memory-write read order
+  // ==========================================================================
+
+  logic               read_valid;
+  logic [ENTRY_W-1:0] read_entry;
+  logic [ENTRIES-1:0] read_candidates;
+  logic [ENTRIES-1:0] read_upper;
+  logic [ENTRIES-1:0] read_pick;
+
+  // Round robin over W, from the entry after the current request. The pick
+  // assumes the current request is granted, which is when it is used.
+  always_comb begin
+    read_candidates = write_needed & ~(read_select & {ENTRIES{read_valid}});
+    for (int e = 0; e < ENTRIES; e++) begin
+      read_upper[e] = read_candidates[e] && ENTRY_W'(e) > read_entry;
+    end
+    read_pick = lowest_entry(|read_upper ? read_upper : read_candidates);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_entry <= '0;
+    end else if (!read_valid || mr_grant) begin
+      read_valid <= |read_candidates;
+      if (|read_candidates) begin
+        read_entry <= encode_entry(read_pick);
+      end
+    end
+  end
+
+  assign mr_request = read_valid;
+  assign mr_entry   = read_entry;
+
+  // ==========================================================================
+  // Response credits
+  // ==========================================================================
+
+  logic [START_W-1:0] start_count;
+  logic               started;
+  logic [1:0]         credit;
+
+  assign started = start_count == START_W'(CREDIT_START_DELAY - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (!started) begin
+      start_count <= start_count + 1'b1;
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_credit
+    logic [OWED_W-1:0] owed;
+    logic [OWED_W-1:0] pending;
+    logic              grant;
+
+    assign pending = owed + OWED_W'(pop[k]);
+    assign grant   = started && pending != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owed      <= OWED_W'(RSP_DEPTH);
+        credit[k] <= 1'b0;
+      end else begin
+        owed      <= pending - OWED_W'(grant);
+        credit[k] <= grant;
+      end
+    end
+  end
+
+  assign rsp0_credit = credit[0];
+  assign rsp1_credit = credit[1];
+
+  // ==========================================================================
+  // Drop count
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_drop <= '0;
+    end else begin
+      rsp_drop <= 2'(stray[0]) + 2'(stray[1]);
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        assert (!(port_valid[k] && slot_valid[k][write_slot[k]]));
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        assert (count_zero[e] == (count[e] == 7'd0));
+        assert (count_one[e] == (count[e] == 7'd1));
+        assert (count_two[e] == (count[e] == 7'd2));
+        assert (!(count_zero[e] && (applied[0] && head_select[0][e] || applied[1] && head_select[1][e])));
+        assert (!(live[e] && count_zero[e] && !write_needed[e] && outstanding[e] == 3'd0));
+        assert (!(mw_done_valid && done_select[e] && outstanding[e] == 3'd0));
+      end
+      assert (!(mr_request && !(|(read_select & write_needed))));
+    end
+  end
+
+endmodule

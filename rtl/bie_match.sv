@@ -1,0 +1,236 @@
+// ============================================================================
+// bie_match.sv    Address tags and lookup pipeline
+// ============================================================================
+
+module bie_match
+  import bie_pkg::*;
+#(
+  parameter int ENTRIES = 48
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+
+  // Lookup port
+  input  logic                      lkp_valid,
+  input  logic [ADDR_W-1:0]         lkp_addr,
+  input  logic [CORE_W-1:0]         lkp_core,
+  output logic                      lkp_ready,
+  output logic                      lkp_ans_valid,
+  output logic [1:0]                lkp_ans,
+
+  // Intake queue
+  input  logic [1:0]                queue_valid,
+  input  logic [2*ADDR_W-1:0]       queue_addr,
+  input  logic                      head_valid,
+  input  logic [ADDR_W-1:0]         head_addr,
+  output logic                      head_conflict,
+
+  // Allocation and free
+  input  logic                      alloc_valid,
+  input  logic [ENTRY_W-1:0]        alloc_entry,
+  input  logic [ADDR_W-1:0]         alloc_addr,
+  input  logic                      free_valid,
+  input  logic [ENTRY_W-1:0]        free_entry,
+
+  // Entry state
+  input  logic [ENTRIES-1:0]        entry_final,
+  input  logic [ENTRIES-1:0]        entry_freeing,
+  input  logic                      bist_active,
+
+  // Resolve
+  output logic                      resolve_match,
+  output logic [ENTRY_W-1:0]        resolve_entry,
+  output logic                      hit_event,
+  output logic [ENTRY_W-1:0]        hit_entry,
+  output logic [CORE_W-1:0]         hit_core,
+
+  // Tags
+  output logic [ENTRIES*ADDR_W-1:0] tags
+);
+
+  // ==========================================================================
+  // Tags and live bits
+  // ==========================================================================
+
+  logic [ADDR_W-1:0]  tag  [ENTRIES];
+  logic [ENTRIES-1:0] live;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_tag
+    logic              allocated;
+    logic              tag_clk;
+    logic [ADDR_W-1:0] address;
+
+    assign allocated = alloc_valid && alloc_entry == ENTRY_W'(e);
+
+    bie_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (allocated),
+      .test_enable (test_enable),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      address <= alloc_addr;
+    end
+
+    assign tag[e] = address;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        live[e] <= 1'b0;
+      end else if (allocated) begin
+        live[e] <= 1'b1;
+      end else if (entry_freeing[e]) begin
+        live[e] <= 1'b0;
+      end
+    end
+
+    assign tags[ADDR_W*e +: ADDR_W] = tag[e];
+  end
+
+  // ==========================================================================
+  // Intake head check
+  // ==========================================================================
+
+  // Live bits and tags already hold the entry allocated in the cycle before,
+  // and an entry freeing in this cycle still counts as live.
+  logic [ENTRIES-1:0] head_match;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_match[e] = live[e] && tag[e] == head_addr;
+    end
+  end
+
+  assign head_conflict = head_valid && |head_match;
+
+  // ==========================================================================
+  // Cycle 0: capture
+  // ==========================================================================
+
+  logic              valid_1;
+  logic [ADDR_W-1:0] addr_1;
+  logic [CORE_W-1:0] core_1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lkp_ready <= 1'b0;
+      valid_1   <= 1'b0;
+    end else begin
+      lkp_ready <= 1'b1;
+      valid_1   <= lkp_valid && lkp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_1 <= lkp_addr;
+    core_1 <= lkp_core;
+  end
+
+  // ==========================================================================
+  // Cycle 1: compare
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] tag_match;
+  logic [ENTRY_W-1:0] match_index;
+  logic               queue_match;
+
+  always_comb begin
+    match_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      tag_match[e] = live[e] && tag[e] == addr_1;
+      match_index  = match_index | (ENTRY_W'(e) & {ENTRY_W{tag_match[e]}});
+    end
+  end
+
+  assign queue_match = (queue_valid[0] && queue_addr[0 +: ADDR_W] == addr_1)
+                    || (queue_valid[1] && queue_addr[ADDR_W +: ADDR_W] == addr_1);
+
+  logic               valid_2;
+  logic               queued_2;
+  logic               matched_2;
+  logic [ENTRIES-1:0] match_2;
+  logic [ENTRY_W-1:0] entry_2;
+  logic [CORE_W-1:0]  core_2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_2 <= 1'b0;
+    end else begin
+      valid_2 <= valid_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queued_2  <= queue_match;
+    matched_2 <= |tag_match;
+    match_2   <= tag_match;
+    entry_2   <= match_index;
+    core_2    <= core_1;
+  end
+
+  // ==========================================================================
+  // Cycle 2: resolve
+  // ==========================================================================
+
+  // An entry freed at the end of cycle 1 has dropped its live bit, and one
+  // freeing in this cycle answers MISS. free_valid arrives late from the
+  // memory-write port, so it enters only the last gates of hit_event.
+  logic [ENTRIES-1:0] match_live;
+  logic               live_hit;
+  logic               freeing_match;
+  logic               answer_hit;
+  logic [1:0]         answer;
+
+  assign match_live    = match_2 & live;
+  assign live_hit      = |(match_live & entry_final);
+  assign freeing_match = free_valid && free_entry == entry_2;
+  assign answer_hit    = !bist_active && !queued_2 && live_hit;
+  assign hit_event     = valid_2 && answer_hit && !freeing_match;
+
+  always_comb begin
+    if (bist_active) begin
+      answer = ANS_MISS;
+    end else if (queued_2) begin
+      answer = ANS_STALL;
+    end else if (!(|match_live) || freeing_match) begin
+      answer = ANS_MISS;
+    end else if (live_hit) begin
+      answer = ANS_HIT;
+    end else begin
+      answer = ANS_STALL;
+    end
+  end
+
+  assign resolve_match = valid_2 && matched_2 && !queued_2;
+  assign resolve_entry = entry_2;
+  assign hit_entry     = entry_2;
+  assign hit_core      = core_2;
+
+  // ==========================================================================
+  // Cycle 3: answer
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lkp_ans_valid <= 1'b0;
+      lkp_ans       <= ANS_MISS;
+    end else begin
+      lkp_ans_valid <= valid_2;
+      lkp_ans       <= valid_2 ? answer : ANS_MISS;
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(valid_2 && (match_2 & (match_2 - 1'b1)) != '0));
+      assert (!(alloc_valid && head_conflict));
+    end
+  end
+
+endmodule

@@ -1,0 +1,452 @@
+// ============================================================================
+// bie_snoop.sv    Pending snoop vectors and snoop issue
+// ============================================================================
+
+module bie_snoop
+  import bie_pkg::*;
+#(
+  parameter int ENTRIES = 48
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+
+  // Allocation
+  input  logic                      alloc_valid,
+  input  logic [ENTRY_W-1:0]        alloc_entry,
+  input  logic [CORES-1:0]          alloc_cv,
+
+  // Arms
+  input  logic                      hit_event,
+  input  logic [ENTRY_W-1:0]        hit_entry,
+  input  logic [CORE_W-1:0]         hit_core,
+  output logic                      hit_arm_count,
+  input  logic [1:0]                fill_arm_valid,
+  input  logic [2*ENTRY_W-1:0]      fill_arm_entry,
+  input  logic [2*CORE_W-1:0]       fill_arm_core,
+  output logic [1:0]                fill_arm_count,
+
+  // Tags
+  input  logic [ENTRIES*ADDR_W-1:0] tags,
+
+  // Snoop channels
+  output logic                      snp0_valid,
+  output logic [ADDR_W-1:0]         snp0_addr,
+  output logic [CORE_W-1:0]         snp0_core,
+  output logic [ENTRY_W-1:0]        snp0_entry,
+  input  logic                      snp0_credit,
+  output logic                      snp1_valid,
+  output logic [ADDR_W-1:0]         snp1_addr,
+  output logic [CORE_W-1:0]         snp1_core,
+  output logic [ENTRY_W-1:0]        snp1_entry,
+  input  logic                      snp1_credit
+);
+
+  // Channel k serves the pairs whose entry and core parities differ by k,
+  // so each channel sees one half of every row.
+  localparam int HALF   = CORES / 2;
+  localparam int HALF_W = $clog2(HALF);
+  localparam int CREDIT_W = $clog2(SNP_CREDITS + 1);
+
+  function automatic logic [ENTRIES-1:0] lowest_entry(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] below;
+    below = vector;
+    for (int d = 1; d < ENTRIES; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return vector & ~(below << 1);
+  endfunction
+
+  function automatic logic [HALF-1:0] lowest_core(input logic [HALF-1:0] vector);
+    logic [HALF-1:0] below;
+    below = vector;
+    for (int d = 1; d < HALF; d = d * 2) begin
+      below = below | (below << d);
+    end
+    return vector & ~(below << 1);
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] encode_entry(input logic [ENTRIES-1:0] onehot);
+    logic [ENTRY_W-1:0] index;
+    index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      index = index | (ENTRY_W'(e) & {ENTRY_W{onehot[e]}});
+    end
+    return index;
+  endfunction
+
+  function automatic logic [HALF_W-1:0] encode_core(input logic [HALF-1:0] onehot);
+    logic [HALF_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < HALF; i++) begin
+      index = index | (HALF_W'(i) & {HALF_W{onehot[i]}});
+    end
+    return index;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] decode_entry(input logic [ENTRY_W-1:0] index);
+    logic [ENTRIES-1:0] onehot;
+    for (int e = 0; e < ENTRIES; e++) begin
+      onehot[e] = index == ENTRY_W'(e);
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [CORES-1:0] decode_core(input logic [CORE_W-1:0] index);
+    logic [CORES-1:0] onehot;
+    for (int c = 0; c < CORES; c++) begin
+      onehot[c] = index == CORE_W'(c);
+    end
+    return onehot;
+  endfunction
+
+  // ==========================================================================
+  // Arms
+  // ==========================================================================
+
+  // Arm 0 is the HIT, arms 1 and 2 the FILLPEND responses of channels 0
+  // and 1.
+  logic [2:0]         arm_valid;
+  logic [ENTRY_W-1:0] arm_entry   [3];
+  logic [CORE_W-1:0]  arm_core    [3];
+  logic [ENTRIES-1:0] arm_row     [3];
+  logic [CORES-1:0]   arm_column  [3];
+  logic [2:0]         arm_new;
+
+  assign arm_valid    = {fill_arm_valid, hit_event};
+  assign arm_entry[0] = hit_entry;
+  assign arm_core[0]  = hit_core;
+  assign arm_entry[1] = fill_arm_entry[0 +: ENTRY_W];
+  assign arm_core[1]  = fill_arm_core[0 +: CORE_W];
+  assign arm_entry[2] = fill_arm_entry[ENTRY_W +: ENTRY_W];
+  assign arm_core[2]  = fill_arm_core[CORE_W +: CORE_W];
+
+  for (genvar a = 0; a < 3; a++) begin : g_arm
+    assign arm_row[a]    = decode_entry(arm_entry[a]);
+    assign arm_column[a] = decode_core(arm_core[a]);
+  end
+
+  // ==========================================================================
+  // Pending vectors
+  // ==========================================================================
+
+  // P is data behind the allocated bits, which only reset clears. A freed
+  // entry always leaves an empty row, because its count reached zero. The
+  // entry stage moves a half row out of P into its channel, so a pending
+  // pair is in P, in a channel's next or current row, or nowhere.
+  logic [CORES-1:0]   pending [ENTRIES];
+  logic [ENTRIES-1:0] allocated;
+  logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] take [2];
+
+  assign alloc_select = decode_entry(alloc_entry) & {ENTRIES{alloc_valid}};
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_row
+    logic [2:0]       setting;
+    logic [CORES-1:0] set;
+    logic [CORES-1:0] keep;
+    logic             touched;
+    logic             row_clk;
+    logic [CORES-1:0] row;
+
+    for (genvar a = 0; a < 3; a++) begin : g_setting
+      assign setting[a] = arm_new[a] && arm_row[a][e];
+    end
+
+    for (genvar c = 0; c < CORES; c++) begin : g_bit
+      assign set[c]  = (setting[0] && arm_column[0][c])
+                    || (setting[1] && arm_column[1][c])
+                    || (setting[2] && arm_column[2][c]);
+      assign keep[c] = !take[(e % 2) ^ (c % 2)][e];
+    end
+
+    assign touched = alloc_select[e] || |setting || take[0][e] || take[1][e];
+
+    bie_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (touched),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    // A new arm wins over the move of its half row, which read P before it.
+    always_ff @(posedge row_clk) begin
+      if (alloc_select[e]) begin
+        row <= alloc_cv;
+      end else begin
+        row <= set | (row & keep);
+      end
+    end
+
+    assign pending[e] = row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        allocated[e] <= 1'b0;
+      end else if (alloc_select[e]) begin
+        allocated[e] <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Snoop channels
+  // ==========================================================================
+
+  logic [1:0]         credit_port;
+  logic               cv_any      [2];
+  logic [1:0]         issue;
+  logic [ENTRY_W-1:0] work_entry  [2];
+  logic [HALF-1:0]    work_low    [2];
+  logic [1:0]         next_valid;
+  logic [ENTRY_W-1:0] next_entry  [2];
+  logic [HALF-1:0]    next_bits   [2];
+  logic [1:0]         row_busy;
+  logic [ENTRY_W-1:0] row_entry   [2];
+  logic [HALF-1:0]    row_bits    [2];
+  logic [ADDR_W-1:0]  snoop_addr  [2];
+  logic [CORE_W-1:0]  snoop_core  [2];
+  logic [ENTRY_W-1:0] snoop_entry [2];
+  logic [1:0]         snoop_valid;
+
+  assign credit_port = {snp1_credit, snp0_credit};
+
+  always_comb begin
+    cv_any[0] = 1'b0;
+    cv_any[1] = 1'b0;
+    for (int i = 0; i < HALF; i++) begin
+      cv_any[0] = cv_any[0] || alloc_cv[2*i];
+      cv_any[1] = cv_any[1] || alloc_cv[2*i+1];
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_channel
+    logic                credit_seen;
+    logic [CREDIT_W-1:0] credits;
+    logic                has_credit;
+    logic [ENTRIES-1:0]  nonempty;
+
+    // ------------------------------------------------------------------------
+    // Half row of each entry for this channel
+    // ------------------------------------------------------------------------
+
+    logic [HALF-1:0] half [ENTRIES];
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_half
+      localparam int PARITY = k ^ (e % 2);
+
+      for (genvar i = 0; i < HALF; i++) begin : g_bit
+        assign half[e][i] = pending[e][2*i+PARITY];
+      end
+    end
+
+    // Registered, one cycle old. Only the entry moved at the last edge can
+    // have emptied since, and it is in the next row, which the pick skips.
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (alloc_select[e]) begin
+          nonempty[e] <= cv_any[k ^ (e % 2)];
+        end else begin
+          nonempty[e] <= allocated[e] && |half[e];
+        end
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Issue stage: one pair from the current row, else from the next row
+    // ------------------------------------------------------------------------
+
+    logic [ENTRIES-1:0] row_select;
+    logic [ENTRIES-1:0] next_select;
+    logic               from_next;
+    logic               work_valid;
+    logic [ENTRIES-1:0] work_select;
+    logic [HALF-1:0]    work_bits;
+    logic [HALF-1:0]    rest_bits;
+    logic [ADDR_W-1:0]  work_addr;
+
+    assign from_next     = !row_busy[k];
+    assign work_valid    = from_next ? next_valid[k] : 1'b1;
+    assign work_entry[k] = from_next ? next_entry[k] : row_entry[k];
+    assign work_select   = from_next ? next_select : row_select;
+    assign work_bits     = from_next ? next_bits[k] : row_bits[k];
+    assign work_low[k]   = lowest_core(work_bits);
+    assign rest_bits     = work_bits & ~work_low[k];
+    assign has_credit    = credits != '0 || credit_seen;
+    assign issue[k]      = has_credit && work_valid && |work_bits;
+
+    always_comb begin
+      work_addr = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        work_addr = work_addr | (tags[ADDR_W*e +: ADDR_W] & {ADDR_W{work_select[e]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        row_busy[k] <= 1'b0;
+      end else if (issue[k]) begin
+        row_busy[k] <= |rest_bits;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue[k]) begin
+        row_entry[k] <= work_entry[k];
+        row_select   <= work_select;
+        row_bits[k]  <= rest_bits;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entry stage: round robin over entries with pending pairs
+    // ------------------------------------------------------------------------
+
+    logic               load;
+    logic [ENTRIES-1:0] eligible;
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] choice;
+    logic [HALF-1:0]    choice_bits;
+    logic [ENTRY_W-1:0] pointer;
+
+    assign load     = !next_valid[k] || (issue[k] && from_next);
+    assign eligible = nonempty & ~(next_select & {ENTRIES{next_valid[k]}});
+    assign take[k]  = choice & {ENTRIES{load}};
+
+    always_comb begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        upper[e] = eligible[e] && ENTRY_W'(e) > pointer;
+      end
+      choice      = lowest_entry(|upper ? upper : eligible);
+      choice_bits = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        choice_bits = choice_bits | (half[e] & {HALF{choice[e]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_valid[k] <= 1'b0;
+        pointer       <= '0;
+      end else if (load) begin
+        next_valid[k] <= |eligible;
+        if (|eligible) begin
+          pointer <= encode_entry(choice);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        next_entry[k] <= encode_entry(choice);
+        next_select   <= choice;
+        next_bits[k]  <= choice_bits;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Credits and snoop register
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_seen    <= 1'b0;
+        credits        <= '0;
+        snoop_valid[k] <= 1'b0;
+      end else begin
+        credit_seen    <= credit_port[k];
+        credits        <= credits + CREDIT_W'(credit_seen) - CREDIT_W'(issue[k]);
+        snoop_valid[k] <= issue[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue[k]) begin
+        snoop_entry[k] <= work_entry[k];
+        snoop_core[k]  <= {encode_core(work_low[k]), 1'(k) ^ work_entry[k][0]};
+        snoop_addr[k]  <= work_addr;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(credit_seen && credits == CREDIT_W'(SNP_CREDITS)));
+        assert (!(issue[k] && !(|(work_select & allocated))));
+        for (int e = 0; e < ENTRIES; e++) begin
+          assert (!(next_valid[k] && next_select[e] && (next_bits[k] & half[e]) != '0));
+          assert (!(row_busy[k] && row_select[e] && (row_bits[k] & half[e]) != '0));
+        end
+      end
+    end
+  end
+
+  assign snp0_valid = snoop_valid[0];
+  assign snp0_addr  = snoop_addr[0];
+  assign snp0_core  = snoop_core[0];
+  assign snp0_entry = snoop_entry[0];
+  assign snp1_valid = snoop_valid[1];
+  assign snp1_addr  = snoop_addr[1];
+  assign snp1_core  = snoop_core[1];
+  assign snp1_entry = snoop_entry[1];
+
+  // ==========================================================================
+  // Arm counts
+  // ==========================================================================
+
+  // A pair is pending when its bit is in P or when a channel holds it and
+  // does not issue it in this cycle. The row of P is selected by the decoded
+  // entry before the core bit, so no single mux spans all of P. An arm of a
+  // pair that is not pending sets its bit and adds one to N.
+  logic [2:0] arm_pending;
+
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      logic [CORES-1:0]  row;
+      logic              channel;
+      logic [HALF_W-1:0] index;
+      logic              held;
+      logic              issuing;
+
+      row = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        row = row | (pending[e] & {CORES{arm_row[a][e]}});
+      end
+      channel = arm_entry[a][0] ^ arm_core[a][0];
+      index   = arm_core[a][CORE_W-1:1];
+      held    = (next_valid[channel] && next_entry[channel] == arm_entry[a] && next_bits[channel][index])
+             || (row_busy[channel] && row_entry[channel] == arm_entry[a] && row_bits[channel][index]);
+      issuing = issue[channel] && work_entry[channel] == arm_entry[a] && work_low[channel][index];
+      arm_pending[a] = (row[arm_core[a]] || held) && !issuing;
+    end
+  end
+
+  assign arm_new = arm_valid & ~arm_pending;
+
+  // Several arms of one pair count once. The FILLPEND arms take the count
+  // first and the HIT arm last, because hit_event settles late in the cycle.
+  logic same_fill;
+  logic same_hit [2];
+
+  assign same_fill   = arm_entry[1] == arm_entry[2] && arm_core[1] == arm_core[2];
+  assign same_hit[0] = arm_entry[0] == arm_entry[1] && arm_core[0] == arm_core[1];
+  assign same_hit[1] = arm_entry[0] == arm_entry[2] && arm_core[0] == arm_core[2];
+
+  assign fill_arm_count[0] = arm_new[1];
+  assign fill_arm_count[1] = arm_new[2] && !(arm_valid[1] && same_fill);
+  assign hit_arm_count     = arm_new[0]
+                          && !(arm_valid[1] && same_hit[0])
+                          && !(arm_valid[2] && same_hit[1]);
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int a = 0; a < 3; a++) begin
+        assert (!(arm_valid[a] && !(|(arm_row[a] & allocated))));
+      end
+    end
+  end
+
+endmodule
