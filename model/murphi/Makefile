@@ -12,8 +12,9 @@ BUILD   ?= $(abspath ../../build/model)
 # Runs
 # ----------------------------------------------------------------------------
 # Each run names its model, the constants it overrides and what it must give:
-# "pass", or the text of the property that must fail. Full runs use four
-# threads; failing runs use one so that their counterexample repeats exactly.
+# "pass", or the text of the property that must fail. The two full runs use
+# four threads one after the other. Every other run uses one thread, so that
+# a counterexample repeats exactly, and four of them run side by side.
 
 # design as specified
 messages.model                  := messages
@@ -123,12 +124,14 @@ pipeline-evict.model            := pipeline
 pipeline-evict.set              := EVICT_AFTER_LOOKUPS=false DRAIN_CHECK=false
 pipeline-evict.expect           := the LLC holds the line only while the engine does not
 pipeline-stall.model            := pipeline
-pipeline-stall.set              := STALL_ENDS_REQUEST=false
+pipeline-stall.set              := STALL_ENDS_REQUEST=false DRAIN_CYCLES=60
 pipeline-stall.expect           := the entry frees once traffic stops
 
-PASS_RUNS := messages messages-r6 messages-r5 messages-dirty-hit \
-             pipeline pipeline-r6 pipeline-r6-cycle pipeline-r5 \
-             pipeline-dirty-hit pipeline-arm-issue
+FULL_RUNS := messages pipeline
+
+SEQUENCE_RUNS := messages-r6 messages-r5 messages-dirty-hit \
+                 pipeline-r6 pipeline-r6-cycle pipeline-r5 \
+                 pipeline-dirty-hit pipeline-arm-issue
 
 FAIL_RUNS := messages-r6-old messages-r5-old messages-dirty-kept \
              pipeline-r6-old pipeline-r6-cycle-old pipeline-r6-cycle-twice \
@@ -139,25 +142,31 @@ FAIL_RUNS := messages-r6-old messages-r5-old messages-dirty-kept \
              pipeline-d-kept pipeline-no-w pipeline-final pipeline-dirty-bypass \
              pipeline-fillpend-fill pipeline-evict pipeline-stall
 
-$(foreach run,$(PASS_RUNS),$(eval $(run).threads := 4))
-$(foreach run,$(FAIL_RUNS),$(eval $(run).threads := 1))
+CHECK_RUNS := $(SEQUENCE_RUNS) $(FAIL_RUNS)
+
+$(foreach run,$(FULL_RUNS),$(eval $(run).threads := 4))
+$(foreach run,$(CHECK_RUNS),$(eval $(run).threads := 1))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all pass fail summary clean tools
+.PHONY: all full checks summary clean tools
 .SECONDEXPANSION:
 
-all: pass fail summary
+all:
+	@$(MAKE) --no-print-directory -j1 full
+	@$(MAKE) --no-print-directory -j4 checks
+	@$(MAKE) --no-print-directory summary
 
-pass: $(PASS_RUNS:%=$(BUILD)/%.result)
+full: $(FULL_RUNS:%=$(BUILD)/%.result)
 
-fail: $(FAIL_RUNS:%=$(BUILD)/%.result)
+checks: $(CHECK_RUNS:%=$(BUILD)/%.result)
 
-summary: pass fail
+summary: full checks
+	@$(RUMUR) --version
 	@printf '%-26s %-8s %12s %9s\n' run verdict states seconds
-	@cat $(PASS_RUNS:%=$(BUILD)/%.result) $(FAIL_RUNS:%=$(BUILD)/%.result)
+	@cat $(FULL_RUNS:%=$(BUILD)/%.result) $(CHECK_RUNS:%=$(BUILD)/%.result)
 
 tools:
 	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (apt-get install rumur)" >&2; exit 1; }
@@ -187,7 +196,7 @@ $(BUILD)/%.result: $$($$*.model).m Makefile | tools $(BUILD)
 	if [ $$status -eq 124 ]; then echo "$*: exceeded $(LIMIT) s" >&2; exit 1; fi; \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9][0-9]*\) states, .*/\1/p' $$work.log); \
 	if [ -z "$$states" ]; then echo "$*: no state count in $$work.log" >&2; exit 1; fi; \
-	if [ "$($*.expect)" = pass ]; then \
+	if [ '$($*.expect)' = pass ]; then \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $$work.log; then \
 	    echo "$*: expected to pass, see $$work.log" >&2; exit 1; \
 	  fi; \

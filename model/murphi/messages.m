@@ -10,8 +10,8 @@ const
   RESPONSE_MAX:         2;
   MW_DEPTH:             2;
 
-  -- Design switches. Every one is true in the design; the Makefile turns
-  -- each off in a copy to show the check that catches it.
+  -- Design switches, all true in the design. The Makefile turns each off in
+  -- a copy to show the check that catches it.
   FILLPEND_DECREMENTS:  true;
   W_HOLDS_FREE:         true;
   D_CLEAR_ON_HIT:       true;
@@ -19,7 +19,8 @@ const
   MW_IN_ORDER:          true;
   STALL_ENDS_REQUEST:   true;
 
-  -- Directed sequences: 0 explores freely, 1 R6, 2 R5, 3 D kept after a HIT
+  -- Directed sequences: 0 explores freely, 1 R6, 2 R5, 3 S1 (D kept after a
+  -- HIT)
   SCENARIO:             0;
   SCRIPT_MAX:           40;
 
@@ -282,9 +283,8 @@ begin
   endif;
 end;
 
--- The first form frees on N = 0, W = 0 and no write outstanding. Without
--- W_HOLDS_FREE it is the plan's earlier rule: free at the acceptance of a
--- memory write once N is 0.
+-- Without W_HOLDS_FREE the entry frees at the acceptance of a memory write
+-- once N is 0, the rule that design review finding R5 replaced.
 procedure TryFree(e: EntryId; accepted: boolean);
 begin
   if entry[e].live & entry[e].count = 0 & entry[e].writes = 0 then
@@ -452,9 +452,9 @@ endruleset;
 -- LLC
 -- ============================================================================
 
--- The LLC's own coherence is abstracted: it grants from what the cores hold
--- and recalls atomically. Its core-valid bits are only ever added while it
--- holds the line, so they may be stale at eviction.
+-- The LLC's own coherence is abstracted. It grants from what the cores hold
+-- and recalls in one step. Its core-valid bits are only added while it holds
+-- the line, so they may be stale at eviction.
 ruleset c: CoreId do
   rule "LLC grants a fill"
     (SCENARIO = 0 | Allow(A_GRANT, c, 0, 0)) &
@@ -631,6 +631,8 @@ ruleset e: EntryId; c: CoreId; k: Kind do
       entry[e].count := entry[e].count - 1;
     case FILLPEND:
       response[e][c].fillpend := response[e][c].fillpend - 1;
+      -- Without FILLPEND_DECREMENTS a FILLPEND keeps N and only sets the
+      -- bit, the rule that design review finding R6 replaced.
       if FILLPEND_DECREMENTS then
         entry[e].count := entry[e].count - 1;
         Arm(e, c);

@@ -13,8 +13,8 @@ const
   DRAIN_CYCLES:         15;
   DRAIN_CHECK:          true;
 
-  -- Design switches. Every one is true in the design as modelled; the
-  -- Makefile turns each off in a copy to show the check that catches it.
+  -- Design switches, all true in the design as modelled. The Makefile turns
+  -- each off in a copy to show the check that catches it.
   FILLPEND_DECREMENTS:  true;
   ARMS_COUNT_ONCE:      true;
   ARM_SEES_ISSUE:       true;
@@ -27,7 +27,7 @@ const
   EVICT_AFTER_LOOKUPS:  true;
 
   -- Directed sequences: 0 explores freely, 1 R6, 2 R6 in one cycle, 3 R5,
-  -- 4 D kept after a HIT, 5 arm in the cycle of the snoop issue
+  -- 4 S1 (D kept after a HIT), 5 S3 (arm in the cycle of the snoop issue)
   SCENARIO:             0;
   SCRIPT_MAX:           60;
 
@@ -40,6 +40,18 @@ const
   A_DROP:               6;
   A_ARRIVE:             7;
   A_TICK:               8;
+
+  -- clock-edge inputs in a script step
+  I_LOOKUP0:            1;
+  I_LOOKUP1:            2;
+  I_EVICT:              3;
+  I_ISSUE0:             6;
+  I_ISSUE1:             12;
+  I_TAKE0:              24;
+  I_TAKE1:              48;
+  I_ALLOC:              96;
+  I_MW_READ:            192;
+  I_MW_READY:           384;
 
 type
   CoreId:     0..1;
@@ -157,23 +169,23 @@ begin
 end;
 
 -- Inputs of one clock edge, packed into one number.
-function Tick(lookup: 0..2; evict: boolean; issue0: boolean; issue1: boolean;
-              take0: boolean; take1: boolean; alloc: boolean;
-              mwRead: boolean; mwReady: boolean): StepCode;
+function Inputs(lookup: 0..2; evict: boolean; issue0: boolean; issue1: boolean;
+                take0: boolean; take1: boolean; alloc: boolean;
+                mwRead: boolean; mwReady: boolean): 0..767;
 begin
-  return Code(A_TICK, 0,
-              lookup + 3 * Bit(evict) + 6 * Bit(issue0) + 12 * Bit(issue1) +
-              24 * Bit(take0) + 48 * Bit(take1) + 96 * Bit(alloc) +
-              192 * Bit(mwRead) + 384 * Bit(mwReady));
+  return lookup + I_EVICT * Bit(evict) + I_ISSUE0 * Bit(issue0) +
+         I_ISSUE1 * Bit(issue1) + I_TAKE0 * Bit(take0) + I_TAKE1 * Bit(take1) +
+         I_ALLOC * Bit(alloc) + I_MW_READ * Bit(mwRead) + I_MW_READY * Bit(mwReady);
 end;
 
-function Idle(): StepCode;
+function Tick(inputs: 0..767): StepCode;
 begin
-  return Tick(0, false, false, false, false, false, false, false, false);
+  return Code(A_TICK, 0, inputs);
 end;
 
--- Core 0 modified, core 1 on a stale core-valid bit; victim written and
--- both snoops issued. Shared by every sequence but R5.
+-- Core 0 modified and core 1 on a stale core-valid bit. The victim is
+-- written, both snoops issue and core 0's DIRTY is written while core 1
+-- asks for the line again. Every sequence but R5 starts this way.
 function Prologue(n: 0..SCRIPT_MAX): StepCode;
 begin
   switch n
@@ -185,12 +197,12 @@ begin
   case 5:  return Code(A_GRANT,   0, 0);
   case 6:  return Code(A_FILL,    0, 0);
   case 7:  return Code(A_WRITE,   0, 0);
-  case 8:  return Tick(0, true,  false, false, false, false, false, false, false);
-  case 9:  return Tick(0, false, false, false, false, false, true,  false, false);
-  case 10: return Tick(0, false, true,  true,  false, false, false, false, false);
+  case 8:  return Tick(I_EVICT);
+  case 9:  return Tick(I_ALLOC);
+  case 10: return Tick(I_ISSUE0 + I_ISSUE1);
   case 11: return Code(A_ARRIVE,  0, 0);
   case 12: return Code(A_REQUEST, 1, 1);
-  case 13: return Tick(0, false, false, false, true,  false, false, false, false);
+  case 13: return Tick(I_TAKE0);
   else     return 0;
   endswitch;
 end;
@@ -202,24 +214,24 @@ begin
     return Prologue(n);
   endif;
   switch n
-  case 14: return Tick(2, false, false, false, false, false, false, false, false);
-  case 15: return Idle();
-  case 16: return Idle();
+  case 14: return Tick(I_LOOKUP1);
+  case 15: return Tick(0);
+  case 16: return Tick(0);
   case 17: return Code(A_ARRIVE,  1, 1);
-  case 18: return Tick(0, false, false, false, false, true,  false, false, false);
-  case 19: return Tick(0, false, false, false, false, false, false, true,  false);
-  case 20: return Idle();
-  case 21: return Idle();
+  case 18: return Tick(I_TAKE1);
+  case 19: return Tick(I_MW_READ);
+  case 20: return Tick(0);
+  case 21: return Tick(0);
   case 22: return Code(A_FILL,    1, 0);
-  case 23: return Tick(0, false, false, true,  false, false, false, false, false);
+  case 23: return Tick(I_ISSUE1);
   case 24: return Code(A_ARRIVE,  1, 0);
-  case 25: return Tick(0, false, false, false, true,  false, false, false, false);
-  case 26: return Tick(0, false, false, false, false, false, false, true,  true);
-  case 27: return Idle();
-  case 28: return Idle();
-  case 29: return Idle();
-  case 30: return Idle();
-  case 31: return Tick(0, false, false, false, false, false, false, false, true);
+  case 25: return Tick(I_TAKE0);
+  case 26: return Tick(I_MW_READ + I_MW_READY);
+  case 27: return Tick(0);
+  case 28: return Tick(0);
+  case 29: return Tick(0);
+  case 30: return Tick(0);
+  case 31: return Tick(I_MW_READY);
   else     return 0;
   endswitch;
 end;
@@ -232,24 +244,24 @@ begin
   endif;
   switch n
   case 14: return Code(A_ARRIVE,  1, 1);
-  case 15: return Tick(2, false, false, false, false, false, false, false, false);
-  case 16: return Idle();
-  case 17: return Tick(0, false, false, false, false, true,  false, false, false);
-  case 18: return Tick(0, false, false, false, false, false, false, true,  false);
-  case 19: return Idle();
-  case 20: return Idle();
-  case 21: return Idle();
-  case 22: return Idle();
+  case 15: return Tick(I_LOOKUP1);
+  case 16: return Tick(0);
+  case 17: return Tick(I_TAKE1);
+  case 18: return Tick(I_MW_READ);
+  case 19: return Tick(0);
+  case 20: return Tick(0);
+  case 21: return Tick(0);
+  case 22: return Tick(0);
   case 23: return Code(A_FILL,    1, 0);
-  case 24: return Tick(0, false, false, true,  false, false, false, false, true);
+  case 24: return Tick(I_ISSUE1 + I_MW_READY);
   case 25: return Code(A_ARRIVE,  1, 0);
-  case 26: return Tick(0, false, false, false, true,  false, false, false, false);
-  case 27: return Tick(0, false, false, false, false, false, false, true,  false);
-  case 28: return Idle();
-  case 29: return Idle();
-  case 30: return Idle();
-  case 31: return Idle();
-  case 32: return Tick(0, false, false, false, false, false, false, false, true);
+  case 26: return Tick(I_TAKE0);
+  case 27: return Tick(I_MW_READ);
+  case 28: return Tick(0);
+  case 29: return Tick(0);
+  case 30: return Tick(0);
+  case 31: return Tick(0);
+  case 32: return Tick(I_MW_READY);
   else     return 0;
   endswitch;
 end;
@@ -261,32 +273,32 @@ begin
   case 0:  return Code(A_REQUEST, 0, 0);
   case 1:  return Code(A_GRANT,   0, 0);
   case 2:  return Code(A_FILL,    0, 0);
-  case 3:  return Tick(0, true,  false, false, false, false, false, false, false);
-  case 4:  return Tick(0, false, false, false, false, false, true,  false, false);
-  case 5:  return Tick(0, false, true,  false, false, false, false, false, false);
+  case 3:  return Tick(I_EVICT);
+  case 4:  return Tick(I_ALLOC);
+  case 5:  return Tick(I_ISSUE0);
   case 6:  return Code(A_ARRIVE,  0, 0);
-  case 7:  return Tick(0, false, false, false, true,  false, false, false, false);
-  case 8:  return Tick(0, false, false, false, false, false, false, true,  false);
+  case 7:  return Tick(I_TAKE0);
+  case 8:  return Tick(I_MW_READ);
   case 9:  return Code(A_REQUEST, 1, 1);
-  case 10: return Tick(2, false, false, false, false, false, false, false, false);
-  case 11: return Idle();
-  case 12: return Idle();
-  case 13: return Idle();
-  case 14: return Idle();
-  case 15: return Idle();
-  case 16: return Idle();
+  case 10: return Tick(I_LOOKUP1);
+  case 11: return Tick(0);
+  case 12: return Tick(0);
+  case 13: return Tick(0);
+  case 14: return Tick(0);
+  case 15: return Tick(0);
+  case 16: return Tick(0);
   case 17: return Code(A_FILL,    1, 0);
   case 18: return Code(A_WRITE,   1, 0);
-  case 19: return Tick(0, false, false, true,  false, false, false, false, false);
+  case 19: return Tick(I_ISSUE1);
   case 20: return Code(A_ARRIVE,  1, 0);
-  case 21: return Tick(0, false, false, false, true,  false, false, false, false);
-  case 22: return Tick(0, false, false, false, false, false, false, false, true);
-  case 23: return Tick(0, false, false, false, false, false, false, true,  false);
-  case 24: return Idle();
-  case 25: return Idle();
-  case 26: return Idle();
-  case 27: return Idle();
-  case 28: return Tick(0, false, false, false, false, false, false, false, true);
+  case 21: return Tick(I_TAKE0);
+  case 22: return Tick(I_MW_READY);
+  case 23: return Tick(I_MW_READ);
+  case 24: return Tick(0);
+  case 25: return Tick(0);
+  case 26: return Tick(0);
+  case 27: return Tick(0);
+  case 28: return Tick(I_MW_READY);
   else     return 0;
   endswitch;
 end;
@@ -298,34 +310,34 @@ begin
     return Prologue(n);
   endif;
   switch n
-  case 14: return Tick(2, false, false, false, false, false, false, false, false);
-  case 15: return Idle();
-  case 16: return Idle();
-  case 17: return Idle();
-  case 18: return Idle();
-  case 19: return Idle();
-  case 20: return Idle();
+  case 14: return Tick(I_LOOKUP1);
+  case 15: return Tick(0);
+  case 16: return Tick(0);
+  case 17: return Tick(0);
+  case 18: return Tick(0);
+  case 19: return Tick(0);
+  case 20: return Tick(0);
   case 21: return Code(A_FILL,    1, 0);
   case 22: return Code(A_WRITE,   1, 0);
   case 23: return Code(A_REQUEST, 0, 1);
-  case 24: return Tick(1, false, false, false, false, false, false, false, false);
-  case 25: return Idle();
-  case 26: return Idle();
-  case 27: return Idle();
+  case 24: return Tick(I_LOOKUP0);
+  case 25: return Tick(0);
+  case 26: return Tick(0);
+  case 27: return Tick(0);
   case 28: return Code(A_ARRIVE,  1, 1);
-  case 29: return Tick(0, false, false, false, false, true,  false, false, false);
-  case 30: return Tick(0, false, false, true,  false, false, false, true,  false);
+  case 29: return Tick(I_TAKE1);
+  case 30: return Tick(I_ISSUE1 + I_MW_READ);
   case 31: return Code(A_ARRIVE,  1, 0);
-  case 32: return Tick(0, false, false, false, true,  false, false, false, false);
-  case 33: return Idle();
-  case 34: return Idle();
-  case 35: return Idle();
-  case 36: return Tick(0, false, false, false, false, false, false, true,  true);
-  case 37: return Idle();
-  case 38: return Idle();
-  case 39: return Idle();
-  case 40: return Idle();
-  case 41: return Tick(0, false, false, false, false, false, false, false, true);
+  case 32: return Tick(I_TAKE0);
+  case 33: return Tick(0);
+  case 34: return Tick(0);
+  case 35: return Tick(0);
+  case 36: return Tick(I_MW_READ + I_MW_READY);
+  case 37: return Tick(0);
+  case 38: return Tick(0);
+  case 39: return Tick(0);
+  case 40: return Tick(0);
+  case 41: return Tick(I_MW_READY);
   else     return 0;
   endswitch;
 end;
@@ -337,21 +349,21 @@ begin
     return ScriptR6(n);
   endif;
   switch n
-  case 18: return Tick(0, false, false, true,  false, true,  false, false, false);
+  case 18: return Tick(I_ISSUE1 + I_TAKE1);
   case 19: return Code(A_ARRIVE,  1, 1);
-  case 20: return Tick(0, false, false, false, false, true,  false, true,  false);
-  case 21: return Idle();
-  case 22: return Idle();
+  case 20: return Tick(I_TAKE1 + I_MW_READ);
+  case 21: return Tick(0);
+  case 22: return Tick(0);
   case 23: return Code(A_FILL,    1, 0);
-  case 24: return Tick(0, false, false, true,  false, false, false, false, false);
+  case 24: return Tick(I_ISSUE1);
   case 25: return Code(A_ARRIVE,  1, 0);
-  case 26: return Tick(0, false, false, false, true,  false, false, false, false);
-  case 27: return Tick(0, false, false, false, false, false, false, true,  true);
-  case 28: return Idle();
-  case 29: return Idle();
-  case 30: return Idle();
-  case 31: return Idle();
-  case 32: return Tick(0, false, false, false, false, false, false, false, true);
+  case 26: return Tick(I_TAKE0);
+  case 27: return Tick(I_MW_READ + I_MW_READY);
+  case 28: return Tick(0);
+  case 29: return Tick(0);
+  case 30: return Tick(0);
+  case 31: return Tick(0);
+  case 32: return Tick(I_MW_READY);
   else     return 0;
   endswitch;
 end;
@@ -577,8 +589,8 @@ begin
   endif;
 
   -- The specified resolve reads N after this cycle's decrements and D after
-  -- this cycle's DIRTY write. The model resolves ahead of the DIRTY write
-  -- and counts this cycle's FILLPEND arms; see the switches.
+  -- this cycle's DIRTY write. The model resolves ahead of the DIRTY write and
+  -- counts this cycle's FILLPEND arms, and two switches give the stated form.
   n := entry.count - Decrements(take0, take1, !RESOLVE_BEFORE_DIRTY);
   if FINAL_AFTER_ARMS & FILLPEND_DECREMENTS then
     for c: CoreId do
@@ -857,28 +869,28 @@ begin
 end;
 
 procedure Clock(lookup: 0..2; evict: boolean; issue0: boolean; issue1: boolean;
-                    take0: boolean; take1: boolean; alloc: boolean; mwRead: boolean;
-                    mwReady: boolean);
-var hit:        boolean;
-    result:     Answer;
-    dirtyWrite: boolean;
-    dirtyData:  Version;
-    decrement:  0..2;
-    increment:  0..7;
-    arms:       0..3;
-    nextCount:  0..15;
-    nextW:      boolean;
-    nextWrites: 0..WRITE_MAX+1;
-    accepted:   boolean;
-    freeing:    boolean;
-    hitData:    HitRegister;
-    forward:    HitRegister;
-    beat:       BeatRegister;
-    holders:    Count;
-    c:          CoreId;
-    matchIntake: boolean;
-    matchEntry: boolean;
-    oldPending: boolean;
+                take0: boolean; take1: boolean; alloc: boolean; mwRead: boolean;
+                mwReady: boolean);
+var matchIntake: boolean;
+    matchEntry:  boolean;
+    hit:         boolean;
+    result:      Answer;
+    dirtyWrite:  boolean;
+    dirtyData:   Version;
+    decrement:   0..2;
+    increment:   0..7;
+    arms:        0..3;
+    oldPending:  boolean;
+    nextCount:   0..15;
+    nextW:       boolean;
+    nextWrites:  0..WRITE_MAX+1;
+    accepted:    boolean;
+    freeing:     boolean;
+    hitData:     HitRegister;
+    forward:     HitRegister;
+    beat:        BeatRegister;
+    holders:     Count;
+    c:           CoreId;
 begin
   -- cycle 1 compare sees the tags and the intake queue of this cycle
   matchIntake := intake.valid;
@@ -911,7 +923,8 @@ begin
   increment := 0;
   if entry.live then
     for cc: CoreId do
-      -- The plan's earlier FILLPEND rule kept N and only set the bit.
+      -- Without FILLPEND_DECREMENTS a FILLPEND keeps N and only sets the
+      -- bit, the rule that design review finding R6 replaced.
       oldPending := !FILLPEND_DECREMENTS & FillpendArms(cc, take0, take1) > 0;
       arms := 0;
       if FILLPEND_DECREMENTS then
@@ -1128,7 +1141,7 @@ ruleset lookup: 0..2; evict: boolean; alloc: boolean do
   rule "clock edge, no live entry"
     !entry.live &
     (SCENARIO = 0 |
-     Allow(Tick(lookup, evict, false, false, false, false, alloc, false, false))) &
+     Allow(Tick(Inputs(lookup, evict, false, false, false, false, alloc, false, false)))) &
     ClockLegal(lookup, evict, false, false, false, false, alloc, false, false)
   ==>
   begin
@@ -1142,7 +1155,7 @@ ruleset lookup: 0..2; issue0: boolean; issue1: boolean; take0: boolean;
   rule "clock edge, live entry"
     entry.live &
     (SCENARIO = 0 |
-     Allow(Tick(lookup, false, issue0, issue1, take0, take1, false, mwRead, mwReady))) &
+     Allow(Tick(Inputs(lookup, false, issue0, issue1, take0, take1, false, mwRead, mwReady)))) &
     ClockLegal(lookup, false, issue0, issue1, take0, take1, false, mwRead, mwReady)
   ==>
   begin
