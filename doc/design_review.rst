@@ -12,8 +12,10 @@ and power plans, and the design's own hazards. Each entry below gives a failing 
 the fix that now stands in the Nsanje-BIE Specification or the reason for none, and the test or run
 that covers it. The covering bench runs are named by their plusargs.
 
-Every covering run, model, assertion and flow check is planned, and none has run yet. The Status
-column records this for each entry and changes as the runs are made.
+The two protocol models have run and pass, as the Nsanje-BIE Protocol Model Findings record. Every
+other covering run, assertion and flow check is planned and has not run yet. The Status column
+records this for each entry, for the models and the bench apart where a row names both, and changes
+as the runs are made.
 
 
 1. Findings of the plan review
@@ -21,102 +23,115 @@ column records this for each entry and changes as the runs are made.
 
 The review of the plan gave the thirteen findings below.
 
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                     | Status   |
-+======+==========================================+===========+========================================+================================+==========+
-| R1   | With two response credits per channel    | serious   | RSP_DEPTH = 4 per channel, covering    | ``+test=workload``, with the   | planned  |
-|      | and a credit loop of three cycles or     |           | the credit loop and one cycle of a     | mesh model returning credits   |          |
-|      | more, a channel carries 0.67 responses a |           | DIRTY response waiting for the write   | after a realistic delay,       |          |
-|      | cycle against the 0.75 that three cores  |           | port (Nsanje-BIE Specification,        | FIGURE victims_per_kcycle at   |          |
-|      | in every two cycles need. Once the       |           | section 9.3).                          | least 500.                     |          |
-|      | entries fill, intake falls to about 0.44 |           |                                        |                                |          |
-|      | victims a cycle.                         |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R2   | A registered ``mw_ready`` lets a beat    | serious   | ``mw_ready`` loads the output register | ``+test=dirty_burst``          | planned  |
-|      | leave only every other cycle, the bare   |           | directly. A four-beat queue feeds it,  | (``mw_ready`` low in bursts    |          |
-|      | rate of the workload, and one skid       |           | and a memory-write read is issued only | under load, no beat lost,      |          |
-|      | register cannot hold the beats already   |           | against a free slot, counting reads in | doubled or reordered),         |          |
-|      | in the read pipeline when ``mw_ready``   |           | flight.                                | ``+test=buffer_full``.         |          |
-|      | falls.                                   |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R3   | One intake register behind a registered  | serious   | A two-slot intake queue, with          | ``+test=workload``, FIGURE     | planned  |
-|      | ready takes a victim every other cycle   |           | ``vic_ready`` following its count.     | victims_per_kcycle at least    |          |
-|      | at best, and each DIRTY write that wins  |           |                                        | 500.                           |          |
-|      | the write port costs a cycle that is     |           |                                        |                                |          |
-|      | never made up, about 0.43 victims a      |           |                                        |                                |          |
-|      | cycle in all.                            |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R4   | A victim taken but not yet written is    | serious   | Lookups compare both intake slots as   | ``+test=lookup_sweep`` (a      | planned  |
-|      | invisible to lookups. A lookup of its    |           | well and answer STALL on a match,      | lookup of each victim's        |          |
-|      | address in those cycles answers MISS, or |           | ahead of any live entry. A tag is live | address in every cycle from    |          |
-|      | HITs an older entry of the address, and  |           | from the cycle after its line is       | handover to tag write), the    |          |
-|      | the LLC reads a stale line.              |           | written.                               | pipeline model.                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R5   | The free rule loses a rewritten dirty    | serious   | A write-needed flag W, set when N      | The message model,             | planned  |
-|      | line. A HIT adds a holder after the      |           | reaches 0 and by every DIRTY write and | ``+test=review`` (a HIT and a  |          |
-|      | first memory-write read, that core       |           | cleared by the memory-write read. The  | DIRTY answer after the first   |          |
-|      | answers DIRTY, and the acceptance of the |           | entry frees only with its last write   | memory-write read, with        |          |
-|      | first write frees the entry before the   |           | accepted, W clear and N at 0, in any   | ``mw_ready`` held low).        |          |
-|      | second write leaves.                     |           | order.                                 |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R6   | FILLPEND merged with the arm of a HIT    | serious   | Every response decrements N. A HIT and | The message model and the      | planned  |
-|      | leaves N one high. With cores 1 and 9    |           | a FILLPEND both arm the core, setting  | pipeline model (this sequence  |          |
-|      | holding the line, core 1 answers DIRTY,  |           | its P bit and incrementing N only when | and its same-cycle form),      |          |
-|      | core 9 HITs (N becomes 2), its old snoop |           | the bit is clear. Several arms of one  | ``+test=fill_race``.           |          |
-|      | returns FILLPEND with P[9] already set   |           | core in one cycle count once.          |                                |          |
-|      | (N stays 2), and one snoop then brings   |           |                                        |                                |          |
-|      | CLEAN. N sticks at 1, the entry never    |           |                                        |                                |          |
-|      | frees, and the next victim of the        |           |                                        |                                |          |
-|      | address blocks intake.                   |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R7   | A reset of the core domain alone breaks  | serious   | ``rst_n`` is the slice's core reset,   | ``+test=core_reset``           | planned  |
-|      | the credited ports. The snoop credit     |           | shared with the LLC pipeline and the   | (mid-traffic, with a lookup    |          |
-|      | count restarts while credits for earlier |           | mesh stop. Receivers grant after reset | and a victim in the first      |          |
-|      | snoops still return, buffered responses  |           | and senders start at zero, the ready   | cycle after the reset ends).   |          |
-|      | vanish without their credits, responses  |           | outputs stay low until the logic runs, |                                |          |
-|      | name reused entries, and a lookup in the |           | and a response naming a free entry is  |                                |          |
-|      | first cycle after reset meets logic      |           | dropped and counted.                   |                                |          |
-|      | still held.                              |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R8   | BIST can start while entries are live. A | serious   | A four-phase BIST request that either  | ``+test=reg_reset`` (register  | planned  |
-|      | register reset flips a toggle start,     |           | reset returns to idle. The core side   | reset alone in traffic and     |          |
-|      | March C- overwrites live lines with a    |           | starts only with intake closed and     | during a run),                 |          |
-|      | valid all-zero codeword, and memory      |           | every entry free, and lookups answer   | ``+test=regs_bist`` (request   |          |
-|      | writes carry zeros without an ECC error. |           | MISS during the run.                   | under traffic), assertion that |          |
-|      |                                          |           |                                        | a run is active only with no   |          |
-|      |                                          |           |                                        | live entry.                    |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R9   | M6 over the east column carries about    | serious   | One 576-bit select merges the two      | First global route congestion  | planned  |
-|      | 1,900 crossing wires (two response       |           | response buffers beside them, so a     | map over the columns, kept     |          |
-|      | buses, memory-write data, control)       |           | single response bus crosses. The       | with the run record.           |          |
-|      | against 1,640 usable tracks, 116% before |           | macros have 4 um gaps. The fallback is |                                |          |
-|      | any strap.                               |           | a band of facing macro pairs along the |                                |          |
-|      |                                          |           | north edge.                            |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by       | planned  |
-|      | about 71% of the east side's area in     |           | that both sides come near 52%, and the | region check at the first      |          |
-|      | cells and 32% of the west side's.        |           | split is set again from the first      | placement.                     |          |
-|      |                                          |           | synthesis.                             |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R11  | A macro fed through sparse M6 straps and | serious   | Each macro is fed from M6 straps in    | Grid-only drop run with the    | planned  |
-|      | the stock M5 grid drops about 48 mV at   |           | the gaps at both ends and from two M5  | macros at 36 mW, before        |          |
-|      | 1.25 times its 4 mW, against 21 mV for   |           | straps about 1.5 um wide per rail      | placement.                     |          |
-|      | the whole budget.                        |           | across it, which leaves M6 over the    |                                |          |
-|      |                                          |           | macros to signals.                     |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R12  | With VDD and VSS alternating on one 50   | serious   | Each rail has its own 50 um bump grid, | Grid-only drop run, then the   | planned  |
-|      | um grid, the bumps of each rail are 70.7 |           | VSS offset by 25 um in x and y. The    | sign-off drop check at the     |          |
-|      | um apart, and the macros alone drop      |           | drop is shared out by layer and        | virus power of                 |          |
-|      | about 3.7% at 1.25 times the virus       |           | checked on the grid alone before       | ``+test=virus``.               |          |
-|      | power.                                   |           | placement. M8 and M9 straps are wide   |                                |          |
-|      |                                          |           | and close.                             |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| R13  | A snoop created by a HIT leaves in cycle | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports | planned  |
-|      | 4, before the hit data leaves in cycle   |           | sustained target has no lookups, and a | the extra snoops per HIT under |          |
-|      | 6, so the core answers FILLPEND and is   |           | delay queue for HIT snoops would add a | workload traffic.              |          |
-|      | snooped again. Each HIT costs at least   |           | third way to arm a core and break the  |                                |          |
-|      | one extra snoop round trip.              |           | count of R6.                           |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
++======+==========================================+===========+========================================+==================================+=============+
+| R1   | With two response credits per channel    | serious   | RSP_DEPTH = 4 per channel, covering    | ``+test=workload``, with the     | planned     |
+|      | and a credit loop of three cycles or     |           | the credit loop and one cycle of a     | mesh model returning credits     |             |
+|      | more, a channel carries 0.67 responses a |           | DIRTY response waiting for the write   | after a realistic delay, FIGURE  |             |
+|      | cycle against the 0.75 that three cores  |           | port (Nsanje-BIE Specification,        | victims_per_kcycle at least 500. |             |
+|      | in every two cycles need. Once the       |           | section 9.3).                          |                                  |             |
+|      | entries fill, intake falls to about 0.44 |           |                                        |                                  |             |
+|      | victims a cycle.                         |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R2   | A registered ``mw_ready`` lets a beat    | serious   | ``mw_ready`` loads the output register | ``+test=dirty_burst``            | planned     |
+|      | leave only every other cycle, the bare   |           | directly. A four-beat queue feeds it,  | (``mw_ready`` low in bursts      |             |
+|      | rate of the workload, and one skid       |           | and a memory-write read is issued only | under load, no beat lost,        |             |
+|      | register cannot hold the beats already   |           | against a free slot, counting reads in | doubled or reordered),           |             |
+|      | in the read pipeline when ``mw_ready``   |           | flight.                                | ``+test=buffer_full``.           |             |
+|      | falls.                                   |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R3   | One intake register behind a registered  | serious   | A two-slot intake queue, with          | ``+test=workload``, FIGURE       | planned     |
+|      | ready takes a victim every other cycle   |           | ``vic_ready`` following its count.     | victims_per_kcycle at least 500. |             |
+|      | at best, and each DIRTY write that wins  |           |                                        |                                  |             |
+|      | the write port costs a cycle that is     |           |                                        |                                  |             |
+|      | never made up, about 0.43 victims a      |           |                                        |                                  |             |
+|      | cycle in all.                            |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R4   | A victim taken but not yet written is    | serious   | Lookups compare both intake slots as   | ``+test=lookup_sweep`` (a lookup | run, passes |
+|      | invisible to lookups. A lookup of its    |           | well and answer STALL on a match,      | of each victim's address in      | (models)    |
+|      | address in those cycles answers MISS, or |           | ahead of any live entry. A tag is live | every cycle from handover to tag |             |
+|      | HITs an older entry of the address, and  |           | from the cycle after its line is       | write), the pipeline model.      | planned     |
+|      | the LLC reads a stale line.              |           | written.                               |                                  | (bench)     |
+|      |                                          |           |                                        | The pipeline model includes the  |             |
+|      |                                          |           |                                        | intake STALL and passes. No      |             |
+|      |                                          |           |                                        | model run removes the rule.      |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R5   | The free rule loses a rewritten dirty    | serious   | A write-needed flag W, set when N      | The message model,               | run, passes |
+|      | line. A HIT adds a holder after the      |           | reaches 0 and by every DIRTY write and | ``+test=review`` (a HIT and a    | (models)    |
+|      | first memory-write read, that core       |           | cleared by the memory-write read. The  | DIRTY answer after the first     |             |
+|      | answers DIRTY, and the acceptance of the |           | entry frees only with its last write   | memory-write read, with          | planned     |
+|      | first write frees the entry before the   |           | accepted, W clear and N at 0, in any   | ``mw_ready`` held low).          | (bench)     |
+|      | second write leaves.                     |           | order.                                 |                                  |             |
+|      |                                          |           |                                        | Both models: without W the entry |             |
+|      |                                          |           |                                        | frees at the first acceptance    |             |
+|      |                                          |           |                                        | with the old version in memory.  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R6   | FILLPEND merged with the arm of a HIT    | serious   | Every response decrements N. A HIT and | The message model and the        | run, passes |
+|      | leaves N one high. With cores 1 and 9    |           | a FILLPEND both arm the core, setting  | pipeline model (this sequence    | (models)    |
+|      | holding the line, core 1 answers DIRTY,  |           | its P bit and incrementing N only when | and its same-cycle form),        |             |
+|      | core 9 HITs (N becomes 2), its old snoop |           | the bit is clear. Several arms of one  | ``+test=fill_race``.             | planned     |
+|      | returns FILLPEND with P[9] already set   |           | core in one cycle count once.          |                                  | (bench)     |
+|      | (N stays 2), and one snoop then brings   |           |                                        | Both models: the old rule leaves |             |
+|      | CLEAN. N sticks at 1, the entry never    |           |                                        | N at 2 with only the re-armed    |             |
+|      | frees, and the next victim of the        |           |                                        | core's P bit outstanding, and    |             |
+|      | address blocks intake.                   |           |                                        | the fixed rule frees the entry,  |             |
+|      |                                          |           |                                        | also in the same-cycle form.     |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R7   | A reset of the core domain alone breaks  | serious   | ``rst_n`` is the slice's core reset,   | ``+test=core_reset``             | planned     |
+|      | the credited ports. The snoop credit     |           | shared with the LLC pipeline and the   | (mid-traffic, with a lookup and  |             |
+|      | count restarts while credits for earlier |           | mesh stop. Receivers grant after reset | a victim in the first cycle      |             |
+|      | snoops still return, buffered responses  |           | and senders start at zero, the ready   | after the reset ends).           |             |
+|      | vanish without their credits, responses  |           | outputs stay low until the logic runs, |                                  |             |
+|      | name reused entries, and a lookup in the |           | and a response naming a free entry is  |                                  |             |
+|      | first cycle after reset meets logic      |           | dropped and counted.                   |                                  |             |
+|      | still held.                              |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R8   | BIST can start while entries are live. A | serious   | A four-phase BIST request that either  | ``+test=reg_reset`` (register    | planned     |
+|      | register reset flips a toggle start,     |           | reset returns to idle. The core side   | reset alone in traffic and       |             |
+|      | March C- overwrites live lines with a    |           | starts only with intake closed and     | during a run),                   |             |
+|      | valid all-zero codeword, and memory      |           | every entry free, and lookups answer   | ``+test=regs_bist`` (request     |             |
+|      | writes carry zeros without an ECC error. |           | MISS during the run.                   | under traffic), assertion that a |             |
+|      |                                          |           |                                        | run is active only with no live  |             |
+|      |                                          |           |                                        | entry.                           |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R9   | M6 over the east column carries about    | serious   | One 576-bit select merges the two      | First global route congestion    | planned     |
+|      | 1,900 crossing wires (two response       |           | response buffers beside them, so a     | map over the columns, kept with  |             |
+|      | buses, memory-write data, control)       |           | single response bus crosses. The       | the run record.                  |             |
+|      | against 1,640 usable tracks, 116% before |           | macros have 4 um gaps. The fallback is |                                  |             |
+|      | any strap.                               |           | a band of facing macro pairs along the |                                  |             |
+|      |                                          |           | north edge.                            |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by region  | planned     |
+|      | about 71% of the east side's area in     |           | that both sides come near 52%, and the | check at the first placement.    |             |
+|      | cells and 32% of the west side's.        |           | split is set again from the first      |                                  |             |
+|      |                                          |           | synthesis.                             |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R11  | A macro fed through sparse M6 straps and | serious   | Each macro is fed from M6 straps in    | Grid-only drop run with the      | planned     |
+|      | the stock M5 grid drops about 48 mV at   |           | the gaps at both ends and from two M5  | macros at 36 mW, before          |             |
+|      | 1.25 times its 4 mW, against 21 mV for   |           | straps about 1.5 um wide per rail      | placement.                       |             |
+|      | the whole budget.                        |           | across it, which leaves M6 over the    |                                  |             |
+|      |                                          |           | macros to signals.                     |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R12  | With VDD and VSS alternating on one 50   | serious   | Each rail has its own 50 um bump grid, | Grid-only drop run, then the     | planned     |
+|      | um grid, the bumps of each rail are 70.7 |           | VSS offset by 25 um in x and y. The    | sign-off drop check at the virus |             |
+|      | um apart, and the macros alone drop      |           | drop is shared out by layer and        | power of ``+test=virus``.        |             |
+|      | about 3.7% at 1.25 times the virus       |           | checked on the grid alone before       |                                  |             |
+|      | power.                                   |           | placement. M8 and M9 straps are wide   |                                  |             |
+|      |                                          |           | and close.                             |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| R13  | A snoop created by a HIT leaves in cycle | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | planned     |
+|      | 4, before the hit data leaves in cycle   |           | sustained target has no lookups, and a | the extra snoops per HIT under   |             |
+|      | 6, so the core answers FILLPEND and is   |           | delay queue for HIT snoops would add a | workload traffic.                |             |
+|      | snooped again. Each HIT costs at least   |           | third way to arm a core and break the  |                                  |             |
+|      | one extra snoop round trip.              |           | count of R6.                           |                                  |             |
+|      |                                          |           |                                        |                                  |             |
+|      |                                          |           | The pipeline model showed that this    |                                  |             |
+|      |                                          |           | needs a core with a committed fill to  |                                  |             |
+|      |                                          |           | answer FILLPEND also before the hit    |                                  |             |
+|      |                                          |           | data arrives (Nsanje-BIE Interface,    |                                  |             |
+|      |                                          |           | section 8.2).                          |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 
 
 2. Cases of the second review
@@ -125,50 +140,72 @@ The review of the plan gave the thirteen findings below.
 The second review of the plan gave the six cases below. Each was a fault of the plan as it then
 stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Interface.
 
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                     | Status   |
-+======+==========================================+===========+========================================+================================+==========+
-| S1   | D stays set after a HIT. Core 3 answered | serious   | A HIT clears D at the edge that ends   | The pipeline model,            | planned  |
-|      | DIRTY (D set, N at 0), core 5 HITs and   |           | its resolve cycle, and the next lookup | ``+test=review`` (two lookups  |          |
-|      | is armed, and core 7 then HITs with core |           | sees it. Later lookups STALL until N   | of one dirty line in           |          |
-|      | 3's data before core 5 has answered.     |           | is 0 or a new DIRTY response is        | consecutive cycles, the second |          |
-|      | Cores 5 and 7 both hold the line and a   |           | written.                               | answering STALL).              |          |
-|      | store can be lost.                       |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| S2   | The plan left open whether the LLC       | serious   | Integration rule: HIT data goes to the | The message model (the LLC     | planned  |
-|      | reinstalls a line after a HIT. If it     |           | requesting core only, and the LLC      | installs only after MISS),     |          |
-|      | does, a core's later DIRTY data is       |           | installs a line only after a lookup of | assertion in the testbench's   |          |
-|      | written and the entry freed while the    |           | it answered MISS (Nsanje-BIE           | LLC model that no victim is    |          |
-|      | LLC still answers reads from its stale   |           | Interface, section 8.1).               | handed over while its address  |          |
-|      | copy.                                    |           |                                        | is live or queued.             |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| S3   | A core armed in the cycle its snoop      | serious   | Whether the bit was clear is judged    | The pipeline model,            | planned  |
-|      | leaves. The issue clears the P bit and   |           | after this cycle's snoop issue. The    | ``+test=review`` (a HIT of a   |          |
-|      | the arm sets it again, but N does not    |           | bit stays set and N increments.        | core whose snoop leaves in the |          |
-|      | increment, so the first response takes N |           |                                        | resolve cycle).                |          |
-|      | to 0 and the entry can free with a snoop |           |                                        |                                |          |
-|      | still due. The second DIRTY answer is    |           |                                        |                                |          |
-|      | then dropped or lands in the next        |           |                                        |                                |          |
-|      | victim.                                  |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| S4   | Credits granted while the neighbour is   | serious   | Each receiver starts granting          | ``+test=core_reset`` (the mesh | planned  |
-|      | still in reset are lost for good. A      |           | CREDIT_START_DELAY = 16 cycles after   | model released up to 15 cycles |          |
-|      | release one cycle apart costs one of     |           | its own release, and neighbours'       | before and after the block),   |          |
-|      | four response credits, four cycles cost  |           | releases must differ by less than 16   | assertion that snoops never    |          |
-|      | all, and every snooped entry hangs.      |           | cycles.                                | exceed credits.                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| S5   | Clock insertion had no lower bound. A    | serious   | Insertion window of 250 ps to 350 ps,  | Insertion window check after   | planned  |
-|      | tree at 240 ps meets every target, yet   |           | measured as mean arrival at the        | clock tree synthesis, port     |          |
-|      | west outputs launched at 240 ps reach a  |           | registers at each corner, and the      | timing against the slice       |          |
-|      | slice register clocked at 350 ps about   |           | ``clk`` ports timed against an         | clock.                         |          |
-|      | 60 ps too early. Budgets counted from    |           | external clock at the slice's 350 ps   |                                |          |
-|      | the block's own mean arrival hide it, in |           | (Nsanje-BIE Specification, section     |                                |          |
-|      | all 32 copies.                           |           | 8.5).                                  |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
-| S6   | BIST can start with a victim still in    | serious   | The start waits until intake is        | ``+test=regs_bist`` (a victim  | planned  |
-|      | the intake queue. A victim taken in the  |           | closed, no transfer of the closing     | handed over in the closing     |          |
-|      | last cycle with ``vic_ready`` high waits |           | cycle is outside the queue, the queue  | cycle), assertion that a run   |          |
-|      | in the queue through the run while       |           | is empty and every entry is free.      | is active only with an empty   |          |
-|      | lookups answer MISS, and the LLC reads a |           |                                        | queue.                         |          |
-|      | stale line.                              |           |                                        |                                |          |
-+------+------------------------------------------+-----------+----------------------------------------+--------------------------------+----------+
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
++======+==========================================+===========+========================================+==================================+=============+
+| S1   | D stays set after a HIT. Core 3 answered | serious   | A HIT clears D at the edge that ends   | The pipeline model,              | run, passes |
+|      | DIRTY (D set, N at 0), core 5 HITs and   |           | its resolve cycle, and the next lookup | ``+test=review`` (two lookups of | (models)    |
+|      | is armed, and core 7 then HITs with core |           | sees it. Later lookups STALL until N   | one dirty line in consecutive    |             |
+|      | 3's data before core 5 has answered.     |           | is 0 or a new DIRTY response is        | cycles, the second answering     | planned     |
+|      | Cores 5 and 7 both hold the line and a   |           | written.                               | STALL).                          | (bench)     |
+|      | store can be lost.                       |           |                                        |                                  |             |
+|      |                                          |           | The models found that D must also be   | Both models: without the clear   |             |
+|      |                                          |           | cleared at allocation, because a D     | the second lookup HITs with the  |             |
+|      |                                          |           | left from the entry's previous use     | old line.                        |             |
+|      |                                          |           | gives a HIT before the modified copy   |                                  |             |
+|      |                                          |           | has answered (Nsanje-BIE               |                                  |             |
+|      |                                          |           | Specification, section 3.2).           |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| S2   | The plan left open whether the LLC       | serious   | Integration rule: HIT data goes to the | The message model (the LLC       | run, passes |
+|      | reinstalls a line after a HIT. If it     |           | requesting core only, and the LLC      | installs only after MISS), the   | (models)    |
+|      | does, a core's later DIRTY data is       |           | installs a line only after a lookup of | pipeline model (fails without    |             |
+|      | written and the entry freed while the    |           | it answered MISS (Nsanje-BIE           | the hand-over rule), assertion   | planned     |
+|      | LLC still answers reads from its stale   |           | Interface, section 8.1).               | in the testbench's LLC model     | (bench      |
+|      | copy.                                    |           |                                        | that no victim is handed over    | assertion)  |
+|      |                                          |           | The pipeline model found that this     | while its address is live or     |             |
+|      |                                          |           | rule alone is not enough. The LLC      | queued.                          |             |
+|      |                                          |           | installed the line a second time on    |                                  |             |
+|      |                                          |           | the MISS of a lookup requested before  |                                  |             |
+|      |                                          |           | it handed the line over again. The LLC |                                  |             |
+|      |                                          |           | now hands a line over only with none   |                                  |             |
+|      |                                          |           | of its lookups of the address in       |                                  |             |
+|      |                                          |           | flight, and a later MISS joins the     |                                  |             |
+|      |                                          |           | install (Nsanje-BIE Interface, section |                                  |             |
+|      |                                          |           | 8.1).                                  |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| S3   | A core armed in the cycle its snoop      | serious   | Whether the bit was clear is judged    | The pipeline model,              | run, passes |
+|      | leaves. The issue clears the P bit and   |           | after this cycle's snoop issue. The    | ``+test=review`` (a HIT of a     | (models)    |
+|      | the arm sets it again, but N does not    |           | bit stays set and N increments.        | core whose snoop leaves in the   |             |
+|      | increment, so the first response takes N |           |                                        | resolve cycle).                  | planned     |
+|      | to 0 and the entry can free with a snoop |           |                                        |                                  | (bench)     |
+|      | still due. The second DIRTY answer is    |           |                                        | Pipeline model: with the bit     |             |
+|      | then dropped or lands in the next        |           |                                        | judged before the issue, N is 1  |             |
+|      | victim.                                  |           |                                        | where the P bit and the new      |             |
+|      |                                          |           |                                        | snoop make 2, and the count      |             |
+|      |                                          |           |                                        | check fails.                     |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| S4   | Credits granted while the neighbour is   | serious   | Each receiver starts granting          | ``+test=core_reset`` (the mesh   | planned     |
+|      | still in reset are lost for good. A      |           | CREDIT_START_DELAY = 16 cycles after   | model released up to 15 cycles   |             |
+|      | release one cycle apart costs one of     |           | its own release, and neighbours'       | before and after the block),     |             |
+|      | four response credits, four cycles cost  |           | releases must differ by less than 16   | assertion that snoops never      |             |
+|      | all, and every snooped entry hangs.      |           | cycles.                                | exceed credits.                  |             |
+|      |                                          |           |                                        |                                  |             |
+|      |                                          |           |                                        | Not in the protocol models,      |             |
+|      |                                          |           |                                        | which leave out credits.         |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| S5   | Clock insertion had no lower bound. A    | serious   | Insertion window of 250 ps to 350 ps,  | Insertion window check after     | planned     |
+|      | tree at 240 ps meets every target, yet   |           | measured as mean arrival at the        | clock tree synthesis, port       |             |
+|      | west outputs launched at 240 ps reach a  |           | registers at each corner, and the      | timing against the slice clock.  |             |
+|      | slice register clocked at 350 ps about   |           | ``clk`` ports timed against an         |                                  |             |
+|      | 60 ps too early. Budgets counted from    |           | external clock at the slice's 350 ps   |                                  |             |
+|      | the block's own mean arrival hide it, in |           | (Nsanje-BIE Specification, section     |                                  |             |
+|      | all 32 copies.                           |           | 8.5).                                  |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| S6   | BIST can start with a victim still in    | serious   | The start waits until intake is        | ``+test=regs_bist`` (a victim    | planned     |
+|      | the intake queue. A victim taken in the  |           | closed, no transfer of the closing     | handed over in the closing       |             |
+|      | last cycle with ``vic_ready`` high waits |           | cycle is outside the queue, the queue  | cycle), assertion that a run is  |             |
+|      | in the queue through the run while       |           | is empty and every entry is free.      | active only with an empty queue. |             |
+|      | lookups answer MISS, and the LLC reads a |           |                                        |                                  |             |
+|      | stale line.                              |           |                                        | Not in the protocol models,      |             |
+|      |                                          |           |                                        | which leave out BIST.            |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+

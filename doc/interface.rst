@@ -167,9 +167,9 @@ t:
   when a victim is transferred in cycle t, and L is 1 when the queue head is written into the buffer
   in cycle t.
 
-``vic_valid`` reaches the ``vic_ready`` register through this one mux, which is the only logic it
-meets before a register. While the write port is free, ``vic_ready`` stays high and the block takes
-a victim each cycle.
+``vic_valid`` reaches the ``vic_ready`` register through the few gates that form A. Apart from the
+enable of the intake capture registers, this is the only logic it meets before a register. While
+the write port is free, ``vic_ready`` stays high and the block takes a victim each cycle.
 
 4.2 Lookup and hit return
 -------------------------
@@ -222,6 +222,8 @@ A beat is transferred in a cycle in which ``mw_valid`` and ``mw_ready`` are both
 accepted, and it can offer the next beat in the cycle after an acceptance. ``mw_ready`` may change
 in any cycle. Beats leave in the order of their memory-write reads. A line can be written more than
 once (Nsanje-BIE Specification, section 3.6), and the last write of a line carries its final data.
+An acceptance in cycle a is registered before the block uses it, so the entry of a line's last
+write frees at the edge that ends cycle a+1 at the earliest (section 7).
 
 4.5 Register port
 -----------------
@@ -241,7 +243,7 @@ cycles after ``reg_req``. A register of the register domain answers without a cr
 of the core domain is read or cleared across a four-phase crossing into ``clk`` (Nsanje-BIE
 Specification, section 6.1), which takes several more cycles. No fixed latency is promised, but
 every access is acknowledged, also while the core domain is in reset. The latency of each kind of
-access is measured in run test=regs_bist.
+access is to be measured in run test=regs_bist, which does not measure it yet.
 
 
 5. Registers
@@ -281,12 +283,21 @@ behave as follows.
   acknowledge of any earlier run has fallen, stays up until the acknowledge is seen, and START then
   returns to 0 by itself. A write of 0 drops the request and aborts a run in progress. A write of 1
   while START is 1 changes nothing.
+- The register side clears START, and so drops the request, when it sees the core domain in reset
+  (STATUS.CORE_UP at 0). A core reset therefore returns BIST to idle, and no new run starts until
+  START is written with 1 again. A write of 1 to START while STATUS.CORE_UP is 0 is ignored and
+  leaves BIST_RESULT as it was. A core reset shorter than about three ``reg_clk`` cycles may not
+  show in STATUS.CORE_UP. START and the request then stay as they were, and a request still up
+  starts a new run once the core logic runs again. This is a known limitation.
 - BIST_RESULT captures DONE and FAIL when the acknowledge is seen while the request is up. A run
   that passes reads DONE = 1 and FAIL = 0.
 - ECC_CE, ECC_UE and RSP_DROP are counts of 16 bits held in the ``clk`` domain, which saturate at
   0xFFFF (Nsanje-BIE Specification, sections 3.5 and 4.3). A read returns the count as sampled in
   the ``clk`` domain when the access crosses. While the core domain is in reset they read 0 and
   ignore writes.
+- ECC_UE counts a read when any of its words has an error that cannot be corrected. This is a word
+  with even overall parity and a non-zero syndrome, or a word with odd overall parity and a
+  syndrome of 72 to 127, which names no bit of the codeword. Such a word is passed unchanged.
 
 
 6. Resets at the ports
@@ -309,6 +320,8 @@ mesh stop has granted snoop credits. A lookup accepted in cycle R+1 answers MISS
 entries are free.
 
 While the core logic is in reset the register port keeps running, as section 5 and section 7 give.
+The register side clears BIST_CTRL.START when it sees the core domain in reset, so no BIST run
+starts after the reset until START is written again (section 5).
 
 6.2 Register reset
 ------------------
@@ -336,19 +349,23 @@ the table says so.
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Case                               | Outcome                                                                              |
 +====================================+======================================================================================+
-| Lookup against the last response   | A response applied in the resolve cycle (cycle 2) counts. A last CLEAN response      |
-| of its entry.                      | applied in cycle 2 gives HIT. A last DIRTY response written in cycle 2 gives STALL,  |
-|                                    | and a lookup resolving in cycle 3 or later gives HIT. A FILLPEND response re-arms    |
-|                                    | its core, so N stays above 0 and the answer is STALL. A response applied in cycle 3  |
-|                                    | or later is not seen.                                                                |
+| Lookup against the last response   | A response applied in the resolve cycle (cycle 2) counts as follows. A last CLEAN    |
+| of its entry.                      | response applied in cycle 2 gives HIT. A last DIRTY response written in cycle 2      |
+|                                    | gives STALL, and the next lookup, resolving in cycle 3 or later, finds D set and     |
+|                                    | gives HIT. A FILLPEND response applied in cycle 2 gives STALL while D is clear,      |
+|                                    | because it arms its core again. A response applied in cycle 3 or later is not seen.  |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Lookup against a victim in the     | STALL, ahead of any live entry of the address. A lookup accepted in the handover     |
 | intake queue.                      | cycle h or later sees the victim. One accepted in h-1 or earlier does not.           |
 +------------------------------------+--------------------------------------------------------------------------------------+
-| Lookup against an entry that       | MISS when the entry frees at E2 (its last memory write accepted in cycle 2) or       |
-| frees.                             | earlier, also when it is written again for another victim in cycle 2. No read of the |
-|                                    | row is issued. The write has been accepted, and the mesh stop orders it before the   |
-|                                    | LLC's read (section 8.2).                                                            |
+| Lookup against an entry that       | An entry frees at the earliest at the edge that ends the cycle after its last memory |
+| frees.                             | write is accepted. A lookup whose entry frees at E2 or earlier (its last write       |
+|                                    | accepted in cycle 1 or earlier) gives MISS, also when the entry is written again for |
+|                                    | another victim in cycle 2, and no read of the row is issued. The write has been      |
+|                                    | accepted, and the mesh stop orders it before the LLC's read (section 8.2). A lookup  |
+|                                    | that resolves before the cycle of the free, including the cycle of the acceptance,   |
+|                                    | finds the line live and final and gives HIT. Its arm keeps the entry live, the core  |
+|                                    | is snooped, and the line is written again after the core answers.                    |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Two lookups of one final line in   | The first gives HIT, clears D and arms its core. Any later lookup of the address,    |
 | consecutive cycles, or D after a   | from any core, gives STALL until N returns to 0 or a new DIRTY response is written.  |
@@ -370,9 +387,10 @@ the table says so.
 |                                    | waits until no DIRTY response is ready, and ``vic_ready`` falls when the queue is    |
 |                                    | full. Which channel goes first is free.                                              |
 +------------------------------------+--------------------------------------------------------------------------------------+
-| HIT read against a DIRTY write to  | The HIT read goes ahead and the DIRTY response waits a cycle. The write port serves  |
-| the same entry.                    | the other channel or the intake head meanwhile. A lookup that matches the entry and  |
-|                                    | answers STALL does not hold the DIRTY response back.                                 |
+| HIT read against a DIRTY write to  | The DIRTY response waits a cycle when the lookup in resolve matched its entry and D  |
+| the same entry.                    | is set, which makes that lookup a HIT. The write port serves the other channel or    |
+|                                    | the intake head meanwhile. A lookup that matches the entry while D is clear answers  |
+|                                    | STALL and does not hold the DIRTY response back.                                     |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | HIT read against a memory-write    | The HIT read goes ahead and the hit data stays in cycle 6. The memory-write read     |
 | read.                              | waits for a cycle without a HIT read and with a free queue slot.                     |
@@ -396,8 +414,9 @@ the table says so.
 | grant.                             | count of those it owes, so no credit is lost.                                        |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Register access while the core     | Acknowledged. The core-domain registers read 0 and ignore writes, the                |
-| domain is in reset.                | register-domain registers behave as usual, and STATUS.CORE_UP reads 0. An access     |
-|                                    | under way when the register side sees the reset begin is abandoned and reads 0.      |
+| domain is in reset.                | register-domain registers behave as usual, and STATUS.CORE_UP reads 0. A write of 1  |
+|                                    | to BIST_CTRL.START is ignored. An access under way when the register side sees the   |
+|                                    | reset begin is abandoned and reads 0.                                                |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Counter clear and counter event in | The clear acts first and the event is counted, so the counter reads 1.               |
 | one cycle.                         |                                                                                      |
@@ -412,6 +431,12 @@ the table says so.
 |                                    | stays low, and responses are dropped and counted. Intake reopens once the request    |
 |                                    | and the acknowledge have fallen.                                                     |
 +------------------------------------+--------------------------------------------------------------------------------------+
+| Core reset during a BIST run.      | The core side returns to idle with its acknowledge low, and the register side clears |
+|                                    | BIST_CTRL.START when STATUS.CORE_UP falls. BIST_RESULT shows no DONE, and no run     |
+|                                    | starts after the reset until START is written again. A core reset too short to show  |
+|                                    | in STATUS.CORE_UP leaves START up, and the run starts again once the core logic      |
+|                                    | runs.                                                                                |
++------------------------------------+--------------------------------------------------------------------------------------+
 
 
 8. Integration rules
@@ -424,6 +449,11 @@ the table says so.
 - HIT data is forwarded to the requesting core only. The LLC must not install a line whose lookup
   answered HIT or STALL, and may install it only after a lookup of that address has answered MISS.
   So the LLC never hands over a victim whose address is live or queued in the block.
+- The LLC hands a line over only when none of its lookups of that address is in flight (accepted and
+  not yet answered). A MISS that arrives after the LLC has installed the line joins that install
+  and does not install the line again. The install-after-MISS rule alone is not enough, because a
+  lookup requested before a later handover of the line could otherwise answer MISS after it and
+  install the line a second time.
 - After a STALL the LLC retries the lookup later. The block keeps no record of stalled lookups.
 
 8.2 Mesh stop and cores
@@ -431,6 +461,15 @@ the table says so.
 
 - A core answers each snoop exactly once, on either response channel, echoing ``snpK_entry`` and
   ``snpK_core`` in ``rspK_entry`` and ``rspK_core``.
+- A core answers FILLPEND only when a fill of the line is on its way to it. That is the case once
+  the LLC has answered its request with HIT (from the cycle in which the answer is on ``lkp_ans``),
+  or with MISS and serves the line to it, until the data has arrived. A request that got STALL is
+  not a fill in flight. A core that answered FILLPEND on a stale core-valid bit for a stalled
+  request would be snooped again without end, and the entry would never free.
+- A core with an outstanding request for the line must answer FILLPEND once the fill is committed
+  as above, also when the snoop arrives before the hit data. The snoop that a HIT arms can be on the
+  port in cycle 4, two cycles before the hit data (finding R13 of the Nsanje-BIE Design Review), and
+  a core that answered CLEAN would then receive a line that the block no longer tracks.
 - The mesh stop must order a memory write accepted on the memory-write port before any later read of
   the same address.
 - The mesh stop must keep memory writes to one address in the order in which they are accepted,

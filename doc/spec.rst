@@ -65,8 +65,8 @@ Cycle numbers count cycles of ``clk``. Cycle 0 of a transfer is the cycle in whi
 and accepted, and Ek is the rising edge that ends cycle k, so a register loaded at Ek is visible in
 cycle k+1. All outputs are driven from registers, and all inputs except ``mw_ready`` are captured in
 registers before any logic. The exceptions are an enable mux in front of a capture register and the
-mux by which ``vic_valid`` selects the next value of ``vic_ready`` (Nsanje-BIE Interface, section
-4.1).
+few gates by which ``vic_valid``, with ``vic_ready``, selects the next value of ``vic_ready``
+(Nsanje-BIE Interface, section 4.1).
 
 2.1 Lookup and HIT read
 -----------------------
@@ -199,8 +199,9 @@ a memory-write read. The memory-write read goes to the next entry with W set, ro
 entries. It is issued only when the queue has a free slot, counting the reads still in flight, and
 never to the entry written in the same cycle. Beats leave in the order of their reads. ``mw_addr``
 is the entry's tag, which stays valid because the entry cannot free before its last write is
-accepted. Acceptance (``mw_valid`` and ``mw_ready`` high) is reported to the collector in the same
-cycle. ``mw_ready`` drives the load of the output register directly, so a beat can leave each cycle
+accepted. Acceptance (``mw_valid`` and ``mw_ready`` high) in cycle a is registered at Ea and reaches
+the collector in cycle a+1, so the entry of the last write frees at E(a+1) at the earliest (section
+3.6). ``mw_ready`` drives the load of the output register directly, so a beat can leave each cycle
 while the queue holds one.
 
 Note that lookups which HIT in every cycle hold off memory writes. A HIT makes later lookups of its
@@ -225,7 +226,8 @@ live    1     The entry holds a victim. Set when the line is written, cleared
               when the entry frees.
 P       64    Pending snoops, one bit per core.
 N       8     Outstanding snoops, pending or in flight (at most 128).
-D       1     A DIRTY response has been written since the last HIT.
+D       1     A DIRTY response has been written since the allocation or the
+              last HIT.
 W       1     The line must be written to memory.
 writes  3     Memory-write reads issued and not yet accepted.
 ======  ====  ===============================================================
@@ -241,9 +243,11 @@ yet answered. The rules below keep it true.
    Interface, section 4.1, gives.
 2. The head takes the lowest-numbered free entry and requests the write port. In the cycle w in
    which the write is granted, the macros capture the line at Ew, and the tag, the live bit, P =
-   ``vic_cv`` and N = popcount(``vic_cv``) are loaded at Ew. The tag is live from cycle w+1, and the
-   head leaves the queue at Ew. A victim with an all-zero core-valid vector also gets W set at Ew,
-   because its N is 0 from the start.
+   ``vic_cv`` and N = popcount(``vic_cv``) are loaded at Ew and D is cleared. The tag is live from
+   cycle w+1, and the head leaves the queue at Ew. A victim with an all-zero core-valid vector also
+   gets W set at Ew, because its N is 0 from the start. D must be cleared here because a D left from
+   the entry's previous use would let a lookup HIT before the holder of the modified copy has
+   answered.
 3. The head does not request the port while a live entry holds its address, counting an entry
    written in the cycle before. When that entry frees at Et, the head can write in cycle t+1 at the
    earliest. The LLC never hands over a victim whose address is live (Nsanje-BIE Interface, section
@@ -275,12 +279,24 @@ that take effect at E2. The first line below that applies gives the answer.
 5. Entry e is final: HIT.
 6. Otherwise: STALL.
 
-Entry e is final when D is set, or when N is 0 after this cycle's updates. These updates are the
-responses of e applied in cycle 2 and the FILLPEND arms they bring, whose increment is judged after
-this cycle's snoop issue. A DIRTY response of e never counts toward the answer in the cycle in which
-it would be written, because a HIT read would then meet a write of the same row. When the answer is
-HIT, that DIRTY response waits a cycle (section 2.2). When it is STALL, the DIRTY response can be
-written in cycle 2, and the next lookup of the address finds D set.
+Entry e is final when either of these holds:
+
+- D is set, as registered at the start of cycle 2.
+- N is 0 after the CLEAN responses of e applied in cycle 2, and no FILLPEND response of e is applied
+  and no DIRTY response of e is written in cycle 2.
+
+A DIRTY response written in the resolve cycle therefore never makes a HIT in that cycle. The lookup
+answers STALL, and the next lookup of the address finds D set. A HIT that counted the write would
+read the row in the cycle in which it is written. A FILLPEND response applied in the resolve cycle
+makes the answer STALL unless D is set, because its core is armed again and will receive the line.
+This gives the same answer as counting this cycle's FILLPEND arms into N, as the protocol models do,
+because an armed core keeps N above 0.
+
+The DIRTY write to e waits a cycle only when the lookup in resolve matched e and D of e is set, which
+is known from registers at the start of the cycle (section 2.2). That lookup answers HIT, and the
+wait keeps its read apart from the write of the same row. A lookup that matches e while D is clear
+does not hold the DIRTY response back, so an LLC that retries a stalled address in every cycle
+cannot starve it.
 
 A HIT issues the HIT read in cycle 2, arms the requesting core on e (section 3.3) and clears D at
 E2. A lookup resolving in cycle 3 therefore finds N at 1 or more and D clear, and answers STALL
@@ -314,10 +330,18 @@ already takes the final line (a CLEAN response leaves the line as it is, and no 
 entry shares a cycle with its read). Each time N reaches 0 a memory write follows, so a HIT whose
 core answers CLEAN still costs one.
 
-Each entry counts its memory-write reads that have been issued and not yet accepted. The entry frees
-at the edge that ends the cycle in which, after that cycle's events, N is 0, W is clear and no
-memory write is outstanding. This includes the cycle in which its last write is accepted. At that
-edge the live bit clears and the entry returns to the free list.
+W is set when N after the edge is 0 and was not 0 before it. A HIT arm in the cycle in which the
+last response is applied therefore leaves W clear, and the memory write follows the answer of the
+new holder.
+
+Each entry counts its memory-write reads that have been issued and not yet accepted. An acceptance
+in cycle a is registered at Ea and counted off in cycle a+1. The entry frees at the edge that ends
+the cycle in which, after that cycle's events, N is 0, W is clear and no memory write is
+outstanding, so it frees at E(a+1) at the earliest after its last write is accepted in cycle a. At
+that edge the live bit clears and the entry returns to the free list. A lookup resolving in cycle a
+still finds the line live and final, and can HIT. Its arm then raises N, the entry does not free,
+and the line is written again after the new holder answers. Whether an entry frees is decided
+without this cycle's HIT arm, and a lookup resolving in the cycle of the free answers MISS.
 
 
 4. Memories and ECC
@@ -382,8 +406,8 @@ p  s          Counted as     Outcome
 1  0          correctable    Check bit 7 in error. Data unchanged.
 1  2^j        correctable    Check bit j in error. Data unchanged.
 1  pos(i)     correctable    Data bit i in error. It is inverted when CTRL.CORRECT_EN is set.
-1  72 to 127  correctable    No position matches, so three or more bits are in error. Data
-                             passed unchanged.
+1  72 to 127  uncorrectable  The syndrome names no position of the codeword, so three or more
+                             bits are in error. Data passed unchanged.
 0  not 0      uncorrectable  Two bits in error. Data passed unchanged.
 =  =========  =============  ================================================================
 
@@ -421,8 +445,15 @@ active, ``vic_ready`` stays low, lookups answer MISS, both ports of all nine mac
 and responses are dropped and counted in RSP_DROP. At the end the core side raises the acknowledge
 with DONE and one FAIL bit per macro, and holds them until the request falls. Intake reopens when
 both the request and the acknowledge have fallen. A request that falls before the end (a write of 0
-to BIST_CTRL.START, or a register reset) aborts the run, and the core side returns to idle. A
-request that is still up after a core reset starts a new run once the core logic runs again.
+to BIST_CTRL.START, or a register reset) aborts the run, and the core side returns to idle.
+
+A core reset returns the core side to idle as well. The register side clears BIST_CTRL.START, and so
+drops the request, when it sees the core domain in reset (STATUS.CORE_UP at 0). No new run starts
+after a core reset until software writes 1 to START again, and a write of 1 to START while the core
+domain is in reset is ignored. The register side sees the core reset through a two-flop
+synchronizer, so a core reset shorter than about three ``reg_clk`` cycles may not be seen. START and
+the request then stay as they were, and a request that is still up starts a new run once the core
+logic runs again. This is a known limitation of the block.
 
 The length of a run is measured in run test=regs_bist.
 
@@ -514,10 +545,17 @@ listed below.
 +------------------------------------+----------------------------------------------+----------------------------------------------+
 | ECC_CE, ECC_UE, RSP_DROP           | Cleared.                                     | Kept, still counting.                        |
 +------------------------------------+----------------------------------------------+----------------------------------------------+
-| BIST controller                    | Idle, acknowledge low. A request that is     | The request falls. A run in progress is      |
-|                                    | still up starts a new run after the release. | aborted and the controller returns to idle.  |
+| BIST controller                    | Idle, acknowledge low. The request falls     | The request falls. A run in progress is      |
+|                                    | when the register side sees the reset, and   | aborted and the controller returns to idle.  |
+|                                    | no run starts after the release until START  |                                              |
+|                                    | is written again (section 4.4).              |                                              |
 +------------------------------------+----------------------------------------------+----------------------------------------------+
-| CTRL, BIST_CTRL, BIST_RESULT       | Kept.                                        | Back to 0x00000003, 0 and 0.                 |
+| CTRL, BIST_CTRL, BIST_RESULT       | CTRL and BIST_RESULT kept. BIST_CTRL.START   | Back to 0x00000003, 0 and 0.                 |
+|                                    | cleared when the register side sees the      |                                              |
+|                                    | reset, and a write of 1 to it ignored while  |                                              |
+|                                    | the reset lasts. A reset shorter than about  |                                              |
+|                                    | three ``reg_clk`` cycles may not be seen,    |                                              |
+|                                    | and START is then kept.                      |                                              |
 +------------------------------------+----------------------------------------------+----------------------------------------------+
 | Register port                      | Keeps running. Core-domain registers read 0  | ``reg_ack`` low. An access in progress is    |
 |                                    | and ignore writes.                           | dropped.                                     |
@@ -681,12 +719,13 @@ South  ``reg_clk``  4 ns         4 ns          5.97 ns            5.97 ns
 =====  ===========  ===========  ============  =================  ==================
 
 Because each port has a register beside it, the west and east budgets hold at any placement of the
-logic behind them. ``mw_ready`` is the one input with more than a mux before its register. Its 470
+logic behind them. ``mw_ready`` is the one input that drives wide logic before a register. Its 470
 ps must cover the load enable of the memory-write output register and queue head (about 560
-flip-flops) and the collector's count of accepted writes. An entry frees in the cycle in which its
-last write is accepted, and a lookup resolving in that cycle answers MISS, so ``mw_ready`` also
-reaches the lookup answer register at the west edge. That is the longest port path of the block and
-is watched from the first placement.
+flip-flops) and the register that reports an acceptance to the collector. The acceptance is
+registered before the collector uses it (section 2.5), so ``mw_ready`` does not reach the write
+counts, the free or the lookup answer. This path is watched from the first placement. ``vic_valid``
+passes a few gates on its way to the ``vic_ready`` register (section 2), within the 570 ps of the
+west edge.
 
 9.2 Loads
 ---------
@@ -734,7 +773,9 @@ each channel therefore hold while d is 8 cycles or less, and a burst of one snoo
 The number of entries in use equals the victim rate times the average time an entry is held. At 0.5
 victims a cycle, ``ENTRIES`` entries carry the rate only while the average stay of a victim, from
 handover to its accepted memory write, is under twice ``ENTRIES`` cycles (96 cycles at 48, 64 at 32
-and 128 at 64). With the write port free the block itself adds 10 cycles to each stay, 3 from
+and 128 at 64). An entry is taken no earlier than the cycle after handover and freed in the cycle
+after its last write is accepted, so it is held for no longer than the stay. With the write port
+free the block itself adds 10 cycles to each stay, 3 from
 handover to the first snoop on the port (section 2.2) and 7 from the last response on the port to
 the accepted write. A CLEAN response on the port in cycle q is applied at E(q+1), which sets W, the
 read is issued in q+2, and the beat is on the port in q+7. The cores and the mesh stop therefore
@@ -828,84 +869,141 @@ test=virus.
 10.1 Bench runs
 ---------------
 
-The self-checking testbench has twelve runs, each with a watchdog, which take less than 40 s
-together. Each run checks all outputs against the reference model. The runs differ in their stimulus
-and in what they must show, as below, where findings are numbered as in the Nsanje-BIE Design
-Review.
+The self-checking testbench has twelve runs, selected by plusarg, each with a watchdog on its cycle
+count. Every run checks the ports against the testbench's own models of the LLC, the cores, the mesh
+stop and memory. The directed sequences carry the answers and response kinds that the reference
+model gives for them under each of 48 timings of the testbench's models, keeping those that all
+timings agree on. The runs differ in their stimulus and in what they must show, as below, where
+findings are numbered as in the Nsanje-BIE Design Review. Items marked "not in the bench yet" belong
+to the plan but are not yet part of the run.
 
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| Run                    | Stimulus                                       | Must show                                          |
-+========================+================================================+====================================================+
-| ``+test=workload``     | One victim every two cycles, each with up to   | Each line reaches memory with its final data.      |
-|                        | three core-valid bits, and one DIRTY response  | Prints FIGURE victims_per_kcycle over the steady   |
-|                        | in every two victims, with no lookups. The     | state, at least 500. The longest stay of a victim, |
-|                        | testbench's mesh model returns snoop credits,  | against 2 x ENTRIES cycles, is measured here. Its  |
-|                        | responses and response credits after realistic | activity is the sustained workload that the virus  |
-|                        | delays.                                        | is compared with.                                  |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=virus``        | Intake, both response channels and the lookup  | Passes its data checks with a read and a write of  |
-|                        | loaded in every cycle with alternating data,   | all nine macros in every cycle of the window. Its  |
-|                        | so that all nine macros are read and written   | activity gives sign-off's power and drop. Its      |
-|                        | in each cycle of the measuring window.         | standard-cell power is at least 1.3 times that of  |
-|                        |                                                | test=workload, measured in runs test=virus and     |
-|                        |                                                | test=workload.                                     |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=latency``      | Lookups on an otherwise idle block that miss,  | Answer in cycle 3 and hit data in cycle 6 for each |
-|                        | stall and hit.                                 | lookup. The only run that prints FIGURE            |
-|                        |                                                | lookup_answer_cycles (at most 3) and FIGURE        |
-|                        |                                                | hit_data_cycles (at most 6), the worst case seen.  |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=fill_race``    | FILLPEND responses and HIT-added holders, with | Each holder is snooped, no snoop is lost or sent   |
-|                        | the sequence of finding R6 and its same-cycle  | twice, and each entry frees with N at 0.           |
-|                        | form, and three arms of one entry in one       |                                                    |
-|                        | cycle.                                         |                                                    |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=dirty_burst``  | DIRTY responses on both channels in every      | Both channels progress, the block takes no         |
-|                        | cycle until the mesh model's credits run out,  | response beyond the credits it granted and sends   |
-|                        | with intake competing for the write port and   | no snoop beyond the credits it received, intake    |
-|                        | ``mw_ready`` low in bursts.                    | resumes, and no memory-write beat is lost, doubled |
-|                        |                                                | or reordered.                                      |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=buffer_full``  | ``mw_ready`` held low until all entries are    | ``vic_ready`` stays low while no entry is free and |
-|                        | taken and ``vic_ready`` falls, with lookups of | the queue is full, lookups answer by the rules,    |
-|                        | the held lines, then released.                 | nothing is lost, and the buffer drains.            |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=ecc``          | Single-bit errors at every data and check      | Corrected data with CTRL.CORRECT_EN set and        |
-|                        | position of a word, double-bit and triple-bit  | unchanged data without, one count per read in      |
-|                        | errors, CTRL.CORRECT_EN cleared, and enough    | ECC_CE or ECC_UE, saturation at 0xFFFF, and        |
-|                        | errored reads to saturate both counters.       | clearing by a write.                               |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=core_reset``   | ``rst_n`` alone in mid-traffic, with register  | No transfer taken in reset, response credits from  |
-|                        | accesses during the reset, the mesh model      | cycle R+16, no snoop before a credit, core-domain  |
-|                        | leaving reset up to 15 cycles before or after  | registers read as 0 and acknowledged, the first    |
-|                        | the block, and a lookup and a victim in the    | lookup answering MISS and the first victim handled |
-|                        | first cycle that their ready is high.          | normally.                                          |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=reg_reset``    | ``reg_rst_n`` alone in mid-traffic and during  | Core traffic undisturbed, CTRL back to 0x00000003, |
-|                        | a BIST run, with a register access in the      | the BIST run aborted and intake reopened,          |
-|                        | first ``reg_clk`` cycle after the reset ends.  | BIST_RESULT at 0, and the first access             |
-|                        |                                                | acknowledged with the right data.                  |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=regs_bist``    | All registers read and written, unmapped       | Reset values and access rules hold. The queued     |
-|                        | addresses, then a BIST request under traffic   | victim is written and its entry drained before the |
-|                        | with a victim handed over in the closing       | run starts, lookups answer MISS during the run,    |
-|                        | cycle, and a full run.                         | DONE rises with no FAIL bit, and intake reopens    |
-|                        |                                                | after the handshake. The run length is measured    |
-|                        |                                                | here.                                              |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=review``       | The cases of findings R5, S1 and S3, a DIRTY   | The outcome given for each case in the Nsanje-BIE  |
-|                        | response at a buffer head while lookups of its | Interface, section 7.                              |
-|                        | address arrive in every cycle, strays          |                                                    |
-|                        | (responses naming a free entry or an entry     |                                                    |
-|                        | with N at 0, also in the cycle its entry       |                                                    |
-|                        | frees) and each counterexample of the protocol |                                                    |
-|                        | models.                                        |                                                    |
-+------------------------+------------------------------------------------+----------------------------------------------------+
-| ``+test=lookup_sweep`` | Workload traffic with a lookup of each         | STALL from the lookup accepted in the handover     |
-|                        | victim's address in every cycle from its       | cycle on, never MISS for a queued victim, and hit  |
-|                        | handover until after its tag write, and of     | data equal to the final line. Reports the extra    |
-|                        | lines at each later stage of their stay.       | snoops that HITs cause (finding R13).              |
-+------------------------+------------------------------------------------+----------------------------------------------------+
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| Run                    | Stimulus                                         | Must show                                          |
++========================+==================================================+====================================================+
+| ``+test=workload``     | One victim every two cycles, each with one to    | Each line reaches memory with its final data.      |
+|                        | three core-valid bits, and a modified core in    | Prints FIGURE victims_per_kcycle over 4,000 cycles |
+|                        | every second victim, with no lookups. Responses  | after an 800-cycle start, at least 500. The        |
+|                        | come 4 to 12 cycles after their snoops, the      | longest and mean stay of a victim, against 2 x     |
+|                        | testbench's mesh model returns snoop credits 3   | ENTRIES cycles, are reported at the end of this    |
+|                        | to 8 cycles after the snoop, and ``mw_ready``    | run, as of every run. Its activity is the          |
+|                        | stays high.                                      | sustained workload that the virus is compared      |
+|                        |                                                  | with.                                              |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=virus``        | A victim offered in every cycle, each with two   | Passes its data checks, and reports the writes     |
+|                        | to four core-valid bits and a modified core, and | (victims and DIRTY responses) and reads (memory    |
+|                        | a lookup offered in every cycle, most of them of | writes and HITs) seen at the ports in a            |
+|                        | held or final lines. Addresses and data          | 2,000-cycle window. Its activity gives sign-off's  |
+|                        | alternate between complementary patterns,        | power and drop. Its standard-cell power is at      |
+|                        | responses come 2 to 4 cycles after their snoops, | least 1.3 times that of test=workload, compared    |
+|                        | and ``mw_ready`` stays high.                     | from the activity of the two runs outside the      |
+|                        |                                                  | bench.                                             |
+|                        |                                                  |                                                    |
+|                        |                                                  | Not in the bench yet: a check that all nine macros |
+|                        |                                                  | are read and written in every cycle of the window. |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=latency``      | Twelve rounds on an otherwise idle block with    | Answer in cycle 3 and hit data in cycle 6 for each |
+|                        | ``mw_ready`` held low. Each round looks up a     | lookup. The only run that prints FIGURE            |
+|                        | final line (HIT), the same line two cycles later | lookup_answer_cycles (at most 3) and FIGURE        |
+|                        | (STALL), a free address (MISS) and a line whose  | hit_data_cycles (at most 6), the worst case seen.  |
+|                        | responses are held (STALL).                      |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=fill_race``    | The sequence of finding R6 with the old snoop    | Each holder is snooped, no snoop is lost or sent   |
+|                        | answered at each of eleven cycles from the HIT's | twice, each entry frees with N at 0, and at least  |
+|                        | request on, to cover its same-cycle form, and    | 50 FILLPEND responses are sent.                    |
+|                        | three arms of one entry in one cycle (a HIT and  |                                                    |
+|                        | a FILLPEND on each channel) at three alignments. |                                                    |
+|                        | Then 3,000 cycles of random traffic with fills   |                                                    |
+|                        | in flight, stale core-valid bits, lookups and    |                                                    |
+|                        | the reserved response kind.                      |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=dirty_burst``  | A victim every two cycles, each with two to four | Both channels progress in each of four 1,000-cycle |
+|                        | core-valid bits and a modified core, so that     | rounds, the block takes no response beyond the     |
+|                        | DIRTY responses load both channels and intake    | credits it granted and sends no snoop beyond the   |
+|                        | competes for the write port. The mesh model      | credits it received, intake resumes, and no        |
+|                        | holds responses for 40 cycles and then releases  | memory-write beat is lost, doubled or reordered.   |
+|                        | them for 60, so that the channels run against    |                                                    |
+|                        | their credits. ``mw_ready`` is low for 30 to 120 |                                                    |
+|                        | cycles and high for 10 to 60, and some lookups   |                                                    |
+|                        | are made.                                        |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=buffer_full``  | A victim offered in every cycle with             | Exactly ENTRIES + 2 victims taken before           |
+|                        | ``mw_ready`` held low until ``vic_ready`` stays  | ``vic_ready`` stays low (the entries and the two   |
+|                        | low, a lookup of each held line, then            | intake slots), lookups answer by the rules,        |
+|                        | ``mw_ready`` released. The same follows with the | nothing is lost, and the buffer drains.            |
+|                        | responses held and ``mw_ready`` high.            |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=ecc``          | Lines from the reference model, each read once   | Corrected data with CTRL.CORRECT_EN set and        |
+|                        | by its memory write. They hold single-bit errors | unchanged data without, one count per read in      |
+|                        | at every data position of one word and at every  | ECC_CE or ECC_UE equal to the model's counts,      |
+|                        | check bit of every word, double-bit errors of    | saturation at 0xFFFF, and clearing by a write.     |
+|                        | each kind, three-bit errors whose syndrome names |                                                    |
+|                        | a data bit, a check bit or no position (72 to    |                                                    |
+|                        | 127), and errors in several words of one line.   |                                                    |
+|                        | The same lines follow with CTRL.CORRECT_EN       |                                                    |
+|                        | cleared, then HIT reads of errored lines,        |                                                    |
+|                        | errored DIRTY data, and enough errored reads to  |                                                    |
+|                        | take both counters past 0xFFFF.                  |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=core_reset``   | ``rst_n`` alone in mid-traffic three times: a    | No transfer taken in reset, outputs low within     |
+|                        | long reset with the mesh model released 15       | three cycles of the reset, response credits from   |
+|                        | cycles before the block and register accesses    | cycle R+16, no snoop before a credit, core-domain  |
+|                        | during it, a reset of three ``clk`` cycles with  | registers read as 0 and acknowledged, a counter    |
+|                        | the mesh model released 15 cycles after the      | read across the reset reading 0 or the count, the  |
+|                        | block, and a reset during a counter read. After  | first lookup answering MISS and the first victim   |
+|                        | each, a lookup and a victim in the first cycle   | handled normally.                                  |
+|                        | that their ready is high.                        |                                                    |
+|                        |                                                  | Not in the bench yet: BIST back to idle with START |
+|                        | Not in the bench yet: a core reset during a BIST | cleared, and no run until START is written again.  |
+|                        | run, and a write of 1 to BIST_CTRL.START during  |                                                    |
+|                        | a core reset.                                    |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=reg_reset``    | ``reg_rst_n`` alone in mid-traffic, during a     | Core traffic undisturbed, CTRL back to 0x00000003, |
+|                        | counter read and during a BIST run, with a       | the counter read dropped without an acknowledge    |
+|                        | register access in the first ``reg_clk`` cycle   | and the count kept, the BIST run aborted and       |
+|                        | after the reset ends.                            | intake reopened well before a full run would end,  |
+|                        |                                                  | BIST_CTRL and BIST_RESULT at 0, and the first      |
+|                        |                                                  | access acknowledged with the right data.           |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=regs_bist``    | All registers read after reset and written,      | Reset values and access rules hold, intake closes  |
+|                        | unmapped addresses and writes to read-only       | in time after CTRL.INTAKE_EN is cleared, lookups   |
+|                        | registers, CTRL.INTAKE_EN cleared and set under  | answer MISS and responses are dropped and counted  |
+|                        | traffic, counters cleared by writes, and a full  | during the idle run, DONE rises with no FAIL bit   |
+|                        | BIST run on an idle block. Then a BIST request   | and START returns to 0. Under traffic, the queued  |
+|                        | under traffic with a victim handed over in the   | victim is written and its entry drained before the |
+|                        | closing cycle.                                   | run starts, and intake reopens after the           |
+|                        |                                                  | handshake. Reports the cycles from the START write |
+|                        |                                                  | to DONE, at the resolution of register polling.    |
+|                        |                                                  |                                                    |
+|                        |                                                  | Not in the bench yet: the latency of each kind of  |
+|                        |                                                  | register access.                                   |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=review``       | Directed sequences with answers and response     | The outcome given for each case in the Nsanje-BIE  |
+|                        | kinds from the reference model: lookups of two   | Interface, section 7, the answers and kinds of the |
+|                        | victims in every cycle around their handover     | reference model for the directed sequences, and    |
+|                        | (finding R4), the cases of findings R5, S1 and   | each stray counted in RSP_DROP.                    |
+|                        | S3, and strays (responses naming a free entry,   |                                                    |
+|                        | entry ENTRIES or 63, a live entry with N at 0,   |                                                    |
+|                        | and an entry in the cycles around its free). Two |                                                    |
+|                        | responses to one entry with N at 1 in one cycle  |                                                    |
+|                        | follow, then 1,500 cycles of random traffic with |                                                    |
+|                        | lookups.                                         |                                                    |
+|                        |                                                  |                                                    |
+|                        | Not in the bench yet: a DIRTY response at a      |                                                    |
+|                        | buffer head while lookups of its address arrive  |                                                    |
+|                        | in every cycle, a lookup resolving in the cycle  |                                                    |
+|                        | in which its entry's last memory write is        |                                                    |
+|                        | accepted, and the counterexamples of the         |                                                    |
+|                        | protocol models other than those of R5, R6, S1   |                                                    |
+|                        | and S3.                                          |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
+| ``+test=lookup_sweep`` | Workload traffic with some empty core-valid      | STALL from the lookup accepted in the handover     |
+|                        | vectors, fills in flight, reused addresses and   | cycle on, never MISS for a queued victim, and hit  |
+|                        | ``mw_ready`` low in about one cycle of ten.      | data equal to the final line. Reports the extra    |
+|                        | Every third victim is looked up in every cycle   | snoops that HITs cause (finding R13), as every run |
+|                        | from its offer until ten cycles after its        | with HITs does.                                    |
+|                        | handover, and held lines are looked up at random |                                                    |
+|                        | through the rest of their stay.                  |                                                    |
++------------------------+--------------------------------------------------+----------------------------------------------------+
 
 10.2 Assertions
 ---------------
@@ -921,26 +1019,115 @@ Assertions in the RTL or the testbench hold in all runs:
 - A BIST run is active only with an empty intake queue and no live entry.
 - No port takes a transfer while the logic behind it is in reset.
 
-10.3 Models and flow checks
----------------------------
+10.3 Protocol models
+--------------------
 
-The protocol is model-checked in Murphi (rumur) before the RTL of the collector, the snoop issuer
-and the address match is written. Each model runs in less than five minutes or is cut down, and what
-it then leaves out is written here. Each counterexample becomes a case of run test=review. The
-models and the flow checks are listed below. None of them has run yet.
+The entry protocol was model-checked in Murphi with rumur before the RTL of the collector, the snoop
+issuer and the address match was written, and both models have run and pass. ``make model`` runs
+them outside CI, each verifier compiled with -O2 -mcx16 and held to 300 s. Both use one line address
+and two cores, the smallest size at which requests collide, and check ownership, data, order and
+deadlock. Their properties, results and counterexamples, and the rules they needed, are given in the
+Nsanje-BIE Protocol Model Findings. The two full runs, on the 15-core build machine with four
+threads, gave the results below.
+
++-------------------------------+------------------------------------------------------+-----------+-------+----------+
+| Model                         | Scope                                                | States    | Time  | Result   |
++===============================+======================================================+===========+=======+==========+
+| Message model                 | The messages between the LLC, the block and the      | 89,558    | 2.9 s | no error |
+| (``model/murphi/messages.m``) | cores at 2 cores, 2 entries and 1 address. Every     |           |       |          |
+|                               | event is one atomic step, and a message that its     |           |       |          |
+|                               | receiver does not expect is an error.                |           |       |          |
++-------------------------------+------------------------------------------------------+-----------+-------+----------+
+| Pipeline model                | The lookup and count pipeline of the entry of the    | 1,205,477 | 138 s | no error |
+| (``model/murphi/pipeline.m``) | address, cycle by cycle, with the tables of sections |           |       |          |
+|                               | 2 and 3 and only the stalls and bypasses they state. |           |       |          |
++-------------------------------+------------------------------------------------------+-----------+-------+----------+
+
+Eight further runs follow the sequences of findings R5, R6 (also in one cycle), S1 and S3 step by
+step, and each ends with the entry free and memory holding the newest version. Each rule that has a
+switch in the models is also turned off once in a copy, and each of those 25 runs must fail on the
+property that the rule protects. ``make model`` runs all 35 verifiers in about five minutes. Each
+counterexample is to become a bench case. The R6 sequences are in run test=fill_race and those of
+R5, S1 and S3 in run test=review, and the others are not in the bench yet (section 10.1).
+
+Deadlock is checked in two ways. In the message model, rumur's liveness check proves that every
+entry frees and every core can obtain the line. In the pipeline model that check was stopped,
+because its final phase runs on one thread and proved about 2,000 of 3.5 million constraints a
+second. A drain check stands in for it. From every reachable state, a fixed fair schedule without
+new requests or victims must free the entry within 15 cycles. The longest drain found is 15 cycles,
+and a bound of 14 fails. Both models also stop on a state in which no rule is enabled.
+
+The models leave out the following, and these points rest on the testbench alone:
+
+- Both models: more than one address, credits, both resets, the register port, BIST and its start
+  with a victim in the intake queue, ECC, the RSP_DROP counter, a core's upgrade from S, and a
+  core's writeback of a modified line that crosses a snoop.
+- The message model: the LLC's own coherence, which is abstracted so that its core-valid bits can
+  be stale, the lookup pipeline (a lookup is one step), more than three writes of the line and a
+  memory-write queue deeper than two beats. It leaves the order of responses within one channel
+  free, so it covers more orders than the block allows.
+- The pipeline model: every entry but the one of the address, which appear only as lost
+  arbitrations, so fairness between entries and the starvation of memory writes by back-to-back
+  HITs are not checked. It also leaves out response buffers deeper than two per channel, more than
+  two writes of the line, and liveness beyond the drain schedule.
+
+The models also differ from the block as now specified in three points:
+
+- The pipeline model frees the entry in the cycle in which its last memory write is accepted, one
+  cycle earlier than section 3.6 gives. A lookup resolving in the cycle of that acceptance, which
+  the block can answer HIT, is therefore not model-checked.
+- The pipeline model holds a DIRTY write back when the lookup in resolve HITs its entry, and the
+  block when that lookup matched the entry with D set. Such a lookup answers HIT, so the two hold
+  the same writes back.
+- The models' cores answer FILLPEND while any request for the line is outstanding, and a STALL ends
+  the request. The rule of the Nsanje-BIE Interface, section 8.2, lets a core answer FILLPEND only
+  for a fill committed to it, so a core whose lookup is still unanswered answers a snoop as if no
+  fill were on its way. That behaviour is not model-checked.
+
+The rules that the models needed are stated where listed below.
+
++------------------------------------------------------------------------+------------------------------------------------+
+| Rule the models needed                                                 | Stated in                                      |
++========================================================================+================================================+
+| The resolve does not count a DIRTY write of the same cycle.            | Section 3.4                                    |
++------------------------------------------------------------------------+------------------------------------------------+
+| A FILLPEND response applied in the resolve cycle keeps N from making   | Section 3.4                                    |
+| the line final.                                                        |                                                |
++------------------------------------------------------------------------+------------------------------------------------+
+| D is cleared at allocation.                                            | Section 3.2                                    |
++------------------------------------------------------------------------+------------------------------------------------+
+| The resolve uses the registered match only while the entry is still    | Section 3.4                                    |
+| live in cycle 2.                                                       |                                                |
++------------------------------------------------------------------------+------------------------------------------------+
+| Arms of one core in one cycle count once, and an arm in the cycle of   | Section 3.3                                    |
+| the core's snoop issue keeps the bit and increments N.                 |                                                |
++------------------------------------------------------------------------+------------------------------------------------+
+| A FILLPEND response decrements N and arms its core.                    | Section 3.5                                    |
++------------------------------------------------------------------------+------------------------------------------------+
+| W holds the entry, and W is set only when N reaches 0 from above 0.    | Section 3.6                                    |
++------------------------------------------------------------------------+------------------------------------------------+
+| A HIT clears D.                                                        | Section 3.4                                    |
++------------------------------------------------------------------------+------------------------------------------------+
+| Memory writes leave in read order, and the mesh stop keeps writes to   | Section 2.5, Nsanje-BIE Interface, section 8.2 |
+| one address in order.                                                  |                                                |
++------------------------------------------------------------------------+------------------------------------------------+
+| A core answers FILLPEND once a fill of the line is committed to it,    | Nsanje-BIE Interface, section 8.2              |
+| also before the hit data leaves, and a request that got STALL is not a |                                                |
+| fill in flight.                                                        |                                                |
++------------------------------------------------------------------------+------------------------------------------------+
+| The LLC hands an address over only when none of its lookups of it are  | Nsanje-BIE Interface, section 8.1              |
+| in flight, and a later MISS joins the install.                         |                                                |
++------------------------------------------------------------------------+------------------------------------------------+
+
+10.4 Flow checks
+----------------
+
+The flow checks below cover the physical findings of the Nsanje-BIE Design Review. None of them has
+run yet.
 
 +------------------------------------------+------------------------------------------------------------------------------+
 | Check                                    | What it must show                                                            |
 +==========================================+==============================================================================+
-| The message model                        | The messages of the entry protocol at 2 cores, 2 entries and 1 address, with |
-| (``model/murphi/messages.m``)            | the LLC's lookups and installs and the cores' fills. A message that a state  |
-|                                          | does not expect is an error. Ownership, data, order and freedom from         |
-|                                          | deadlock hold.                                                               |
-+------------------------------------------+------------------------------------------------------------------------------+
-| The pipeline model                       | The lookup and count pipeline cycle by cycle, with the tables of sections 2  |
-| (``model/murphi/pipeline.m``)            | and 3 and only the stalls and bypasses they state. The same properties hold, |
-|                                          | including the cases of findings R6, S1 and S3.                               |
-+------------------------------------------+------------------------------------------------------------------------------+
 | Grid-only drop run                       | Before placement, with the nine macros at 36 mW together, each macro supply  |
 |                                          | pin within 1.6% (section 9.7).                                               |
 +------------------------------------------+------------------------------------------------------------------------------+
