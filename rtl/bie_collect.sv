@@ -195,15 +195,19 @@ module bie_collect
   logic [CORE_W-1:0]  head_core   [2];
   logic [1:0]         head_dirty;
   logic [1:0]         head_fill;
+  logic [1:0]         head_clean;
   logic [ENTRIES-1:0] head_select [2];
-  logic [1:0]         head_live;
-  logic [1:0]         head_zero;
+  logic [1:0]         head_open;
+  logic [1:0]         head_final;
   logic               second_one;
 
   logic [ENTRIES-1:0] live;
-  logic [ENTRIES-1:0] count_zero;
-  logic [ENTRIES-1:0] count_one;
+  logic [ENTRIES-1:0] dirty;
+  logic [ENTRIES-1:0] now_zero;
+  logic [ENTRIES-1:0] now_one;
+  logic [ENTRIES-1:0] open_entry;
 
+  // Kind 3 is reserved and taken as CLEAN.
   for (genvar k = 0; k < 2; k++) begin : g_head
     logic [1:0] kind;
 
@@ -213,12 +217,13 @@ module bie_collect
     assign kind           = slot_kind[k][read_slot[k]];
     assign head_dirty[k]  = head_valid[k] && kind == KIND_DIRTY;
     assign head_fill[k]   = head_valid[k] && kind == KIND_FILLPEND;
+    assign head_clean[k]  = head_valid[k] && !head_dirty[k] && !head_fill[k];
     assign head_select[k] = decode_entry(head_entry[k]);
-    assign head_live[k]   = |(head_select[k] & live);
-    assign head_zero[k]   = |(head_select[k] & count_zero);
+    assign head_open[k]   = |(head_select[k] & open_entry);
+    assign head_final[k]  = |(head_select[k] & dirty);
   end
 
-  assign second_one = |(head_select[1] & count_one);
+  assign second_one = |(head_select[1] & now_one);
 
   // ==========================================================================
   // Response application
@@ -241,24 +246,20 @@ module bie_collect
   assign same_entry = head_entry[0] == head_entry[1];
 
   for (genvar k = 0; k < 2; k++) begin : g_stray
-    assign base_stray[k]      = bist_active || !head_live[k] || head_zero[k];
-    assign dirty_candidate[k] = head_dirty[k] && !(resolve_match && resolve_entry == head_entry[k]);
+    assign base_stray[k]      = !head_open[k];
+    assign dirty_candidate[k] = head_dirty[k] && !(resolve_match && resolve_entry == head_entry[k] && head_final[k]);
   end
 
-  assign clean_apply = head_valid[0] && !head_dirty[0] && !base_stray[0];
+  assign clean_apply = head_valid[0] && !head_dirty[0] && head_open[0];
 
-  // Dirty write select, round robin between the channels
+  // Dirty write select, round robin between the channels. A DIRTY response
+  // waits while the lookup in resolve matches its entry with D set, which
+  // makes that lookup a HIT that reads the row.
   assign select_one = dirty_candidate[1] && (!dirty_candidate[0] || dirty_turn);
 
-  always_comb begin
-    if (select_one) begin
-      dw_request = !base_stray[1] && !(same_entry && second_one && clean_apply);
-      dw_entry   = head_entry[1];
-    end else begin
-      dw_request = dirty_candidate[0] && !base_stray[0];
-      dw_entry   = head_entry[0];
-    end
-  end
+  assign dw_request = select_one ? head_open[1] && !(same_entry && second_one && clean_apply)
+                                 : dirty_candidate[0] && head_open[0];
+  assign dw_entry   = select_one ? head_entry[1] : head_entry[0];
 
   always_comb begin
     dw_data = '0;
@@ -272,12 +273,12 @@ module bie_collect
   assign dirty_write[0] = dw_grant && !select_one;
   assign dirty_write[1] = dw_grant && select_one;
 
-  assign applied[0]  = head_valid[0] && !base_stray[0] && (!head_dirty[0] || dirty_write[0]);
-  assign last_taken  = same_entry && second_one && applied[0];
-  assign applied[1]  = head_valid[1] && !base_stray[1] && !last_taken && (!head_dirty[1] || dirty_write[1]);
-  assign stray[0]    = head_valid[0] && base_stray[0];
-  assign stray[1]    = head_valid[1] && (base_stray[1] || last_taken);
-  assign pop         = applied | stray;
+  assign applied[0]       = head_valid[0] && !base_stray[0] && (!head_dirty[0] || dirty_write[0]);
+  assign last_taken       = same_entry && second_one && applied[0];
+  assign applied[1]       = head_valid[1] && !base_stray[1] && !last_taken && (!head_dirty[1] || dirty_write[1]);
+  assign stray[0]         = head_valid[0] && base_stray[0];
+  assign stray[1]         = head_valid[1] && (base_stray[1] || last_taken);
+  assign pop              = applied | stray;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,8 +289,8 @@ module bie_collect
   end
 
   // FILLPEND arms
-  assign fill_arm_valid[0] = head_fill[0] && !base_stray[0];
-  assign fill_arm_valid[1] = head_fill[1] && !base_stray[1] && !last_taken;
+  assign fill_arm_valid[0] = head_fill[0] && head_open[0];
+  assign fill_arm_valid[1] = head_fill[1] && head_open[1] && !last_taken;
   assign fill_arm_entry    = {head_entry[1], head_entry[0]};
   assign fill_arm_core     = {head_core[1], head_core[0]};
 
@@ -297,9 +298,32 @@ module bie_collect
   // Entry counts and flags
   // ==========================================================================
 
+  // The arms of a cycle settle late, so their counts are registered and
+  // added in the next cycle. count holds N after the last cycle's
+  // decrements, and N now is count plus those arms. The flags of N now come
+  // from the registered flags of count and the arms in a few gates.
+  logic [2:0]         arm_late;
+  logic [ENTRY_W-1:0] arm_late_entry [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_late <= '0;
+    end else begin
+      arm_late <= {fill_arm_count, hit_arm_count};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arm_late_entry[0] <= hit_entry;
+    arm_late_entry[1] <= head_entry[0];
+    arm_late_entry[2] <= head_entry[1];
+  end
+
   logic [6:0]         count       [ENTRIES];
+  logic [6:0]         count_now   [ENTRIES];
+  logic [ENTRIES-1:0] count_zero;
+  logic [ENTRIES-1:0] count_one;
   logic [ENTRIES-1:0] count_two;
-  logic [ENTRIES-1:0] dirty;
   logic [ENTRIES-1:0] write_needed;
   logic [2:0]         outstanding [ENTRIES];
 
@@ -307,8 +331,8 @@ module bie_collect
   logic [ENTRIES-1:0] hit_select;
   logic [ENTRIES-1:0] read_select;
   logic [ENTRIES-1:0] done_select;
+  logic [ENTRIES-1:0] late_select [3];
   logic [ENTRIES-1:0] free_ready;
-  logic [ENTRIES-1:0] left_zero;
   logic [ENTRIES-1:0] dirty_event;
 
   assign alloc_select = decode_entry(alloc_entry) & {ENTRIES{alloc_valid}};
@@ -316,57 +340,85 @@ module bie_collect
   assign read_select  = decode_entry(mr_entry);
   assign done_select  = decode_entry(mw_done_entry);
 
+  for (genvar a = 0; a < 3; a++) begin : g_late
+    assign late_select[a] = decode_entry(arm_late_entry[a]) & {ENTRIES{arm_late[a]}};
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [1:0] added;
+    logic       now_two;
+    logic       now_three;
+    logic       now_four;
+    logic [1:0] take;
+    logic [1:0] clean_take;
     logic [1:0] decrement;
-    logic [1:0] increment;
-    logic       count_three;
-    logic       count_four;
+    logic [6:0] count_next;
+    logic       left_zero;
     logic       left_one;
     logic       left_two;
+    logic       clean_zero;
+    logic       armed;
     logic       read_issued;
     logic       write_done;
     logic       freeing;
-    logic [6:0] count_next;
-    logic       zero_next;
-    logic       one_next;
-    logic       two_next;
 
-    assign decrement = 2'(applied[0] && head_select[0][e])
-                     + 2'(applied[1] && head_select[1][e]);
-    assign increment = 2'(fill_arm_count[0] && head_select[0][e])
-                     + 2'(fill_arm_count[1] && head_select[1][e])
-                     + 2'(hit_arm_count && hit_select[e]);
+    // N now
+    assign added        = 2'(late_select[0][e]) + 2'(late_select[1][e]) + 2'(late_select[2][e]);
+    assign count_now[e] = count[e] + 7'(added);
+    assign now_zero[e]  = count_zero[e] && added == 2'd0;
+    assign now_one[e]   = (count_one[e] && added == 2'd0) || (count_zero[e] && added == 2'd1);
+    assign now_two      = (count_two[e] && added == 2'd0) || (count_one[e] && added == 2'd1)
+                       || (count_zero[e] && added == 2'd2);
+    assign now_three    = (count[e] == 7'd3 && added == 2'd0) || (count_two[e] && added == 2'd1)
+                       || (count_one[e] && added == 2'd2) || (count_zero[e] && added == 2'd3);
+    assign now_four     = (count[e] == 7'd4 && added == 2'd0) || (count[e] == 7'd3 && added == 2'd1)
+                       || (count_two[e] && added == 2'd2) || (count_one[e] && added == 2'd3);
 
-    assign dirty_event[e] = (dirty_write[0] && head_select[0][e])
-                         || (dirty_write[1] && head_select[1][e]);
+    // Decrements of this cycle, from the entry's own flags. The head entry
+    // is one-hot, so this matches the channel stray logic without its mux,
+    // and two answers to an entry at one take a single count.
+    assign open_entry[e]  = live[e] && !now_zero[e] && !bist_active;
+    assign take[0]        = open_entry[e] && head_valid[0] && head_select[0][e]
+                         && (!head_dirty[0] || dirty_write[0]);
+    assign take[1]        = open_entry[e] && head_valid[1] && head_select[1][e]
+                         && (!head_dirty[1] || dirty_write[1]);
+    assign clean_take[0]  = open_entry[e] && head_clean[0] && head_select[0][e];
+    assign clean_take[1]  = open_entry[e] && head_clean[1] && head_select[1][e];
+    assign decrement      = take == 2'b11 ? (now_one[e] ? 2'd1 : 2'd2) : 2'(take[0] || take[1]);
+    assign dirty_event[e] = (dirty_write[0] && head_select[0][e]) || (dirty_write[1] && head_select[1][e]);
 
-    // Flags of the count after this cycle's decrements
-    assign count_three  = count[e] == 7'd3;
-    assign count_four   = count[e] == 7'd4;
-    assign left_zero[e] = count_zero[e]
-                       || (count_one[e] && decrement == 2'd1)
-                       || (count_two[e] && decrement == 2'd2);
-    assign left_one     = (count_one[e] && decrement == 2'd0)
-                       || (count_two[e] && decrement == 2'd1)
-                       || (count_three && decrement == 2'd2);
-    assign left_two     = (count_two[e] && decrement == 2'd0)
-                       || (count_three && decrement == 2'd1)
-                       || (count_four && decrement == 2'd2);
+    assign left_zero = now_zero[e] || (now_one[e] && decrement == 2'd1) || (now_two && decrement == 2'd2);
+    assign left_one  = (now_one[e] && decrement == 2'd0) || (now_two && decrement == 2'd1)
+                    || (now_three && decrement == 2'd2);
+    assign left_two  = (now_two && decrement == 2'd0) || (now_three && decrement == 2'd1)
+                    || (now_four && decrement == 2'd2);
 
-    // Arms settle last in the cycle, so they only select among these flags.
-    assign count_next = count[e] - 7'(decrement) + 7'(increment);
-    assign zero_next  = left_zero[e] && increment == 2'd0;
-    assign one_next   = (left_one && increment == 2'd0) || (left_zero[e] && increment == 2'd1);
-    assign two_next   = (left_two && increment == 2'd0) || (left_one && increment == 2'd1)
-                     || (left_zero[e] && increment == 2'd2);
+    // Final for the resolve: D as registered, or N at 0 after this cycle's
+    // CLEAN responses. A FILLPEND or DIRTY response of the entry in this
+    // cycle keeps its own count, so it leaves the entry not final.
+    assign clean_zero     = now_zero[e] || (now_one[e] && (clean_take[0] || clean_take[1]))
+                         || (now_two && clean_take == 2'b11);
+    assign entry_final[e] = clean_zero || dirty[e];
 
-    assign entry_final[e] = left_zero[e] || dirty[e] || dirty_event[e];
+    // The subtraction is done before the decrement is known.
+    always_comb begin
+      case (decrement)
+        2'd1:    count_next = count_now[e] - 7'd1;
+        2'd2:    count_next = count_now[e] - 7'd2;
+        default: count_next = count_now[e];
+      endcase
+    end
+
+    // W is set only when N stays at 0 after the arms of this cycle.
+    assign armed = (hit_arm_count && hit_select[e])
+                || (fill_arm_count[0] && head_select[0][e])
+                || (fill_arm_count[1] && head_select[1][e]);
 
     // Write and free
-    assign read_issued    = mr_grant && read_select[e];
-    assign write_done     = mw_done_valid && done_select[e];
-    assign free_ready[e]  = live[e] && count_zero[e] && !write_needed[e] && outstanding[e] == 3'd1;
-    assign freeing        = write_done && free_ready[e];
+    assign read_issued      = mr_grant && read_select[e];
+    assign write_done       = mw_done_valid && done_select[e];
+    assign free_ready[e]    = live[e] && now_zero[e] && !write_needed[e] && outstanding[e] == 3'd1;
+    assign freeing          = write_done && free_ready[e];
     assign entry_freeing[e] = freeing;
 
     always_ff @(posedge clk) begin
@@ -398,13 +450,12 @@ module bie_collect
         outstanding[e]  <= '0;
       end else begin
         count[e]        <= count_next;
-        count_zero[e]   <= zero_next;
-        count_one[e]    <= one_next;
-        count_two[e]    <= two_next;
+        count_zero[e]   <= left_zero;
+        count_one[e]    <= left_one;
+        count_two[e]    <= left_two;
         dirty[e]        <= (dirty[e] && !(hit_event && hit_select[e])) || dirty_event[e];
         // A read issued in the cycle the count reaches zero already sees the final line.
-        write_needed[e] <= !read_issued
-                        && (write_needed[e] || (!count_zero[e] && left_zero[e]) || dirty_event[e]);
+        write_needed[e] <= !read_issued && (write_needed[e] || (!now_zero[e] && left_zero && !armed) || dirty_event[e]);
         outstanding[e]  <= outstanding[e] + 3'(read_issued) - 3'(write_done);
       end
     end
@@ -414,8 +465,9 @@ module bie_collect
   // Freeing
   // ==========================================================================
 
-  // An entry can only reach N = 0, W = 0 with no write outstanding at the
-  // acceptance of its last write, so at most one entry frees in a cycle.
+  // An entry can only reach N = 0, W = 0 with no write outstanding when the
+  // acceptance of its last write is reported, so at most one entry frees in
+  // a cycle.
   assign free_valid = mw_done_valid && |(done_select & free_ready);
   assign free_entry = mw_done_entry;
   assign all_free   = !(|live);
@@ -511,7 +563,7 @@ module bie_collect
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < 2; k++) begin
         assert (!(port_valid[k] && slot_valid[k][write_slot[k]]));
@@ -520,10 +572,12 @@ module bie_collect
         assert (count_zero[e] == (count[e] == 7'd0));
         assert (count_one[e] == (count[e] == 7'd1));
         assert (count_two[e] == (count[e] == 7'd2));
-        assert (!(count_zero[e] && (applied[0] && head_select[0][e] || applied[1] && head_select[1][e])));
-        assert (!(live[e] && count_zero[e] && !write_needed[e] && outstanding[e] == 3'd0));
+        assert (!(now_zero[e] && (applied[0] && head_select[0][e] || applied[1] && head_select[1][e])));
+        assert (!(live[e] && now_zero[e] && !write_needed[e] && outstanding[e] == 3'd0));
         assert (!(mw_done_valid && done_select[e] && outstanding[e] == 3'd0));
+        assert (!(mr_grant && read_select[e] && dirty_event[e]));
       end
+      assert (!(hit_event && dw_grant && dw_entry == hit_entry));
       assert (!(mr_request && !(|(read_select & write_needed))));
     end
   end

@@ -95,7 +95,9 @@ module bie_intake
   // ==========================================================================
 
   // Slot 0 is the head. Both slots capture from the port, and slot 1 moves
-  // to slot 0 when the head is written.
+  // to slot 0 when the head is written. The head loads from the port only
+  // while slot 1 is empty, so slot 1's valid bit selects its input and the
+  // late write grant only enables the clock.
   logic [1:0]        slot_valid;
   logic [ADDR_W-1:0] slot_addr [2];
   logic [CORES-1:0]  slot_cv   [2];
@@ -135,8 +137,8 @@ module bie_intake
   );
 
   always_ff @(posedge head_clk) begin
-    head_slot_addr <= shift ? slot_addr[1] : vic_addr;
-    head_slot_cv   <= shift ? slot_cv[1] : vic_cv;
+    head_slot_addr <= slot_valid[1] ? slot_addr[1] : vic_addr;
+    head_slot_cv   <= slot_valid[1] ? slot_cv[1] : vic_cv;
   end
 
   assign slot_addr[0] = head_slot_addr;
@@ -154,7 +156,7 @@ module bie_intake
     );
 
     always_ff @(posedge bank_clk) begin
-      word <= shift ? slot_line[1][64*w +: 64] : vic_line[64*w +: 64];
+      word <= slot_valid[1] ? slot_line[1][64*w +: 64] : vic_line[64*w +: 64];
     end
 
     assign slot_line[0][64*w +: 64] = word;
@@ -233,19 +235,23 @@ module bie_intake
   logic [ENTRY_W-1:0] pick_entry;
   logic [ENTRIES-1:0] pick_select;
   logic [ENTRIES-1:0] rest;
-  logic               base_valid;
-  logic [ENTRY_W-1:0] base_entry;
+  logic               second_valid;
+  logic [ENTRY_W-1:0] second_entry;
+  logic               below_pick;
+  logic               below_second;
   logic               free_lower;
   logic [ENTRIES-1:0] taken;
   logic [ENTRIES-1:0] returned;
 
-  assign pick_select = decode_entry(pick_entry) & {ENTRIES{pick_valid}};
-  assign rest        = free & ~pick_select;
-  assign base_valid  = pop ? |rest : pick_valid;
-  assign base_entry  = pop ? encode_entry(lowest_entry(rest)) : pick_entry;
-  assign free_lower  = free_valid && (!base_valid || free_entry < base_entry);
-  assign taken       = pick_select & {ENTRIES{pop}};
-  assign returned    = decode_entry(free_entry) & {ENTRIES{free_valid}};
+  assign pick_select  = decode_entry(pick_entry) & {ENTRIES{pick_valid}};
+  assign rest         = free & ~pick_select;
+  assign second_valid = |rest;
+  assign second_entry = encode_entry(lowest_entry(rest));
+  assign below_pick   = !pick_valid || free_entry < pick_entry;
+  assign below_second = !second_valid || free_entry < second_entry;
+  assign free_lower   = free_valid && (pop ? below_second : below_pick);
+  assign taken        = pick_select & {ENTRIES{pop}};
+  assign returned     = decode_entry(free_entry) & {ENTRIES{free_valid}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,8 +260,12 @@ module bie_intake
       pick_entry <= '0;
     end else begin
       free       <= (free & ~taken) | returned;
-      pick_valid <= base_valid || free_valid;
-      pick_entry <= free_lower ? free_entry : base_entry;
+      pick_valid <= (pop ? second_valid : pick_valid) || free_valid;
+      if (free_lower) begin
+        pick_entry <= free_entry;
+      end else if (pop) begin
+        pick_entry <= second_entry;
+      end
     end
   end
 
@@ -282,7 +292,7 @@ module bie_intake
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(iw_grant && !iw_request));
       assert (!(vic_ready && slot_valid[1]));

@@ -175,8 +175,7 @@ module bie_match
   // ==========================================================================
 
   // An entry freed at the end of cycle 1 has dropped its live bit, and one
-  // freeing in this cycle answers MISS. free_valid arrives late from the
-  // memory-write port, so it enters only the last gates of hit_event.
+  // freeing in this cycle answers MISS.
   logic [ENTRIES-1:0] match_live;
   logic               live_hit;
   logic               freeing_match;
@@ -226,7 +225,7 @@ module bie_match
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       assert (!(valid_2 && (match_2 & (match_2 - 1'b1)) != '0));
       assert (!(alloc_valid && head_conflict));

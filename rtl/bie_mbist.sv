@@ -244,8 +244,22 @@ module bie_mbist
   // Assertions
   // ==========================================================================
 
+  // The state is random until the first reset has acted, and the checks
+  // skip each reset and the cycle after it.
+  logic reset_seen;
+  logic reset_past;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_past <= rst_n;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_past && reset_seen) begin
       assert (!(bist_read && bist_write && bist_read_row == bist_write_row));
     end
   end

@@ -48,7 +48,8 @@ module bie_mwrite
   logic                 load;
 
   // mw_ready enters here without a capture flop, so it reaches only the
-  // load term and the clock-gate enables of the output stage.
+  // load term, the clock-gate enables of the output stage and the
+  // acceptance flop.
   assign push = mr_data_valid;
   assign load = !mw_valid || mw_ready;
   assign pop  = load && queue_count != '0;
@@ -172,15 +173,44 @@ module bie_mwrite
     output_entry <= head_entry;
   end
 
-  assign mw_done_valid = mw_valid && mw_ready;
-  assign mw_done_entry = output_entry;
+  // ==========================================================================
+  // Acceptance report
+  // ==========================================================================
+
+  // Acceptance is reported a cycle late, to keep mw_ready off the path into
+  // the lookup resolve. The entry frees at the earliest a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mw_done_valid <= 1'b0;
+    end else begin
+      mw_done_valid <= mw_valid && mw_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mw_done_entry <= output_entry;
+  end
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
 
+  // The state is random until the first reset has acted, and the checks
+  // skip each reset and the cycle after it.
+  logic reset_seen;
+  logic reset_past;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_past <= rst_n;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_past && reset_seen) begin
       assert (!(push && queue_count == COUNT_W'(MW_DEPTH)));
       assert (!(mr_grant && occupancy == COUNT_W'(MW_DEPTH)));
       assert (queue_count <= occupancy);

@@ -142,6 +142,8 @@ module bie_regs
   logic        counter_complete;
   logic        counter_abandon;
   logic        bist_start;
+  logic        bist_write;
+  logic        bist_set;
   logic        bist_seen;
   logic        result_done;
   logic [8:0]  result_fail;
@@ -183,7 +185,11 @@ module bie_regs
   // Register file and acknowledge
   // ==========================================================================
 
-  assign bist_seen = bist_start && bist_request_reg && bist_ack_sync;
+  // A write of 1 while START is set changes nothing, and no run is started
+  // while the core domain is in reset.
+  assign bist_write = local_access && write_q && address_q == ADDR_BIST_CTRL;
+  assign bist_set   = bist_write && wdata_q[0] && !bist_start && core_up;
+  assign bist_seen  = bist_start && bist_request_reg && bist_ack_sync;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
@@ -205,16 +211,17 @@ module bie_regs
         control <= wdata_q[1:0];
       end
 
-      if (local_access && write_q && address_q == ADDR_BIST_CTRL) begin
-        bist_start <= wdata_q[0];
-      end else if (bist_seen) begin
+      // A core reset drops the request, so BIST also returns to idle.
+      if (!core_up || bist_seen || (bist_write && !wdata_q[0])) begin
         bist_start <= 1'b0;
+      end else if (bist_set) begin
+        bist_start <= 1'b1;
       end
 
       // The request rises only once the previous acknowledge has fallen.
       bist_request_reg <= bist_start && !bist_seen && (bist_request_reg || !bist_ack_sync);
 
-      if (local_access && write_q && address_q == ADDR_BIST_CTRL && wdata_q[0]) begin
+      if (bist_set) begin
         result_done <= 1'b0;
         result_fail <= '0;
       end else if (bist_seen) begin

@@ -84,16 +84,19 @@ module bie_secded (
   // ==========================================================================
 
   logic [63:0] flip;
+  logic        outside;
 
   for (genvar i = 0; i < 64; i++) begin : g_flip
     localparam logic [6:0] POSITION = data_position(i);
     assign flip[i] = syndrome_q == POSITION;
   end
 
-  // An odd error count with the syndrome on a check bit, or beyond position
-  // 71, leaves the data as read and still counts as correctable.
+  // An odd error count with the syndrome on a check bit leaves the data as
+  // read. A syndrome beyond position 71 names no bit, so three or more bits
+  // are in error and the word counts as uncorrectable.
+  assign outside       = syndrome_q > 7'd71;
   assign data          = data_q ^ (flip & {64{parity_q & correct_enable}});
-  assign correctable   = parity_q;
-  assign uncorrectable = !parity_q && syndrome_q != 7'd0;
+  assign correctable   = parity_q && !outside;
+  assign uncorrectable = parity_q ? outside : syndrome_q != 7'd0;
 
 endmodule

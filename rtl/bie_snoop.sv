@@ -368,7 +368,7 @@ module bie_snoop
       end
     end
 
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (rst_n) begin
         assert (!(credit_seen && credits == CREDIT_W'(SNP_CREDITS)));
         assert (!(issue[k] && !(|(work_select & allocated))));
@@ -441,7 +441,7 @@ module bie_snoop
   // Assertions
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       for (int a = 0; a < 3; a++) begin
         assert (!(arm_valid[a] && !(|(arm_row[a] & allocated))));

@@ -22,8 +22,6 @@ module bie_vbuf
   input  logic [ENTRY_W-1:0]   dw_entry,
   input  logic [LINE_W-1:0]    dw_data,
   output logic                 dw_grant,
-  input  logic                 resolve_match,
-  input  logic [ENTRY_W-1:0]   resolve_entry,
 
   // Hit read
   input  logic                 hit_event,
@@ -59,15 +57,12 @@ module bie_vbuf
   // Write arbiter
   // ==========================================================================
 
-  logic              dirty_held;
   logic              write_enable;
   logic [5:0]        write_row;
   logic [LINE_W-1:0] write_line;
 
-  // A DIRTY write to the entry in its resolve cycle waits, whatever the answer.
-  assign dirty_held = resolve_match && resolve_entry == dw_entry;
-  assign dw_grant   = dw_request && !dirty_held && !bist_active;
-  assign iw_grant   = iw_request && !dw_grant && !bist_active;
+  assign dw_grant = dw_request && !bist_active;
+  assign iw_grant = iw_request && !dw_grant && !bist_active;
 
   always_comb begin
     if (bist_active) begin
@@ -267,10 +262,24 @@ module bie_vbuf
   // Assertions
   // ==========================================================================
 
+  // The state is random until the first reset has acted, and the checks
+  // skip each reset and the cycle after it.
+  logic reset_seen;
+  logic reset_past;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_past <= rst_n;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The macros give no defined result for a read and a write of one row in
   // one cycle, so every source of the ports must keep them apart.
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_past && reset_seen) begin
       assert (!(write_enable && read_enable && write_row == read_row));
       assert (!(hit_event && bist_active));
       assert (!(dw_grant && int'(dw_entry) >= ENTRIES));

@@ -333,8 +333,6 @@ module nsanje_bie
     .dw_entry           (dw_entry),
     .dw_data            (dw_data),
     .dw_grant           (dw_grant),
-    .resolve_match      (resolve_match),
-    .resolve_entry      (resolve_entry),
     .hit_event          (hit_event),
     .hit_entry          (hit_entry),
     .mr_request         (mr_request),
