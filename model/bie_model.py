@@ -16,7 +16,7 @@ from dataclasses import dataclass, field
 # Sizes and codes
 # ============================================================================
 
-ENTRIES            = 48
+ENTRIES            = 32
 CORES              = 64
 WORDS              = 8
 RSP_DEPTH          = 4

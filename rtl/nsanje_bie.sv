@@ -5,7 +5,7 @@
 module nsanje_bie
   import bie_pkg::*;
 #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   // Clocks and resets
   input  logic                 clk,

@@ -8,7 +8,7 @@ package bie_tb_pkg;
   // Interface constants
   // ==========================================================================
 
-  localparam int ENTRIES            = 48;
+  localparam int ENTRIES            = 32;
   localparam int CORES              = 64;
   localparam int RSP_DEPTH          = 4;
   localparam int SNP_CREDITS        = 8;

@@ -2374,7 +2374,7 @@ module nsanje_bie_tb;
       mw_level = 0;
       lat_min = 1;
       lat_max = 1;
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         aidx = new_address(A_LLC);
         // alternate a correctable and an uncorrectable line
         v = -1;
