@@ -67,7 +67,6 @@ module bie_collect
 );
 
   localparam int SLOTS    = RSP_DEPTH;
-  localparam int SLOT_W   = $clog2(SLOTS);
   localparam int BANKS    = LINE_W / 64;
   localparam int START_W  = $clog2(CREDIT_START_DELAY);
   localparam int OWED_W   = $clog2(RSP_DEPTH + 2);
@@ -130,8 +129,8 @@ module bie_collect
   logic [CORE_W-1:0]  slot_core  [2][SLOTS];
   logic [1:0]         slot_kind  [2][SLOTS];
   logic [LINE_W-1:0]  slot_data  [2][SLOTS];
-  logic [SLOT_W-1:0]  write_slot [2];
-  logic [SLOT_W-1:0]  read_slot  [2];
+  logic [SLOTS-1:0]   write_slot [2];
+  logic [SLOTS-1:0]   read_slot  [2];
   logic [1:0]         pop;
 
   for (genvar k = 0; k < 2; k++) begin : g_channel
@@ -139,8 +138,8 @@ module bie_collect
     logic [SLOTS-1:0] release_slot;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-      assign capture[s]      = port_valid[k] && write_slot[k] == SLOT_W'(s);
-      assign release_slot[s] = pop[k] && read_slot[k] == SLOT_W'(s);
+      assign capture[s]      = port_valid[k] && write_slot[k][s];
+      assign release_slot[s] = pop[k] && read_slot[k][s];
 
       always_ff @(posedge clk) begin
         if (capture[s]) begin
@@ -172,15 +171,15 @@ module bie_collect
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_valid[k] <= '0;
-        write_slot[k] <= '0;
-        read_slot[k]  <= '0;
+        write_slot[k] <= SLOTS'(1);
+        read_slot[k]  <= SLOTS'(1);
       end else begin
         slot_valid[k] <= (slot_valid[k] & ~release_slot) | capture;
         if (port_valid[k]) begin
-          write_slot[k] <= write_slot[k] + 1'b1;
+          write_slot[k] <= {write_slot[k][SLOTS-2:0], write_slot[k][SLOTS-1]};
         end
         if (pop[k]) begin
-          read_slot[k] <= read_slot[k] + 1'b1;
+          read_slot[k] <= {read_slot[k][SLOTS-2:0], read_slot[k][SLOTS-1]};
         end
       end
     end
@@ -211,10 +210,18 @@ module bie_collect
   for (genvar k = 0; k < 2; k++) begin : g_head
     logic [1:0] kind;
 
-    assign head_valid[k]  = slot_valid[k][read_slot[k]];
-    assign head_entry[k]  = slot_entry[k][read_slot[k]];
-    assign head_core[k]   = slot_core[k][read_slot[k]];
-    assign kind           = slot_kind[k][read_slot[k]];
+    always_comb begin
+      head_entry[k] = '0;
+      head_core[k]  = '0;
+      kind          = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        head_entry[k] = head_entry[k] | (slot_entry[k][s] & {ENTRY_W{read_slot[k][s]}});
+        head_core[k]  = head_core[k] | (slot_core[k][s] & {CORE_W{read_slot[k][s]}});
+        kind          = kind | (slot_kind[k][s] & {2{read_slot[k][s]}});
+      end
+    end
+
+    assign head_valid[k]  = |(slot_valid[k] & read_slot[k]);
     assign head_dirty[k]  = head_valid[k] && kind == KIND_DIRTY;
     assign head_fill[k]   = head_valid[k] && kind == KIND_FILLPEND;
     assign head_clean[k]  = head_valid[k] && !head_dirty[k] && !head_fill[k];
@@ -233,6 +240,7 @@ module bie_collect
   // taken to zero by channel 0 in the same cycle is a stray, like one that
   // names a free entry or an entry already at zero.
   logic [1:0] base_stray;
+  logic [1:0] head_held;
   logic [1:0] dirty_candidate;
   logic       same_entry;
   logic       clean_apply;
@@ -247,7 +255,8 @@ module bie_collect
 
   for (genvar k = 0; k < 2; k++) begin : g_stray
     assign base_stray[k]      = !head_open[k];
-    assign dirty_candidate[k] = head_dirty[k] && !(resolve_match && resolve_entry == head_entry[k] && head_final[k]);
+    assign head_held[k]       = resolve_match && resolve_entry == head_entry[k] && head_final[k];
+    assign dirty_candidate[k] = head_dirty[k] && !head_held[k];
   end
 
   assign clean_apply = head_valid[0] && !head_dirty[0] && head_open[0];
@@ -265,8 +274,8 @@ module bie_collect
     dw_data = '0;
     for (int s = 0; s < SLOTS; s++) begin
       dw_data = dw_data
-              | (slot_data[0][s] & {LINE_W{!select_one && read_slot[0] == SLOT_W'(s)}})
-              | (slot_data[1][s] & {LINE_W{select_one && read_slot[1] == SLOT_W'(s)}});
+              | (slot_data[0][s] & {LINE_W{!select_one && read_slot[0][s]}})
+              | (slot_data[1][s] & {LINE_W{select_one && read_slot[1][s]}});
     end
   end
 
@@ -275,7 +284,8 @@ module bie_collect
 
   assign applied[0]       = head_valid[0] && !base_stray[0] && (!head_dirty[0] || dirty_write[0]);
   assign last_taken       = same_entry && second_one && applied[0];
-  assign applied[1]       = head_valid[1] && !base_stray[1] && !last_taken && (!head_dirty[1] || dirty_write[1]);
+  assign applied[1]       = head_valid[1] && !base_stray[1] && !last_taken
+                         && (!head_dirty[1] || dirty_write[1]);
   assign stray[0]         = head_valid[0] && base_stray[0];
   assign stray[1]         = head_valid[1] && (base_stray[1] || last_taken);
   assign pop              = applied | stray;
@@ -349,15 +359,21 @@ module bie_collect
     logic       now_two;
     logic       now_three;
     logic       now_four;
-    logic [1:0] take;
+    logic [1:0] base_take;
+    logic [1:0] dirty_here;
+    logic [1:0] with_take;
     logic [1:0] clean_take;
-    logic [1:0] decrement;
+    logic [1:0] base_decrement;
+    logic [1:0] with_decrement;
+    logic [9:0] base_left;
+    logic [9:0] with_left;
     logic [6:0] count_next;
     logic       left_zero;
     logic       left_one;
     logic       left_two;
     logic       clean_zero;
     logic       armed;
+    logic       reached;
     logic       read_issued;
     logic       write_done;
     logic       freeing;
@@ -376,22 +392,35 @@ module bie_collect
 
     // Decrements of this cycle, from the entry's own flags. The head entry
     // is one-hot, so this matches the channel stray logic without its mux,
-    // and two answers to an entry at one take a single count.
+    // and two answers to an entry at one take a single count. The flags and
+    // the count are formed both without and with the DIRTY write of this
+    // cycle, and dw_grant, which settles late, only selects between them.
     assign open_entry[e]  = live[e] && !now_zero[e] && !bist_active;
-    assign take[0]        = open_entry[e] && head_valid[0] && head_select[0][e]
-                         && (!head_dirty[0] || dirty_write[0]);
-    assign take[1]        = open_entry[e] && head_valid[1] && head_select[1][e]
-                         && (!head_dirty[1] || dirty_write[1]);
+    assign base_take[0]   = open_entry[e] && head_valid[0] && head_select[0][e] && !head_dirty[0];
+    assign base_take[1]   = open_entry[e] && head_valid[1] && head_select[1][e] && !head_dirty[1];
+    assign dirty_here[0]  = open_entry[e] && head_dirty[0] && head_select[0][e] && !select_one;
+    assign dirty_here[1]  = open_entry[e] && head_dirty[1] && head_select[1][e] && select_one;
+    assign with_take      = base_take | dirty_here;
     assign clean_take[0]  = open_entry[e] && head_clean[0] && head_select[0][e];
     assign clean_take[1]  = open_entry[e] && head_clean[1] && head_select[1][e];
-    assign decrement      = take == 2'b11 ? (now_one[e] ? 2'd1 : 2'd2) : 2'(take[0] || take[1]);
-    assign dirty_event[e] = (dirty_write[0] && head_select[0][e]) || (dirty_write[1] && head_select[1][e]);
+    assign base_decrement = base_take == 2'b11 ? (now_one[e] ? 2'd1 : 2'd2) : 2'(|base_take);
+    assign with_decrement = with_take == 2'b11 ? (now_one[e] ? 2'd1 : 2'd2) : 2'(|with_take);
+    assign dirty_event[e] = dw_grant && |dirty_here;
 
-    assign left_zero = now_zero[e] || (now_one[e] && decrement == 2'd1) || (now_two && decrement == 2'd2);
-    assign left_one  = (now_one[e] && decrement == 2'd0) || (now_two && decrement == 2'd1)
-                    || (now_three && decrement == 2'd2);
-    assign left_two  = (now_two && decrement == 2'd0) || (now_three && decrement == 2'd1)
-                    || (now_four && decrement == 2'd2);
+    always_comb begin
+      case (base_decrement)
+        2'd1:    base_left = {now_one[e], now_two, now_three, count_now[e] - 7'd1};
+        2'd2:    base_left = {now_two, now_three, now_four, count_now[e] - 7'd2};
+        default: base_left = {now_zero[e], now_one[e], now_two, count_now[e]};
+      endcase
+      case (with_decrement)
+        2'd1:    with_left = {now_one[e], now_two, now_three, count_now[e] - 7'd1};
+        2'd2:    with_left = {now_two, now_three, now_four, count_now[e] - 7'd2};
+        default: with_left = {now_zero[e], now_one[e], now_two, count_now[e]};
+      endcase
+    end
+
+    assign {left_zero, left_one, left_two, count_next} = dirty_event[e] ? with_left : base_left;
 
     // Final for the resolve: D as registered, or N at 0 after this cycle's
     // CLEAN responses. A FILLPEND or DIRTY response of the entry in this
@@ -400,19 +429,11 @@ module bie_collect
                          || (now_two && clean_take == 2'b11);
     assign entry_final[e] = clean_zero || dirty[e];
 
-    // The subtraction is done before the decrement is known.
-    always_comb begin
-      case (decrement)
-        2'd1:    count_next = count_now[e] - 7'd1;
-        2'd2:    count_next = count_now[e] - 7'd2;
-        default: count_next = count_now[e];
-      endcase
-    end
-
     // W is set only when N stays at 0 after the arms of this cycle.
-    assign armed = (hit_arm_count && hit_select[e])
-                || (fill_arm_count[0] && head_select[0][e])
-                || (fill_arm_count[1] && head_select[1][e]);
+    assign armed   = (hit_arm_count && hit_select[e])
+                  || (fill_arm_count[0] && head_select[0][e])
+                  || (fill_arm_count[1] && head_select[1][e]);
+    assign reached = !now_zero[e] && left_zero && !armed;
 
     // Write and free
     assign read_issued      = mr_grant && read_select[e];
@@ -455,7 +476,7 @@ module bie_collect
         count_two[e]    <= left_two;
         dirty[e]        <= (dirty[e] && !(hit_event && hit_select[e])) || dirty_event[e];
         // A read issued in the cycle the count reaches zero already sees the final line.
-        write_needed[e] <= !read_issued && (write_needed[e] || (!now_zero[e] && left_zero && !armed) || dirty_event[e]);
+        write_needed[e] <= !read_issued && (write_needed[e] || reached || dirty_event[e]);
         outstanding[e]  <= outstanding[e] + 3'(read_issued) - 3'(write_done);
       end
     end
@@ -566,13 +587,14 @@ module bie_collect
   always @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < 2; k++) begin
-        assert (!(port_valid[k] && slot_valid[k][write_slot[k]]));
+        assert (!(port_valid[k] && (slot_valid[k] & write_slot[k]) != '0));
       end
       for (int e = 0; e < ENTRIES; e++) begin
         assert (count_zero[e] == (count[e] == 7'd0));
         assert (count_one[e] == (count[e] == 7'd1));
         assert (count_two[e] == (count[e] == 7'd2));
         assert (!(now_zero[e] && (applied[0] && head_select[0][e] || applied[1] && head_select[1][e])));
+        assert (dirty_event[e] == (dirty_write[0] && head_select[0][e] || dirty_write[1] && head_select[1][e]));
         assert (!(live[e] && now_zero[e] && !write_needed[e] && outstanding[e] == 3'd0));
         assert (!(mw_done_valid && done_select[e] && outstanding[e] == 3'd0));
         assert (!(mr_grant && read_select[e] && dirty_event[e]));

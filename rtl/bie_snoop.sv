@@ -399,25 +399,29 @@ module bie_snoop
   // pair that is not pending sets its bit and adds one to N.
   logic [2:0] arm_pending;
 
-  always_comb begin
-    for (int a = 0; a < 3; a++) begin
-      logic [CORES-1:0]  row;
-      logic              channel;
-      logic [HALF_W-1:0] index;
-      logic              held;
-      logic              issuing;
+  for (genvar a = 0; a < 3; a++) begin : g_lookup
+    logic [CORES-1:0]  row;
+    logic              channel;
+    logic [HALF_W-1:0] index;
+    logic              in_next;
+    logic              in_row;
+    logic              issuing;
 
+    always_comb begin
       row = '0;
       for (int e = 0; e < ENTRIES; e++) begin
         row = row | (pending[e] & {CORES{arm_row[a][e]}});
       end
-      channel = arm_entry[a][0] ^ arm_core[a][0];
-      index   = arm_core[a][CORE_W-1:1];
-      held    = (next_valid[channel] && next_entry[channel] == arm_entry[a] && next_bits[channel][index])
-             || (row_busy[channel] && row_entry[channel] == arm_entry[a] && row_bits[channel][index]);
-      issuing = issue[channel] && work_entry[channel] == arm_entry[a] && work_low[channel][index];
-      arm_pending[a] = (row[arm_core[a]] || held) && !issuing;
     end
+
+    assign channel        = arm_entry[a][0] ^ arm_core[a][0];
+    assign index          = arm_core[a][CORE_W-1:1];
+    assign in_next        = next_valid[channel] && next_entry[channel] == arm_entry[a]
+                         && next_bits[channel][index];
+    assign in_row         = row_busy[channel] && row_entry[channel] == arm_entry[a]
+                         && row_bits[channel][index];
+    assign issuing        = issue[channel] && work_entry[channel] == arm_entry[a] && work_low[channel][index];
+    assign arm_pending[a] = (row[arm_core[a]] || in_next || in_row) && !issuing;
   end
 
   assign arm_new = arm_valid & ~arm_pending;
