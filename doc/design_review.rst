@@ -120,17 +120,24 @@ The review of the plan gave the thirteen findings below.
 |      | power.                                   |           | placement. M8 and M9 straps are wide   |                                  |             |
 |      |                                          |           | and close.                             |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R13  | A snoop created by a HIT leaves in cycle | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | planned     |
-|      | 4, before the hit data leaves in cycle   |           | sustained target has no lookups, and a | the extra snoops per HIT under   |             |
-|      | 6, so the core answers FILLPEND and is   |           | delay queue for HIT snoops would add a | workload traffic.                |             |
-|      | snooped again. Each HIT costs at least   |           | third way to arm a core and break the  |                                  |             |
-|      | one extra snoop round trip.              |           | count of R6.                           |                                  |             |
-|      |                                          |           |                                        |                                  |             |
+| R13  | In the plan a snoop created by a HIT     | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | planned     |
+|      | leaves in cycle 4, before the hit data   |           | sustained target has no lookups, and a | the extra snoops per HIT under   |             |
+|      | leaves in cycle 6, so the core answers   |           | delay queue for HIT snoops would add a | workload traffic.                |             |
+|      | FILLPEND and is snooped again. Each HIT  |           | third way to arm a core and break the  |                                  |             |
+|      | costs at least one extra snoop round     |           | count of R6.                           |                                  |             |
+|      | trip.                                    |           |                                        |                                  |             |
 |      |                                          |           | The pipeline model showed that this    |                                  |             |
 |      |                                          |           | needs a core with a committed fill to  |                                  |             |
 |      |                                          |           | answer FILLPEND also before the hit    |                                  |             |
 |      |                                          |           | data arrives (Nsanje-BIE Interface,    |                                  |             |
 |      |                                          |           | section 8.2).                          |                                  |             |
+|      |                                          |           |                                        |                                  |             |
+|      |                                          |           | In the block the snoop leaves in cycle |                                  |             |
+|      |                                          |           | 7 at the earliest, one cycle after the |                                  |             |
+|      |                                          |           | hit data leaves the block. It can      |                                  |             |
+|      |                                          |           | still reach the core before the fill   |                                  |             |
+|      |                                          |           | that the LLC forwards, so the case     |                                  |             |
+|      |                                          |           | stands.                                |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 
 
@@ -144,17 +151,19 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 | No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
 +======+==========================================+===========+========================================+==================================+=============+
 | S1   | D stays set after a HIT. Core 3 answered | serious   | A HIT clears D at the edge that ends   | The pipeline model,              | run, passes |
-|      | DIRTY (D set, N at 0), core 5 HITs and   |           | its resolve cycle, and the next lookup | ``+test=review`` (two lookups of | (models)    |
-|      | is armed, and core 7 then HITs with core |           | sees it. Later lookups STALL until N   | one dirty line in consecutive    |             |
-|      | 3's data before core 5 has answered.     |           | is 0 or a new DIRTY response is        | cycles, the second answering     | planned     |
-|      | Cores 5 and 7 both hold the line and a   |           | written.                               | STALL).                          | (bench)     |
-|      | store can be lost.                       |           |                                        |                                  |             |
-|      |                                          |           | The models found that D must also be   | Both models: without the clear   |             |
-|      |                                          |           | cleared at allocation, because a D     | the second lookup HITs with the  |             |
-|      |                                          |           | left from the entry's previous use     | old line.                        |             |
-|      |                                          |           | gives a HIT before the modified copy   |                                  |             |
-|      |                                          |           | has answered (Nsanje-BIE               |                                  |             |
-|      |                                          |           | Specification, section 3.2).           |                                  |             |
+|      | DIRTY (D set, N at 0), core 5 HITs and   |           | the cycle after its resolve, and the   | ``+test=review`` (two lookups of | (models)    |
+|      | is armed, and core 7 then HITs with core |           | entry is held not final in that cycle, | one dirty line in consecutive    |             |
+|      | 3's data before core 5 has answered.     |           | so the next lookup sees the clear.     | cycles, the second answering     | planned     |
+|      | Cores 5 and 7 both hold the line and a   |           | Later lookups STALL until N is 0 or a  | STALL).                          | (bench)     |
+|      | store can be lost.                       |           | new DIRTY response is written.         |                                  |             |
+|      |                                          |           |                                        | Both models: without the clear   |             |
+|      |                                          |           | The models found that D must also be   | the second lookup HITs with the  |             |
+|      |                                          |           | cleared at allocation, because a D     | old line.                        |             |
+|      |                                          |           | left from the entry's previous use     |                                  |             |
+|      |                                          |           | gives a HIT before the modified copy   | The models clear D one cycle     |             |
+|      |                                          |           | has answered (Nsanje-BIE               | earlier than the block           |             |
+|      |                                          |           | Specification, section 3.2).           | (Nsanje-BIE Specification,       |             |
+|      |                                          |           |                                        | section 10.3).                   |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | S2   | The plan left open whether the LLC       | serious   | Integration rule: HIT data goes to the | The message model (the LLC       | run, passes |
 |      | reinstalls a line after a HIT. If it     |           | requesting core only, and the LLC      | installs only after MISS), the   | (models)    |

@@ -19,7 +19,7 @@ Specification.
 Cycle numbers and edge names (Ek ends cycle k) follow the Nsanje-BIE Specification, section 2.
 
 The fields of a channel are defined only in a cycle in which its valid is high. Data outputs are not
-reset and can hold any value while their valid is low. The parameter ``ENTRIES`` (48 unless changed,
+reset and can hold any value while their valid is low. The parameter ``ENTRIES`` (32 unless changed,
 legal from 32 to 64) sets the number of buffer entries, numbered from 0 to ``ENTRIES``-1.
 ``RSP_DEPTH`` is 4, ``SNP_CREDITS`` is 8 and ``CREDIT_START_DELAY`` is 16.
 
@@ -214,6 +214,13 @@ channel per cycle, and which channel carries a snoop is free.
 The mesh stop sends a response as one cycle of ``rspK_valid`` with its fields, only against a
 credit, and the block takes each such response. ``rspK_data`` is read for DIRTY responses only.
 
+The block captures a response in its channel's buffer and, when the buffer is empty, also in the
+channel's head register, which holds the head of the buffer with its entry and core decoded to
+one-hot vectors. On the way to that register ``rspK_valid``, ``rspK_entry``, ``rspK_core`` and
+``rspK_kind`` pass a select and a few gates of decode, within the input budget of the east edge.
+Apart from capture enables and the path of ``vic_valid`` (section 4.1), this is the only logic that
+an input other than ``mw_ready`` meets before a register.
+
 4.4 Memory write
 ----------------
 
@@ -367,16 +374,17 @@ the table says so.
 |                                    | finds the line live and final and gives HIT. Its arm keeps the entry live, the core  |
 |                                    | is snooped, and the line is written again after the core answers.                    |
 +------------------------------------+--------------------------------------------------------------------------------------+
-| Two lookups of one final line in   | The first gives HIT, clears D and arms its core. Any later lookup of the address,    |
-| consecutive cycles, or D after a   | from any core, gives STALL until N returns to 0 or a new DIRTY response is written.  |
-| HIT.                               |                                                                                      |
+| Two lookups of one final line in   | The first gives HIT. Its core is armed and D is cleared in the next cycle, in which  |
+| consecutive cycles, or D after a   | the entry is held not final. Any later lookup of the address, from any core, gives   |
+| HIT.                               | STALL until N returns to 0 or a new DIRTY response is written.                       |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Arm and snoop issue of one bit in  | The snoop leaves, the P bit stays set and N increments. The core is snooped once     |
 | one cycle.                         | more later.                                                                          |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Several arms of one core on one    | Counted once. The P bit is set and N increments by one at most.                      |
-| entry in one cycle (a HIT and      |                                                                                      |
-| FILLPEND responses).               |                                                                                      |
+| entry in one cycle (the HIT of the |                                                                                      |
+| lookup resolved in the cycle       |                                                                                      |
+| before, and FILLPEND responses).   |                                                                                      |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Intake against a live address.     | The head waits while the entry is live and writes in the cycle after the entry frees |
 |                                    | at the earliest. The victim behind it waits too, and lookups of the address answer   |
@@ -390,7 +398,8 @@ the table says so.
 | HIT read against a DIRTY write to  | The DIRTY response waits a cycle when the lookup in resolve matched its entry and D  |
 | the same entry.                    | is set, which makes that lookup a HIT. The write port serves the other channel or    |
 |                                    | the intake head meanwhile. A lookup that matches the entry while D is clear answers  |
-|                                    | STALL and does not hold the DIRTY response back.                                     |
+|                                    | STALL and does not hold the DIRTY response back. In the cycle after a HIT of the     |
+|                                    | entry, D counts as clear for this check.                                             |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | HIT read against a memory-write    | The HIT read goes ahead and the hit data stays in cycle 6. The memory-write read     |
 | read.                              | waits for a cycle without a HIT read and with a free queue slot.                     |
@@ -404,8 +413,16 @@ the table says so.
 |                                    | response is a stray until the entry is written again, no earlier than the cycle      |
 |                                    | after the free, and from then on it counts against the new victim.                   |
 +------------------------------------+--------------------------------------------------------------------------------------+
-| Two responses to one entry in one  | Both are applied and N falls by two. When N is 1, the response on channel 1 is a     |
-| cycle.                             | stray.                                                                               |
+| Two responses to one entry in one  | Both are applied and N falls by two. When N is 1, the response on channel 0 is       |
+| cycle.                             | applied. The one on channel 1 is a stray in the same cycle when channel 0's is CLEAN |
+|                                    | or FILLPEND. When channel 0's is DIRTY, the one on channel 1 waits until the DIRTY   |
+|                                    | response is written and becomes a stray in the next cycle, so its drop and its       |
+|                                    | credit come one cycle later.                                                         |
++------------------------------------+--------------------------------------------------------------------------------------+
+| A response in the cycle after a    | The HIT arms its core in the cycle after its resolve. A response that finds the      |
+| HIT of its entry.                  | entry at N = 0 in that cycle waits one cycle, until the arm has raised N, and is     |
+|                                    | then applied. Apart from that cycle, the outcome is as if the arm had been applied   |
+|                                    | in the resolve cycle.                                                                |
 +------------------------------------+--------------------------------------------------------------------------------------+
 | Responses on the two channels.     | Each channel's responses are applied in arrival order. The order between the         |
 |                                    | channels is free.                                                                    |
@@ -467,9 +484,10 @@ the table says so.
   not a fill in flight. A core that answered FILLPEND on a stale core-valid bit for a stalled
   request would be snooped again without end, and the entry would never free.
 - A core with an outstanding request for the line must answer FILLPEND once the fill is committed
-  as above, also when the snoop arrives before the hit data. The snoop that a HIT arms can be on the
-  port in cycle 4, two cycles before the hit data (finding R13 of the Nsanje-BIE Design Review), and
-  a core that answered CLEAN would then receive a line that the block no longer tracks.
+  as above, also when the snoop arrives before the hit data. The snoop that a HIT arms is on the
+  port in cycle 7 at the earliest, one cycle after the hit data leaves the block, and can reach the
+  core before the fill that the LLC forwards (finding R13 of the Nsanje-BIE Design Review). A core
+  that answered CLEAN would then receive a line that the block no longer tracks.
 - The mesh stop must order a memory write accepted on the memory-write port before any later read of
   the same address.
 - The mesh stop must keep memory writes to one address in the order in which they are accepted,

@@ -33,8 +33,10 @@ Each new LLC request is looked up against the held victims. The answer (MISS, ST
 three cycles after the request. On a HIT the corrected line follows three cycles later, and the
 requesting core becomes a new holder, which is snooped in its turn.
 
-The number of entries is the parameter ``ENTRIES``, 48 unless changed and legal from 32 to 64. The
-rules of this document hold over that range, and figures that hold for 48 alone say so.
+The number of entries is the parameter ``ENTRIES``, 32 by default and legal from 32 to 64. The
+default was set from the first synthesis (section 9.6). The rules of this document hold over that
+range. Figures that depend on the entry count are given at 32, and those of the first estimate,
+which was made at 48 entries, say so.
 
 The block is built from the units below, one module each.
 
@@ -64,9 +66,16 @@ the signals between them.
 Cycle numbers count cycles of ``clk``. Cycle 0 of a transfer is the cycle in which it is on the port
 and accepted, and Ek is the rising edge that ends cycle k, so a register loaded at Ek is visible in
 cycle k+1. All outputs are driven from registers, and all inputs except ``mw_ready`` are captured in
-registers before any logic. The exceptions are an enable mux in front of a capture register and the
-few gates by which ``vic_valid``, with ``vic_ready``, selects the next value of ``vic_ready``
-(Nsanje-BIE Interface, section 4.1).
+registers before any logic. Apart from an enable mux in front of a capture register, there are two
+exceptions:
+
+- The few gates by which ``vic_valid``, with ``vic_ready``, selects the next value of ``vic_ready``
+  (Nsanje-BIE Interface, section 4.1).
+- The decode in front of the head register of each response channel (section 2.3). That register
+  loads the arriving response when the buffer is empty, so ``rspK_valid``, ``rspK_entry``,
+  ``rspK_core`` and ``rspK_kind`` pass a select and a few gates of decode on their way in.
+
+Both paths are held within the input budget of their edge (section 9.1).
 
 2.1 Lookup and HIT read
 -----------------------
@@ -80,10 +89,12 @@ Cycle  Lookup and HIT read
 1      Address compared with the tags of all live entries and with both
        intake slots. Match registered at E1.
 2      Resolve (section 3.4), answer registered at E2. On HIT the read
-       address goes to all nine macros, which capture it at E2, the
-       requesting core is armed and D is cleared at E2.
+       address goes to all nine macros, which capture it at E2, and
+       the HIT is registered at E2.
 3      ``lkp_ans_valid`` and ``lkp_ans`` on the port. Raw read data
-       registered at E3.
+       registered at E3. On HIT the requesting core is armed and D is
+       cleared at E3, and the entry is held not final and not freeing
+       in this cycle.
 4      Syndromes and data registered at E4.
 5      Corrected data registered at E5 in the ``hit_data`` register at
        the west edge.
@@ -110,7 +121,7 @@ w      Write granted (w is h+1 or later). The line is written into the
        at Ew, and the victim leaves the queue.
 w+1    The tag is live and the pending snoops are visible to the snoop
        issuer.
-w+2    First snoop on the port, at the earliest.
+w+3    First snoop on the port, at the earliest.
 =====  ================================================================
 
 The write port takes one write a cycle, covering all nine macros. It serves, in order of priority:
@@ -121,8 +132,10 @@ The write port takes one write a cycle, covering all nine macros. It serves, in 
    and the port then serves the other channel's DIRTY response or the intake head. This happens when
    the lookup in resolve matched the entry and D of the entry is set, because a pending DIRTY
    response keeps N above 0 and only D can make that lookup a HIT. The condition is known from
-   registers at the start of the cycle. A lookup that matches without D set does not hold the DIRTY
-   response back, so lookups retried in every cycle cannot starve it.
+   registers at the start of the cycle. In the cycle after a HIT of the entry, D counts as already
+   clear for this check, because the HIT clears it at the end of that cycle. A lookup that matches
+   without D set does not hold the DIRTY response back, so lookups retried in every cycle cannot
+   starve it.
 3. The intake head, when a free entry exists and no live entry holds its address (section 3.2).
 
 A read and a write of one entry are never issued in one cycle, because the macro's result is then
@@ -137,7 +150,8 @@ A response that arrives on channel K in cycle q moves as below.
 Cycle  Response on channel K
 =====  ================================================================
 q      ``rspK_valid`` and its fields on the port, captured in the
-       channel's four-slot buffer at Eq.
+       channel's four-slot buffer at Eq, and in its head register as
+       well when the buffer is empty.
 q+1    At the head of the buffer, at the earliest. A CLEAN or FILLPEND
        response is applied at E(q+1) and its slot freed. A DIRTY
        response requests the write port.
@@ -151,6 +165,12 @@ f+1    Credit pulse on ``rspK_credit`` at the earliest, where Ef is the
 Each buffer applies one response a cycle from its head, in arrival order, so a DIRTY response that
 waits for the write port holds back the responses behind it. The two response buffers are merged by
 one 576-bit select beside them, and a single response bus crosses to the write mux.
+
+Each channel has a head register that always holds the entry, core and kind of the response at the
+head of its buffer, with the entry and the core decoded to one-hot vectors, so the updates of N and
+P start from registers. It loads the next slot when the head leaves, and the arriving response when
+the buffer is empty or runs empty. The response keeps its slot until it leaves the head, so the head
+register adds neither a slot nor a credit.
 
 2.4 Snoop issue
 ---------------
@@ -167,11 +187,18 @@ t+1    ``snpK_valid`` with ``snpK_addr`` (the entry's tag),
        ``snpK_entry`` and ``snpK_core`` on the port.
 =====  ================================================================
 
+Ahead of the pick, the issuer moves the pending bits of one entry at a time into a stage register of
+each channel. A pair held there still counts as set in P for the rules of section 3.3. The stage
+delays a new pending pair, so the first snoop of a victim written in cycle w is on the port in cycle
+w+3 at the earliest (section 2.2).
+
 At most one snoop leaves on each channel per cycle, and only against a credit. A pulse on
 ``snpK_credit`` in cycle c can pay for a snoop on the port in cycle c+2 at the earliest. How pending
 pairs are shared between the channels, and in which order they leave, is free, but every pending
-pair must be sent eventually. A snoop created by a HIT resolved in cycle 2 is on the port in cycle 4
-at the earliest, before the hit data (finding R13 of the Nsanje-BIE Design Review).
+pair must be sent eventually. A snoop created by a HIT resolved in cycle 2 is on the port in cycle 7
+at the earliest, one cycle after the hit data leaves the block. It can still reach the core before
+the fill that the LLC forwards, so the core answers FILLPEND and is snooped again (finding R13 of
+the Nsanje-BIE Design Review).
 
 2.5 Memory write
 ----------------
@@ -196,13 +223,14 @@ r+5    ``mw_valid``, ``mw_addr`` and ``mw_data`` on the port, at the
 
 The read port takes one read a cycle. It serves BIST while a run is active, else the HIT read, else
 a memory-write read. The memory-write read goes to the next entry with W set, round robin over the
-entries. It is issued only when the queue has a free slot, counting the reads still in flight, and
-never to the entry written in the same cycle. Beats leave in the order of their reads. ``mw_addr``
-is the entry's tag, which stays valid because the entry cannot free before its last write is
-accepted. Acceptance (``mw_valid`` and ``mw_ready`` high) in cycle a is registered at Ea and reaches
-the collector in cycle a+1, so the entry of the last write frees at E(a+1) at the earliest (section
-3.6). ``mw_ready`` drives the load of the output register directly, so a beat can leave each cycle
-while the queue holds one.
+entries. The pick is registered, so an entry whose W is set at Ek is read in cycle k+2 at the
+earliest. The read is issued only when the queue has a free slot, counting the reads still in
+flight, and never to the entry written in the same cycle. Beats leave in the order of their reads.
+``mw_addr`` is the entry's tag, which stays valid because the entry cannot free before its last
+write is accepted. Acceptance (``mw_valid`` and ``mw_ready`` high) in cycle a is registered at Ea
+and reaches the collector in cycle a+1, so the entry of the last write frees at E(a+1) at the
+earliest (section 3.6). ``mw_ready`` drives the load of the output register directly, so a beat can
+leave each cycle while the queue holds one.
 
 Note that lookups which HIT in every cycle hold off memory writes. A HIT makes later lookups of its
 address stall, and the LLC issues at most one lookup a cycle, so this lasts only while the LLC keeps
@@ -259,12 +287,13 @@ yet answered. The rules below keep it true.
 The snoop issuer sends a snoop for any (entry, core) pair whose P bit is set, and clears the bit at
 the edge that loads the snoop register.
 
-A core is armed on an entry by a HIT (the requesting core ``lkp_core``) or by a FILLPEND response
-(the answering core ``rspK_core``). An arm of core c on entry e sets P[e][c] at the edge that ends
-the cycle. N increments by one when P[e][c] is clear after this cycle's snoop issue. So when a snoop
-of (e, c) leaves in the same cycle, the bit stays set and N increments, counting both the snoop in
-flight and the new pending bit. Several arms of one (e, c) in one cycle count once. A cycle can hold
-three arms, the HIT of the lookup in resolve and one FILLPEND on each response channel.
+A core is armed on an entry by a HIT (the requesting core ``lkp_core``, in the cycle after the
+resolve) or by a FILLPEND response (the answering core ``rspK_core``, in the cycle in which the
+response is applied). An arm of core c on entry e sets P[e][c] at the edge that ends the cycle. N
+increments by one when P[e][c] is clear after this cycle's snoop issue. So when a snoop of (e, c)
+leaves in the same cycle, the bit stays set and N increments, counting both the snoop in flight and
+the new pending bit. Several arms of one (e, c) in one cycle count once. A cycle can hold three
+arms, the HIT of the lookup resolved in the cycle before and one FILLPEND on each response channel.
 
 3.4 Lookup resolve
 ------------------
@@ -285,6 +314,8 @@ Entry e is final when either of these holds:
 - N is 0 after the CLEAN responses of e applied in cycle 2, and no FILLPEND response of e is applied
   and no DIRTY response of e is written in cycle 2.
 
+Neither makes e final in the cycle after a HIT of e, whose arm is applied in that cycle.
+
 A DIRTY response written in the resolve cycle therefore never makes a HIT in that cycle. The lookup
 answers STALL, and the next lookup of the address finds D set. A HIT that counted the write would
 read the row in the cycle in which it is written. A FILLPEND response applied in the resolve cycle
@@ -298,9 +329,17 @@ wait keeps its read apart from the write of the same row. A lookup that matches 
 does not hold the DIRTY response back, so an LLC that retries a stalled address in every cycle
 cannot starve it.
 
-A HIT issues the HIT read in cycle 2, arms the requesting core on e (section 3.3) and clears D at
-E2. A lookup resolving in cycle 3 therefore finds N at 1 or more and D clear, and answers STALL
-until N returns to 0 or a new DIRTY response is written.
+A HIT issues the HIT read in cycle 2, and the match unit registers the HIT at E2. The requesting
+core is armed on e (section 3.3) and D is cleared at E3, which keeps the resolve out of the updates
+of N and P. In cycle 3 the entry is held as follows:
+
+- It is not final, so a lookup resolving in cycle 3 answers STALL.
+- It does not free.
+- A response that finds it at N = 0 waits one cycle, until the arm has raised N.
+- The DIRTY hold of section 2.2 treats D of the entry as already clear.
+
+A lookup resolving in cycle 3 or later therefore sees the HIT as if it had been applied at E2. It
+answers STALL until N returns to 0 or a new DIRTY response is written.
 
 A victim handed over in cycle h is seen by every lookup accepted in cycle h or later, in its intake
 slot until its write and by its tag after it. A lookup accepted in cycle h-1 or earlier does not see
@@ -315,11 +354,16 @@ response is applied in the cycle in which the write port writes its line. N decr
 are set at that edge, so the line in the buffer is final when N reaches 0. Responses of one channel
 are applied in arrival order, and the order between the two channels is free.
 
-A response is a stray when its entry is not live, or is live with N at 0. A stray is dropped without
-a write or an arm, its credit is returned and RSP_DROP counts it. When both channels apply a
-response to one entry whose N is 1 in the same cycle, the response on channel 1 is the stray, so N
-cannot wrap. Responses during a BIST run are strays, and so is a response that names an entry at or
-above ``ENTRIES``.
+A response is a stray when its entry is not live, or is live with N at 0, except in the cycle after
+a HIT of the entry, when it waits for the arm (section 3.4). A stray is dropped without a write or
+an arm, its credit is returned and RSP_DROP counts it. Responses during a BIST run are strays, and
+so is a response that names an entry at or above ``ENTRIES``.
+
+When both buffer heads name one entry whose N is 1, the response on channel 0 goes first, so N
+cannot wrap. If it is CLEAN or FILLPEND, the response on channel 1 is a stray in the same cycle. If
+it is DIRTY, the response on channel 1 waits until the DIRTY response is written and becomes a stray
+in the next cycle, so its drop and its credit come one cycle later. This keeps the grant of the
+write port, which is known late in the cycle, out of the arms.
 
 3.6 Write flag and free
 -----------------------
@@ -330,18 +374,19 @@ already takes the final line (a CLEAN response leaves the line as it is, and no 
 entry shares a cycle with its read). Each time N reaches 0 a memory write follows, so a HIT whose
 core answers CLEAN still costs one.
 
-W is set when N after the edge is 0 and was not 0 before it. A HIT arm in the cycle in which the
-last response is applied therefore leaves W clear, and the memory write follows the answer of the
-new holder.
+W is set when N after the edge is 0 and was not 0 before it. A HIT arm applied in the cycle in which
+the last response is applied therefore leaves W clear, and the memory write follows the answer of
+the new holder.
 
 Each entry counts its memory-write reads that have been issued and not yet accepted. An acceptance
 in cycle a is registered at Ea and counted off in cycle a+1. The entry frees at the edge that ends
 the cycle in which, after that cycle's events, N is 0, W is clear and no memory write is
 outstanding, so it frees at E(a+1) at the earliest after its last write is accepted in cycle a. At
 that edge the live bit clears and the entry returns to the free list. A lookup resolving in cycle a
-still finds the line live and final, and can HIT. Its arm then raises N, the entry does not free,
-and the line is written again after the new holder answers. Whether an entry frees is decided
-without this cycle's HIT arm, and a lookup resolving in the cycle of the free answers MISS.
+still finds the line live and final, and can HIT. The entry is then held from freeing in cycle a+1
+(section 3.4), its arm raises N at E(a+1), and the line is written again after the new holder
+answers. Whether an entry frees is decided without the HIT of the lookup resolving in the same
+cycle, and that lookup answers MISS.
 
 
 4. Memories and ECC
@@ -589,11 +634,11 @@ does. Setup is met at SS (0.63 V, 100 C) with 30 ps of uncertainty and 5% OCV, a
 8.1 Outline and macros
 ----------------------
 
-The block is one flat level, because about 50,000 cells and nine small macros fit one
-place-and-route run of about two hours on eight threads, and a single clock tree is the simplest way
-to meet the insertion cap. The outline is a rectangle 1.5 times taller than wide at 52% utilization
-(cells, taps and macros over the core area). The first estimate (section 9.6) gives a core of about
-123 um by 184 um, which the first synthesis corrects.
+The block is one flat level, because its cells and nine small macros fit one place-and-route run on
+eight threads, planned at about two hours for 50,000 cells, and a single clock tree is the simplest
+way to meet the insertion cap. The outline is a rectangle 1.5 times taller than wide at 52%
+utilization (cells, taps and macros over the core area). The first estimate (section 9.6), made at
+48 entries, gives a core of about 123 um by 184 um, which the synthesized area replaces.
 
 The macros stand in two columns on either side of a central datapath channel about 20 um wide, with
 their pins facing the channel. Macros in a column are 32.064 um apart (28 um macros and gaps of
@@ -611,8 +656,8 @@ the middle of the channel. The west column sits half a pitch higher, so that eac
 level with a gap of the east column. The macro centres then step by 16 um in the order 0, 1, 2, 3,
 8, 4, 5, 6, 7 from south to north. The columns sit west of the middle of the core, because the east
 side holds about twice the flip-flops of the west side (P vectors, response buffers, memory-write
-queue). At the first estimate the west column starts about 29 um from the west edge and the east
-region is about 57 um wide. The split is set again from the first synthesis.
+queue). At the first estimate (48 entries) the west column starts about 29 um from the west edge and
+the east region is about 57 um wide. The split is set again from the synthesized area.
 
 8.2 Regions
 -----------
@@ -654,10 +699,11 @@ macros then stays free for signals.
 The block is fed from bumps. Each rail has its own 50 um square grid, and the VSS grid is offset
 from the VDD grid by 25 um in x and in y. The drop runs place a VSS bump at the centre of the core
 and every 50 um from it, and a VDD bump 25 um away from each VSS grid point in both x and y, keeping
-the bumps that fall inside the core. At 123 um by 184 um that gives 9 VSS and 8 VDD bumps. Each bump
-feeds an M9 strap of its own rail beneath it, so the M9 straps of each rail are spaced to put one
-under each bump of that rail, and the M8 straps likewise. The drop budget by layer is derived in
-section 9.7, and a grid-only drop run with the macros at 36 mW checks the grid before placement.
+the bumps that fall inside the core. At the 123 um by 184 um of the first estimate that gives 9 VSS
+and 8 VDD bumps. Each bump feeds an M9 strap of its own rail beneath it, so the M9 straps of each
+rail are spaced to put one under each bump of that rail, and the M8 straps likewise. The drop budget
+by layer is derived in section 9.7, and a grid-only drop run with the macros at 36 mW checks the
+grid before placement.
 
 8.5 Clock tree
 --------------
@@ -719,7 +765,9 @@ South  ``reg_clk``  4 ns         4 ns          5.97 ns            5.97 ns
 =====  ===========  ===========  ============  =================  ==================
 
 Because each port has a register beside it, the west and east budgets hold at any placement of the
-logic behind them. ``mw_ready`` is the one input that drives wide logic before a register. Its 470
+logic behind them. The head registers of the response channels are placed with the response buffers
+in the east region, and the select and decode in front of them (section 2.3) stay within the 470 ps
+of the east edge. ``mw_ready`` is the one input that drives wide logic before a register. Its 470
 ps must cover the load enable of the memory-write output register and queue head (about 560
 flip-flops) and the register that reports an acceptance to the collector. The acceptance is
 registered before the collector uses it (section 2.5), so ``mw_ready`` does not reach the write
@@ -772,15 +820,15 @@ each channel therefore hold while d is 8 cycles or less, and a burst of one snoo
 
 The number of entries in use equals the victim rate times the average time an entry is held. At 0.5
 victims a cycle, ``ENTRIES`` entries carry the rate only while the average stay of a victim, from
-handover to its accepted memory write, is under twice ``ENTRIES`` cycles (96 cycles at 48, 64 at 32
-and 128 at 64). An entry is taken no earlier than the cycle after handover and freed in the cycle
-after its last write is accepted, so it is held for no longer than the stay. With the write port
-free the block itself adds 10 cycles to each stay, 3 from
-handover to the first snoop on the port (section 2.2) and 7 from the last response on the port to
-the accepted write. A CLEAN response on the port in cycle q is applied at E(q+1), which sets W, the
-read is issued in q+2, and the beat is on the port in q+7. The cores and the mesh stop therefore
-have, on average, less than 2 x ``ENTRIES`` - 10 cycles from the first snoop to the last response
-(86 cycles at 48). The longest stay is measured in run test=workload.
+handover to its accepted memory write, is under twice ``ENTRIES`` cycles (64 cycles at the default
+of 32, and 128 at 64). An entry is taken no earlier than the cycle after handover and freed in the
+cycle after its last write is accepted, so it is held for no longer than the stay. With the write
+port free the block itself adds at least 12 cycles to each stay, 4 from handover to the first snoop
+on the port (section 2.2) and 8 from the last response on the port to the accepted write. A CLEAN
+response on the port in cycle q is applied at E(q+1), which sets W, the read is issued in q+3 at the
+earliest (section 2.5), and the beat is on the port in q+8. The cores and the mesh stop therefore
+have, on average, less than 2 x ``ENTRIES`` - 12 cycles from the first snoop to the last response
+(52 cycles at 32). The longest stay is measured in run test=workload.
 
 9.5 Queue depths
 ----------------
@@ -801,31 +849,37 @@ the beats already in the pipeline always find a slot when ``mw_ready`` falls, an
 9.6 Area and pins
 -----------------
 
-The first estimate counts flip-flops from the widths in this document. The table gives the count at
-``ENTRIES`` = 48.
+The first estimate counted flip-flops from the widths in this document, at ``ENTRIES`` = 48. The
+table gives that count, and the count at 32 for the groups that scale with ``ENTRIES``. It does not
+list the head registers of the response channels (section 2.3) or the stage registers of the snoop
+issuer (section 2.4).
 
-=======================================================================  ============
-Group                                                                    Flip-flops
-=======================================================================  ============
-Response buffers, 2 x 4 slots of 591 bits                                4,728
-P vectors, ENTRIES x 64                                                  3,072
-Memory-write queue (4 x 518) and output register (559)                   2,631
-Tags, ENTRIES x 40                                                       1,920
-Read path: raw read, syndromes and data, ``hit_data``                    about 1,690
-Intake queue, 2 slots of 681 bits                                        1,362
-Entry control (live, N, D, W, writes), ENTRIES x 14                      672
-Lookup pipeline, snoop outputs, credits, registers, BIST, synchronizers  about 600
-Total                                                                    about 16,700
-=======================================================================  ============
+=======================================================================  ============  ============
+Group                                                                    At 48         At 32
+=======================================================================  ============  ============
+Response buffers, 2 x 4 slots of 591 bits                                4,728         4,728
+P vectors, ENTRIES x 64                                                  3,072         2,048
+Memory-write queue (4 x 518) and output register (559)                   2,631         2,631
+Tags, ENTRIES x 40                                                       1,920         1,280
+Read path: raw read, syndromes and data, ``hit_data``                    about 1,690   about 1,690
+Intake queue, 2 slots of 681 bits                                        1,362         1,362
+Entry control (live, N, D, W, writes), ENTRIES x 14                      672           448
+Lookup pipeline, snoop outputs, credits, registers, BIST, synchronizers  about 600     about 600
+Total                                                                    about 16,700  about 14,800
+=======================================================================  ============  ============
 
 Each entry costs about 118 flip-flops, with the compare, pick and count logic beside them. The area
-uses round figures, 17,000 scan flip-flops at 0.36 um2 (an SDFHx1) and 36,000 other cells at 0.10
-um2, which give 9,700 um2, and the nine macros add 2,100 um2. At 52% the core is about 22,700 um2,
-or about 123 um by 184 um at 1.5 times taller than wide. The cell count is measured in the first
-synthesis run, and ``ENTRIES`` is then set within 32 to 64 to bring it nearest to 50,000 cells.
+of the first estimate uses round figures, 17,000 scan flip-flops at 0.36 um2 (an SDFHx1) and 36,000
+other cells at 0.10 um2, which give 9,700 um2, and the nine macros add 2,100 um2. At 52% the core is
+about 22,700 um2, or about 123 um by 184 um at 1.5 times taller than wide. These area and outline
+figures hold for the first estimate at 48 entries and have not been redone for 32.
 
-The edges carry the pins below. Slots count every second routing track of the pin layers along the
-edge.
+The first synthesis gave 88,569 cells at 48 entries and 71,773 at 32, about 1,050 cells an entry.
+Both counts lie above 50,000 cells, so 32, the smallest legal size, is the one nearest to that
+figure and is the default.
+
+The edges carry the pins below, along the edge lengths of the first estimate. Slots count every
+second routing track of the pin layers along the edge.
 
 =====  =====  ======  ======  ===========
 Edge   Pins   Length  Layers  Slots
@@ -1071,7 +1125,7 @@ The models leave out the following, and these points rest on the testbench alone
   HITs are not checked. It also leaves out response buffers deeper than two per channel, more than
   two writes of the line, and liveness beyond the drain schedule.
 
-The models also differ from the block as now specified in three points:
+The models also differ from the block as now specified in four points:
 
 - The pipeline model frees the entry in the cycle in which its last memory write is accepted, one
   cycle earlier than section 3.6 gives. A lookup resolving in the cycle of that acceptance, which
@@ -1079,6 +1133,10 @@ The models also differ from the block as now specified in three points:
 - The pipeline model holds a DIRTY write back when the lookup in resolve HITs its entry, and the
   block when that lookup matched the entry with D set. Such a lookup answers HIT, so the two hold
   the same writes back.
+- The pipeline model arms the core of a HIT and clears D at the edge that ends the resolve cycle.
+  The block does both one cycle later, holds the entry not final and not freeing in that cycle, lets
+  a response that finds N at 0 then wait a cycle, and treats D as clear for the DIRTY hold. Later
+  lookups get the same answers, but the delayed arm and these holds are not model-checked.
 - The models' cores answer FILLPEND while any request for the line is outstanding, and a STALL ends
   the request. The rule of the Nsanje-BIE Interface, section 8.2, lets a core answer FILLPEND only
   for a fill committed to it, so a core whose lookup is still unanswered answers a snoop as if no

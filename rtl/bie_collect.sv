@@ -37,10 +37,14 @@ module bie_collect
   input  logic [ENTRY_W-1:0]   resolve_entry,
 
   // Arms
+  input  logic                 hit_arm_valid,
+  input  logic [ENTRIES-1:0]   hit_arm_row,
   input  logic                 hit_arm_count,
   output logic [1:0]           fill_arm_valid,
   output logic [2*ENTRY_W-1:0] fill_arm_entry,
   output logic [2*CORE_W-1:0]  fill_arm_core,
+  output logic [2*ENTRIES-1:0] fill_arm_row,
+  output logic [2*CORES-1:0]   fill_arm_column,
   input  logic [1:0]           fill_arm_count,
 
   // Dirty write
@@ -94,6 +98,14 @@ module bie_collect
     logic [ENTRIES-1:0] onehot;
     for (int e = 0; e < ENTRIES; e++) begin
       onehot[e] = index == ENTRY_W'(e);
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [CORES-1:0] decode_core(input logic [CORE_W-1:0] index);
+    logic [CORES-1:0] onehot;
+    for (int c = 0; c < CORES; c++) begin
+      onehot[c] = index == CORE_W'(c);
     end
     return onehot;
   endfunction
@@ -196,8 +208,10 @@ module bie_collect
   logic [1:0]         head_fill;
   logic [1:0]         head_clean;
   logic [ENTRIES-1:0] head_select [2];
+  logic [CORES-1:0]   head_column [2];
   logic [1:0]         head_open;
   logic [1:0]         head_final;
+  logic [1:0]         head_wait;
   logic               second_one;
 
   logic [ENTRIES-1:0] live;
@@ -205,29 +219,74 @@ module bie_collect
   logic [ENTRIES-1:0] now_zero;
   logic [ENTRIES-1:0] now_one;
   logic [ENTRIES-1:0] open_entry;
+  logic [ENTRIES-1:0] wait_entry;
+  logic [ENTRIES-1:0] hit_now;
 
-  // Kind 3 is reserved and taken as CLEAN.
+  // The head of each buffer is held decoded in its own register, with the
+  // entry and the core as one-hot vectors, so the count and P updates start
+  // from flops. It loads the next slot at a pop, or the arriving response
+  // when the buffer runs empty. The slot stays occupied until the pop, so
+  // the credits are unchanged. Kind 3 is reserved and taken as CLEAN.
   for (genvar k = 0; k < 2; k++) begin : g_head
-    logic [1:0] kind;
+    logic [SLOTS-1:0]   next_slot;
+    logic               next_valid;
+    logic [ENTRY_W-1:0] next_entry;
+    logic [CORE_W-1:0]  next_core;
+    logic [1:0]         next_kind;
+    logic               load;
+    logic               from_port;
+    logic [ENTRY_W-1:0] load_entry;
+    logic [CORE_W-1:0]  load_core;
+    logic [1:0]         load_kind;
+    logic               kind_dirty;
+    logic               kind_fill;
+
+    assign next_slot  = {read_slot[k][SLOTS-2:0], read_slot[k][SLOTS-1]};
+    assign next_valid = |(slot_valid[k] & next_slot);
 
     always_comb begin
-      head_entry[k] = '0;
-      head_core[k]  = '0;
-      kind          = '0;
+      next_entry = '0;
+      next_core  = '0;
+      next_kind  = '0;
       for (int s = 0; s < SLOTS; s++) begin
-        head_entry[k] = head_entry[k] | (slot_entry[k][s] & {ENTRY_W{read_slot[k][s]}});
-        head_core[k]  = head_core[k] | (slot_core[k][s] & {CORE_W{read_slot[k][s]}});
-        kind          = kind | (slot_kind[k][s] & {2{read_slot[k][s]}});
+        next_entry = next_entry | (slot_entry[k][s] & {ENTRY_W{next_slot[s]}});
+        next_core  = next_core | (slot_core[k][s] & {CORE_W{next_slot[s]}});
+        next_kind  = next_kind | (slot_kind[k][s] & {2{next_slot[s]}});
       end
     end
 
-    assign head_valid[k]  = |(slot_valid[k] & read_slot[k]);
-    assign head_dirty[k]  = head_valid[k] && kind == KIND_DIRTY;
-    assign head_fill[k]   = head_valid[k] && kind == KIND_FILLPEND;
-    assign head_clean[k]  = head_valid[k] && !head_dirty[k] && !head_fill[k];
-    assign head_select[k] = decode_entry(head_entry[k]);
-    assign head_open[k]   = |(head_select[k] & open_entry);
-    assign head_final[k]  = |(head_select[k] & dirty);
+    // A response written into the slot that becomes the head loads directly
+    assign load       = pop[k] || !head_valid[k];
+    assign from_port  = pop[k] ? !next_valid : 1'b1;
+    assign load_entry = from_port ? port_entry[k] : next_entry;
+    assign load_core  = from_port ? port_core[k] : next_core;
+    assign load_kind  = from_port ? port_kind[k] : next_kind;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid[k] <= 1'b0;
+      end else if (load) begin
+        head_valid[k] <= from_port ? port_valid[k] : 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        head_entry[k]  <= load_entry;
+        head_core[k]   <= load_core;
+        head_select[k] <= decode_entry(load_entry);
+        head_column[k] <= decode_core(load_core);
+        kind_dirty     <= load_kind == KIND_DIRTY;
+        kind_fill      <= load_kind == KIND_FILLPEND;
+      end
+    end
+
+    assign head_dirty[k] = head_valid[k] && kind_dirty;
+    assign head_fill[k]  = head_valid[k] && kind_fill;
+    assign head_clean[k] = head_valid[k] && !kind_dirty && !kind_fill;
+    assign head_open[k]  = |(head_select[k] & open_entry);
+    assign head_final[k] = |(head_select[k] & dirty & ~hit_now);
+    assign head_wait[k]  = head_valid[k] && |(head_select[k] & wait_entry);
   end
 
   assign second_one = |(head_select[1] & now_one);
@@ -237,14 +296,18 @@ module bie_collect
   // ==========================================================================
 
   // Channel 0 is applied first. A channel 1 response that finds its count
-  // taken to zero by channel 0 in the same cycle is a stray, like one that
-  // names a free entry or an entry already at zero.
+  // taken to zero by a CLEAN or FILLPEND response on channel 0 in the same
+  // cycle is a stray, like one that names a free entry or an entry already
+  // at zero. Behind a channel 0 DIRTY response it waits instead, so that the
+  // late write grant never reaches the arms; it is a stray in the next cycle.
   logic [1:0] base_stray;
   logic [1:0] head_held;
   logic [1:0] dirty_candidate;
   logic       same_entry;
   logic       clean_apply;
   logic       last_taken;
+  logic       behind_dirty;
+  logic [1:0] held_back;
   logic       select_one;
   logic       dirty_turn;
   logic [1:0] dirty_write;
@@ -253,13 +316,17 @@ module bie_collect
 
   assign same_entry = head_entry[0] == head_entry[1];
 
-  for (genvar k = 0; k < 2; k++) begin : g_stray
-    assign base_stray[k]      = !head_open[k];
-    assign head_held[k]       = resolve_match && resolve_entry == head_entry[k] && head_final[k];
-    assign dirty_candidate[k] = head_dirty[k] && !head_held[k];
-  end
+  assign clean_apply  = head_valid[0] && !head_dirty[0] && head_open[0];
+  assign last_taken   = same_entry && second_one && clean_apply;
+  assign behind_dirty = same_entry && second_one && head_dirty[0] && head_open[0];
+  assign held_back[0] = head_wait[0];
+  assign held_back[1] = head_wait[1] || behind_dirty;
 
-  assign clean_apply = head_valid[0] && !head_dirty[0] && head_open[0];
+  for (genvar k = 0; k < 2; k++) begin : g_stray
+    assign base_stray[k]      = !head_open[k] && !head_wait[k];
+    assign head_held[k]       = resolve_match && resolve_entry == head_entry[k] && head_final[k];
+    assign dirty_candidate[k] = head_dirty[k] && !head_held[k] && !held_back[k];
+  end
 
   // Dirty write select, round robin between the channels. A DIRTY response
   // waits while the lookup in resolve matches its entry with D set, which
@@ -282,9 +349,9 @@ module bie_collect
   assign dirty_write[0] = dw_grant && !select_one;
   assign dirty_write[1] = dw_grant && select_one;
 
-  assign applied[0]       = head_valid[0] && !base_stray[0] && (!head_dirty[0] || dirty_write[0]);
-  assign last_taken       = same_entry && second_one && applied[0];
-  assign applied[1]       = head_valid[1] && !base_stray[1] && !last_taken
+  assign applied[0]       = head_valid[0] && !base_stray[0] && !held_back[0]
+                         && (!head_dirty[0] || dirty_write[0]);
+  assign applied[1]       = head_valid[1] && !base_stray[1] && !held_back[1] && !last_taken
                          && (!head_dirty[1] || dirty_write[1]);
   assign stray[0]         = head_valid[0] && base_stray[0];
   assign stray[1]         = head_valid[1] && (base_stray[1] || last_taken);
@@ -299,36 +366,21 @@ module bie_collect
   end
 
   // FILLPEND arms
-  assign fill_arm_valid[0] = head_fill[0] && head_open[0];
-  assign fill_arm_valid[1] = head_fill[1] && head_open[1] && !last_taken;
+  assign fill_arm_valid[0] = head_fill[0] && head_open[0] && !held_back[0];
+  assign fill_arm_valid[1] = head_fill[1] && head_open[1] && !held_back[1] && !last_taken;
   assign fill_arm_entry    = {head_entry[1], head_entry[0]};
   assign fill_arm_core     = {head_core[1], head_core[0]};
+  assign fill_arm_row      = {head_select[1], head_select[0]};
+  assign fill_arm_column   = {head_column[1], head_column[0]};
 
   // ==========================================================================
   // Entry counts and flags
   // ==========================================================================
 
-  // The arms of a cycle settle late, so their counts are registered and
-  // added in the next cycle. count holds N after the last cycle's
+  // The arms of a cycle settle late, so their counts are registered per
+  // entry and added in the next cycle. count holds N after the last cycle's
   // decrements, and N now is count plus those arms. The flags of N now come
   // from the registered flags of count and the arms in a few gates.
-  logic [2:0]         arm_late;
-  logic [ENTRY_W-1:0] arm_late_entry [3];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arm_late <= '0;
-    end else begin
-      arm_late <= {fill_arm_count, hit_arm_count};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    arm_late_entry[0] <= hit_entry;
-    arm_late_entry[1] <= head_entry[0];
-    arm_late_entry[2] <= head_entry[1];
-  end
-
   logic [6:0]         count       [ENTRIES];
   logic [6:0]         count_now   [ENTRIES];
   logic [ENTRIES-1:0] count_zero;
@@ -338,21 +390,15 @@ module bie_collect
   logic [2:0]         outstanding [ENTRIES];
 
   logic [ENTRIES-1:0] alloc_select;
-  logic [ENTRIES-1:0] hit_select;
   logic [ENTRIES-1:0] read_select;
   logic [ENTRIES-1:0] done_select;
-  logic [ENTRIES-1:0] late_select [3];
   logic [ENTRIES-1:0] free_ready;
   logic [ENTRIES-1:0] dirty_event;
 
   assign alloc_select = decode_entry(alloc_entry) & {ENTRIES{alloc_valid}};
-  assign hit_select   = decode_entry(hit_entry);
+  assign hit_now      = hit_arm_row & {ENTRIES{hit_arm_valid}};
   assign read_select  = decode_entry(mr_entry);
   assign done_select  = decode_entry(mw_done_entry);
-
-  for (genvar a = 0; a < 3; a++) begin : g_late
-    assign late_select[a] = decode_entry(arm_late_entry[a]) & {ENTRIES{arm_late[a]}};
-  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic [1:0] added;
@@ -373,13 +419,22 @@ module bie_collect
     logic       left_two;
     logic       clean_zero;
     logic       armed;
+    logic       hit_pending;
     logic       reached;
     logic       read_issued;
     logic       write_done;
     logic       freeing;
 
     // N now
-    assign added        = 2'(late_select[0][e]) + 2'(late_select[1][e]) + 2'(late_select[2][e]);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        added <= '0;
+      end else begin
+        added <= 2'(hit_arm_count && hit_arm_row[e]) + 2'(fill_arm_count[0] && head_select[0][e])
+               + 2'(fill_arm_count[1] && head_select[1][e]);
+      end
+    end
+
     assign count_now[e] = count[e] + 7'(added);
     assign now_zero[e]  = count_zero[e] && added == 2'd0;
     assign now_one[e]   = (count_one[e] && added == 2'd0) || (count_zero[e] && added == 2'd1);
@@ -396,6 +451,7 @@ module bie_collect
     // the count are formed both without and with the DIRTY write of this
     // cycle, and dw_grant, which settles late, only selects between them.
     assign open_entry[e]  = live[e] && !now_zero[e] && !bist_active;
+    assign wait_entry[e]  = live[e] && now_zero[e] && hit_pending && !bist_active;
     assign base_take[0]   = open_entry[e] && head_valid[0] && head_select[0][e] && !head_dirty[0];
     assign base_take[1]   = open_entry[e] && head_valid[1] && head_select[1][e] && !head_dirty[1];
     assign dirty_here[0]  = open_entry[e] && head_dirty[0] && head_select[0][e] && !select_one;
@@ -425,12 +481,18 @@ module bie_collect
     // Final for the resolve: D as registered, or N at 0 after this cycle's
     // CLEAN responses. A FILLPEND or DIRTY response of the entry in this
     // cycle keeps its own count, so it leaves the entry not final.
+    // The HIT arm of a lookup resolved in the last cycle is applied in this
+    // one, and D is cleared with it. Until the arm is counted the entry is
+    // neither final nor freeing, and a response that finds N at 0 waits a
+    // cycle for the arm.
+    assign hit_pending = hit_now[e];
+
     assign clean_zero     = now_zero[e] || (now_one[e] && (clean_take[0] || clean_take[1]))
                          || (now_two && clean_take == 2'b11);
-    assign entry_final[e] = clean_zero || dirty[e];
+    assign entry_final[e] = (clean_zero || dirty[e]) && !hit_pending;
 
     // W is set only when N stays at 0 after the arms of this cycle.
-    assign armed   = (hit_arm_count && hit_select[e])
+    assign armed   = (hit_arm_count && hit_arm_row[e])
                   || (fill_arm_count[0] && head_select[0][e])
                   || (fill_arm_count[1] && head_select[1][e]);
     assign reached = !now_zero[e] && left_zero && !armed;
@@ -438,7 +500,8 @@ module bie_collect
     // Write and free
     assign read_issued      = mr_grant && read_select[e];
     assign write_done       = mw_done_valid && done_select[e];
-    assign free_ready[e]    = live[e] && now_zero[e] && !write_needed[e] && outstanding[e] == 3'd1;
+    assign free_ready[e]    = live[e] && now_zero[e] && !write_needed[e] && outstanding[e] == 3'd1
+                           && !hit_pending;
     assign freeing          = write_done && free_ready[e];
     assign entry_freeing[e] = freeing;
 
@@ -474,7 +537,7 @@ module bie_collect
         count_zero[e]   <= left_zero;
         count_one[e]    <= left_one;
         count_two[e]    <= left_two;
-        dirty[e]        <= (dirty[e] && !(hit_event && hit_select[e])) || dirty_event[e];
+        dirty[e]        <= (dirty[e] && !hit_pending) || dirty_event[e];
         // A read issued in the cycle the count reaches zero already sees the final line.
         write_needed[e] <= !read_issued && (write_needed[e] || reached || dirty_event[e]);
         outstanding[e]  <= outstanding[e] + 3'(read_issued) - 3'(write_done);
@@ -588,6 +651,10 @@ module bie_collect
     if (rst_n) begin
       for (int k = 0; k < 2; k++) begin
         assert (!(port_valid[k] && (slot_valid[k] & write_slot[k]) != '0));
+        assert (head_valid[k] == |(slot_valid[k] & read_slot[k]));
+        for (int s = 0; s < SLOTS; s++) begin
+          assert (!(head_valid[k] && read_slot[k][s] && slot_entry[k][s] != head_entry[k]));
+        end
       end
       for (int e = 0; e < ENTRIES; e++) begin
         assert (count_zero[e] == (count[e] == 7'd0));

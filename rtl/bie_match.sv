@@ -43,7 +43,11 @@ module bie_match
   output logic [ENTRY_W-1:0]        resolve_entry,
   output logic                      hit_event,
   output logic [ENTRY_W-1:0]        hit_entry,
-  output logic [CORE_W-1:0]         hit_core,
+  output logic                      hit_arm_valid,
+  output logic [ENTRY_W-1:0]        hit_arm_entry,
+  output logic [CORE_W-1:0]         hit_arm_core,
+  output logic [ENTRIES-1:0]        hit_arm_row,
+  output logic [CORES-1:0]          hit_arm_column,
 
   // Tags
   output logic [ENTRIES*ADDR_W-1:0] tags
@@ -153,6 +157,7 @@ module bie_match
   logic [ENTRIES-1:0] match_2;
   logic [ENTRY_W-1:0] entry_2;
   logic [CORE_W-1:0]  core_2;
+  logic [CORES-1:0]   column_2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,6 +173,9 @@ module bie_match
     match_2   <= tag_match;
     entry_2   <= match_index;
     core_2    <= core_1;
+    for (int c = 0; c < CORES; c++) begin
+      column_2[c] <= core_1 == CORE_W'(c);
+    end
   end
 
   // ==========================================================================
@@ -205,7 +213,28 @@ module bie_match
   assign resolve_match = valid_2 && matched_2 && !queued_2;
   assign resolve_entry = entry_2;
   assign hit_entry     = entry_2;
-  assign hit_core      = core_2;
+
+  // ==========================================================================
+  // Cycle 3: HIT arm
+  // ==========================================================================
+
+  // The arm of a HIT is applied one cycle after the resolve, from registers,
+  // to keep the resolve out of the count and P updates. The collector holds
+  // the entry not final and not freeing in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_arm_valid <= 1'b0;
+    end else begin
+      hit_arm_valid <= hit_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_arm_entry  <= entry_2;
+    hit_arm_core   <= core_2;
+    hit_arm_row    <= match_2;
+    hit_arm_column <= column_2;
+  end
 
   // ==========================================================================
   // Cycle 3: answer

@@ -17,13 +17,17 @@ module bie_snoop
   input  logic [CORES-1:0]          alloc_cv,
 
   // Arms
-  input  logic                      hit_event,
-  input  logic [ENTRY_W-1:0]        hit_entry,
-  input  logic [CORE_W-1:0]         hit_core,
+  input  logic                      hit_arm_valid,
+  input  logic [ENTRY_W-1:0]        hit_arm_entry,
+  input  logic [CORE_W-1:0]         hit_arm_core,
+  input  logic [ENTRIES-1:0]        hit_arm_row,
+  input  logic [CORES-1:0]          hit_arm_column,
   output logic                      hit_arm_count,
   input  logic [1:0]                fill_arm_valid,
   input  logic [2*ENTRY_W-1:0]      fill_arm_entry,
   input  logic [2*CORE_W-1:0]       fill_arm_core,
+  input  logic [2*ENTRIES-1:0]      fill_arm_row,
+  input  logic [2*CORES-1:0]        fill_arm_column,
   output logic [1:0]                fill_arm_count,
 
   // Tags
@@ -92,39 +96,33 @@ module bie_snoop
     return onehot;
   endfunction
 
-  function automatic logic [CORES-1:0] decode_core(input logic [CORE_W-1:0] index);
-    logic [CORES-1:0] onehot;
-    for (int c = 0; c < CORES; c++) begin
-      onehot[c] = index == CORE_W'(c);
-    end
-    return onehot;
-  endfunction
-
   // ==========================================================================
   // Arms
   // ==========================================================================
 
   // Arm 0 is the HIT, arms 1 and 2 the FILLPEND responses of channels 0
-  // and 1.
+  // and 1. Rows and columns arrive as registered one-hot vectors.
   logic [2:0]         arm_valid;
   logic [ENTRY_W-1:0] arm_entry   [3];
   logic [CORE_W-1:0]  arm_core    [3];
   logic [ENTRIES-1:0] arm_row     [3];
   logic [CORES-1:0]   arm_column  [3];
   logic [2:0]         arm_new;
+  logic [2:0]         arm_set;
 
-  assign arm_valid    = {fill_arm_valid, hit_event};
-  assign arm_entry[0] = hit_entry;
-  assign arm_core[0]  = hit_core;
-  assign arm_entry[1] = fill_arm_entry[0 +: ENTRY_W];
-  assign arm_core[1]  = fill_arm_core[0 +: CORE_W];
-  assign arm_entry[2] = fill_arm_entry[ENTRY_W +: ENTRY_W];
-  assign arm_core[2]  = fill_arm_core[CORE_W +: CORE_W];
-
-  for (genvar a = 0; a < 3; a++) begin : g_arm
-    assign arm_row[a]    = decode_entry(arm_entry[a]);
-    assign arm_column[a] = decode_core(arm_core[a]);
-  end
+  assign arm_valid     = {fill_arm_valid, hit_arm_valid};
+  assign arm_entry[0]  = hit_arm_entry;
+  assign arm_core[0]   = hit_arm_core;
+  assign arm_row[0]    = hit_arm_row;
+  assign arm_column[0] = hit_arm_column;
+  assign arm_entry[1]  = fill_arm_entry[0 +: ENTRY_W];
+  assign arm_core[1]   = fill_arm_core[0 +: CORE_W];
+  assign arm_row[1]    = fill_arm_row[0 +: ENTRIES];
+  assign arm_column[1] = fill_arm_column[0 +: CORES];
+  assign arm_entry[2]  = fill_arm_entry[ENTRY_W +: ENTRY_W];
+  assign arm_core[2]   = fill_arm_core[CORE_W +: CORE_W];
+  assign arm_row[2]    = fill_arm_row[ENTRIES +: ENTRIES];
+  assign arm_column[2] = fill_arm_column[CORES +: CORES];
 
   // ==========================================================================
   // Pending vectors
@@ -133,7 +131,9 @@ module bie_snoop
   // P is data behind the allocated bits, which only reset clears. A freed
   // entry always leaves an empty row, because its count reached zero. The
   // entry stage moves a half row out of P into its channel, so a pending
-  // pair is in P, in a channel's next or current row, or nowhere.
+  // pair is in P, in a channel's next or current row, or nowhere. An arm
+  // sets a clear bit of P unless its pair waits in a channel. A bit already
+  // set is left to the move, so the set needs no lookup of P.
   logic [CORES-1:0]   pending [ENTRIES];
   logic [ENTRIES-1:0] allocated;
   logic [ENTRIES-1:0] alloc_select;
@@ -150,7 +150,7 @@ module bie_snoop
     logic [CORES-1:0] row;
 
     for (genvar a = 0; a < 3; a++) begin : g_setting
-      assign setting[a] = arm_new[a] && arm_row[a][e];
+      assign setting[a] = arm_set[a] && arm_row[a][e];
     end
 
     for (genvar c = 0; c < CORES; c++) begin : g_bit
@@ -169,12 +169,12 @@ module bie_snoop
       .gated_clk   (row_clk)
     );
 
-    // A new arm wins over the move of its half row, which read P before it.
+    // An arm of a clear bit wins over the move of its half row
     always_ff @(posedge row_clk) begin
       if (alloc_select[e]) begin
         row <= alloc_cv;
       end else begin
-        row <= set | (row & keep);
+        row <= (set & ~row) | (row & keep);
       end
     end
 
@@ -394,10 +394,11 @@ module bie_snoop
   // ==========================================================================
 
   // A pair is pending when its bit is in P or when a channel holds it and
-  // does not issue it in this cycle. The row of P is selected by the decoded
+  // does not issue it in this cycle. The row of P is selected by the one-hot
   // entry before the core bit, so no single mux spans all of P. An arm of a
-  // pair that is not pending sets its bit and adds one to N.
+  // pair that is not pending adds one to N.
   logic [2:0] arm_pending;
+  logic [2:0] arm_waiting;
 
   for (genvar a = 0; a < 3; a++) begin : g_lookup
     logic [CORES-1:0]  row;
@@ -421,13 +422,14 @@ module bie_snoop
     assign in_row         = row_busy[channel] && row_entry[channel] == arm_entry[a]
                          && row_bits[channel][index];
     assign issuing        = issue[channel] && work_entry[channel] == arm_entry[a] && work_low[channel][index];
-    assign arm_pending[a] = (row[arm_core[a]] || in_next || in_row) && !issuing;
+    assign arm_waiting[a] = (in_next || in_row) && !issuing;
+    assign arm_pending[a] = |(row & arm_column[a]) || arm_waiting[a];
   end
 
   assign arm_new = arm_valid & ~arm_pending;
+  assign arm_set = arm_valid & ~arm_waiting;
 
-  // Several arms of one pair count once. The FILLPEND arms take the count
-  // first and the HIT arm last, because hit_event settles late in the cycle.
+  // Several arms of one pair count once, the FILLPEND arms first
   logic same_fill;
   logic same_hit [2];
 

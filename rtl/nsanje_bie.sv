@@ -123,13 +123,19 @@ module nsanje_bie
   logic [ENTRY_W-1:0]         resolve_entry;
   logic                       hit_event;
   logic [ENTRY_W-1:0]         hit_entry;
-  logic [CORE_W-1:0]          hit_core;
 
   // Arms
+  logic                       hit_arm_valid;
+  logic [ENTRY_W-1:0]         hit_arm_entry;
+  logic [CORE_W-1:0]          hit_arm_core;
+  logic [ENTRIES-1:0]         hit_arm_row;
+  logic [CORES-1:0]           hit_arm_column;
   logic                       hit_arm_count;
   logic [1:0]                 fill_arm_valid;
   logic [2*ENTRY_W-1:0]       fill_arm_entry;
   logic [2*CORE_W-1:0]        fill_arm_core;
+  logic [2*ENTRIES-1:0]       fill_arm_row;
+  logic [2*CORES-1:0]         fill_arm_column;
   logic [1:0]                 fill_arm_count;
 
   // Write port
@@ -211,34 +217,38 @@ module nsanje_bie
   bie_match #(
     .ENTRIES (ENTRIES)
   ) u_match (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_enable   (scan_en),
-    .lkp_valid     (lkp_valid),
-    .lkp_addr      (lkp_addr),
-    .lkp_core      (lkp_core),
-    .lkp_ready     (lkp_ready),
-    .lkp_ans_valid (lkp_ans_valid),
-    .lkp_ans       (lkp_ans),
-    .queue_valid   (queue_valid),
-    .queue_addr    (queue_addr),
-    .head_valid    (head_valid),
-    .head_addr     (head_addr),
-    .head_conflict (head_conflict),
-    .alloc_valid   (alloc_valid),
-    .alloc_entry   (alloc_entry),
-    .alloc_addr    (alloc_addr),
-    .free_valid    (free_valid),
-    .free_entry    (free_entry),
-    .entry_final   (entry_final),
-    .entry_freeing (entry_freeing),
-    .bist_active   (bist_active),
-    .resolve_match (resolve_match),
-    .resolve_entry (resolve_entry),
-    .hit_event     (hit_event),
-    .hit_entry     (hit_entry),
-    .hit_core      (hit_core),
-    .tags          (tags)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .test_enable    (scan_en),
+    .lkp_valid      (lkp_valid),
+    .lkp_addr       (lkp_addr),
+    .lkp_core       (lkp_core),
+    .lkp_ready      (lkp_ready),
+    .lkp_ans_valid  (lkp_ans_valid),
+    .lkp_ans        (lkp_ans),
+    .queue_valid    (queue_valid),
+    .queue_addr     (queue_addr),
+    .head_valid     (head_valid),
+    .head_addr      (head_addr),
+    .head_conflict  (head_conflict),
+    .alloc_valid    (alloc_valid),
+    .alloc_entry    (alloc_entry),
+    .alloc_addr     (alloc_addr),
+    .free_valid     (free_valid),
+    .free_entry     (free_entry),
+    .entry_final    (entry_final),
+    .entry_freeing  (entry_freeing),
+    .bist_active    (bist_active),
+    .resolve_match  (resolve_match),
+    .resolve_entry  (resolve_entry),
+    .hit_event      (hit_event),
+    .hit_entry      (hit_entry),
+    .hit_arm_valid  (hit_arm_valid),
+    .hit_arm_entry  (hit_arm_entry),
+    .hit_arm_core   (hit_arm_core),
+    .hit_arm_row    (hit_arm_row),
+    .hit_arm_column (hit_arm_column),
+    .tags           (tags)
   );
 
   bie_snoop #(
@@ -250,14 +260,18 @@ module nsanje_bie
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .alloc_cv       (alloc_cv),
-    .hit_event      (hit_event),
-    .hit_entry      (hit_entry),
-    .hit_core       (hit_core),
-    .hit_arm_count  (hit_arm_count),
-    .fill_arm_valid (fill_arm_valid),
-    .fill_arm_entry (fill_arm_entry),
-    .fill_arm_core  (fill_arm_core),
-    .fill_arm_count (fill_arm_count),
+    .hit_arm_valid   (hit_arm_valid),
+    .hit_arm_entry   (hit_arm_entry),
+    .hit_arm_core    (hit_arm_core),
+    .hit_arm_row     (hit_arm_row),
+    .hit_arm_column  (hit_arm_column),
+    .hit_arm_count   (hit_arm_count),
+    .fill_arm_valid  (fill_arm_valid),
+    .fill_arm_entry  (fill_arm_entry),
+    .fill_arm_core   (fill_arm_core),
+    .fill_arm_row    (fill_arm_row),
+    .fill_arm_column (fill_arm_column),
+    .fill_arm_count  (fill_arm_count),
     .tags           (tags),
     .snp0_valid     (snp0_valid),
     .snp0_addr      (snp0_addr),
@@ -292,13 +306,17 @@ module nsanje_bie
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .alloc_count    (alloc_count),
-    .hit_event      (hit_event),
-    .hit_entry      (hit_entry),
-    .hit_arm_count  (hit_arm_count),
-    .fill_arm_valid (fill_arm_valid),
-    .fill_arm_entry (fill_arm_entry),
-    .fill_arm_core  (fill_arm_core),
-    .fill_arm_count (fill_arm_count),
+    .hit_event       (hit_event),
+    .hit_entry       (hit_entry),
+    .hit_arm_valid   (hit_arm_valid),
+    .hit_arm_row     (hit_arm_row),
+    .hit_arm_count   (hit_arm_count),
+    .fill_arm_valid  (fill_arm_valid),
+    .fill_arm_entry  (fill_arm_entry),
+    .fill_arm_core   (fill_arm_core),
+    .fill_arm_row    (fill_arm_row),
+    .fill_arm_column (fill_arm_column),
+    .fill_arm_count  (fill_arm_count),
     .resolve_match  (resolve_match),
     .resolve_entry  (resolve_entry),
     .dw_request     (dw_request),
