@@ -619,6 +619,8 @@ module nsanje_bie_tb;
     return v_accept[v] != NONE && int'(v_accept[v]) <= t;
   endfunction
 
+  int open_lives = 0;
+
   function automatic void close_life(input int life, input int t, input string how);
     int      aidx;
     holder_t h;
@@ -646,6 +648,7 @@ module nsanje_bie_tb;
         fail($sformatf("line %0h written %0d times, at most %0d allowed (1 + %0d HIT + DIRTY)", a_addr[aidx], l_beats[life], l_bound[life], l_bound[life] - 1));
     end
     l_status[life]    = L_CLOSED;
+    open_lives--;
     if (l_entry[life] >= 0 && entry_owner[l_entry[life]] == life) entry_owner[l_entry[life]] = -1;
     if (a_life[aidx] == life) a_life[aidx] = -1;
     a_state[aidx] = A_FREE;
@@ -671,6 +674,7 @@ module nsanje_bie_tb;
     l_handover[life]   = h;
     l_entry[life]      = -1;
     l_status[life]     = L_OPEN;
+    open_lives++;
     l_newest[life]     = v.version;
     l_beats[life]      = 0;
     l_bound[life]      = 1;
@@ -1411,6 +1415,87 @@ module nsanje_bie_tb;
   bit  vic_accepted = 0;
   int  quiet_since = 0;
 
+  // --------------------------------------------------------------------------
+  // Intake queue model for the vic_ready rule
+  // --------------------------------------------------------------------------
+
+  // The head write is known from the ports only while no DIRTY response can
+  // be waiting for the write port and a free entry certainly exists. Outside
+  // such cycles the model loses the queue count, and it takes it up again
+  // after two such cycles without a handover, which empty the queue.
+  bit ready_model_on = 0;
+  bit ready_known    = 0;
+  int ready_settled  = 0;
+  int ready_expect   = -1;
+  int ready_queue [$];
+  int ready_checked  = 0;
+  int ready_pairs    = 0;
+  int rsp_port_count [2];
+  int rsp_pulses [2];
+  int dirty_index [2];
+
+  function automatic void ready_model_reset();
+    ready_known   = 0;
+    ready_settled = 0;
+    ready_expect  = -1;
+    ready_queue.delete();
+    for (int k = 0; k < 2; k++) begin
+      rsp_port_count[k] = 0;
+      rsp_pulses[k]     = 0;
+      dirty_index[k]    = -1;
+    end
+  endfunction
+
+  function automatic bit head_write_certain(input int x);
+    int queued;
+    if (!ready_model_on || !intake_open || x < release_cycle + 3) return 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      if (dirty_index[k] >= 0 && dirty_index[k] >= rsp_pulses[k] - RSP_DEPTH) return 1'b0;
+    end
+    queued = ready_known ? ready_queue.size() : 0;
+    return open_lives - queued < ENTRIES;
+  endfunction
+
+  function automatic void ready_step(input int x, input bit accepted);
+    bit certain;
+    int queued;
+    bit head_write;
+    if (ready_expect >= 0) begin
+      ready_checked++;
+      if (vic_ready !== ready_expect[0])
+        fail($sformatf("vic_ready is %0b, the intake rule gives %0d", vic_ready, ready_expect));
+    end
+    ready_expect = -1;
+    certain = head_write_certain(x);
+    if (!certain) begin
+      ready_known = 0;
+      ready_settled = 0;
+    end else begin
+      if (!ready_known && ready_settled >= 2) begin
+        ready_known = 1;
+        ready_queue.delete();
+      end
+      if (ready_known) begin
+        queued = ready_queue.size();
+        head_write = queued > 0;
+        ready_expect = (queued + int'(accepted) - int'(head_write) < 2) ? 1 : 0;
+        if (queued == 1 && accepted && head_write) ready_pairs++;
+        if (head_write) void'(ready_queue.pop_front());
+      end
+      if (accepted) ready_settled = 0;
+      else ready_settled++;
+    end
+    if (accepted && ready_known) ready_queue.push_back(x);
+
+    // responses of this cycle can reach the write port from the next one
+    for (int k = 0; k < 2; k++) begin
+      if (rsp_valid[k]) begin
+        if (rsp_kind[k] == DIRTY) dirty_index[k] = rsp_port_count[k];
+        rsp_port_count[k]++;
+      end
+    end
+  endfunction
+
   function automatic void models_reset();
     for (int life = 0; life < n_life; life++) begin
       if (l_status[life] == L_OPEN) begin
@@ -1428,6 +1513,8 @@ module nsanje_bie_tb;
         a_request[i] = '0;
       end
     end
+    open_lives = 0;
+    ready_model_reset();
     llc_pool.delete();
     victims.delete();
     lookups.delete();
@@ -1520,6 +1607,7 @@ module nsanje_bie_tb;
         if (x >= release_cycle + CREDIT_START_DELAY && x < release_cycle + CREDIT_START_DELAY + RSP_DEPTH && !rsp_credit[k])
           fail($sformatf("response credit on channel %0d missing in cycle R+%0d", k, x - release_cycle));
         if (rsp_credit[k]) begin
+          rsp_pulses[k]++;
           rsp_credits[k]++;
           if (rsp_credits[k] > RSP_DEPTH) fail($sformatf("more than %0d response credits granted on channel %0d", RSP_DEPTH, k));
         end
@@ -1527,6 +1615,7 @@ module nsanje_bie_tb;
 
       // handover and lookup acceptance in cycle x
       vic_accepted = vic_valid && vic_ready;
+      ready_step(x, vic_accepted);
       if (vic_valid && vic_ready) begin
         victim_t v;
         if (victims.size() == 0) fail("bench: victim taken with none offered");
@@ -1789,8 +1878,15 @@ module nsanje_bie_tb;
     if (address == REG_CTRL) intake_open = data[0];
   endtask
 
+  // Reads carry changing write data, with bit 0 set on every other read, to
+  // show that only writes act on it.
+  logic [31:0] read_noise = 32'h2545_F491;
+  bit          read_odd   = 0;
+
   task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
-    reg_access(1'b0, address, 32'h0, value);
+    read_noise = {read_noise[30:0], read_noise[31] ^ read_noise[21] ^ read_noise[1] ^ read_noise[0]};
+    read_odd   = !read_odd;
+    reg_access(1'b0, address, {read_noise[31:1], read_odd}, value);
   endtask
 
   task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -1950,11 +2046,17 @@ module nsanje_bie_tb;
     $display("REPORT handovers %0d lookups %0d (HIT %0d STALL %0d MISS %0d) snoops %0d responses CLEAN %0d DIRTY %0d FILLPEND %0d reserved %0d beats %0d",
              handovers, answers_seen, hits_seen, stalls_seen, misses_seen, snoops_seen, responses_sent[0], responses_sent[1],
              responses_sent[2], responses_sent[3], beats_seen);
+    if (ready_model_on)
+      $display("REPORT vic_ready checked against the intake rule in %0d cycles, %0d with a handover and a head write at one queued victim",
+               ready_checked, ready_pairs);
     $display("FIGURE cycles %0d", cyc);
   endtask
 
   task automatic start_run(input int seed);
     void'($urandom(seed));
+    ready_model_on = 0;
+    read_noise = 32'h2545_F491 ^ 32'(seed);
+    read_odd   = 0;
 
     // gate-level runs start every variable at random, so set them all here
     models_reset();
@@ -2054,6 +2156,7 @@ module nsanje_bie_tb;
     int start;
     max_cycles = 12000;
     start_run(101);
+    ready_model_on = 1;
     vic_period       = 2;
     vic_backlog      = 8;
     vic_cv_min       = 1;
@@ -2078,6 +2181,7 @@ module nsanje_bie_tb;
   task automatic run_virus();
     max_cycles = 10000;
     start_run(102);
+    ready_model_on = 1;
     alternate        = 1;
     vic_period       = 1;
     vic_backlog      = 3;
@@ -2180,6 +2284,7 @@ module nsanje_bie_tb;
   task automatic run_fill_race();
     max_cycles = 12000;
     start_run(104);
+    ready_model_on = 1;
     run_script("tests/cases/seq_r6.hex");
     run_script("tests/cases/seq_three.hex");
     random_traffic_settings();
@@ -2205,6 +2310,7 @@ module nsanje_bie_tb;
     int earlier [2];
     max_cycles = 12000;
     start_run(105);
+    ready_model_on = 1;
     vic_period       = 2;
     vic_backlog      = 6;
     vic_cv_min       = 2;
@@ -2232,11 +2338,107 @@ module nsanje_bie_tb;
         fail($sformatf("dirty_burst: a response channel made no progress in round %0d", round));
     end
     $display("REPORT dirty_burst DIRTY %0d on channels %0d and %0d", responses_sent[1], channel_responses[0], channel_responses[1]);
+
+    max_cycles += 8000;
+    pending_sweep(0, 1, "dirty_burst pending sweep");
   endtask
 
   // --------------------------------------------------------------------------
   // test=buffer_full
   // --------------------------------------------------------------------------
+
+  // Every entry takes a victim with all cores in its core-valid vector while
+  // one snoop channel gets no credits, so that channel's pending bits stay in
+  // P while the other channel takes its half rows. The one modified core of
+  // each line answers on the open channel, and a lookup by a core whose snoop
+  // still waits then HITs and arms a pending pair. Where a core of the held
+  // channel was snooped before its credits ran out, its answer is held, the
+  // lookup comes from that core instead, and the answer then arrives as a
+  // FILLPEND on response channel reply while the HIT's arm is still in P.
+  task automatic pending_sweep(input int held, input int reply, input string what);
+    int       saved_fill_delay;
+    int       lines [ENTRIES];
+    int       modified [ENTRIES];
+    int       life;
+    int       core;
+    int       tag;
+    int       start;
+    int       hits_before;
+    int       fills_before;
+    request_t q;
+    holder_t  h;
+
+    drain_and_close({what, ": start"});
+    saved_fill_delay = fill_delay;
+    fill_delay = 400;
+    credit_enable[held] = 0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      lines[e]    = new_address(A_LLC);
+      modified[e] = 2 * pick(0, CORES / 2 - 1) + ((e % 2) ^ (1 - held));
+      for (int c = 0; c < n_cores; c++) begin
+        set_core(lines[e], c, c == modified[e] ? CORE_MOD : CORE_INV, 0);
+        if ((c % 2) == ((e % 2) ^ held)) begin
+          hold_until[lines[e] * CORES + c] = 1 << 30;
+          reply_channel[lines[e] * CORES + c] = reply;
+        end
+      end
+      make_victim(lines[e], '1, clean_version());
+    end
+
+    hits_before = hits_seen;
+    fills_before = fillpend_sent;
+    for (int e = 0; e < ENTRIES; e++) begin
+      start = cyc;
+      while (!(a_life[lines[e]] >= 0 && c_state[lines[e] * CORES + modified[e]] == CORE_INV) && cyc - start < 3000)
+        @(negedge clk);
+      if (a_life[lines[e]] < 0 || c_state[lines[e] * CORES + modified[e]] != CORE_INV) begin
+        fail($sformatf("%s: modified core of line %0d never answered", what, e));
+        continue;
+      end
+      cycles(4);
+
+      // a core of the held channel with its answer held, else one not snooped yet
+      life = a_life[lines[e]];
+      core = -1;
+      for (int i = 0; i < CORES / 2 && core < 0; i++) begin
+        int c;
+        c = 2 * ((e + i) % (CORES / 2)) + ((e % 2) ^ held);
+        h = get_holder(life, c);
+        if (h.snoops == 1 && h.resps == 0 && c_state[lines[e] * CORES + c] == CORE_INV && !a_request[lines[e]][c]) core = c;
+      end
+      for (int i = 0; i < CORES / 2 && core < 0; i++) begin
+        int c;
+        c = 2 * ((e + i) % (CORES / 2)) + ((e % 2) ^ held);
+        h = get_holder(life, c);
+        if (h.snoops == 0 && c_state[lines[e] * CORES + c] == CORE_INV && !a_request[lines[e]][c]) core = c;
+      end
+      if (core < 0) continue;
+      tag = next_tag++;
+      q.at            = cyc + 1;
+      q.exact         = 1'b0;
+      q.aidx          = lines[e];
+      q.core          = 6'(core);
+      q.expect_answer = ANY;
+      q.tag           = tag;
+      requests.push_back(q);
+      start = cyc;
+      while (!lookup_result.exists(tag) && cyc - start < 200) @(negedge clk);
+      if (!lookup_result.exists(tag)) fail($sformatf("%s: lookup of line %0d never answered", what, e));
+      else lookup_result.delete(tag);
+      if (get_holder(life, core).snoops == 1) hold_until.delete(lines[e] * CORES + core);
+    end
+    $display("REPORT %s: %0d HITs armed cores with snoops held", what, hits_seen - hits_before);
+    if (hits_seen - hits_before < ENTRIES / 2) fail($sformatf("%s: only %0d HITs on lines with snoops held", what, hits_seen - hits_before));
+
+    cycles(60);
+    $display("REPORT %s: %0d FILLPEND answers with the arm of their HIT pending", what, fillpend_sent - fills_before);
+    if (fillpend_sent == fills_before) fail($sformatf("%s: no FILLPEND answer with a HIT arm pending", what));
+    hold_until.delete();
+    credit_enable[held] = 1;
+    drain_and_close({what, ": end"});
+    reply_channel.delete();
+    fill_delay = saved_fill_delay;
+  endtask
 
   task automatic wait_intake_blocked(input string what, output int taken);
     int start;
@@ -2256,6 +2458,7 @@ module nsanje_bie_tb;
     int answer;
     max_cycles = 12000;
     start_run(106);
+    ready_model_on = 1;
     mw_mode        = 3;
     mw_level       = 0;
     vic_period     = 1;
@@ -2289,6 +2492,9 @@ module nsanje_bie_tb;
     $display("REPORT buffer_full %0d more victims taken with responses held", taken);
     hold_all = 0;
     cycles(1500);
+
+    max_cycles += 8000;
+    pending_sweep(1, 0, "buffer_full pending sweep");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2712,6 +2918,18 @@ module nsanje_bie_tb;
     write_map();
     expect_map("after writes to every register but START and to unmapped addresses");
 
+    // reads of BIST_CTRL with START in the write data
+    for (int i = 0; i < 4; i++) begin
+      reg_access(1'b0, REG_BIST_CTRL, 32'hFFFF_FFFF, value);
+      if (value !== 32'h0) fail($sformatf("BIST_CTRL reads %08h during reads with write data", value));
+    end
+    cycles(60);
+    if (!vic_ready) fail("intake closed after reads of BIST_CTRL");
+    reg_expect(REG_BIST_CTRL, 32'h0, "BIST_CTRL after reads with write data");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after reads of BIST_CTRL");
+    reg_expect(REG_BIST_RESULT, 32'h0, "BIST_RESULT after reads of BIST_CTRL");
+    expect_map("after reads with write data");
+
     // CTRL: intake closes within three cycles, opens again
     vic_period = 2;
     vic_cv_min = 1;
@@ -2861,6 +3079,7 @@ module nsanje_bie_tb;
   task automatic run_lookup_sweep();
     max_cycles = 20000;
     start_run(112);
+    ready_model_on = 1;
     vic_period       = 2;
     vic_backlog      = 6;
     vic_cv_min       = 0;
