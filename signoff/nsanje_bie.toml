@@ -31,6 +31,43 @@ name = "mbist"
 sdc  = ["constraints/mbist.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets of the implementation
+# ------------------------------------------------------------------------------
+
+# Core reset and scan ports, on clk in every mode
+[[timing.port]]
+name      = ["rst_n", "scan_*"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# In scan shift the functional ports keep their mission budgets
+[[timing.port]]
+name      = ["vic_*", "lkp_*", "hit_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.40]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["snp*", "rsp*", "mw_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.50]
+output_ns = [0.0, 0.55]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 8.0
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,110 @@
+# ==============================================================================
+# config.mk    OpenROAD flow settings for nsanje_bie
+# ==============================================================================
+
+export BIE_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+
+export DESIGN_NAME     = nsanje_bie
+export DESIGN_NICKNAME = nsanje_bie
+export PLATFORM        = asap7
+
+# Timing is read by the project's own reports after each stage.
+export SKIP_REPORT_METRICS = 1
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+
+BIE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BIE_ROOT)/design.json"))["files"]))')
+
+export VERILOG_FILES      = $(addprefix $(BIE_ROOT)/,$(BIE_RTL))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(BIE_ROOT)/constraints/func.sdc
+
+# Trial sizes only: the committed size is the RTL's default.
+ifneq ($(ENTRIES),)
+export VERILOG_TOP_PARAMS = ENTRIES $(ENTRIES)
+endif
+
+# ------------------------------------------------------------------------------
+# Library
+# ------------------------------------------------------------------------------
+
+# The first flavour gives the flops, clock buffers, ties and fill.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The macro has a typical view only, so both corners read it.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export CORNER                 = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline is computed in floorplan.tcl from the synthesized area.
+export BIE_UTILIZATION     = 0.52
+export BIE_ASPECT          = 1.5
+export BIE_CHANNEL_WIDTH   = 20.0
+export BIE_MACRO_GAP       = 4.0
+export BIE_CORE_MARGIN     = 2.16
+
+# ABC's buffers are dropped at floorplan and rebuilt by repair_design on the
+# placed netlist; sizing them against wire-load models took longer than placement.
+export REMOVE_ABC_BUFFERS  = 1
+
+export PRE_FLOORPLAN_TCL   = $(BIE_ROOT)/flow/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(BIE_ROOT)/flow/scripts/macros.tcl
+export PDN_TCL             = $(BIE_ROOT)/flow/scripts/pdn.tcl
+
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.60
+
+export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place.tcl
+export POST_RESIZE_TCL       = $(BIE_ROOT)/flow/scripts/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so timing repair after the tree waits
+# for clock.tcl, which reads the constraints again. SDC_FILE is gone by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BIE_ROOT)/flow/scripts/clock.tcl
+export BIE_SDC                = $(BIE_ROOT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 20
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Flops become scan flops at floorplan; the chains are not stitched yet.
+export BIE_SCAN_CHAINS = 16
+export BIE_SCAN_STITCH = 0

@@ -1,0 +1,110 @@
+# ==============================================================================
+# flow.mk    Physical design targets, included from the top Makefile
+# ==============================================================================
+
+FLOW_VARIANT ?= base
+FLOW_WORK    := build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/nsanje_bie/$(FLOW_VARIANT)
+FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/nsanje_bie/$(FLOW_VARIANT)
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/nsanje_bie/$(FLOW_VARIANT)
+FLOW_THREADS  = 8
+
+# The platform sets DONT_USE_CELLS itself, so only the command line overrides it.
+# DFFHQx4 has no scan twin, and SDF* come in by the swap at floorplan.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_CORES=$(FLOW_THREADS) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: synth floorplan place ci-place place-timing check-floorplan \
+        check-floorplan-bad early clean-flow
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+	python3 scripts/cell_count.py $(FLOW_REPORTS)/synth_stat.txt
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(FLOW_MAKE) place-timing check-floorplan FLOW_STAGE=3_place
+
+# CI stops after global placement and fails on any fault of constraints,
+# macros or supplies.
+ci-place:
+	$(ORFS) 3_3_place_gp
+	$(FLOW_MAKE) ci-checks check-floorplan FLOW_STAGE=3_3_place_gp
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+FLOW_STAGE ?= 3_place
+FLOW_ODB    = $(CURDIR)/$(FLOW_RESULTS)/$(FLOW_STAGE).odb
+FLOW_MODES  = func shift mbist
+
+# Own scripts run inside the flow's environment, which holds the library lists.
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: ci-checks
+ci-checks:
+	@for mode in $(FLOW_MODES); do \
+	  BIE_MODE=$$mode BIE_STAGE=$(FLOW_STAGE) BIE_ODB=$(FLOW_ODB) BIE_CONSTRAINTS=constraints \
+	  BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/ci_$(FLOW_STAGE) \
+	    $(call ORFS_RUN,ci_checks,ci_$(FLOW_STAGE)_$$mode) > /dev/null; \
+	done
+	python3 scripts/ci_report.py $(foreach mode,$(FLOW_MODES),$(FLOW_LOGS)/ci_$(FLOW_STAGE)_$(mode).log)
+
+place-timing:
+	BIE_ODB=$(FLOW_ODB) BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/timing_$(FLOW_STAGE) \
+	  $(call ORFS_RUN,report_timing,timing_$(FLOW_STAGE)) > /dev/null
+	cat $(FLOW_REPORTS)/timing_$(FLOW_STAGE)/summary.rpt
+	python3 scripts/timing_paths.py $(FLOW_REPORTS)/timing_$(FLOW_STAGE)/paths_ss.rpt \
+	  | tee $(FLOW_REPORTS)/timing_$(FLOW_STAGE)/paths_ss.txt
+
+check-floorplan:
+	BIE_ODB=$(FLOW_ODB) BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/floorplan_$(FLOW_STAGE).json \
+	  $(call ORFS_RUN,dump_floorplan,floorplan_$(FLOW_STAGE)) > /dev/null
+	python3 scripts/check_floorplan.py --pending signoff/pending $(FLOW_REPORTS)/floorplan_$(FLOW_STAGE).json
+
+# The check must fail on this floorplan; the target fails if it does not.
+check-floorplan-bad:
+	@if python3 scripts/check_floorplan.py tests/cases/floorplan_bad.json; then \
+	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on tests/cases/floorplan_bad.json, as it must"; \
+	fi
+
+# The placement checks must fail on a copy of the global placement with two
+# macros overlapping, an open supply pin, a name that matches nothing and an
+# unconstrained output; the target fails if they do not.
+FLOW_BAD_ODB = $(CURDIR)/$(FLOW_RESULTS)/ci_bad.odb
+
+.PHONY: ci-checks-bad
+ci-checks-bad:
+	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/3_3_place_gp.odb BIE_BAD_ODB=$(FLOW_BAD_ODB) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/ci_bad.tcl RUN_LOG_NAME_STEM=ci_bad_db > /dev/null
+	BIE_MODE=func BIE_STAGE=3_3_place_gp BIE_ODB=$(FLOW_BAD_ODB) BIE_CONSTRAINTS=tests/cases/ci_bad \
+	  BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/ci_bad $(call ORFS_RUN,ci_checks,ci_bad_func) > /dev/null || true
+	@if python3 scripts/ci_report.py $(FLOW_LOGS)/ci_bad_func.log; then \
+	  echo "the placement checks passed a bad database"; exit 1; \
+	else \
+	  echo "the placement checks failed on the bad database, as they must"; \
+	fi
+
+early:
+	signoff run signoff/nsanje_bie.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/asap7/nsanje_bie/$(FLOW_VARIANT)

@@ -1,0 +1,20 @@
+# ============================================================================
+# layout_png.tcl    Picture of a placed or routed database
+# ============================================================================
+
+read_db $::env(BIE_ODB)
+
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+
+# One pixel for every 0.15 um of the die height
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+save_image -resolution [expr {$height / 1000.0 * 1.5}] $::env(BIE_PNG)

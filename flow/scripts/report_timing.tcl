@@ -1,0 +1,43 @@
+# ============================================================================
+# report_timing.tcl    Setup and hold of a placed database
+# ============================================================================
+
+source $::env(BIE_ROOT)/flow/scripts/setup.tcl
+bie::load $::env(BIE_ODB) $::env(SDC_FILE)
+estimate_parasitics -placement
+
+set out $::env(BIE_OUT)
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set summary [open $out/summary.rpt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%-5s setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps" \
+    $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+puts $summary [format "violating endpoints: setup %d, hold %d" \
+  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+close $summary
+
+# ----------------------------------------------------------------------------
+# Paths at the slow corner
+# ----------------------------------------------------------------------------
+
+# The worst path to each endpoint: every failing one, and at least a hundred
+report_checks -scenes slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack -fields {input_pin fanout cap slew} -digits 1 > $out/paths_ss.rpt
+report_checks -scenes slow -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+  -sort_by_slack -fields {input_pin fanout cap slew} -digits 1 >> $out/paths_ss.rpt
+report_checks -scenes slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0 -format end -digits 1 > $out/endpoints_ss.rpt
+report_checks -scenes fast -path_delay min -group_path_count 50 -fields {fanout} \
+  -digits 1 > $out/paths_ff_hold.rpt
+
+puts [exec cat $out/summary.rpt]
