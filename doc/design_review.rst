@@ -13,9 +13,11 @@ the fix that now stands in the Nsanje-BIE Specification or the reason for none, 
 that covers it. The covering bench runs are named by their plusargs.
 
 The two protocol models have run and pass, as the Nsanje-BIE Protocol Model Findings record. Every
-other covering run, assertion and flow check is planned and has not run yet. The Status column
-records this for each entry, for the models and the bench apart where a row names both, and changes
-as the runs are made.
+bench run named below passes at the commit that last changed this table (``signoff --only
+design,bench``, 16 of 16 items). The placement check by region ran in run place_e32 and misses by
+two points. The congestion map, the grid-only drop run and the insertion window check need stages
+that the flow does not reach yet and have not run. The Status column records this for each entry,
+for the models and the bench apart where a row names both.
 
 
 1. Findings of the plan review
@@ -26,7 +28,7 @@ The review of the plan gave the thirteen findings below.
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
 +======+==========================================+===========+========================================+==================================+=============+
-| R1   | With two response credits per channel    | serious   | RSP_DEPTH = 4 per channel, covering    | ``+test=workload``, with the     | planned     |
+| R1   | With two response credits per channel    | serious   | RSP_DEPTH = 4 per channel, covering    | ``+test=workload``, with the     | run, passes |
 |      | and a credit loop of three cycles or     |           | the credit loop and one cycle of a     | mesh model returning credits     |             |
 |      | more, a channel carries 0.67 responses a |           | DIRTY response waiting for the write   | after a realistic delay, FIGURE  |             |
 |      | cycle against the 0.75 that three cores  |           | port (Nsanje-BIE Specification,        | victims_per_kcycle at least 500. |             |
@@ -34,14 +36,14 @@ The review of the plan gave the thirteen findings below.
 |      | entries fill, intake falls to about 0.44 |           |                                        |                                  |             |
 |      | victims a cycle.                         |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R2   | A registered ``mw_ready`` lets a beat    | serious   | ``mw_ready`` loads the output register | ``+test=dirty_burst``            | planned     |
+| R2   | A registered ``mw_ready`` lets a beat    | serious   | ``mw_ready`` loads the output register | ``+test=dirty_burst``            | run, passes |
 |      | leave only every other cycle, the bare   |           | directly. A four-beat queue feeds it,  | (``mw_ready`` low in bursts      |             |
 |      | rate of the workload, and one skid       |           | and a memory-write read is issued only | under load, no beat lost,        |             |
 |      | register cannot hold the beats already   |           | against a free slot, counting reads in | doubled or reordered),           |             |
 |      | in the read pipeline when ``mw_ready``   |           | flight.                                | ``+test=buffer_full``.           |             |
 |      | falls.                                   |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R3   | One intake register behind a registered  | serious   | A two-slot intake queue, with          | ``+test=workload``, FIGURE       | planned     |
+| R3   | One intake register behind a registered  | serious   | A two-slot intake queue, with          | ``+test=workload``, FIGURE       | run, passes |
 |      | ready takes a victim every other cycle   |           | ``vic_ready`` following its count.     | victims_per_kcycle at least 500. |             |
 |      | at best, and each DIRTY write that wins  |           |                                        |                                  |             |
 |      | the write port costs a cycle that is     |           |                                        |                                  |             |
@@ -51,7 +53,7 @@ The review of the plan gave the thirteen findings below.
 | R4   | A victim taken but not yet written is    | serious   | Lookups compare both intake slots as   | ``+test=lookup_sweep`` (a lookup | run, passes |
 |      | invisible to lookups. A lookup of its    |           | well and answer STALL on a match,      | of each victim's address in      | (models)    |
 |      | address in those cycles answers MISS, or |           | ahead of any live entry. A tag is live | every cycle from handover to tag |             |
-|      | HITs an older entry of the address, and  |           | from the cycle after its line is       | write), the pipeline model.      | planned     |
+|      | HITs an older entry of the address, and  |           | from the cycle after its line is       | write), the pipeline model.      | run, passes |
 |      | the LLC reads a stale line.              |           | written.                               |                                  | (bench)     |
 |      |                                          |           |                                        | The pipeline model includes the  |             |
 |      |                                          |           |                                        | intake STALL and passes. No      |             |
@@ -60,7 +62,7 @@ The review of the plan gave the thirteen findings below.
 | R5   | The free rule loses a rewritten dirty    | serious   | A write-needed flag W, set when N      | The message model,               | run, passes |
 |      | line. A HIT adds a holder after the      |           | reaches 0 and by every DIRTY write and | ``+test=review`` (a HIT and a    | (models)    |
 |      | first memory-write read, that core       |           | cleared by the memory-write read. The  | DIRTY answer after the first     |             |
-|      | answers DIRTY, and the acceptance of the |           | entry frees only with its last write   | memory-write read, with          | planned     |
+|      | answers DIRTY, and the acceptance of the |           | entry frees only with its last write   | memory-write read, with          | run, passes |
 |      | first write frees the entry before the   |           | accepted, W clear and N at 0, in any   | ``mw_ready`` held low).          | (bench)     |
 |      | second write leaves.                     |           | order.                                 |                                  |             |
 |      |                                          |           |                                        | Both models: without W the entry |             |
@@ -70,7 +72,7 @@ The review of the plan gave the thirteen findings below.
 | R6   | FILLPEND merged with the arm of a HIT    | serious   | Every response decrements N. A HIT and | The message model and the        | run, passes |
 |      | leaves N one high. With cores 1 and 9    |           | a FILLPEND both arm the core, setting  | pipeline model (this sequence    | (models)    |
 |      | holding the line, core 1 answers DIRTY,  |           | its P bit and incrementing N only when | and its same-cycle form),        |             |
-|      | core 9 HITs (N becomes 2), its old snoop |           | the bit is clear. Several arms of one  | ``+test=fill_race``.             | planned     |
+|      | core 9 HITs (N becomes 2), its old snoop |           | the bit is clear. Several arms of one  | ``+test=fill_race``.             | run, passes |
 |      | returns FILLPEND with P[9] already set   |           | core in one cycle count once.          |                                  | (bench)     |
 |      | (N stays 2), and one snoop then brings   |           |                                        | Both models: the old rule leaves |             |
 |      | CLEAN. N sticks at 1, the entry never    |           |                                        | N at 2 with only the re-armed    |             |
@@ -78,7 +80,7 @@ The review of the plan gave the thirteen findings below.
 |      | address blocks intake.                   |           |                                        | the fixed rule frees the entry,  |             |
 |      |                                          |           |                                        | also in the same-cycle form.     |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R7   | A reset of the core domain alone breaks  | serious   | ``rst_n`` is the slice's core reset,   | ``+test=core_reset``             | planned     |
+| R7   | A reset of the core domain alone breaks  | serious   | ``rst_n`` is the slice's core reset,   | ``+test=core_reset``             | run, passes |
 |      | the credited ports. The snoop credit     |           | shared with the LLC pipeline and the   | (mid-traffic, with a lookup and  |             |
 |      | count restarts while credits for earlier |           | mesh stop. Receivers grant after reset | a victim in the first cycle      |             |
 |      | snoops still return, buffered responses  |           | and senders start at zero, the ready   | after the reset ends).           |             |
@@ -87,7 +89,7 @@ The review of the plan gave the thirteen findings below.
 |      | first cycle after reset meets logic      |           | dropped and counted.                   |                                  |             |
 |      | still held.                              |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R8   | BIST can start while entries are live. A | serious   | A four-phase BIST request that either  | ``+test=reg_reset`` (register    | planned     |
+| R8   | BIST can start while entries are live. A | serious   | A four-phase BIST request that either  | ``+test=reg_reset`` (register    | run, passes |
 |      | register reset flips a toggle start,     |           | reset returns to idle. The core side   | reset alone in traffic and       |             |
 |      | March C- overwrites live lines with a    |           | starts only with intake closed and     | during a run),                   |             |
 |      | valid all-zero codeword, and memory      |           | every entry free, and lookups answer   | ``+test=regs_bist`` (request     |             |
@@ -102,7 +104,7 @@ The review of the plan gave the thirteen findings below.
 |      | any strap.                               |           | a band of facing macro pairs along the |                                  |             |
 |      |                                          |           | north edge.                            |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by region  | planned     |
+| R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by region  | run, misses |
 |      | about 71% of the east side's area in     |           | that both sides come near 52%, and the | check at the first placement.    |             |
 |      | cells and 32% of the west side's.        |           | split is set again from the first      |                                  |             |
 |      |                                          |           | synthesis.                             |                                  |             |
@@ -120,7 +122,7 @@ The review of the plan gave the thirteen findings below.
 |      | power.                                   |           | placement. M8 and M9 straps are wide   |                                  |             |
 |      |                                          |           | and close.                             |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R13  | In the plan a snoop created by a HIT     | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | planned     |
+| R13  | In the plan a snoop created by a HIT     | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | run, passes |
 |      | leaves in cycle 4, before the hit data   |           | sustained target has no lookups, and a | the extra snoops per HIT under   |             |
 |      | leaves in cycle 6, so the core answers   |           | delay queue for HIT snoops would add a | workload traffic.                |             |
 |      | FILLPEND and is snooped again. Each HIT  |           | third way to arm a core and break the  |                                  |             |
@@ -153,7 +155,7 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 | S1   | D stays set after a HIT. Core 3 answered | serious   | A HIT clears D at the edge that ends   | The pipeline model,              | run, passes |
 |      | DIRTY (D set, N at 0), core 5 HITs and   |           | the cycle after its resolve, and the   | ``+test=review`` (two lookups of | (models)    |
 |      | is armed, and core 7 then HITs with core |           | entry is held not final in that cycle, | one dirty line in consecutive    |             |
-|      | 3's data before core 5 has answered.     |           | so the next lookup sees the clear.     | cycles, the second answering     | planned     |
+|      | 3's data before core 5 has answered.     |           | so the next lookup sees the clear.     | cycles, the second answering     | run, passes |
 |      | Cores 5 and 7 both hold the line and a   |           | Later lookups STALL until N is 0 or a  | STALL).                          | (bench)     |
 |      | store can be lost.                       |           | new DIRTY response is written.         |                                  |             |
 |      |                                          |           |                                        | Both models: without the clear   |             |
@@ -168,7 +170,7 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 | S2   | The plan left open whether the LLC       | serious   | Integration rule: HIT data goes to the | The message model (the LLC       | run, passes |
 |      | reinstalls a line after a HIT. If it     |           | requesting core only, and the LLC      | installs only after MISS), the   | (models)    |
 |      | does, a core's later DIRTY data is       |           | installs a line only after a lookup of | pipeline model (fails without    |             |
-|      | written and the entry freed while the    |           | it answered MISS (Nsanje-BIE           | the hand-over rule), assertion   | planned     |
+|      | written and the entry freed while the    |           | it answered MISS (Nsanje-BIE           | the hand-over rule), assertion   | run, passes |
 |      | LLC still answers reads from its stale   |           | Interface, section 8.1).               | in the testbench's LLC model     | (bench      |
 |      | copy.                                    |           |                                        | that no victim is handed over    | assertion)  |
 |      |                                          |           | The pipeline model found that this     | while its address is live or     |             |
@@ -185,7 +187,7 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 | S3   | A core armed in the cycle its snoop      | serious   | Whether the bit was clear is judged    | The pipeline model,              | run, passes |
 |      | leaves. The issue clears the P bit and   |           | after this cycle's snoop issue. The    | ``+test=review`` (a HIT of a     | (models)    |
 |      | the arm sets it again, but N does not    |           | bit stays set and N increments.        | core whose snoop leaves in the   |             |
-|      | increment, so the first response takes N |           |                                        | resolve cycle).                  | planned     |
+|      | increment, so the first response takes N |           |                                        | resolve cycle).                  | run, passes |
 |      | to 0 and the entry can free with a snoop |           |                                        |                                  | (bench)     |
 |      | still due. The second DIRTY answer is    |           |                                        | Pipeline model: with the bit     |             |
 |      | then dropped or lands in the next        |           |                                        | judged before the issue, N is 1  |             |
@@ -193,7 +195,7 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 |      |                                          |           |                                        | snoop make 2, and the count      |             |
 |      |                                          |           |                                        | check fails.                     |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| S4   | Credits granted while the neighbour is   | serious   | Each receiver starts granting          | ``+test=core_reset`` (the mesh   | planned     |
+| S4   | Credits granted while the neighbour is   | serious   | Each receiver starts granting          | ``+test=core_reset`` (the mesh   | run, passes |
 |      | still in reset are lost for good. A      |           | CREDIT_START_DELAY = 16 cycles after   | model released up to 15 cycles   |             |
 |      | release one cycle apart costs one of     |           | its own release, and neighbours'       | before and after the block),     |             |
 |      | four response credits, four cycles cost  |           | releases must differ by less than 16   | assertion that snoops never      |             |
@@ -210,7 +212,7 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 |      | the block's own mean arrival hide it, in |           | (Nsanje-BIE Specification, section     |                                  |             |
 |      | all 32 copies.                           |           | 8.5).                                  |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| S6   | BIST can start with a victim still in    | serious   | The start waits until intake is        | ``+test=regs_bist`` (a victim    | planned     |
+| S6   | BIST can start with a victim still in    | serious   | The start waits until intake is        | ``+test=regs_bist`` (a victim    | run, passes |
 |      | the intake queue. A victim taken in the  |           | closed, no transfer of the closing     | handed over in the closing       |             |
 |      | last cycle with ``vic_ready`` high waits |           | cycle is outside the queue, the queue  | cycle), assertion that a run is  |             |
 |      | in the queue through the run while       |           | is empty and every entry is free.      | active only with an empty queue. |             |

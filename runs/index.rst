@@ -1,0 +1,27 @@
+.. ============================================================================
+.. index.rst    Table of runs
+.. ============================================================================
+
+====================
+Nsanje-BIE Run Table
+====================
+
+Every run of the flow that decided something is listed below, with a record of its own. Timing is
+at SS 0.63 V 100 C (setup) and FF (hold) with 5% OCV, 30 ps setup and 10 ps hold uncertainty, scan
+flip-flops and clock gates, and ideal clocks before the clock tree. Overflow and DRC count are
+empty until a run reaches global and detailed routing.
+
+==============  ==============  =========  ==========  ===========  ========  =========  ============================
+Run             Stage reached   WNS (ps)   TNS (ns)    Hold (ps)    Overflow  DRC count  Area
+==============  ==============  =========  ==========  ===========  ========  =========  ============================
+``synth_e48``   synthesis       ..         ..          ..           ..        ..         89,101 cells, 14,883 um2
+``synth_e32``   synthesis       ..         ..          ..           ..        ..         71,773 cells, 12,500 um2
+``place_e48``   placement       -801.8     -3,281.2    -1.7 (FF)    ..        ..         core 143.4 x 218.2 um
+``synth_e32b``  synthesis       ..         ..          ..           ..        ..         71,978 cells, 12,646 um2
+``place_e32``   placement       -241.9     -524.2      -6.2 (FF)    ..        ..         core 133.5 x 203.0 um
+==============  ==============  =========  ==========  ===========  ========  =========  ============================
+
+The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
+``place_e48.rst`` (the first placement, whose long paths led to the registered response heads and
+the delayed HIT arm) and ``place_e32.rst`` (the placement of that RTL at 32 entries, which is the
+current result). ``synth_e32b`` is the synthesis step of ``place_e32``.
