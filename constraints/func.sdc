@@ -107,7 +107,6 @@ set_input_delay  {*}$reg_edge -min 0    $reg_inputs
 set_output_delay {*}$reg_edge -max 4000 $reg_outputs
 set_output_delay {*}$reg_edge -min 0    $reg_outputs
 
-
 # ----------------------------------------------------------------------------
 # Crossings between clk and reg_clk
 # ----------------------------------------------------------------------------

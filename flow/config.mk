@@ -85,7 +85,7 @@ export PLACE_DENSITY       = 0.60
 
 export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place.tcl
 export POST_RESIZE_TCL       = $(BIE_ROOT)/flow/scripts/place.tcl
-export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree and routing

@@ -19,9 +19,11 @@ Run             Stage reached   WNS (ps)   TNS (ns)    Hold (ps)    Overflow  DR
 ``place_e48``   placement       -801.8     -3,281.2    -1.7 (FF)    ..        ..         core 143.4 x 218.2 um
 ``synth_e32b``  synthesis       ..         ..          ..           ..        ..         71,978 cells, 12,646 um2
 ``place_e32``   placement       -241.9     -524.2      -6.2 (FF)    ..        ..         core 133.5 x 203.0 um
+``place_e32r``  placement       -24.8      -0.80       -12.8 (FF)   ..        ..         core 133.5 x 203.0 um
 ==============  ==============  =========  ==========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
 ``place_e48.rst`` (the first placement, whose long paths led to the registered response heads and
-the delayed HIT arm) and ``place_e32.rst`` (the placement of that RTL at 32 entries, which is the
-current result). ``synth_e32b`` is the synthesis step of ``place_e32``.
+the delayed HIT arm), ``place_e32.rst`` (the placement of that RTL at 32 entries) and
+``place_e32r.rst`` (the same with setup repair on the legal placement, the current result).
+``synth_e32b`` is the synthesis step of ``place_e32``.
