@@ -6,7 +6,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/nsanje_bie.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: ci test bench function model model-test lock
+.PHONY: ci test bench function model model-test lock signoff
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -36,6 +36,14 @@ model:
 
 lock:
 	signoff lock
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Synthesis to GDS, the whole sign-off run and the project's own checks
+signoff:
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
 
 # ------------------------------------------------------------------------------
 # Physical design

@@ -83,13 +83,21 @@ export MACRO_ROWS_HALO_Y   = 2
 
 export PLACE_DENSITY       = 0.60
 
-export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_gp.tcl
 export POST_RESIZE_TCL       = $(BIE_ROOT)/flow/scripts/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
 # ------------------------------------------------------------------------------
+
+# LVT buffers only, balanced across the clock gates, with leaf clusters of
+# about one row band of flops. The macro clock pins sit out the build.
+export PRE_CTS_TCL  = $(BIE_ROOT)/flow/scripts/clock_pre.tcl
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                      -root_buf BUFx16f_ASAP7_75t_L \
+                      -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                      -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Port budgets follow the built tree, so timing repair after the tree waits
 # for clock.tcl, which reads the constraints again. SDC_FILE is gone by then.
@@ -98,13 +106,19 @@ export POST_CTS_TCL           = $(BIE_ROOT)/flow/scripts/clock.tcl
 export BIE_SDC                = $(BIE_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 20
 
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export MIN_CLK_ROUTING_LAYER  = M5
+export PRE_GLOBAL_ROUTE_TCL   = $(BIE_ROOT)/flow/scripts/route_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
-# Flops become scan flops at floorplan; the chains are not stitched yet.
+# Flops become scan flops at floorplan and are stitched after global placement.
 export BIE_SCAN_CHAINS = 16
-export BIE_SCAN_STITCH = 0
+export BIE_SCAN_STITCH = 1

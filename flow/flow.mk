@@ -108,3 +108,35 @@ early:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/nsanje_bie/$(FLOW_VARIANT)
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ------------------------------------------------------------------------------
+
+.PHONY: cts grt route finish congestion layout-picture
+
+cts:
+	$(ORFS) cts
+	$(FLOW_MAKE) place-timing FLOW_STAGE=4_cts
+
+grt:
+	$(ORFS) grt
+	$(FLOW_MAKE) place-timing congestion FLOW_STAGE=5_1_grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
+	$(FLOW_MAKE) place-timing FLOW_STAGE=6_final
+
+# Global-route usage over the macro columns, as a table and a picture
+congestion:
+	BIE_ODB=$(FLOW_ODB) BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/congestion \
+	  $(call ORFS_RUN,congestion,congestion) > /dev/null
+	cat $(FLOW_REPORTS)/congestion/columns.rpt
+
+layout-picture:
+	BIE_ODB=$(FLOW_ODB) BIE_PNG=$(CURDIR)/$(FLOW_REPORTS)/$(FLOW_STAGE).png \
+	  QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_png.tcl \
+	  RUN_LOG_NAME_STEM=layout_png OPENROAD_CMD='openroad -gui -exit' > /dev/null

@@ -5,7 +5,7 @@
 module bie_snoop
   import bie_pkg::*;
 #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 32
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -244,22 +244,28 @@ def check_flavours(facts, check):
 
 
 def check_scan(facts, check):
-    others = facts["registers_without_scan"]
-    check.rule(not others, f"{facts['scan_registers']} of {facts['registers']} registers are scan flops"
+    # The lock-up latch of a chain is no register of the design.
+    lockups = [o for o in facts["registers_without_scan"] if o.startswith("scan_lockup_")]
+    others = [o for o in facts["registers_without_scan"] if o not in lockups]
+    registers = facts["registers"] - len(lockups)
+    check.rule(not others, f"{facts['scan_registers']} of {registers} registers are scan flops"
                + (f" ({', '.join(others[:3])} are not)" if others else ""))
     check.rule(not facts["scan_enable_open"],
                f"scan flops with SE open: {len(facts['scan_enable_open'])}")
     chains = [c for c in facts["chains"] if c["length"] > 0]
     settings = facts.get("settings", {})
-    if settings.get("BIE_SCAN_STITCH", "0") != "1":
-        check.note("chains not checked: stitching is not in the flow yet (BIE_SCAN_STITCH = 0)")
-        return
+    check.rule(settings.get("BIE_SCAN_STITCH") == "1",
+               f"chains stitched in the flow (BIE_SCAN_STITCH {settings.get('BIE_SCAN_STITCH', 'unset')})")
     lengths = [c["length"] for c in chains]
     check.rule(len(chains) == SCAN_CHAINS, f"{len(chains)} scan chains (plan {SCAN_CHAINS})")
     check.rule(bool(lengths) and max(lengths) - min(lengths) <= 1,
                f"chain lengths {min(lengths, default=0)} to {max(lengths, default=0)}, within one flop")
     check.rule(sum(lengths) == facts["scan_registers"],
                f"chains hold {sum(lengths)} of {facts['scan_registers']} scan flops")
+    unended = [c["input"] for c in chains if c.get("output") != str(c["input"])]
+    check.rule(not unended, f"chains ending at their own scan_out: {len(chains) - len(unended)} of {len(chains)}")
+    latches = sum(c.get("latches", 0) for c in chains)
+    check.rule(latches <= 1, f"{latches} lock-up latch (one where reg_clk flops join a chain)")
 
 
 def read_pending(path):

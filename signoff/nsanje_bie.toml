@@ -76,3 +76,42 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops at floorplan and the chains are stitched in the layout"
+
+# The chain that takes the register-port flops passes from clk to reg_clk
+# through one transparent-low latch, so that shift holds at either edge.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain passes from clk to reg_clk flops"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# BIST result, held on the core side while the acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mbist.bist_acknowledge", "u_mbist.bist_fail"]
+to     = ["u_regs.result_done", "u_regs.result_fail"]
+reason = "taken on the register side only once u_bist_ack_sync shows the acknowledge"
+
+# Counter value, held on the core side while the counter acknowledge is high
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.counter_data"]
+to     = ["u_regs.reg_rdata"]
+reason = "taken on the register side only once u_counter_ack_sync shows the acknowledge"
+
+# Counter select and clear, held on the register side while the request is high
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.counter_select", "u_regs.counter_write"]
+to     = ["u_regs.core_select", "u_regs.core_clear"]
+reason = "taken on the core side only once u_counter_request_sync shows the request"
+
+# Requests, acknowledges, enables and the core-up level
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.bist_request_reg", "u_regs.control", "u_regs.counter_ack",
+          "u_regs.counter_request", "u_mbist.bist_acknowledge", "u_core_reset_sync.stage[1]"]
+reason = "four-phase request and acknowledge pairs, quasi-static enables and the core reset state, each into a two-flop synchronizer"

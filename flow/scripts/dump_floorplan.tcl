@@ -124,28 +124,46 @@ foreach net [$block getNets] {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# A chain is followed from each scan_in port through SI pins to scan_out.
+# A chain is followed from each scan_in port through SI pins to scan_out,
+# across the buffers of repair and the lock-up latch.
 set chains {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> number]} {
     continue
   }
   set length 0
+  set latches 0
+  set output ""
   set net [$bterm getNet]
   set seen {}
   while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
     dict set seen [$net getName] 1
+    foreach port [$net getBTerms] {
+      if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> end]} {
+        set output $end
+      }
+    }
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
+      set pin    [[$iterm getMTerm] getName]
+      set master [[$iterm getInst] getMaster]
+      if {$pin eq "SI"} {
         incr length
         set next [[[$iterm getInst] findITerm QN] getNet]
         break
       }
+      if {$pin eq "D" && [regexp {^DLL} [$master getName]]} {
+        incr latches
+        set next [[[$iterm getInst] findITerm Q] getNet]
+        break
+      }
+      if {$pin eq "A" && [regexp {^BUF} [$master getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
     set net $next
   }
-  lappend chains "{\"input\": $number, \"length\": $length}"
+  lappend chains "{\"input\": $number, \"length\": $length, \"latches\": $latches, \"output\": [json_string $output]}"
 }
 
 # ----------------------------------------------------------------------------
@@ -153,7 +171,7 @@ foreach bterm [$block getBTerms] {
 # ----------------------------------------------------------------------------
 
 set settings {}
-foreach variable {BIE_UTILIZATION BIE_ASPECT BIE_CHANNEL_WIDTH BIE_MACRO_GAP BIE_SCAN_CHAINS
+foreach variable {BIE_UTILIZATION BIE_ASPECT BIE_CHANNEL_WIDTH BIE_MACRO_GAP BIE_SCAN_CHAINS BIE_SCAN_STITCH
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_PLACE_HALO MACRO_ROWS_HALO_X
                   MACRO_ROWS_HALO_Y ASAP7_USE_VT} {
   if {[info exists ::env($variable)]} {

@@ -11,6 +11,10 @@ source $::env(BIE_ROOT)/flow/scripts/scan.tcl
 
 bie_swap_scan_flops
 
+# The flow leaves scan_en free, so that repair sees the shift paths for hold.
+# The sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Areas
 # ----------------------------------------------------------------------------

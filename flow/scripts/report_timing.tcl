@@ -1,10 +1,20 @@
 # ============================================================================
-# report_timing.tcl    Setup and hold of a placed database
+# report_timing.tcl    Setup and hold of a placed or routed database
 # ============================================================================
 
 source $::env(BIE_ROOT)/flow/scripts/setup.tcl
+
+# From the clock tree on, clocks are propagated and the port budgets count
+# from the mean arrival. Parasitics come from the global route once it exists.
+set stage [file rootname [file tail $::env(BIE_ODB)]]
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 bie::load $::env(BIE_ODB) $::env(SDC_FILE)
-estimate_parasitics -placement
+if {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set out $::env(BIE_OUT)
 file mkdir $out

@@ -54,3 +54,184 @@ proc bie_swap_scan_flops {} {
   }
   return $swapped
 }
+
+# ----------------------------------------------------------------------------
+# Chain stitching
+# ----------------------------------------------------------------------------
+
+# A synchronizer's first stage is never the last flop of a chain, nor the flop
+# ahead of a lock-up latch, so that no scan path leaves it for another domain.
+proc bie_sync_first_stage {inst} {
+  return [regexp {sync[^.]*\.stage\\?\[0\\?\]} [$inst getName]]
+}
+
+# Placed flops as {x y inst} triples, for sorting by location
+proc bie_located {insts} {
+  set located {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend located [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                          [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  return $located
+}
+
+# Up the west half of a strip and down the east half, so each chain starts
+# and ends near the south edge.
+proc bie_strip_order {located} {
+  set by_x [lsort -integer -index 0 $located]
+  set half [expr {[llength $by_x] / 2}]
+  set up   [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
+  return [lmap entry [concat $up $down] {lindex $entry 2}]
+}
+
+# Moves a synchronizer first stage away from the end of a run of flops.
+proc bie_safe_end {insts} {
+  set last [expr {[llength $insts] - 1}]
+  for {set index $last} {$index > 0 && [bie_sync_first_stage [lindex $insts $index]]} {incr index -1} {}
+  if {$index != $last} {
+    set flop  [lindex $insts $index]
+    set insts [lreplace $insts $index $index]
+    lappend insts $flop
+  }
+  return $insts
+}
+
+proc bie_output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_${pin}_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc bie_connect_si {inst net} {
+  set iterm [$inst findITerm SI]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# The last flop of chain k drives scan_out[k] beside its own loads. The tie
+# cell that held the port low goes once nothing else uses it.
+proc bie_drive_scan_out {block number net} {
+  set bterm [$block findBTerm "scan_out\[$number\]"]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set loads 0
+    set ties {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ties [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+}
+
+proc bie_scan_in_net {block number} {
+  set bterm [$block findBTerm "scan_in\[$number\]"]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$number\]"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc bie_stitch_chains {count} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+
+  set register_flops {}
+  foreach cell [all_registers -clock reg_clk -edge_triggered] {
+    lappend register_flops [sta::sta_to_db_inst $cell]
+  }
+  set core_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && [lsearch -exact $register_flops $inst] < 0} {
+      lappend core_flops $inst
+    }
+  }
+
+  # Chain sizes within one flop of each other
+  set total [expr {[llength $core_flops] + [llength $register_flops]}]
+  set base  [expr {$total / $count}]
+  set extra [expr {$total % $count}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend sizes [expr {$base + ($chain < $extra ? 1 : 0)}]
+  }
+
+  # The register-port flops join the chain whose strip holds their centre, so
+  # only that chain changes clock, through one lock-up latch.
+  set by_x [lsort -integer -index 0 [bie_located [concat $core_flops $register_flops]]]
+  set centre 0
+  foreach entry [bie_located $register_flops] {
+    incr centre [lindex $entry 0]
+  }
+  set centre [expr {$centre / max(1, [llength $register_flops])}]
+  set mixed 0
+  set first 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set last [expr {$first + [lindex $sizes $chain] - 1}]
+    if {[lindex $by_x $last 0] >= $centre} {
+      set mixed $chain
+      break
+    }
+    set first [expr {$last + 1}]
+  }
+
+  set core_by_x [lsort -integer -index 0 [bie_located $core_flops]]
+  set first 0
+  set latches 0
+  set chain_lengths {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set size [lindex $sizes $chain]
+    if {$chain == $mixed} {
+      set size [expr {$size - [llength $register_flops]}]
+    }
+    set flops [bie_safe_end [bie_strip_order [lrange $core_by_x $first [expr {$first + $size - 1}]]]]
+    set first [expr {$first + $size}]
+
+    set net [bie_scan_in_net $block $chain]
+    foreach inst $flops {
+      bie_connect_si $inst $net
+      set net [bie_output_net $inst QN]
+    }
+
+    if {$chain == $mixed && [llength $register_flops] > 0} {
+      set launch [lindex $flops end]
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
+      $latch setLocation [[$launch getBBox] xMin] [[$launch getBBox] yMin]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm D] connect $net
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      [$latch findITerm Q] connect $net
+      incr latches
+
+      foreach inst [bie_safe_end [bie_strip_order [bie_located $register_flops]]] {
+        bie_connect_si $inst $net
+        set net [bie_output_net $inst QN]
+      }
+      set flops [concat $flops $register_flops]
+    }
+
+    bie_drive_scan_out $block $chain $net
+    lappend chain_lengths [llength $flops]
+  }
+
+  utl::info FLW 907 "Scan chains: $count stitched, lengths [lsort -integer -unique $chain_lengths],\
+    $latches lock-up latch in chain $mixed, [llength $register_flops] reg_clk flops."
+}
