@@ -975,28 +975,40 @@ to the plan but are not yet part of the run.
 |                        | DIRTY responses load both channels and intake    | credits it granted and sends no snoop beyond the   |
 |                        | competes for the write port. The mesh model      | credits it received, intake resumes, and no        |
 |                        | holds responses for 40 cycles and then releases  | memory-write beat is lost, doubled or reordered.   |
-|                        | them for 60, so that the channels run against    |                                                    |
-|                        | their credits. ``mw_ready`` is low for 30 to 120 |                                                    |
+|                        | them for 60, so that the channels run against    | The starved-channel phase must show what is        |
+|                        | their credits. ``mw_ready`` is low for 30 to 120 | described below the table.                         |
 |                        | cycles and high for 10 to 60, and some lookups   |                                                    |
 |                        | are made.                                        |                                                    |
+|                        |                                                  |                                                    |
+|                        | Then the starved-channel phase described below   |                                                    |
+|                        | the table, with snoop channel 0 starved and the  |                                                    |
+|                        | held answers returned on response channel 1.     |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=buffer_full``  | A victim offered in every cycle with             | Exactly ENTRIES + 2 victims taken before           |
 |                        | ``mw_ready`` held low until ``vic_ready`` stays  | ``vic_ready`` stays low (the entries and the two   |
 |                        | low, a lookup of each held line, then            | intake slots), lookups answer by the rules,        |
-|                        | ``mw_ready`` released. The same follows with the | nothing is lost, and the buffer drains.            |
-|                        | responses held and ``mw_ready`` high.            |                                                    |
+|                        | ``mw_ready`` released under traffic. The same    | nothing is lost, and the buffer drains. The        |
+|                        | follows with the responses held and ``mw_ready`` | starved-channel phase must show what is described  |
+|                        | high.                                            | below the table.                                   |
+|                        |                                                  |                                                    |
+|                        | Then the starved-channel phase described below   |                                                    |
+|                        | the table, with snoop channel 1 starved and the  |                                                    |
+|                        | held answers returned on response channel 0.     |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=ecc``          | Lines from the reference model, each read once   | Corrected data with CTRL.CORRECT_EN set and        |
 |                        | by its memory write. They hold single-bit errors | unchanged data without, one count per read in      |
 |                        | at every data position of one word and at every  | ECC_CE or ECC_UE equal to the model's counts,      |
-|                        | check bit of every word, double-bit errors of    | saturation at 0xFFFF, and clearing by a write.     |
-|                        | each kind, three-bit errors whose syndrome names |                                                    |
+|                        | check bit of every word, double-bit errors of    | saturation of ECC_CE, ECC_UE and RSP_DROP at       |
+|                        | each kind, three-bit errors whose syndrome names | 0xFFFF, and clearing by a write.                   |
 |                        | a data bit, a check bit or no position (72 to    |                                                    |
 |                        | 127), and errors in several words of one line.   |                                                    |
 |                        | The same lines follow with CTRL.CORRECT_EN       |                                                    |
 |                        | cleared, then HIT reads of errored lines,        |                                                    |
 |                        | errored DIRTY data, and enough errored reads to  |                                                    |
-|                        | take both counters past 0xFFFF.                  |                                                    |
+|                        | take both counters past 0xFFFF. Last, strays of  |                                                    |
+|                        | all four kinds that name entries ENTRIES to 63   |                                                    |
+|                        | fill every free response slot of both channels   |                                                    |
+|                        | until RSP_DROP has passed 0xFFFF too.            |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=core_reset``   | ``rst_n`` alone in mid-traffic three times: a    | No transfer taken in reset, outputs low within     |
 |                        | long reset with the mesh model released 15       | three cycles of the reset, response credits from   |
@@ -1005,29 +1017,42 @@ to the plan but are not yet part of the run.
 |                        | the mesh model released 15 cycles after the      | read across the reset reading 0 or the count, the  |
 |                        | block, and a reset during a counter read. After  | first lookup answering MISS and the first victim   |
 |                        | each, a lookup and a victim in the first cycle   | handled normally.                                  |
-|                        | that their ready is high.                        |                                                    |
-|                        |                                                  | Not in the bench yet: BIST back to idle with START |
-|                        | Not in the bench yet: a core reset during a BIST | cleared, and no run until START is written again.  |
+|                        | that their ready is high. In this run and in     |                                                    |
+|                        | test=reg_reset ``reg_clk`` runs at 10.03 ns, so  | Not in the bench yet: BIST back to idle with START |
+|                        | that its phase against ``clk`` drifts.           | cleared, and no run until START is written again.  |
+|                        |                                                  |                                                    |
+|                        | Not in the bench yet: a core reset during a BIST |                                                    |
 |                        | run, and a write of 1 to BIST_CTRL.START during  |                                                    |
 |                        | a core reset.                                    |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
-| ``+test=reg_reset``    | ``reg_rst_n`` alone in mid-traffic, during a     | Core traffic undisturbed, CTRL back to 0x00000003, |
-|                        | counter read and during a BIST run, with a       | the counter read dropped without an acknowledge    |
-|                        | register access in the first ``reg_clk`` cycle   | and the count kept, the BIST run aborted and       |
-|                        | after the reset ends.                            | intake reopened well before a full run would end,  |
-|                        |                                                  | BIST_CTRL and BIST_RESULT at 0, and the first      |
-|                        |                                                  | access acknowledged with the right data.           |
+| ``+test=reg_reset``    | Random traffic, with CTRL.CORRECT_EN cleared and | Core traffic undisturbed, CTRL back to 0x00000003, |
+|                        | three strays counted in RSP_DROP first. Then     | the counter read dropped without an acknowledge    |
+|                        | ``reg_rst_n`` alone in mid-traffic, during a     | and the count kept, the BIST run aborted and       |
+|                        | counter read and during a BIST run, with a       | intake reopened well before a full run would end,  |
+|                        | register access in the first ``reg_clk`` cycle   | BIST_CTRL and BIST_RESULT at 0, and the first      |
+|                        | after the reset ends.                            | access acknowledged with the right data.           |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=regs_bist``    | All registers read after reset and written,      | Reset values and access rules hold, intake closes  |
 |                        | unmapped addresses and writes to read-only       | in time after CTRL.INTAKE_EN is cleared, lookups   |
 |                        | registers, CTRL.INTAKE_EN cleared and set under  | answer MISS and responses are dropped and counted  |
 |                        | traffic, counters cleared by writes, and a full  | during the idle run, DONE rises with no FAIL bit   |
-|                        | BIST run on an idle block. Then a BIST request   | and START returns to 0. Under traffic, the queued  |
-|                        | under traffic with a victim handed over in the   | victim is written and its entry drained before the |
-|                        | closing cycle.                                   | run starts, and intake reopens after the           |
-|                        |                                                  | handshake. Reports the cycles from the START write |
-|                        |                                                  | to DONE, at the resolution of register polling.    |
+|                        | BIST run on an idle block.                       | and START returns to 0.                            |
 |                        |                                                  |                                                    |
+|                        | Then BIST requests that are withdrawn by a write | A request withdrawn while the block drains shows   |
+|                        | of 0 to BIST_CTRL.START. In each, one line of an | STATUS.BIST_BUSY while it is up, leaves BIST_CTRL  |
+|                        | empty core-valid vector is held by a low         | and BIST_RESULT at 0, and lets intake reopen,      |
+|                        | ``mw_ready``, so its entry keeps the block from  | while lookups of the held line answer HIT or STALL |
+|                        | draining. The first request is withdrawn while   | and never MISS. A withdrawal at the end of the     |
+|                        | the block drains, with lookups of the held line  | march gives either no DONE or DONE with no FAIL    |
+|                        | meanwhile. For the next sixteen, ``mw_ready``    | bit, once one has given DONE every later one does  |
+|                        | rises in a chosen cycle, which lets the run      | too, and intake reopens each time.                 |
+|                        | start, and the withdrawal follows 362 to 377     |                                                    |
+|                        | cycles later, one count a run, so that the       | Under traffic, the queued victim is written and    |
+|                        | request falls in the last cycles of the march or | its entry drained before the run starts, and       |
+|                        | just after them.                                 | intake reopens after the handshake. Reports the    |
+|                        |                                                  | cycles from the START write to DONE, at the        |
+|                        | Last, a BIST request under traffic with a victim | resolution of register polling.                    |
+|                        | handed over in the closing cycle.                |                                                    |
 |                        |                                                  | Not in the bench yet: the latency of each kind of  |
 |                        |                                                  | register access.                                   |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
@@ -1058,6 +1083,22 @@ to the plan but are not yet part of the run.
 |                        | handover, and held lines are looked up at random |                                                    |
 |                        | through the rest of their stay.                  |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
+
+The starved-channel phase ends test=dirty_burst and test=buffer_full. Each of the ENTRIES entries
+takes a victim whose core-valid vector names all 64 cores, one of them modified, while the mesh
+model grants no credits on one snoop channel, so part of each line's snoops stay pending in P. The
+mesh model holds the answers of half the cores of each line, the even or the odd ones by turns from
+line to line, and the fill of a HIT takes 400 cycles to reach its core. Once the modified core of a
+line has answered, a core of the held half looks the line up and gets a HIT. Where that core was
+snooped before the credits ran out, its held answer is then released and arrives as FILLPEND while
+the arm of the HIT is still pending. Otherwise the HIT arms a core whose bit is already set in P.
+The phase must give at least ENTRIES/2 HITs of these two kinds and at least one FILLPEND answer with
+the arm of its HIT pending. The starved channel then gets its credits back, and every line must
+free.
+
+Sign-off measures the line and branch coverage of the RTL over all twelve runs, against a bar of
+90% for each. The one exclusion, given with its reason in the sign-off configuration, is the compare
+failure of the memory BIST, which only a faulty macro can cause and no port can reach.
 
 10.2 Assertions
 ---------------

@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 # Function
-signoff_step function signoff run signoff/nsanje_bie.toml --only lock,design,bench,mutants -j 8 --out build/signoff_function
+signoff_step function signoff run signoff/nsanje_bie.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 step model python3 -m pytest -q tests
 
 # Floorplan check on a bad input

@@ -1073,6 +1073,7 @@ module nsanje_bie_tb;
   int           rsp_toggle = 0;
   int           burst_phase = 0;
   bit           burst_holding = 0;
+  bit           stray_fill = 0;     // strays beyond ENTRIES in response slots left idle
 
   function automatic logic [575:0] filler_line();
     rsp_toggle++;
@@ -1212,6 +1213,18 @@ module nsanje_bie_tb;
         send_response(k, i, y);
         break;
       end
+    end
+
+    // filler strays beyond ENTRIES
+    for (int k = 0; k < 2; k++) begin
+      if (!stray_fill || nx_rsp_valid[k] || rsp_credits[k] == 0) continue;
+      nx_rsp_valid[k] = 1'b1;
+      nx_rsp_entry[k] = 6'(pick(ENTRIES, 63));
+      nx_rsp_core[k]  = 6'(pick(0, CORES - 1));
+      nx_rsp_kind[k]  = 2'(pick(0, 3));
+      nx_rsp_data[k]  = filler_line();
+      rsp_credits[k]--;
+      expect_drop++;
     end
 
     // snoop credits back to the block, one pulse a cycle per channel
@@ -1543,6 +1556,7 @@ module nsanje_bie_tb;
     focus_aidx = -1;
     burst_holding = 0;
     burst_phase = 0;
+    stray_fill = 0;
     script_active = 0;
   endfunction
 
@@ -2615,10 +2629,23 @@ module nsanje_bie_tb;
       $display("REPORT ecc reads with CE %0d and UE %0d against 16-bit counters", expect_ce, expect_ue);
       if (expect_ce <= 32'hFFFF || expect_ue <= 32'hFFFF) fail("ecc: the counters were not driven to saturation");
       check_counters("ECC saturation");
+
+      // RSP_DROP to saturation: strays of every kind in every free response slot
+      start = cyc;
+      stray_fill = 1;
+      while (expect_drop < 32'h10005 && cyc - start < 60000) @(negedge clk);
+      stray_fill = 0;
+      wait_quiet(1000, "RSP_DROP saturation");
+      $display("REPORT ecc strays %0d against the 16-bit RSP_DROP counter in %0d cycles", expect_drop, cyc - start);
+      if (expect_drop <= 32'hFFFF) fail("ecc: RSP_DROP was not driven to saturation");
+      check_counters("RSP_DROP saturation");
+
       reg_write(REG_ECC_CE, 32'h0);
       reg_write(REG_ECC_UE, 32'h0);
+      reg_write(REG_RSP_DROP, 32'h0);
       expect_ce = 0;
       expect_ue = 0;
+      expect_drop = 0;
       check_counters("after clearing saturated counters");
     end else begin
       $display("REPORT ecc saturation skipped by +no_saturation");
@@ -2897,6 +2924,106 @@ module nsanje_bie_tb;
     $display("REPORT %s: DONE seen %0d cycles after the START write (register polling resolution)", what, done_at - start);
   endtask
 
+  // A line of an empty core-valid vector whose memory write waits on a low
+  // mw_ready keeps one entry live, so a BIST request waits in its closing.
+  task automatic hold_line(output int aidx);
+    int start;
+
+    // earlier beats leave first
+    mw_mode  = 3;
+    mw_level = 1;
+    start = cyc;
+    while ((cyc - start < 20 || mw_valid) && cyc - start < 500) @(negedge clk);
+    if (mw_valid) fail("held line: earlier memory writes did not leave");
+
+    mw_level = 0;
+    aidx = new_address(A_LLC);
+    make_victim(aidx, '0, clean_version());
+    start = cyc;
+    while (!(mw_valid && mw_addr == a_addr[aidx]) && cyc - start < 200) @(negedge clk);
+    if (!(mw_valid && mw_addr == a_addr[aidx])) fail("held line: no memory write offered");
+  endtask
+
+  task automatic bist_withdrawn(input string what);
+    int aidx;
+    int start;
+    hold_line(aidx);
+    intake_open = 0;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h3, {what, ": STATUS with the request up"});
+    if (vic_ready) fail($sformatf("%s: vic_ready high with the BIST request up", what));
+
+    // lookups go on while the block drains
+    directed_lookup(aidx, ANY);
+    cycles(10);
+    directed_lookup(aidx, ANY);
+
+    reg_write(REG_BIST_CTRL, 32'h0);
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after the withdrawal"});
+    reg_expect(REG_BIST_RESULT, 32'h0, {what, ": BIST_RESULT after the withdrawal"});
+    reg_expect(REG_STATUS, 32'h1, {what, ": STATUS after the withdrawal"});
+    start = cyc;
+    while (!vic_ready && cyc - start < 200) @(negedge clk);
+    if (!vic_ready) fail($sformatf("%s: intake did not reopen", what));
+    intake_open = 1;
+    mw_level = 1;
+    cycles(50);
+    wait_quiet(1000, what);
+    $display("REPORT %s: request withdrawn with line %0h held, intake reopened", what, a_addr[aidx]);
+  endtask
+
+  // The held line's write is taken in a chosen cycle, which lets the run
+  // start at one-cycle resolution, and the write of 0 to START follows it by
+  // a given count of cycles. Each count must give either an aborted run (no
+  // DONE) or a complete one (DONE, no FAIL), and counts beyond the first
+  // complete run must stay complete.
+  task automatic bist_end_sweep(input string what, input int first, input int last);
+    int          aidx;
+    int          wait_cycles;
+    int          reg_edges;
+    int          start;
+    int          last_aborted;
+    int          first_done;
+    logic [31:0] value;
+    last_aborted = NONE;
+    first_done   = NONE;
+    for (int d = first; d <= last; d++) begin
+      hold_line(aidx);
+      intake_open = 0;
+      reg_write(REG_BIST_CTRL, 32'h1);
+      cycles(40);
+
+      // mw_ready rises d cycles before the request of the write of 0
+      wait_cycles = (10 - d % 10) % 10;
+      reg_edges   = (d + wait_cycles) / 10;
+      @(negedge reg_clk);
+      cycles(wait_cycles);
+      mw_level = 1;
+      repeat (reg_edges) @(negedge reg_clk);
+      reg_access(1'b1, REG_BIST_CTRL, 32'h0, value, 1'b1);
+
+      reg_read(REG_BIST_RESULT, value);
+      if (value == 32'h0) begin
+        last_aborted = d;
+        if (first_done != NONE) fail($sformatf("%s: run aborted by a later withdrawal (%0d cycles) than one that completed (%0d)", what, d, first_done));
+      end else if (value == 32'h0001_0000) begin
+        if (first_done == NONE) first_done = d;
+      end else begin
+        fail($sformatf("%s: BIST_RESULT %08h after a withdrawal %0d cycles into the run", what, value, d));
+      end
+      reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after the withdrawal"});
+      start = cyc;
+      while (!vic_ready && cyc - start < 200) @(negedge clk);
+      if (!vic_ready) fail($sformatf("%s: intake did not reopen", what));
+      intake_open = 1;
+      mw_level = 0;
+    end
+    mw_level = 1;
+    wait_quiet(1000, what);
+    $display("REPORT %s: withdrawn %0d to %0d cycles after the start condition, last abort at %0d, first DONE at %0d",
+             what, first, last, last_aborted, first_done);
+  endtask
+
   task automatic run_regs_bist();
     logic [31:0] value;
     int start;
@@ -2974,6 +3101,16 @@ module nsanje_bie_tb;
     bist_run("BIST idle", 0);
     wait_quiet(500, "after BIST");
     check_counters("after BIST");
+
+    // requests withdrawn while the block drains and around the end of the run
+    bist_withdrawn("BIST withdrawn in the closing");
+
+    // March C- makes six passes over 64 rows, and a write of 0 reaches the
+    // core side two to three reg_clk cycles after its request, so these
+    // counts span the last cycles of the march and the first after it.
+    bist_end_sweep("BIST withdrawn at the end", 362, 377);
+    drain_and_close("after the withdrawn runs");
+    check_counters("after the withdrawn runs");
 
     // a request under traffic, with a victim taken in the closing cycle
     random_traffic_settings();
