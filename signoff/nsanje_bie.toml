@@ -2,7 +2,7 @@
 # nsanje_bie.toml    Sign-off configuration of the Nsanje-BIE block
 # ==============================================================================
 
-include = ["signoff/nsanje_bie.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/nsanje_bie.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [files]

@@ -125,7 +125,25 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # A chain is followed from each scan_in port through SI pins to scan_out,
-# across the buffers of repair and the lock-up latch.
+# across the buffers of repair and the lock-up latch. Repair can split a
+# flop's loads over several buffers, so every net of the buffer tree below
+# a scan output is searched for the next SI pin.
+proc bie_buffer_tree {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^BUF} $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 set chains {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> number]} {
@@ -138,27 +156,23 @@ foreach bterm [$block getBTerms] {
   set seen {}
   while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
     dict set seen [$net getName] 1
-    foreach port [$net getBTerms] {
-      if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> end]} {
-        set output $end
-      }
-    }
     set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin    [[$iterm getMTerm] getName]
-      set master [[$iterm getInst] getMaster]
-      if {$pin eq "SI"} {
-        incr length
-        set next [[[$iterm getInst] findITerm QN] getNet]
-        break
+    foreach tree_net [bie_buffer_tree $net] {
+      foreach port [$tree_net getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$port getName] -> end]} {
+          set output $end
+        }
       }
-      if {$pin eq "D" && [regexp {^DLL} [$master getName]]} {
-        incr latches
-        set next [[[$iterm getInst] findITerm Q] getNet]
-        break
-      }
-      if {$pin eq "A" && [regexp {^BUF} [$master getName]]} {
-        set next [[[$iterm getInst] findITerm Y] getNet]
+      foreach iterm [$tree_net getITerms] {
+        set pin    [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SI"} {
+          incr length
+          set next [[[$iterm getInst] findITerm QN] getNet]
+        } elseif {$pin eq "D" && [regexp {^DLL} $master]} {
+          incr latches
+          set next [[[$iterm getInst] findITerm Q] getNet]
+        }
       }
     }
     set net $next
