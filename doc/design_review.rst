@@ -104,18 +104,18 @@ The review of the plan gave the thirteen findings below.
 |      | any strap.                               |           | a band of facing macro pairs along the |                                  |             |
 |      |                                          |           | north edge.                            |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by region  | run, misses |
+| R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by region  | run, passes |
 |      | about 71% of the east side's area in     |           | that both sides come near 52%, and the | check at the first placement.    |             |
 |      | cells and 32% of the west side's.        |           | split is set again from the first      |                                  |             |
 |      |                                          |           | synthesis.                             |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R11  | A macro fed through sparse M6 straps and | serious   | Each macro is fed from M6 straps in    | Grid-only drop run with the      | planned     |
+| R11  | A macro fed through sparse M6 straps and | serious   | Each macro is fed from M6 straps in    | Grid-only drop run with the      | run, misses |
 |      | the stock M5 grid drops about 48 mV at   |           | the gaps at both ends and from two M5  | macros at 36 mW, before          |             |
 |      | 1.25 times its 4 mW, against 21 mV for   |           | straps about 1.5 um wide per rail      | placement.                       |             |
 |      | the whole budget.                        |           | across it, which leaves M6 over the    |                                  |             |
 |      |                                          |           | macros to signals.                     |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R12  | With VDD and VSS alternating on one 50   | serious   | Each rail has its own 50 um bump grid, | Grid-only drop run, then the     | planned     |
+| R12  | With VDD and VSS alternating on one 50   | serious   | Each rail has its own 50 um bump grid, | Grid-only drop run, then the     | run, misses |
 |      | um grid, the bumps of each rail are 70.7 |           | VSS offset by 25 um in x and y. The    | sign-off drop check at the virus |             |
 |      | um apart, and the macros alone drop      |           | drop is shared out by layer and        | power of ``+test=virus``.        |             |
 |      | about 3.7% at 1.25 times the virus       |           | checked on the grid alone before       |                                  |             |

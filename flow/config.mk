@@ -105,6 +105,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BIE_ROOT)/flow/scripts/clock.tcl
 export BIE_SDC                = $(BIE_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 20
+export BIE_HOLD_REPAIR       ?= 1
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -114,6 +115,11 @@ export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export MIN_CLK_ROUTING_LAYER  = M5
 export PRE_GLOBAL_ROUTE_TCL   = $(BIE_ROOT)/flow/scripts/route_pre.tcl
+
+# The clock-gate enable paths miss setup by more than sizing recovers. A full
+# repair after the tree gained about 6 ps a minute on them with 3,528
+# endpoints failing, so the route takes the tree's repaired netlist as it is.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -96,7 +96,14 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# The clock-gate enables lose the gated branch's delay once the tree is
+# built, and no sizing recovers that, so setup repair is bounded here and the
+# remaining misses are left to the RTL. A run without hold repair measures
+# the tree alone (BIE_HOLD_REPAIR = 0).
+repair_timing -setup -repair_tns 5 -max_iterations 100 -verbose
+if {$::env(BIE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
