@@ -14,10 +14,16 @@ that covers it. The covering bench runs are named by their plusargs.
 
 The two protocol models have run and pass, as the Nsanje-BIE Protocol Model Findings record. Every
 bench run named below passes at the commit that last changed this table (``signoff --only
-design,bench``, 16 of 16 items). The placement check by region ran in run place_e32 and misses by
-two points. The congestion map, the grid-only drop run and the insertion window check need stages
-that the flow does not reach yet and have not run. The Status column records this for each entry,
-for the models and the bench apart where a row names both.
+design,bench``, 16 of 16 items). The Status column records this for each entry, for the models and
+the bench apart where a row names both.
+
+The flow runs gave these results. The placement check by region (R10) passes in run place_scan,
+with the sides at 57.4% and 54.9% of their free area at global placement. The first global route
+(R9, run congestion_grt1, before the clock tree) overflowed: 555 overflows, 384 of them on M6,
+and M6 over the east column runs at 92.9% of the tracks that the router may use, with 332 gcells
+over. The grid-only drop run (R11 and R12, run grid_drop) misses: the macros alone at 36 mW drop
+22.5 mV (3.21%) on VDD at macro 4, against 11.2 mV allowed. The insertion window check (S5) has not
+run, because no clock tree has been measured yet.
 
 
 1. Findings of the plan review
@@ -97,7 +103,7 @@ The review of the plan gave the thirteen findings below.
 |      |                                          |           |                                        | run is active only with no live  |             |
 |      |                                          |           |                                        | entry.                           |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R9   | M6 over the east column carries about    | serious   | One 576-bit select merges the two      | First global route congestion    | planned     |
+| R9   | M6 over the east column carries about    | serious   | One 576-bit select merges the two      | First global route congestion    | run, misses |
 |      | 1,900 crossing wires (two response       |           | response buffers beside them, so a     | map over the columns, kept with  |             |
 |      | buses, memory-write data, control)       |           | single response bus crosses. The       | the run record.                  |             |
 |      | against 1,640 usable tracks, 116% before |           | macros have 4 um gaps. The fallback is |                                  |             |

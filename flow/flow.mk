@@ -113,14 +113,14 @@ clean-flow:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts grt route finish congestion layout-picture
+.PHONY: cts grt route finish congestion congestion-bad layout-picture
 
 cts:
 	$(ORFS) cts
 	$(FLOW_MAKE) place-timing FLOW_STAGE=4_cts
 
 grt:
-	$(ORFS) grt
+	$(ORFS) grt || { $(FLOW_MAKE) congestion FLOW_STAGE=5_1_grt-failed; exit 1; }
 	$(FLOW_MAKE) place-timing congestion FLOW_STAGE=5_1_grt
 
 route:
@@ -134,7 +134,16 @@ finish:
 congestion:
 	BIE_ODB=$(FLOW_ODB) BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/congestion \
 	  $(call ORFS_RUN,congestion,congestion) > /dev/null
+	python3 scripts/congestion_report.py $(FLOW_REPORTS)/congestion/gcells.txt
 	cat $(FLOW_REPORTS)/congestion/columns.rpt
+
+# The report must fail on a dump cut short; the target fails if it does not.
+congestion-bad:
+	@if python3 scripts/congestion_report.py tests/cases/congestion_bad.txt --out build/congestion_bad; then \
+	  echo "congestion_report.py passed a bad dump"; exit 1; \
+	else \
+	  echo "congestion_report.py failed on tests/cases/congestion_bad.txt, as it must"; \
+	fi
 
 layout-picture:
 	BIE_ODB=$(FLOW_ODB) BIE_PNG=$(CURDIR)/$(FLOW_REPORTS)/$(FLOW_STAGE).png \

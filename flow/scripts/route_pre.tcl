@@ -1,8 +1,15 @@
 # ============================================================================
-# route_pre.tcl    Routing layers for signals and clock
+# route_pre.tcl    Routing layers and capacity for signals and clock
 # ============================================================================
 
 # Clock branches above the leaves route on M5 to M7 only. Leaf nets reach
 # their flops on the signal layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform holds back a quarter of every layer. With that, M6 over the
+# east column overflowed at the first global route (384 of 555 overflows,
+# run congestion_grt1), so the upper layers, which cross the macros and
+# carry no cell pins, keep a tenth only.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
