@@ -20,6 +20,11 @@ Run             Stage reached   WNS (ps)   TNS (ns)    Hold (ps)    Overflow  DR
 ``synth_e32b``  synthesis       ..         ..          ..           ..        ..         71,978 cells, 12,646 um2
 ``place_e32``   placement       -241.9     -524.2      -6.2 (FF)    ..        ..         core 133.5 x 203.0 um
 ``place_e32r``  placement       -24.8      -0.80       -12.8 (FF)   ..        ..         core 133.5 x 203.0 um
+``place_scan``  placement       -16.3      -1.06       -10.3 (FF)   ..        ..         71,969 cells, util. 55.0%
+``grid_drop``   floorplan       ..         ..          ..           ..        ..         drop 3.21% at macro 4
+``cong_grt1``   global route    ..         ..          ..           555       ..         M6 east column 92.9%
+``cts_r1``      clock tree      -198.5     -228.7      -89.3 (FF)   ..        ..         stopped, +10.1% in hold
+``cts_tree``    clock tree      -199.2     -128.2      -100.1 (FF)  ..        ..         skew 168.7 ps at SS
 ==============  ==============  =========  ==========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -27,3 +32,11 @@ The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENT
 the delayed HIT arm), ``place_e32.rst`` (the placement of that RTL at 32 entries) and
 ``place_e32r.rst`` (the same with setup repair on the legal placement, the current result).
 ``synth_e32b`` is the synthesis step of ``place_e32``.
+
+The runs of commit d7f02f5 and after have their own records: ``place_scan.rst`` (placement with the
+scan chains stitched), ``grid_drop.rst`` (the grid-only drop run before placement),
+``congestion_grt1.rst`` (run ``cong_grt1``, the first global route of that placement, which
+overflowed), ``cts_r1.rst`` (the first clock tree and its repair, stopped without a database) and
+``cts_tree.rst`` (the tree measured without hold repair). Hold in the rows of ``cts_r1`` and
+``cts_tree`` is after and before hold repair. No run has reached detailed routing yet, so the DRC
+count is empty in every row.

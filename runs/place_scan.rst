@@ -11,6 +11,9 @@ directory ``base``) through detailed placement. It differs from run place_e32r i
 sixteen scan chains are stitched by location after global placement, and the flow leaves
 ``scan_en`` free from the floorplan on, so that repair sees the shift paths.
 
+.. image:: place_scan.png
+   :width: 300
+
 ::
 
     [INFO FLW-0907] Scan chains: 16 stitched, lengths 973 974, 1 lock-up latch in chain 7, 57 reg_clk flops.

@@ -15,6 +15,12 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
-# One pixel for every 0.15 um of the die height
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 1000.0 * 1.5}] $::env(BIE_PNG)
+# One pixel for every 0.15 um of the die height. The area is given, since an
+# offscreen window has no size to fit to.
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set height [expr {double([$die dy]) / $micron}]
+save_image -resolution [expr {$height / 1000.0 * 1.5}] \
+  -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $micron}}] \
+  $::env(BIE_PNG)

@@ -9,9 +9,9 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/place_e32r.png" width="240" alt="Placed layout, run place_e32r">
+<img src="runs/place_scan.png" width="240" alt="Placed layout, run place_scan">
 
-Placed layout of run `place_e32r` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle).
+Placed layout of run `place_scan` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle).
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 and the findings of the plan's design reviews with their covering tests are in
@@ -20,47 +20,57 @@ and the findings of the plan's design reviews with their covering tests are in
 ## Status
 
 The block is **not signed off**. The RTL, the testbench and the protocol models are complete at full
-size, and the flow reaches placement. Clock tree, routing, GDS and the whole sign-off run are not
-done yet. The table below compares the targets with the results measured so far.
+size. The flow reaches placement with the scan chains stitched, a first global route and a first
+clock tree. Detailed routing, GDS and the whole sign-off run have not been reached, and `make
+signoff` exists but has not completed. RTL freeze is not declared, because the clock tree run calls
+for RTL changes (below).
 
-The figures come from the RTL of commit 818f2e9 and the runs named, except the bench and mutant figures,
-which come from the bench of the commit that adds this README.
+The figures come from commit d7f02f5 (RTL and placement) and the runs named, which are recorded in
+`runs/`. Bench, coverage and mutant figures come from the bench of commit 0f05818.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 signed off; at least -50 ps at placement | -24.8 ps at placement (routing not reached) | `place_e32r` |
-| Hold at FF | slack at least 0 | -12.8 ps before the clock tree and hold repair | `place_e32r` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 signed off; at least -50 ps at placement | -16.3 ps at placement; -199.2 ps after the clock tree | `place_scan`, `cts_tree` |
+| Hold at FF | slack at least 0 | -10.3 ps at placement; -89.3 ps after partial hold repair on the tree | `place_scan`, `cts_r1` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 447.8 ps and 168.7 ps at SS, 282.9 ps and 110.0 ps at FF (placement wires) | `cts_tree` |
+| Routing over the macro columns | no overflow | 555 overflows at the first global route, 384 on M6; M6 over the east column at 92.9% | `congestion_grt1` |
+| Static IR drop | at most 2.4% at the virus power | 3.21% (22.5 mV) from the macros alone at 36 mW on the bare grid | `grid_drop` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 71,978 at `ENTRIES` 32, the size nearest 50,000 | `synth_e32b` |
-| Outline | 1.5 times taller than wide | 1.505 (137.8 um by 207.4 um) | `place_e32` |
-| Utilization | 52% | 51.8% at floorplan, 54.5% after placement | `place_e32` |
-| Cell fill west and east of the columns | within 10 points | 62.7% and 52.8% at detailed placement; 12 points apart in `place_e32` and at global placement | `place_e32r` |
-| SLVT share | at most 25% of cells | 20.0% | `place_e32` |
-| Signal layers | M1 to M7 | M1 to M7, M8 and M9 supplies only | `place_e32` |
-| Scan | full scan, 16 chains | every register a scan flip-flop, chains not stitched | `place_e32` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 71,969 at `ENTRIES` 32, the size nearest 50,000 | `place_scan` |
+| Outline | 1.5 times taller than wide | 1.505 (137.8 um by 207.4 um) | `place_scan` |
+| Utilization | 52% | 51.8% at floorplan, 55.0% after placement | `place_scan` |
+| Cell fill west and east of the columns | within 10 points | 57.4% and 54.9% at global placement | `place_scan` |
+| SLVT share | at most 25% of cells | 21.3% after placement | `place_scan` |
+| Signal layers | M1 to M7 | M2 to M7 set for signals, M8 and M9 supplies only | `place_scan` |
+| Scan | full scan, 16 chains within one flop | 16 chains of 973 and 974 flops, one lock-up latch | `place_scan` |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
-| Clock insertion and skew | at most 350 ps and 80 ps | no clock tree yet | none |
-| Static IR drop at virus power | at most 2.4% | not run | none |
 | Memory BIST on the final netlist | passes | passes on RTL only (`+test=regs_bist`) | bench |
 
-Open items are listed in `signoff/pending` and `tb/pending` (where present) and below.
+Open items are listed in `signoff/pending` (empty until the first whole sign-off run) and below.
 
-- Placed setup slack is -24.8 ps, inside the -50 ps allowed before routing (`runs/place_e32r.rst`);
-  the remaining paths end in the P-vector rows.
-- The cell fill west and east of the macro columns is inside the rule by 0.1 point at detailed
-  placement and outside it at global placement, where CI checks it (listed as
-  `floorplan_side_balance` in `signoff/pending`).
-- Not built yet: scan chain stitching, the clock tree, routing, GDS, the hand-off views, the
-  grid-only and virus-load drop runs, the power runs, and a whole `signoff run`. `make signoff` does
-  not exist yet.
+- After the clock tree, setup misses by 199 ps. The worst paths end at clock-gate enables, which
+  take their clock ahead of the flops that launch into them by the delay of the gated branch. The
+  P-vector row gates can take an enable from registered state, and the memory-write output, tag
+  and bank gates need the same (`runs/cts_r1.rst`).
+- The macros' write data pins miss both setup and hold, because the write arbiter's select reaches
+  them through the write mux in the cycle of the write. A write register in the channel is the fix.
+- Hold repair on the tree did not converge (21,025 endpoints to start, 35 ns of TNS left after
+  about 20,000 moves), so no routed database exists yet.
+- The clock tree misses its caps: the macro clock pins hung on register leaves arrive about 70 ps
+  late, the registers spread over 140 ps, and the root buffer came out SLVT.
+- M6 over the east column overflowed at the first global route, which confirms review finding R9.
+  The next route reserves a tenth of M5 to M7 instead of a quarter.
+- The grid misses its drop budget before placement. Denser M8 and M9 straps with M7 straps over
+  the macros met every bar on a copy of the floorplan (`runs/grid_drop.rst`) and are the next grid.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
   accepted write, one cycle earlier than the RTL in both cases, so those two timings are not
   model-checked (`doc/spec.rst`, section 10.3).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
-  the ports, because allocation loads that count; no test can catch it.
-- CI takes about an hour, mostly synthesis and global placement, against an aim of 20 minutes.
+  the ports, because allocation loads that count. No test can catch it.
+- CI takes about 35 minutes, mostly synthesis and global placement, against an aim of 20 minutes.
 
 ## Tools
 
