@@ -40,6 +40,10 @@ step model python3 -m pytest -q tests
 # Floorplan check on a bad input
 step floorplan_bad make --no-print-directory check-floorplan-bad
 
+# View check and congestion report on bad inputs
+step views_bad make --no-print-directory check-views-bad
+step congestion_bad make --no-print-directory congestion-bad
+
 # Flow through global placement, with its own checks
 step place make --no-print-directory ci-place
 

@@ -33,6 +33,9 @@ if [ ! -f build/flow/results/asap7/nsanje_bie/base/6_final.gds ]; then
   exit 1
 fi
 
+# Hand-off views of the final layout
+step views make --no-print-directory views check-views
+
 # The command's verdict is the last line of its output; only PASS counts.
 step signoff bash -c "set -o pipefail; signoff run signoff/nsanje_bie.toml -j ${cores} 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 tail -n 1 build/signoff_steps/signoff.log
