@@ -700,7 +700,8 @@ The block is fed from bumps. Each rail has its own 50 um square grid, and the VS
 from the VDD grid by 25 um in x and in y. The drop runs place a VSS bump at the centre of the core
 and every 50 um from it, and a VDD bump 25 um away from each VSS grid point in both x and y, keeping
 the bumps that fall inside the core. At the 123 um by 184 um of the first estimate that gives 9 VSS
-and 8 VDD bumps. Each bump feeds an M9 strap of its own rail beneath it, so the M9 straps of each
+and 8 VDD bumps, and on the core of 133.5 um by 203.0 um that synthesis gave, 15 VSS and 8 VDD
+bumps. Each bump feeds an M9 strap of its own rail beneath it, so the M9 straps of each
 rail are spaced to put one under each bump of that rail, and the M8 straps likewise. The drop budget
 by layer is derived in section 9.7, and a grid-only drop run with the macros at 36 mW checks the
 grid before placement.
@@ -1221,8 +1222,12 @@ The rules that the models needed are stated where listed below.
 10.4 Flow checks
 ----------------
 
-The flow checks below cover the physical findings of the Nsanje-BIE Design Review. None of them has
-run yet.
+The flow checks below cover the physical findings of the Nsanje-BIE Design Review. Three have run
+on the placement of run place_scan. The region check passes (57.4% and 54.9% at global placement).
+The grid-only drop run misses, with 22.5 mV (3.21%) at macro 4 (run grid_drop). The first global
+route overflowed, with 384 of its 555 overflows on M6 over the east column (run congestion_grt1).
+The insertion window check and the port timing against the slice clock have not run, because no
+tree has been routed.
 
 +------------------------------------------+------------------------------------------------------------------------------+
 | Check                                    | What it must show                                                            |
