@@ -51,3 +51,4 @@ signoff:
 
 include flow/flow.mk
 include flow/views.mk
+include flow/checks.mk

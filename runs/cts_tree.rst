@@ -58,3 +58,24 @@ Timing after the tree, with estimated wires, is the same as in run cts_r1::
 
 Not measured: the tree on routed wires, and the insertion window of 250 ps to 350 ps at the slow
 corner that the specification sets against the slice clock.
+
+Own checks on this database
+===========================
+
+The project's own sign-off scripts ran on the tree database of this run, with wires estimated from
+the placement, since no SPEF exists yet. Their results are below.
+
+================  ==========================================================================  ======
+Check             Result                                                                      Verdict
+================  ==========================================================================  ======
+SLVT share        18,343 of 83,720 cells, 21.9% (fill, taps and macros left out)              passes
+Clock tree        insertion 447.8 ps and skew 168.7 ps at SS, 282.9 ps and 110.0 ps at FF     fails
+Power ratio       virus 33.83 mW over workload 24.31 mW of standard-cell power at TT, 1.39    passes
+X check           no unknown on the 12 control output bits after both resets (Icarus)         passes
+Scan shift        16 chains of 973 and 974 flops shift a pattern through, chain 7 by its      passes
+                  lock-up latch, the odd chains inverting
+================  ==========================================================================  ======
+
+The power figures rest on zero-delay gate-level activity of the two bench runs (Verilator) over
+fixed windows of each run, without glitches and without the macros, which have no characterized
+power. None of these checks has run on a routed database.

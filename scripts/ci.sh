@@ -43,6 +43,7 @@ step floorplan_bad make --no-print-directory check-floorplan-bad
 # View check and congestion report on bad inputs
 step views_bad make --no-print-directory check-views-bad
 step congestion_bad make --no-print-directory congestion-bad
+step own_bad make --no-print-directory check-own-bad
 
 # Flow through global placement, with its own checks
 step place make --no-print-directory ci-place
