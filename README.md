@@ -26,7 +26,8 @@ signoff` exists but has not completed. RTL freeze is not declared, because the c
 for RTL changes (below).
 
 The figures come from commit d7f02f5 (RTL and placement) and the runs named, which are recorded in
-`runs/`. Bench, coverage and mutant figures come from the bench of commit 0f05818.
+`runs/`. Bench, coverage and mutant figures come from the bench of commit 0f05818. The own checks
+(`make check-own`) ran on the tree database of run `cts_tree`, not on a routed one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,6 +48,9 @@ The figures come from commit d7f02f5 (RTL and placement) and the runs named, whi
 | Scan | full scan, 16 chains within one flop | 16 chains of 973 and 974 flops, one lock-up latch | `place_scan` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
+| Virus to workload standard-cell power | at least 1.3 | 1.39 (33.83 mW over 24.31 mW at TT, placement wires) | `cts_tree` |
+| Scan shift through every chain | passes | passes on the tree netlist, 16 chains | `cts_tree` |
+| No control output unknown after reset | passes (Icarus, four-state) | passes on the tree netlist | `cts_tree` |
 | Memory BIST on the final netlist | passes | passes on RTL only (`+test=regs_bist`) | bench |
 
 Open items are listed in `signoff/pending` (empty until the first whole sign-off run) and below.
@@ -70,6 +74,9 @@ Open items are listed in `signoff/pending` (empty until the first whole sign-off
   model-checked (`doc/spec.rst`, section 10.3).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count. No test can catch it.
+- The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
+  written (FF delays are about 0.6 of SS, and the tree's mean was 205.8 ps at FF against 329.6 ps
+  at SS), so it should apply at the slow corner. It is printed and not judged.
 - CI takes about 45 minutes (44 in a clean clone of commit d33fe67), mostly synthesis and global
   placement, against an aim of 20 minutes.
 
