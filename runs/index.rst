@@ -25,6 +25,7 @@ Run             Stage reached   WNS (ps)   TNS (ns)    Hold (ps)    Overflow  DR
 ``cong_grt1``   global route    ..         ..          ..           555       ..         M6 east column 92.9%
 ``cts_r1``      clock tree      -198.5     -228.7      -89.3 (FF)   ..        ..         stopped, +10.1% in hold
 ``cts_tree``    clock tree      -199.2     -128.2      -100.1 (FF)  ..        ..         skew 168.7 ps at SS
+``grt_tree``    global route    ..         ..          ..           not ended ..         stopped after 80 minutes
 ==============  ==============  =========  ==========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -37,6 +38,7 @@ The runs of commit d7f02f5 and after have their own records: ``place_scan.rst`` 
 scan chains stitched), ``grid_drop.rst`` (the grid-only drop run before placement),
 ``congestion_grt1.rst`` (run ``cong_grt1``, the first global route of that placement, which
 overflowed), ``cts_r1.rst`` (the first clock tree and its repair, stopped without a database) and
-``cts_tree.rst`` (the tree measured without hold repair). Hold in the rows of ``cts_r1`` and
+``cts_tree.rst`` (the tree measured without hold repair) and ``grt_tree.rst`` (the global route
+of that tree, stopped in its third round of congestion iterations). Hold in the rows of ``cts_r1`` and
 ``cts_tree`` is after and before hold repair. No run has reached detailed routing yet, so the DRC
 count is empty in every row.

@@ -66,7 +66,9 @@ Open items are listed in `signoff/pending` (empty until the first whole sign-off
 - The clock tree misses its caps: the macro clock pins hung on register leaves arrive about 70 ps
   late, the registers spread over 140 ps, and the root buffer came out SLVT.
 - M6 over the east column overflowed at the first global route, which confirms review finding R9.
-  The next route reserves a tenth of M5 to M7 instead of a quarter.
+  The route after the tree, with a tenth of M5 to M7 in reserve instead of a quarter, still had
+  overflow after three rounds of congestion iterations and was stopped (`runs/grt_tree.rst`). The
+  2,355 clock nets all carry the double-spacing rule.
 - The grid misses its drop budget before placement. Denser M8 and M9 straps with M7 straps over
   the macros met every bar on a copy of the floorplan (`runs/grid_drop.rst`) and are the next grid.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
