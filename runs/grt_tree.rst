@@ -2,9 +2,9 @@
 .. grt_tree.rst    Global route of the clock-tree database
 .. ============================================================================
 
-=======================================
+=========================================
 Run grt_tree: global route after the tree
-=======================================
+=========================================
 
 This run took the database of run cts_tree (no hold repair) into the flow's global route, with the
 clock's upper branches on M5 to M7 and the reserve of M5 to M7 cut from a quarter to a tenth of the

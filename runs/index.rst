@@ -25,7 +25,7 @@ Run             Stage reached   WNS (ps)   TNS (ns)    Hold (ps)    Overflow  DR
 ``cong_grt1``   global route    ..         ..          ..           555       ..         M6 east column 92.9%
 ``cts_r1``      clock tree      -198.5     -228.7      -89.3 (FF)   ..        ..         stopped, +10.1% in hold
 ``cts_tree``    clock tree      -199.2     -128.2      -100.1 (FF)  ..        ..         skew 168.7 ps at SS
-``grt_tree``    global route    ..         ..          ..           not ended ..         stopped after 80 minutes
+``grt_tree``    global route    ..         ..          ..           ..        ..         overflow, stopped at 80 min
 ==============  ==============  =========  ==========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
