@@ -53,7 +53,8 @@ The figures come from commit d7f02f5 (RTL and placement) and the runs named, whi
 | No control output unknown after reset | passes (Icarus, four-state) | passes on the tree netlist | `cts_tree` |
 | Memory BIST on the final netlist | passes | passes on RTL only (`+test=regs_bist`) | bench |
 
-Open items are listed in `signoff/pending` (empty until the first whole sign-off run) and below.
+Open items are listed in `signoff/pending`, under the project's own keys while no whole sign-off run
+exists, and below.
 
 - After the clock tree, setup misses by 199 ps. The worst paths end at clock-gate enables, which
   take their clock ahead of the flops that launch into them by the delay of the gated branch. The
