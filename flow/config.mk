@@ -94,7 +94,10 @@ export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 # LVT buffers only, balanced across the clock gates, with leaf clusters of
 # about one row band of flops. The macro clock pins sit out the build.
 export PRE_CTS_TCL  = $(BIE_ROOT)/flow/scripts/clock_pre.tcl
-export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# Only the root nets take the double-spacing rule: with it on every one of
+# the 2,355 clock nets, the global route after the tree did not clear its
+# overflow (run grt_tree).
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
                       -root_buf BUFx16f_ASAP7_75t_L \
                       -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                       -sink_clustering_size 24 -sink_clustering_max_diameter 40
@@ -104,8 +107,10 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BIE_ROOT)/flow/scripts/clock.tcl
 export BIE_SDC                = $(BIE_ROOT)/constraints/func.sdc
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 10
 export BIE_HOLD_REPAIR       ?= 1
+# New hold buffers, as a share of the instances (clock.tcl)
+export BIE_HOLD_BUFFER_PERCENT ?= 5
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -120,6 +125,21 @@ export PRE_GLOBAL_ROUTE_TCL   = $(BIE_ROOT)/flow/scripts/route_pre.tcl
 # repair after the tree gained about 6 ps a minute on them with 3,528
 # endpoints failing, so the route takes the tree's repaired netlist as it is.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The route goes on with what overflow is left after its congestion rounds,
+# so that the detailed route, the GDS and sign-off show every miss; the
+# overflow is recorded in the stage's log and runs/.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                           -allow_congestion -verbose
+
+# Detailed routing stops after 30 rounds and keeps what violations are left.
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(BIE_ROOT)/flow/scripts/final_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -61,15 +61,22 @@ module bie_match
   logic [ENTRIES-1:0] live;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_tag
+    logic              offered;
     logic              allocated;
     logic              tag_clk;
     logic [ADDR_W-1:0] address;
 
+    // alloc_entry is the registered lowest free entry, while alloc_valid
+    // settles late. The tag register takes the head address whenever its
+    // entry is offered and not live. The tag of an entry that is not live is
+    // read nowhere: the compares here are qualified by live, and the snoop
+    // and memory-write stages read only entries that are live.
+    assign offered   = alloc_entry == ENTRY_W'(e) && !live[e];
     assign allocated = alloc_valid && alloc_entry == ENTRY_W'(e);
 
     bie_clock_gate u_tag_gate (
       .clk         (clk),
-      .enable      (allocated),
+      .enable      (offered),
       .test_enable (test_enable),
       .gated_clk   (tag_clk)
     );
@@ -91,6 +98,13 @@ module bie_match
     end
 
     assign tags[ADDR_W*e +: ADDR_W] = tag[e];
+
+    // An allocation never names a live entry, so the gate covers it.
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(allocated && live[e]));
+      end
+    end
   end
 
   // ==========================================================================

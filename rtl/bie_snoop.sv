@@ -137,9 +137,12 @@ module bie_snoop
   logic [CORES-1:0]   pending [ENTRIES];
   logic [ENTRIES-1:0] allocated;
   logic [ENTRIES-1:0] alloc_select;
+  logic [ENTRIES-1:0] alloc_row;
   logic [ENTRIES-1:0] take [2];
+  logic [ENTRIES-1:0] may_take [2];
 
-  assign alloc_select = decode_entry(alloc_entry) & {ENTRIES{alloc_valid}};
+  assign alloc_row    = decode_entry(alloc_entry);
+  assign alloc_select = alloc_row & {ENTRIES{alloc_valid}};
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_row
     logic [2:0]       setting;
@@ -160,7 +163,13 @@ module bie_snoop
       assign keep[c] = !take[(e % 2) ^ (c % 2)][e];
     end
 
-    assign touched = alloc_select[e] || |setting || take[0][e] || take[1][e];
+    // The gate opens on a superset of the row's changes, taken from
+    // registered state only: the entry on offer for allocation, the rows
+    // named by the three arms, and the rows that either entry stage may take.
+    // A row that the gate opens without a change keeps its value, since set
+    // is empty and keep is all ones, so the superset changes no state.
+    assign touched = alloc_row[e] || arm_row[0][e] || arm_row[1][e] || arm_row[2][e]
+                  || may_take[0][e] || may_take[1][e];
 
     bie_clock_gate u_row_gate (
       .clk         (clk),
@@ -313,6 +322,9 @@ module bie_snoop
     assign eligible = nonempty & ~(next_select & {ENTRIES{next_valid[k]}});
     assign take[k]  = choice & {ENTRIES{load}};
 
+    // choice is one bit of eligible, so take is a subset of eligible.
+    assign may_take[k] = eligible;
+
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
         upper[e] = eligible[e] && ENTRY_W'(e) > pointer;
@@ -446,6 +458,16 @@ module bie_snoop
   // ==========================================================================
   // Assertions
   // ==========================================================================
+
+  // The row gates' enables cover every change of a row.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        assert ((take[k] & ~may_take[k]) == '0);
+      end
+      assert ((alloc_select & ~alloc_row) == '0);
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n) begin

@@ -48,13 +48,41 @@ proc bie_driver_location {net} {
   return {}
 }
 
+# Each macro gets a buffer of its own at the leaf level: it copies the
+# nearest leaf buffer, takes that buffer's input net and sits at the macro's
+# clock pins, so that the macro is clocked at the leaves' latency and not
+# after a leaf net's full load and a long wire (about 70 ps late when the
+# pins hung on the leaf net itself, run cts_tree).
+proc bie_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 set hung 0
+set pins_by_macro [dict create]
 foreach entry $::bie_macro_clock_pins {
   lassign $entry inst_name pin root_name
-  set inst  [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend pins_by_macro $inst_name [list $pin $root_name]
+}
+set index 0
+dict for {inst_name pins} $pins_by_macro {
+  set inst [$block findInst $inst_name]
+  set root_name [lindex $pins 0 1]
+  # Mean location of the macro's clock pins
+  set sx 0
+  set sy 0
+  foreach p $pins {
+    lassign [[$inst findITerm [lindex $p 0]] getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set x [expr {$sx / [llength $pins]}]
+  set y [expr {$sy / [llength $pins]}]
 
   set best ""
   set best_distance 1e30
@@ -70,14 +98,69 @@ foreach entry $::bie_macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 941 "No leaf of $root_name found for $inst_name/$pin."
+    utl::error FLW 941 "No leaf of $root_name found for $inst_name."
   }
-  $iterm connect $best
-  incr hung
-  utl::info FLW 942 [format "%s/%s on leaf %s, %.1f um from its driver" \
-    $inst_name $pin [$best getName] [bie::um $best_distance]]
+  set leaf_driver [bie_net_driver $best]
+  set leaf_buffer [$leaf_driver getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  if {$parent eq "NULL"} {
+    utl::error FLW 944 "Leaf buffer [$leaf_buffer getName] has no input net."
+  }
+
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
+  set net    [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach p $pins {
+    [$inst findITerm [lindex $p 0]] connect $net
+    incr hung
+  }
+  # West of the macro's pin edge; detailed placement legalises it.
+  set width [[$leaf_buffer getMaster] getWidth]
+  $buffer setLocation [expr {round($x) - $width - [bie::dbu 1.0]}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 942 [format "%s: buffer %s (%s) on %s, the input of leaf buffer %s %.1f um away" \
+    $inst_name [$buffer getName] [[$leaf_buffer getMaster] getName] [$parent getName] \
+    [$leaf_buffer getName] [bie::um $best_distance]]
+  incr index
 }
-utl::info FLW 943 "Macro clock pins hung on the register tree: $hung"
+utl::info FLW 943 "Macro clock pins on leaf-level buffers of their own: $hung"
+
+# ----------------------------------------------------------------------------
+# Clock cells in LVT
+# ----------------------------------------------------------------------------
+
+# The clock cells are planned in LVT. A cell that drives a clock net in
+# another flavour is swapped to its LVT twin, and every clock cell is kept
+# out of the repairs below.
+set swapped 0
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^(BUF|CKBUF|HB|INV|CKINV)\S*_ASAP7_75t_(SL|R|L)$} [$master getName] -> kind flavour]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set driven [$output getNet]
+  if {[$driven getSigType] ne "CLOCK" && ![string match clknet_* [$driven getName]]} {
+    continue
+  }
+  lappend clock_cells $inst
+  if {$flavour ne "L"} {
+    set twin [regsub {_(SL|R)$} [$master getName] {_L}]
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {$twin_master eq "NULL"} {
+      utl::error FLW 945 "No LVT twin $twin for clock cell [$inst getName]."
+    }
+    $inst swapMaster $twin_master
+    incr swapped
+  }
+}
+utl::info FLW 946 "Clock cells: [llength $clock_cells], swapped to LVT: $swapped"
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -90,6 +173,9 @@ set ::clock_tree_built 1
 read_sdc $::env(BIE_SDC)
 unset_case_analysis [get_ports scan_en]
 set_wire_rc -clock -layer M5
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -101,8 +187,13 @@ estimate_parasitics -placement
 # remaining misses are left to the RTL. A run without hold repair measures
 # the tree alone (BIE_HOLD_REPAIR = 0).
 repair_timing -setup -repair_tns 5 -max_iterations 100 -verbose
+# Hold repair is bounded by its share of new buffers: unbounded, it had not
+# converged after about 20,000 moves (run cts_r1). What it leaves is reported.
 if {$::env(BIE_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+                -max_buffer_percent $::env(BIE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    utl::warn FLW 947 "Hold repair stopped: $message"
+  }
 }
 
 set_placement_padding -global \

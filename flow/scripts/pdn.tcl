@@ -19,8 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails on M1 and M2, local straps on M5 and M6, M7 across everything, and
-# wide M8 and M9 straps that carry power only. Each rail's M9 straps fall
-# every 10 um, so bumps on a 50 um pitch land on them for either rail.
+# wide M8 and M9 straps that carry power only, each rail every 5.2 um with
+# the 1.0 um spacing that wide metal needs there. The 10 um pitch before it
+# dropped 22.5 mV at macro 4 on the grid alone (run grid_drop).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -28,8 +29,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.800 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 3.400 -pitch 10.000 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.200 -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.200 -offset 1.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -44,8 +45,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Each macro sits in a ring whose M6 sides lie in the gaps at both of its
 # ends, and two M5 straps per rail, 1.5 um wide, cross it to meet its M4 rails.
-# The ring and M7 feed the straps, so M6 over the macro stays free for the
-# buses that cross the columns. A macro grid only reaches as far as its own
+# Two M7 straps per rail over the macro, on the M5 pattern, join the ring to
+# M8. The ring and M7 feed the straps, so M6 over the macro stays free for
+# the buses that cross the columns. A macro grid only reaches as far as its own
 # outline, which is why the gap straps are the ring's sides.
 define_pdn_grid -name macro -macro -cells $bie::macro_master -voltage_domains CORE \
   -halo {2 2 2 2}
@@ -55,6 +57,10 @@ add_pdn_ring   -grid macro -layers {M5 M6} -widths {0.6 0.6} -spacings {0.2 0.2}
 add_pdn_stripe -grid macro -layer M5 -width 1.500 -spacing 0.500 -pitch 4.000 -offset 1.180 \
   -starts_with POWER -extend_to_core_ring
 
+add_pdn_stripe -grid macro -layer M7 -width 1.000 -spacing 1.000 -pitch 4.000 -offset 1.430 \
+  -starts_with POWER -extend_to_core_ring
+
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
 add_pdn_connect -grid macro -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid macro -layers {M7 M8}

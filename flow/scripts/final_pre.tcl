@@ -1,0 +1,9 @@
+# ============================================================================
+# final_pre.tcl    Supply-strap resistance for the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021). They take the values of the extraction rules, as
+# in the grid-only drop run.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
