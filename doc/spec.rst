@@ -693,8 +693,10 @@ is kept for signals. The buses cross the columns on M6 and through the gaps betw
 
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, M7 straps, and wide M8 and M9
 straps for power alone. Each macro is fed from M6 straps in the gaps at both of its ends and from
-two M5 straps about 1.5 um wide per rail across it, which reach its M4 supply pins. M6 over the
-macros then stays free for signals.
+two M5 straps about 1.5 um wide per rail across it, which reach its M4 supply pins. Two M7 straps
+1.0 um wide per rail over each macro join those straps and the ring to M8. M6 over the macros then
+stays free for signals. M8 and M9 straps are 1.6 um wide and each rail repeats every 5.2 um, since
+straps every 10 um dropped 22.5 mV at macro 4 from the macros alone (run ``grid_drop``).
 
 The block is fed from bumps. Each rail has its own 50 um square grid, and the VSS grid is offset
 from the VDD grid by 25 um in x and in y. The drop runs place a VSS bump at the centre of the core
@@ -711,8 +713,18 @@ grid before placement.
 
 A placed trunk carries ``clk`` from the middle of the south edge to the centre of an H-tree, whose
 taps drive the local trees. Clock wires run on M5 and above. The 18 macro clock pins (``wclk`` and
-``rclk`` of each macro) hang on the same tree as the registers and are balanced with them. Registers
-with a load enable are clocked through ``bie_clock_gate``, which ``scan_en`` opens in shift.
+``rclk`` of each macro) hang on the same tree as the registers and are balanced with them. Each
+macro has a leaf-level buffer of its own, driven from the net that feeds the nearest register leaf,
+so that it is clocked at the leaves' latency. Registers with a load enable are clocked through
+``bie_clock_gate``, which ``scan_en`` opens in shift.
+
+A clock gate takes its clock ahead of its registers by the delay of the gated branch, so a late
+enable loses that delay from its cycle. The gates of the P-vector rows and of the tags therefore
+open on a superset of their registers' changes that comes straight from registers. A row gate opens
+for the entry on offer for allocation, for the rows that the three arms name and for the rows that
+either entry stage may take. A row that the gate opens without a change keeps its value. A tag gate
+opens whenever its entry is on offer and not live, and the tag of an entry that is not live is read
+nowhere. Assertions check both arguments in the bench.
 ``reg_clk`` has a separate small tree in the south band. The targets of the ``clk`` tree are listed
 below.
 
@@ -967,6 +979,9 @@ to the plan but are not yet part of the run.
 |                        | request on, to cover its same-cycle form, and    | 50 FILLPEND responses are sent.                    |
 |                        | three arms of one entry in one cycle (a HIT and  |                                                    |
 |                        | a FILLPEND on each channel) at three alignments. |                                                    |
+|                        | Then two FILLPEND answers of one core to one     | The twin answers count once: a lookup after the    |
+|                        | entry in one cycle, one on each channel, from a  | fill answers MISS and the entry frees.             |
+|                        | core with two snoops outstanding.                |                                                    |
 |                        | Then 3,000 cycles of random traffic with fills   |                                                    |
 |                        | in flight, stale core-valid bits, lookups and    |                                                    |
 |                        | the reserved response kind.                      |                                                    |

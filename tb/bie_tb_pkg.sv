@@ -53,6 +53,9 @@ package bie_tb_pkg;
   localparam int OP_MODIFY = 8;
   localparam int OP_END    = 15;
 
+  // Used by the bench alone, not by the model
+  localparam int OP_SPLIT  = 9;
+
   localparam int NONE = 32'h7FFF_FFFF;
 
 endpackage

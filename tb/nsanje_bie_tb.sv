@@ -282,6 +282,7 @@ module nsanje_bie_tb;
   int  credit_delay_min = 3;
   int  credit_delay_max = 3;
   int  fill_delay       = 2;
+  int  script_fill      = 2;      // hit data to fill in the directed sequences
   int  modify_pct       = 0;
   int  reserved_pct     = 0;
   int  install_pct      = 50;
@@ -459,6 +460,7 @@ module nsanje_bie_tb;
   int responses_sent [4];
   int channel_responses [2];
   int fillpend_sent = 0;
+  int twin_fillpend = 0;
   int max_answer_latency = 0;
   int max_hit_latency = 0;
   int longest_stay = 0;
@@ -537,6 +539,7 @@ module nsanje_bie_tb;
   int       credit_due [$];       // cycle * 2 + channel
   int       hold_until [int];     // address index * 64 + core
   int       reply_channel [int];
+  int       split_channel [int];  // reply channel of a pair's next snoop, alternating
   int       kind_expect [int];    // (address index * 64 + core) * 16 + response number
   int       kind_count [int];
   int       lookup_result [int];  // tag -> answer
@@ -831,6 +834,7 @@ module nsanje_bie_tb;
           else if (c_state[slot] == CORE_SHR) set_core(aidx, core, CORE_MOD, 0);
           else fail($sformatf("directed sequence: core %0d of line %0h holds nothing to modify", core, a_addr[aidx]));
         end
+        OP_SPLIT: split_channel[slot] = 0;
         OP_END: script_active = 0;
         default: fail($sformatf("directed sequence: unknown operation in record %0d", script_pc));
       endcase
@@ -915,7 +919,7 @@ module nsanje_bie_tb;
           c_version[slot] = v;
           begin
             fill_t f;
-            f.at   = l.q + 6 + (directed_mesh ? 2 : fill_delay);
+            f.at   = l.q + 6 + (directed_mesh ? script_fill : fill_delay);
             f.slot = slot;
             fills.push_back(f);
           end
@@ -1050,7 +1054,10 @@ module nsanje_bie_tb;
     s.entry   = 6'(e);
     s.seen    = x;
     s.ready   = x + (directed_mesh ? 3 : pick(lat_min, lat_max));
-    if (reply_channel.exists(slot)) s.channel = reply_channel[slot][0];
+    if (split_channel.exists(slot)) begin
+      s.channel = split_channel[slot][0];
+      split_channel[slot] = 1 - split_channel[slot];
+    end else if (reply_channel.exists(slot)) s.channel = reply_channel[slot][0];
     else if (directed_mesh || chance(same_channel_pct)) s.channel = k[0];
     else s.channel = $urandom % 2;
     mesh.push_back(s);
@@ -1203,7 +1210,7 @@ module nsanje_bie_tb;
         if (mesh[i].channel != k[0] || int'(mesh[i].ready) > y) continue;
         slot = int'(mesh[i].aidx) * CORES + int'(mesh[i].core);
         if (hold_until.exists(slot) && hold_until[slot] > y) continue;
-        if (answered_pair.exists(slot)) continue;
+        if (answered_pair.exists(slot) && !split_channel.exists(slot)) continue;
         blocked = 1'b0;
         for (int j = 0; j < i; j++) begin
           if (mesh[j].aidx == mesh[i].aidx && mesh[j].core == mesh[i].core) blocked = 1'b1;
@@ -1214,6 +1221,8 @@ module nsanje_bie_tb;
         break;
       end
     end
+    if (nx_rsp_valid == 2'b11 && nx_rsp_kind[0] == FILLPEND && nx_rsp_kind[1] == FILLPEND
+        && nx_rsp_entry[0] == nx_rsp_entry[1] && nx_rsp_core[0] == nx_rsp_core[1]) twin_fillpend++;
 
     // filler strays beyond ENTRIES
     for (int k = 0; k < 2; k++) begin
@@ -1538,6 +1547,7 @@ module nsanje_bie_tb;
     requests.delete();
     credit_due.delete();
     hold_until.delete();
+    split_channel.delete();
     for (int e = 0; e < n_entries_max; e++) entry_owner[e] = -1;
     owed[0] = 0;
     owed[1] = 0;
@@ -1998,6 +2008,15 @@ module nsanje_bie_tb;
   task automatic run_script(input string file);
     for (int i = 0; i < n_script; i++) script_mem[i] = {16'h0, 4'(OP_END), 44'h0};
     $readmemh(file, script_mem);
+    play_script(file);
+  endtask
+
+  function automatic logic [63:0] script_record(input int t, input int op, input int addr, input int core,
+                                                input int arg, input int expect_value);
+    return {16'(t), 4'(op), 8'(addr), 8'(core), 16'(arg), 4'(expect_value), 8'h0};
+  endfunction
+
+  task automatic play_script(input string file);
     @(negedge clk);
     kind_expect.delete();
     kind_count.delete();
@@ -2028,6 +2047,7 @@ module nsanje_bie_tb;
     directed_mesh = 0;
     mw_mode = 0;
     reply_channel.delete();
+    split_channel.delete();
     hold_until.delete();
     $display("REPORT %s done at cycle %0d", file, cyc);
   endtask
@@ -2295,12 +2315,43 @@ module nsanje_bie_tb;
   // test=fill_race
   // --------------------------------------------------------------------------
 
+  // Core 9 holds a stale core-valid bit and gets a HIT once core 1's DIRTY
+  // answer is in. Both its snoops are then answered FILLPEND in one cycle, one
+  // on each response channel, and the two arms must count once for the entry
+  // to free.
+  task automatic twin_fillpend_phase();
+    int n;
+    int seen;
+    n = 0;
+    for (int i = 0; i < n_script; i++) script_mem[i] = {16'h0, 4'(OP_END), 44'h0};
+    script_mem[n++] = script_record(0, OP_KIND, 0, 1, 0, DIRTY);
+    script_mem[n++] = script_record(0, OP_KIND, 0, 9, 0, FILLPEND);
+    script_mem[n++] = script_record(0, OP_KIND, 0, 9, 1, FILLPEND);
+    script_mem[n++] = script_record(0, OP_KIND, 0, 9, 2, CLEAN);
+    script_mem[n++] = script_record(0, OP_CORE, 0, 1, 0, CORE_MOD);
+    script_mem[n++] = script_record(0, OP_CORE, 0, 9, 0, CORE_INV);
+    script_mem[n++] = script_record(0, OP_HOLD, 0, 9, 34, 0);
+    script_mem[n++] = script_record(0, OP_SPLIT, 0, 9, 0, 0);
+    script_mem[n++] = script_record(0, OP_VIC, 0, 0, 0, 0);
+    script_mem[n++] = script_record(20, OP_LKP, 0, 9, 0, HIT);
+    script_mem[n++] = script_record(35, OP_HOLD, 0, 9, 60, 0);
+    script_mem[n++] = script_record(45, OP_LKP, 0, 21, 0, STALL);
+    script_mem[n++] = script_record(90, OP_LKP, 0, 22, 0, MISS);
+    script_mem[n++] = script_record(100, OP_END, 0, 0, 0, 0);
+    seen = twin_fillpend;
+    script_fill = 30;
+    play_script("twin FILLPEND");
+    script_fill = 2;
+    if (twin_fillpend == seen) fail("fill_race: no cycle with FILLPEND answers of one pair on both response channels");
+  endtask
+
   task automatic run_fill_race();
     max_cycles = 12000;
     start_run(104);
     ready_model_on = 1;
     run_script("tests/cases/seq_r6.hex");
     run_script("tests/cases/seq_three.hex");
+    twin_fillpend_phase();
     random_traffic_settings();
     vic_cv_max    = 5;
     vic_fill_pct  = 35;
