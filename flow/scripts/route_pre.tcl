@@ -13,3 +13,17 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 # carry no cell pins, keep a tenth only.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# The router disables a clock net's double-spacing rule one net at a time when
+# overflow is left, and starts another 30 congestion iterations after each: after
+# the tree it spent 80 minutes on three of them (run grt_tree). The rule is
+# taken off every clock net here, so that one set of iterations decides.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 950 "Double-spacing rule taken off $ndr_nets clock nets."
+
