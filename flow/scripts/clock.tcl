@@ -172,6 +172,7 @@ utl::info FLW 946 "Clock cells: [llength $clock_cells], swapped to LVT: $swapped
 set ::clock_tree_built 1
 read_sdc $::env(BIE_SDC)
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_wire_rc -clock -layer M5
 foreach inst $clock_cells {
   $inst setDoNotTouch 1

@@ -15,6 +15,11 @@ bie_swap_scan_flops
 # The sign-off modes hold it by case analysis.
 unset_case_analysis [get_ports scan_en]
 
+# Paths from scan_en are false for setup in the flow's one 1 GHz clock. The
+# func and mbist modes hold scan_en at 0, and the shift mode times it at
+# 100 MHz. Left in, its 15,571 loads led setup repair after the tree.
+set_false_path -setup -from [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Areas
 # ----------------------------------------------------------------------------
