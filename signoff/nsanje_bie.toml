@@ -84,6 +84,18 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latch where a scan chain passes from clk to reg_clk flops"
 
+# Register port bits that no register uses: the upper half of every read
+# value is zero but for the identifier's set bits, and writes take bits 1:0
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[17]", "reg_rdata[18]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "read-data bits that are zero in every register, the identifier 0x42490001 included"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write-data bits above the two that CTRL and BIST_CTRL take"
+
 # ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
@@ -115,3 +127,14 @@ scheme = "synchroniser"
 from   = ["u_regs.bist_request_reg", "u_regs.control", "u_regs.counter_ack",
           "u_regs.counter_request", "u_mbist.bist_acknowledge", "u_core_reset_sync.stage[1]"]
 reason = "four-phase request and acknowledge pairs, quasi-static enables and the core reset state, each into a two-flop synchronizer"
+
+# The chain that takes the register-port flops ends on one of them, and its
+# scan_out is timed on clk. The port is read only in shift, where the tester
+# runs both clocks at one period; in func and mbist its value is unused.
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.*"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "the end of the chain through the register-port flops, read only in shift; unused in func and mbist"
+
