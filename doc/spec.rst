@@ -1261,3 +1261,31 @@ tree has been routed.
 | Port timing against the slice clock      | Setup and hold met on every west and east port against an external clock at  |
 |                                          | an insertion of 350 ps.                                                      |
 +------------------------------------------+------------------------------------------------------------------------------+
+
+11. RTL freeze
+==============
+
+The RTL is frozen at commit abad12d. The first routed run (run ``full1``) used that RTL at
+``ENTRIES`` 32 on a die of 137.808 um by 207.360 um with a core of 133.488 um by 203.040 um, and that
+outline stands with the freeze. A later change to ``rtl/`` needs a reason from a run report, a design
+review or a failing test, and its commit names that reason.
+
+The reports of run ``full1`` already give reasons for the changes below, which are not made.
+
++------------------------------------------------+--------------------------------------------------+
+| Path in the report                             | Change it calls for                              |
++================================================+==================================================+
+| Intake head address to the P-vector rows and   | The head's conflict with the live tags registered|
+| the entry counts, through the compare with all | a cycle ahead, with the entry allocated in that  |
+| 32 tags (-188.6 ps after placement)            | cycle compared on its own                        |
++------------------------------------------------+--------------------------------------------------+
+| ``next_bits`` of the entry stages to the       | The arms' waiting test taken from registered     |
+| P-vector rows, through the arm lookup          | state, as the row-gate enable already is         |
+| (-240.0 ps after the tree)                     |                                                  |
++------------------------------------------------+--------------------------------------------------+
+| Memory-write read pointer to the output        | Output words selected from a registered head     |
+| register (-202.0 ps after the tree)            |                                                  |
++------------------------------------------------+--------------------------------------------------+
+| Tags to the intake head and bank gates         | Registered superset enables, as for the tag gates|
+| (-218.7 ps after the tree)                     |                                                  |
++------------------------------------------------+--------------------------------------------------+

@@ -1,0 +1,80 @@
+.. ============================================================================
+.. full1.rst    First full pass, make signoff from a clean clone
+.. ============================================================================
+
+==========================================
+Run full1: the first pass to GDS
+==========================================
+
+This run is ``make signoff`` started in a clean clone of commit abad12d on eight threads. Before its
+global route began, the clone was fast-forwarded to commit f69c6ef, which changed the route hook
+(``flow/scripts/route_pre.tcl``), the bench and documents only, so the stages already run had the
+same inputs in both commits. The later commits 564208e and after are not in this run.
+
+Synthesis and floorplan
+=======================
+
+Synthesis gave 70,124 cells (62,564 without buffers and ties), with 15,571 flip-flops and 222
+clock gates, and 25.2% of the cells in SLVT. The outline is the one of run ``place_scan``, computed
+again from the synthesized area: die 137.808 um by 207.360 um, core 133.488 um by 203.040 um, 51.7%
+utilization. All 15,571 flip-flops became scan flip-flops, and 16 chains of 973 and 974 flip-flops
+were stitched after global placement, with one lock-up latch in chain 7 where its 57 ``reg_clk``
+flip-flops begin.
+
+Placement
+=========
+
+After placement and repair the worst setup slack at SS was -188.6 ps (TNS -414.3 ns, 3,732
+endpoints), against -16.3 ps for the RTL before the gate-enable change in run ``place_scan``. Hold
+at FF was -9.7 ps before the tree. The worst paths are the allocation path, from the intake head's
+address through the compare with all 32 tags to the P-vector rows and the entry counts::
+
+      slack    data lvl buf    cell   wire   fo  start -> end
+     -188.6  1122.5  13   7   889.9  232.6   24  u_intake.alloc_addr[7] -> u_snoop.g_row[16].row[58]
+
+The same path took 947.7 ps in run ``place_scan``, and it is the wires that grew. The units did
+not keep to the regions of the plan: the intake's flip-flops lie at x = 28.6 um with a spread of
+35.0 um (9.0 um and 12.9 um in run ``place_scan``), and the P-vector rows stretch over the whole
+height of the core. A placement of the same netlist with the grid of run ``place_scan`` on four
+threads (``pg_oldpdn``, not a flow of any commit) ended the same repair at -80.8 ps. Between the two
+the grid's M7 straps over the macros, the thread count and the placer's own spread all differ, so
+the run does not show which of them moved the units.
+
+Clock tree
+==========
+
+The builder took 82 seconds. Each macro got a leaf-level buffer of its own, and none of the 2,305
+clock cells needed a swap to LVT. Bounded setup repair ended at -239.5 ps with 10,607 endpoints
+failing. Hold repair found 16,704 endpoints failing and stopped at its cap of 4,457 buffers (+2.0%
+of area) with -68.5 ps left against its 10 ps margin. With wires estimated from the placement,
+timing after the tree was::
+
+    slow  setup WNS   -240.0 ps  TNS  -536385.3 ps   hold WNS    -81.8 ps  TNS  -107777.8 ps
+    fast  setup WNS    126.2 ps  TNS        0.0 ps   hold WNS    -56.3 ps  TNS  -145671.3 ps
+    violating endpoints: setup 3878, hold 9451
+
+The clock-gate enables of the P-vector rows and the tags no longer appear among the worst paths.
+The worst groups are these::
+
+      slack    data lvl buf paths  start group -> end group
+     -240.0  1067.6  14   8  1710  u_snoop.next_bits[*][*] -> u_snoop.g_row[*].row[*]
+     -218.7   915.6  12   5     1  u_match.g_tag[*].address[*] -> u_intake.u_head_gate.u_icg
+     -216.8  1071.2  15   8   142  u_match.g_tag[*].address[*] -> u_collect.count[*][*]
+     -205.7  1076.8  15  11    22  u_mbist.bist_active -> u_snoop.g_row[*].row[*]
+     -202.0  1099.2   3  12    42  u_mwrite.read_pointer[*] -> u_mwrite.g_output[*].output_word[*]
+     -201.8   918.9  12   5     9  u_match.g_tag[*].address[*] -> u_intake.g_head_bank[*].u_bank_gate.u_icg
+
+The worst hold endpoint at FF is the first flip-flop of a chain, fed from ``scan_in[5]`` through
+one hold buffer (-56.3 ps); the cap left it with one buffer.
+
+``scripts/check_clock_tree.py`` measured the tree on this database with wires estimated from the
+placement::
+
+    slow (SS): insertion max 445.9 ps, mean 388.9 ps, min 319.3 ps, skew 126.6 ps
+               macro pins 391.5 to 431.9 ps
+    fast (FF): insertion max 274.1 ps, mean 235.1 ps, min 194.7 ps, skew 79.4 ps
+               macro pins 230.5 to 262.5 ps
+
+The macro pins now arrive with the registers (run ``cts_tree``: 70 ps after their mean), and skew
+fell from 168.7 ps to 126.6 ps at SS. Insertion rose, and the cap of 350 ps is missed at SS by
+95.9 ps.
