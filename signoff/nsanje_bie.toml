@@ -5,10 +5,14 @@
 include = ["signoff/nsanje_bie.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The flow's run directory; make signoff builds "base"
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/nsanje_bie/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/nsanje_bie/base/6_final.odb"
-gds   = "build/flow/results/asap7/nsanje_bie/base/6_final.gds"
+synth = "build/flow/results/asap7/nsanje_bie/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/nsanje_bie/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/nsanje_bie/$variant/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_64x64"

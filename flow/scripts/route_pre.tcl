@@ -27,3 +27,16 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 950 "Double-spacing rule taken off $ndr_nets clock nets."
 
+# The stage's later incremental routes run without -allow_congestion, so with
+# overflow left the stage stopped there (GRT-0116, run full1) after the full
+# route had gone on. They take the option here too.
+if {[info commands bie_global_route_stock] eq ""} {
+  rename global_route bie_global_route_stock
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    bie_global_route_stock {*}$args
+  }
+}
+
