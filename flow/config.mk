@@ -63,7 +63,10 @@ export SYNTH_SLANG_ARGS       = --no-implicit-memories
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# The outline is computed in floorplan.tcl from the synthesized area.
+# The outline is computed in floorplan.tcl from the synthesized area, unless
+# BIE_CORE_SIZE gives the core. It does since the RTL freeze: the core of the
+# first routed run, so that later synthesis changes keep the outline.
+export BIE_CORE_SIZE       = 133.488 203.040
 export BIE_UTILIZATION     = 0.52
 export BIE_ASPECT          = 1.5
 export BIE_CHANNEL_WIDTH   = 20.0

@@ -71,6 +71,12 @@ set min_width    [expr {2 * [bie::macro_width] + $bie::channel_width + 40.0}]
 
 set core_width  [bie::snap [expr {max($core_width, $min_width)}] 0.432]
 set core_height [bie::snap [expr {max($core_height, $min_height)}] 2.16]
+
+# Frozen outline
+if {[info exists ::env(BIE_CORE_SIZE)] && $::env(BIE_CORE_SIZE) ne ""} {
+  lassign $::env(BIE_CORE_SIZE) core_width core_height
+}
+
 set die_width   [expr {$core_width + 2.0 * $margin}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
 
