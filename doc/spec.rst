@@ -1237,12 +1237,14 @@ The rules that the models needed are stated where listed below.
 10.4 Flow checks
 ----------------
 
-The flow checks below cover the physical findings of the Nsanje-BIE Design Review. Three have run
-on the placement of run place_scan. The region check passes (57.4% and 54.9% at global placement).
-The grid-only drop run misses, with 22.5 mV (3.21%) at macro 4 (run grid_drop). The first global
-route overflowed, with 384 of its 555 overflows on M6 over the east column (run congestion_grt1).
-The insertion window check and the port timing against the slice clock have not run, because no
-tree has been routed.
+The flow checks below cover the physical findings of the Nsanje-BIE Design Review. The region
+check passed on the placement of run place_scan (57.4% and 54.9% at global placement). The
+grid-only drop run missed, with 22.5 mV (3.21%) at macro 4 (run grid_drop), and has not been
+repeated on the denser grid that followed it. The first global route overflowed, with 384 of its
+555 overflows on M6 over the east column (run congestion_grt1), and the route of run route_sefix
+had none, with M6 over the east column at 81.4%. The mean arrival after the tree was 365.1 ps at SS
+and 222.1 ps at FF with placement wires (run cts_sefix); no routed tree has been measured, and the
+port timing against the slice clock has not run.
 
 +------------------------------------------+------------------------------------------------------------------------------+
 | Check                                    | What it must show                                                            |

@@ -78,3 +78,35 @@ placement::
 The macro pins now arrive with the registers (run ``cts_tree``: 70 ps after their mean), and skew
 fell from 168.7 ps to 126.6 ps at SS. Insertion rose, and the cap of 350 ps is missed at SS by
 95.9 ps.
+
+Global route
+============
+
+The global route took the double-spacing rule off the 457 clock nets that carried it and routed with
+the reserves of ``flow/scripts/route_pre.tcl``. After 30 congestion iterations (95 minutes) it went on
+with overflow left::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              640274        473103           73.89%             6 /  0 / 2622
+    M3              914987        794086           86.79%             1 /  3 / 162
+    M4              700584        540599           77.16%             7 /  0 / 6159
+    M5              738982        571689           77.36%             2 /  3 / 293
+    M6              609457        405812           66.59%             8 /  2 / 7254
+    M7              588846        265650           45.11%             2 /  3 / 205
+    Total          4193130       3050939           72.76%            26 / 11 / 16695
+
+The wire length was 2,162,169 um. The stage then stopped at its incremental route after power
+recovery, which runs without ``-allow_congestion`` (GRT-0116), so no database of the route was
+written and ``make signoff`` ended after 3 hours 29 minutes with ``signoff: no GDS, so no sign-off
+run``. The route hook now passes the option to those incremental routes too (commit 3070a83).
+
+The demand is half again that of run ``cts_sefix``, whose placement routed with no overflow at all
+(2,032,323 tracks of demand, ``runs/route_sefix.rst``), so the scattered placement of this run, and
+not the grid or the routing layers, is what overflowed.
+
+Outcome
+=======
+
+``make signoff`` from a clean clone reached neither detailed routing nor GDS in this run, and no
+whole sign-off run was made on it. Its synthesis, placement and tree are the RTL-freeze baseline of
+the specification's section 11.
