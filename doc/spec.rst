@@ -1267,11 +1267,12 @@ port timing against the slice clock has not run.
 11. RTL freeze
 ==============
 
-The RTL is frozen at commit abad12d. The first routed run (run ``route_sefix``, on the synthesis
-and floorplan of run ``full1``) used that RTL at ``ENTRIES`` 32 on a die of 137.808 um by 207.360 um
-with a core of 133.488 um by 203.040 um, and that outline stands with the freeze. The flow takes it
-from ``BIE_CORE_SIZE`` instead of computing it from the synthesized area. A later change to ``rtl/`` needs a reason from a run report, a design
-review or a failing test, and its commit names that reason.
+The RTL is frozen at commit abad12d. The first run that reached routing (run ``route_sefix``, on
+the synthesis and floorplan of run ``full1``) used that RTL at ``ENTRIES`` 32 on a die of 137.808 um
+by 207.360 um with a core of 133.488 um by 203.040 um, and that outline stands with the freeze. The
+flow takes it from ``BIE_CORE_SIZE`` instead of computing it from the synthesized area. A later
+change to ``rtl/`` needs a reason from a run report, a design review or a failing test, and its
+commit names that reason.
 
 The reports of run ``full1`` already give reasons for the changes below, which are not made.
 

@@ -79,6 +79,26 @@ The macro pins now arrive with the registers (run ``cts_tree``: 70 ps after thei
 fell from 168.7 ps to 126.6 ps at SS. Insertion rose, and the cap of 350 ps is missed at SS by
 95.9 ps.
 
+Logic checks on the tree database
+=================================
+
+Sign-off's logic checks ran on the tree database of this run, with its synthesized netlist
+(``signoff run --only gatesim,size,equiv,rtl,structure,crossings``, configuration of commit
+0906dce pointed at these files). ``size`` passed, ``equiv`` (synthesized against final netlist,
+6 of 6) passed in 410 s, and ``gatesim`` (the bench on the synthesized and the final netlist, 24 of 24
+runs) passed in 726 s. ``structure`` found 11 read-data bits of the register port that are zero in
+every register and 30 write-data bits that no register takes, and ``crossings`` found the end of
+chain 7, a ``reg_clk`` flip-flop, driving ``scan_out[7]``, which is timed on ``clk``. Both are what
+the design intends; they are listed in ``signoff/nsanje_bie.toml`` since commit 6b6fb06, and both
+checks passed on the same database with those entries.
+
+``rtl`` failed after 1,222 s: 10 of 1,212 outputs, 4,132 of 15,116 registers and 693 of 1,296 macro
+inputs differed from the RTL. Synthesis had inferred each register array as a memory, widened it and
+mapped it into words of up to 112 flip-flops named after the word, so the check paired flip-flops of
+different entries. A netlist of the same RTL synthesized with ``--no-implicit-memories`` passed every
+item of the check (1,212 of 1,212 outputs, all 1,296 macro inputs, no difference in 64 random runs),
+and synthesis takes that option since commit 0c0a936. Nothing of the difference was functional.
+
 Global route
 ============
 

@@ -11,22 +11,26 @@ at SS 0.63 V 100 C (setup) and FF (hold) with 5% OCV, 30 ps setup and 10 ps hold
 flip-flops and clock gates, and ideal clocks before the clock tree. Overflow and DRC count are
 empty until a run reaches global and detailed routing.
 
-==============  ==============  =========  ==========  ===========  ========  =========  ============================
-Run             Stage reached   WNS (ps)   TNS (ns)    Hold (ps)    Overflow  DRC count  Area
-==============  ==============  =========  ==========  ===========  ========  =========  ============================
-``synth_e48``   synthesis       ..         ..          ..           ..        ..         89,101 cells, 14,883 um2
-``synth_e32``   synthesis       ..         ..          ..           ..        ..         71,773 cells, 12,500 um2
-``place_e48``   placement       -801.8     -3,281.2    -1.7 (FF)    ..        ..         core 143.4 x 218.2 um
-``synth_e32b``  synthesis       ..         ..          ..           ..        ..         71,978 cells, 12,646 um2
-``place_e32``   placement       -241.9     -524.2      -6.2 (FF)    ..        ..         core 133.5 x 203.0 um
-``place_e32r``  placement       -24.8      -0.80       -12.8 (FF)   ..        ..         core 133.5 x 203.0 um
-``place_scan``  placement       -16.3      -1.06       -10.3 (FF)   ..        ..         71,969 cells, util. 55.0%
-``grid_drop``   floorplan       ..         ..          ..           ..        ..         drop 3.21% at macro 4
-``cong_grt1``   global route    ..         ..          ..           555       ..         M6 east column 92.9%
-``cts_r1``      clock tree      -198.5     -228.7      -89.3 (FF)   ..        ..         stopped, +10.1% in hold
-``cts_tree``    clock tree      -199.2     -128.2      -100.1 (FF)  ..        ..         skew 168.7 ps at SS
-``grt_tree``    global route    ..         ..          ..           ..        ..         overflow, stopped at 80 min
-==============  ==============  =========  ==========  ===========  ========  =========  ============================
+===============  ==============  ========  ========  ===========  ========  =========  ============================
+Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC count  Area
+===============  ==============  ========  ========  ===========  ========  =========  ============================
+``synth_e48``    synthesis       ..        ..        ..           ..        ..         89,101 cells, 14,883 um2
+``synth_e32``    synthesis       ..        ..        ..           ..        ..         71,773 cells, 12,500 um2
+``place_e48``    placement       -801.8    -3,281.2  -1.7 (FF)    ..        ..         core 143.4 x 218.2 um
+``synth_e32b``   synthesis       ..        ..        ..           ..        ..         71,978 cells, 12,646 um2
+``place_e32``    placement       -241.9    -524.2    -6.2 (FF)    ..        ..         core 133.5 x 203.0 um
+``place_e32r``   placement       -24.8     -0.80     -12.8 (FF)   ..        ..         core 133.5 x 203.0 um
+``place_scan``   placement       -16.3     -1.06     -10.3 (FF)   ..        ..         71,969 cells, util. 55.0%
+``grid_drop``    floorplan       ..        ..        ..           ..        ..         drop 3.21% at macro 4
+``cong_grt1``    global route    ..        ..        ..           555       ..         M6 east column 92.9%
+``cts_r1``       clock tree      -198.5    -228.7    -89.3 (FF)   ..        ..         stopped, +10.1% in hold
+``cts_tree``     clock tree      -199.2    -128.2    -100.1 (FF)  ..        ..         skew 168.7 ps at SS
+``grt_tree``     global route    ..        ..        ..           ..        ..         overflow, stopped at 80 min
+``full1``        global route    -240.0    -536.4    -56.3 (FF)   16,695    ..         stopped in the route stage
+``pg_oldpdn``    placement       -80.8     ..        ..           ..        ..         old grid, four threads
+``cts_sefix``    clock tree      -150.7    -318.0    -42.2 (FF)   ..        ..         skew 97.3 ps at SS
+``route_sefix``  detailed route  -369.1    -582.2    -110.0 (FF)  0         51,718     first pass, not finished
+===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
 ``place_e48.rst`` (the first placement, whose long paths led to the registered response heads and
@@ -42,3 +46,12 @@ overflowed), ``cts_r1.rst`` (the first clock tree and its repair, stopped withou
 of that tree, stopped in its third round of congestion iterations). Hold in the rows of ``cts_r1`` and
 ``cts_tree`` is after and before hold repair. No run has reached detailed routing yet, so the DRC
 count is empty in every row.
+
+Runs of this RTL (commit abad12d, the RTL frozen in the specification's section 11) have their own
+records: ``full1.rst`` (``make signoff`` from a clean clone, which stopped in its global-route
+stage; its figures are after the tree, with the route's overflow), ``cts_sefix.rst`` (the same
+netlist with ``scan_en`` false for setup in the flow, through the tree, with ``pg_oldpdn`` for
+comparison) and ``route_sefix.rst`` (that tree through global routing, with the own checks there, and the first pass
+of its detailed route). The timing of ``route_sefix`` uses global-route parasitics, and its DRC count
+is the detailed router's violation count after its first pass.
+

@@ -60,3 +60,56 @@ With parasitics estimated from the global route, the paths into the P-vector row
 
 The flow does no repair after the tree (``SKIP_INCREMENTAL_REPAIR``), so these are the figures that
 go into detailed routing.
+
+Where the global route loses time
+=================================
+
+The latest clock sink at SS, ``u_intake.alloc_addr[36]``, shows both losses on one path. The clock
+port, with the driver of the constraints, takes 90.8 ps into 27.0 fF with a 178 ps slew, and the
+leaf net below the intake head's clock gate takes 147.5 ps for 15 loads and 14.4 fF::
+
+     Fanout     Cap    Slew   Delay    Time   Description
+          2   27.03  178.43   90.77   90.77 ^ clk (in)
+          2   19.92   32.97   50.13  140.91 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+          ...
+          1    2.60   20.32   28.97  295.31 ^ u_intake.u_head_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+          ...
+         15   14.42   29.58  147.49  504.17 ^ clkbuf_3_7__f_u_intake.head_clk/Y (BUFx16f_ASAP7_75t_L)
+                  45.43   11.93  516.10 ^ u_intake.alloc_addr[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+A delay that large at so small a load is wire resistance: leaf nets route on the signal layers,
+where the tree was built against M5's resistance (``set_wire_rc -clock -layer M5``). Data nets show
+the same, with 164.6 ps on one buffer of the allocation path into the P-vector rows. The stock
+global route assigns layers without regard to resistance (``ENABLE_RESISTANCE_AWARE`` is off), and
+the port net of ``clk`` carries 27 fF. These are the causes to treat before the next route; none is
+changed in this run.
+
+Own checks at global route
+==========================
+
+The project's own scripts ran on the global-route database, with parasitics estimated from the
+global route (no SPEF exists before detailed routing) and a netlist written from that database
+without its taps.
+
+================  ==========================================================================  ========
+Check             Result                                                                      Verdict
+================  ==========================================================================  ========
+SLVT share        15,571 of 87,806 standard cells, 17.7% (fill, taps and macros left out)     passes
+Clock tree        insertion 491.5 ps and skew 149.6 ps at SS, 333.7 ps and 127.0 ps at FF     fails
+X check           no unknown on the 12 control outputs after both resets (Icarus)             passes
+Scan shift        16 chains of 973 and 974 flip-flops (15,571 in all) shift a pattern through  passes
+Power ratio       not finished when this record was written                                     not run
+================  ==========================================================================  ========
+
+With global-route wires the tree is slower and wider than with the placement estimate of run
+``cts_sefix`` (410.9 ps and 97.3 ps at SS): the latest sink is ``u_intake.alloc_addr[36]`` in the west
+region, and the macro pins span 400.3 ps to 484.7 ps. The clock wires were estimated at M5's
+resistance when the tree was built, while the global route gives each net its own layers.
+
+Detailed route
+==============
+
+Detailed routing ran on six threads with the flow's cap of 30 rounds. Pin access and the first pass
+took 48 minutes and up to 30 GB of memory, and the first pass ended with 51,718 violations. The
+second pass was still running when these figures were written, so the run has no routed database,
+no GDS and no sign-off run, and its DRC count is the router's count after the first pass.

@@ -9,9 +9,9 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/place_scan.png" width="240" alt="Placed layout, run place_scan">
+<img src="runs/route_sefix.png" width="240" alt="Layout at global route, run route_sefix">
 
-Placed layout of run `place_scan` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle).
+Layout of run `route_sefix` at global route (137.8 um by 207.4 um, nine macros in two facing columns west of the middle); no detailed wires exist yet.
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 and the findings of the plan's design reviews with their covering tests are in
@@ -19,69 +19,83 @@ and the findings of the plan's design reviews with their covering tests are in
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the protocol models are complete at full
-size. The flow reaches placement with the scan chains stitched, a first global route and a first
-clock tree. Detailed routing, GDS and the whole sign-off run have not been reached, and `make
-signoff` exists but has not completed. RTL freeze is not declared, because the clock tree run calls
-for RTL changes (below).
+The block is **not signed off**. The RTL is frozen at commit abad12d (specification, section 11),
+with the outline of the first run that reached routing: die 137.808 um by 207.360 um, core
+133.488 um by 203.040 um.
 
-The figures come from commit d7f02f5 (RTL and placement) and the runs named, which are recorded in
-`runs/`. Bench, coverage and mutant figures come from the bench of commit 0f05818. The own checks
-(`make check-own`) ran on the tree database of run `cts_tree`, not on a routed one.
+`make signoff` ran once from a clean clone of commit abad12d (run `full1`, `runs/full1.rst`). It did
+not reach GDS: its placement scattered the units, the global route went on with 16,695 overflows,
+and the route stage then stopped at an incremental route that did not allow overflow. The same
+netlist, placed again with `scan_en` false for setup in the flow (commit 564208e), routed globally
+with no overflow (runs `cts_sefix` and `route_sefix`). Its detailed route ended its first pass with
+51,718 violations after 48 minutes and had not finished when these figures were written, so no GDS
+and no whole `signoff run` exist yet (`runs/route_sefix.rst`).
+
+The figures below come from run `route_sefix` unless another run is named. Bench, coverage and
+mutant figures come from the bench of commit 0906dce. Runs are recorded in `runs/`, with the table
+in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 signed off; at least -50 ps at placement | -16.3 ps at placement; -199.2 ps after the clock tree | `place_scan`, `cts_tree` |
-| Hold at FF | slack at least 0 | -10.3 ps at placement; -89.3 ps after partial hold repair on the tree | `place_scan`, `cts_r1` |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 447.8 ps and 168.7 ps at SS, 282.9 ps and 110.0 ps at FF (placement wires) | `cts_tree` |
-| Routing over the macro columns | no overflow | 555 overflows at the first global route, 384 on M6; M6 over the east column at 92.9% | `congestion_grt1` |
-| Static IR drop | at most 2.4% at the virus power | 3.21% (22.5 mV) from the macros alone at 36 mW on the bare grid | `grid_drop` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 signed off; at least -50 ps at placement | -76.0 ps at placement, -150.7 ps after the clock tree (placement wires), -369.1 ps at global route; -188.6 ps and -240.0 ps in `full1` | `cts_sefix`, `route_sefix`, `full1` |
+| Hold at FF | slack at least 0 | -42.2 ps after hold repair stopped at its cap of 4,407 buffers; -110.0 ps at global route | `cts_sefix`, `route_sefix` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 491.5 ps and 149.6 ps at SS, 333.7 ps and 127.0 ps at FF at global route; 410.9 ps and 97.3 ps at SS with placement wires | `route_sefix`, `cts_sefix` |
+| Routing over the macro columns | no overflow | no overflow on any layer; M6 over the east column at 81.4%; 16,695 overflows in `full1` | `route_sefix`, `full1` |
+| Static IR drop | at most 2.4% at the virus power | not measured on the present grid; 3.21% from the macros alone on the grid before it | `grid_drop` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 71,969 at `ENTRIES` 32, the size nearest 50,000 | `place_scan` |
-| Outline | 1.5 times taller than wide | 1.505 (137.8 um by 207.4 um) | `place_scan` |
-| Utilization | 52% | 51.8% at floorplan, 55.0% after placement | `place_scan` |
-| Cell fill west and east of the columns | within 10 points | 57.4% and 54.9% at global placement | `place_scan` |
-| SLVT share | at most 25% of cells | 21.3% after placement | `place_scan` |
-| Signal layers | M1 to M7 | M2 to M7 set for signals, M8 and M9 supplies only | `place_scan` |
-| Scan | full scan, 16 chains within one flop | 16 chains of 973 and 974 flops, one lock-up latch | `place_scan` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 70,124 (62,564 without buffers and ties) at `ENTRIES` 32 | `full1` |
+| Outline | 1.5 times taller than wide | 1.505 (137.8 um by 207.4 um), frozen with the RTL | `full1` |
+| Utilization | 52% | 51.7% at floorplan | `full1` |
+| SLVT share | at most 25% of cells | 17.7% at global route (own check) | `route_sefix` |
+| Signal layers | M1 to M7 | M2 to M7 for signals, clock branches on M5 to M7, M8 and M9 supplies only | `route_sefix` |
+| Scan | full scan, 16 chains within one flop | 16 chains of 973 and 974 flops, one lock-up latch | `full1` |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
-| Virus to workload standard-cell power | at least 1.3 | 1.39 (33.83 mW over 24.31 mW at TT, placement wires) | `cts_tree` |
-| Scan shift through every chain | passes | passes on the tree netlist, 16 chains | `cts_tree` |
-| No control output unknown after reset | passes (Icarus, four-state) | passes on the tree netlist | `cts_tree` |
-| Memory BIST on the final netlist | passes | passes on RTL only (`+test=regs_bist`) | bench |
+| Bench on the netlist | passes | 24 of 24 runs on the tree netlist (`signoff --only gatesim`) | `full1` |
+| Virus to workload standard-cell power | at least 1.3 | 1.39 on the tree of the RTL before the freeze; not measured since | `cts_tree` |
+| Scan shift through every chain | passes | passes on the global-route netlist, 16 chains | `route_sefix` |
+| No control output unknown after reset | passes (Icarus, four-state) | passes on the global-route netlist | `route_sefix` |
 
-Open items are listed in `signoff/pending`, under the project's own keys while no whole sign-off run
-exists, and below.
+Open items are listed in `signoff/pending` and below.
 
-- After the clock tree, setup misses by 199 ps. The worst paths end at clock-gate enables, which
-  take their clock ahead of the flops that launch into them by the delay of the gated branch. The
-  P-vector row gates can take an enable from registered state, and the memory-write output, tag
-  and bank gates need the same (`runs/cts_r1.rst`).
-- The macros' write data pins miss both setup and hold, because the write arbiter's select reaches
-  them through the write mux in the cycle of the write. A write register in the channel is the fix.
-- Hold repair on the tree did not converge (21,025 endpoints to start, 35 ns of TNS left after
-  about 20,000 moves), so no routed database exists yet.
-- The clock tree misses its caps: the macro clock pins hung on register leaves arrive about 70 ps
-  late, the registers spread over 140 ps, and the root buffer came out SLVT.
-- M6 over the east column overflowed at the first global route, which confirms review finding R9.
-  The route after the tree, with a tenth of M5 to M7 in reserve instead of a quarter, still had
-  overflow after three rounds of congestion iterations and was stopped (`runs/grt_tree.rst`). The
-  2,355 clock nets all carry the double-spacing rule.
-- The grid misses its drop budget before placement. Denser M8 and M9 straps with M7 straps over
-  the macros met every bar on a copy of the floorplan (`runs/grid_drop.rst`) and are the next grid.
+- `make signoff` from a clean clone has not reached GDS. Run `full1` stopped in its global-route
+  stage (`runs/full1.rst`). The flow fixes that followed it, `scan_en` false for setup, the incremental
+  routes allowing overflow, synthesis without memory inference and the frozen outline, are in
+  commits 564208e to 4c3ae12 and have not yet run together from a clean clone.
+- No routed database, GDS or whole `signoff run` exists. The detailed route of run `route_sefix`
+  ended its first pass with 51,718 violations; with global-route wires that layout misses setup by
+  369.1 ps at SS and hold by 110.0 ps at FF, and its clock tree reaches 491.5 ps of insertion and
+  149.6 ps of skew at SS.
+- Setup misses by 150.7 ps after the tree (run `cts_sefix`). The worst paths enter the P-vector rows
+  through the allocation compare and the arm lookup, and run from a response port into the
+  collector's bank-gate enables. The RTL changes they call for are listed in the specification's
+  section 11 and are not made.
+- Hold repair stops at its cap of 5% new buffers with -42.2 ps left at FF, mostly at scan inputs and
+  ports, so hold is not closed. No ECO stage exists yet.
+- The clock tree misses its caps at SS with either wire estimate (410.9 ps and 97.3 ps from the
+  placement in run `cts_sefix`, 491.5 ps and 149.6 ps from the global route). The macro clock pins
+  now arrive with the registers. The tree is the builder's own below the root, not the placed trunk
+  and H-tree of the plan.
+- Placements of one netlist differ widely between runs (-76.0 ps to -185.8 ps after detailed
+  placement), and the units do not keep to the plan's regions (`runs/full1.rst`).
+- The check of the final netlist against the RTL failed on the tree database of run `full1`, because
+  synthesis packed register arrays into memories under new names. Synthesis now keeps them as
+  flip-flops (commit 0c0a936), which passed that check on an unplaced netlist of the same RTL; it is
+  not yet through the layout.
+- The grid of the grid-only drop run's proposal is in the flow, but the drop has not been measured on
+  it, neither on the bare grid nor on a routed block.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
   accepted write, one cycle earlier than the RTL in both cases, so those two timings are not
   model-checked (`doc/spec.rst`, section 10.3).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
-  the ports, because allocation loads that count. No test can catch it.
+  the ports, because allocation loads that count before anything reads it. No test can catch it.
 - The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
-  written (FF delays are about 0.6 of SS, and the tree's mean was 205.8 ps at FF against 329.6 ps
-  at SS), so it should apply at the slow corner. It is printed and not judged.
-- CI takes about 45 minutes (44 in a clean clone of commit d33fe67), mostly synthesis and global
-  placement, against an aim of 20 minutes.
+  written (FF delays are about 0.6 of SS, and the tree's mean was 222.1 ps at FF against 365.1 ps at
+  SS in run `cts_sefix`), so it should apply at the slow corner. It is printed and not judged.
+- CI takes about 35 to 45 minutes (34 in a clean clone of commit 0c0a936), mostly synthesis and
+  global placement, against an aim of 20 minutes.
 
 ## Tools
 
@@ -101,6 +115,6 @@ The project needs these installed tools:
 | `make synth`, `make floorplan`, `make place` | The flow stages, with databases under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) under `build/views`, from the final database |
-| `make signoff` | Synthesis to GDS, the views, the whole `signoff run` and the project's own checks (hours; not yet completed) |
+| `make signoff` | Synthesis to GDS, the views, the whole `signoff run` and the project's own checks (hours; run `full1` stopped in the route stage) |
 
 `build/` holds every generated file. Nothing generated by the flow is committed.
