@@ -54,11 +54,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
-# Register arrays stay flip-flops of their own. Inferred as memories, their
-# entries were packed into wide words under new names, and the check of the
-# final netlist against the RTL then paired the wrong bits.
-export SYNTH_SLANG_ARGS       = --no-implicit-memories
-
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
