@@ -97,7 +97,9 @@ inputs differed from the RTL. Synthesis had inferred each register array as a me
 mapped it into words of up to 112 flip-flops named after the word, so the check paired flip-flops of
 different entries. A netlist of the same RTL synthesized with ``--no-implicit-memories`` passed every
 item of the check (1,212 of 1,212 outputs, all 1,296 macro inputs, no difference in 64 random runs),
-and synthesis takes that option since commit 0c0a936. Nothing of the difference was functional.
+so nothing of the difference was functional. The option was in the flow from commit 0c0a936 to
+ffe89a9 and taken out again, because on the frozen outline the placement of that netlist missed the
+floorplan check's side balance (64.2% against 52.6% at global placement, CI of commit 4c3ae12).
 
 Global route
 ============

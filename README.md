@@ -62,8 +62,8 @@ Open items are listed in `signoff/pending` and below.
 
 - `make signoff` from a clean clone has not reached GDS. Run `full1` stopped in its global-route
   stage (`runs/full1.rst`). The flow fixes that followed it, `scan_en` false for setup, the incremental
-  routes allowing overflow, synthesis without memory inference and the frozen outline, are in
-  commits 564208e to 4c3ae12 and have not yet run together from a clean clone.
+  routes allowing overflow and the frozen outline, are in commits 564208e to 4c3ae12 and have not yet
+  run together from a clean clone.
 - No routed database, GDS or whole `signoff run` exists. The detailed route of run `route_sefix`
   ended its first pass with 51,718 violations; with global-route wires that layout misses setup by
   369.1 ps at SS and hold by 110.0 ps at FF, and its clock tree reaches 491.5 ps of insertion and
@@ -81,9 +81,11 @@ Open items are listed in `signoff/pending` and below.
 - Placements of one netlist differ widely between runs (-76.0 ps to -185.8 ps after detailed
   placement), and the units do not keep to the plan's regions (`runs/full1.rst`).
 - The check of the final netlist against the RTL failed on the tree database of run `full1`, because
-  synthesis packed register arrays into memories under new names. Synthesis now keeps them as
-  flip-flops (commit 0c0a936), which passed that check on an unplaced netlist of the same RTL; it is
-  not yet through the layout.
+  synthesis packed register arrays into memories under new names. Keeping them as flip-flops
+  (`--no-implicit-memories`) passed that check on an unplaced netlist of the same RTL, but on the
+  frozen outline its placement filled the west side to 64.2% against 52.6% on the east, outside the
+  floorplan check's 10 points, so the option was taken out again (commits 0c0a936 and ffe89a9) until
+  the channel split is set again from its area.
 - The grid of the grid-only drop run's proposal is in the flow, but the drop has not been measured on
   it, neither on the bare grid nor on a routed block.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
@@ -94,7 +96,7 @@ Open items are listed in `signoff/pending` and below.
 - The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
   written (FF delays are about 0.6 of SS, and the tree's mean was 222.1 ps at FF against 365.1 ps at
   SS in run `cts_sefix`), so it should apply at the slow corner. It is printed and not judged.
-- CI takes about 35 to 45 minutes (34 in a clean clone of commit 0c0a936), mostly synthesis and
+- CI takes about 35 to 45 minutes (42 in a clean clone of commit 564208e), mostly synthesis and
   global placement, against an aim of 20 minutes.
 
 ## Tools
