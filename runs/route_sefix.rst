@@ -91,15 +91,15 @@ The project's own scripts ran on the global-route database, with parasitics esti
 global route (no SPEF exists before detailed routing) and a netlist written from that database
 without its taps.
 
-================  ==========================================================================  ========
-Check             Result                                                                      Verdict
-================  ==========================================================================  ========
-SLVT share        15,571 of 87,806 standard cells, 17.7% (fill, taps and macros left out)     passes
-Clock tree        insertion 491.5 ps and skew 149.6 ps at SS, 333.7 ps and 127.0 ps at FF     fails
-X check           no unknown on the 12 control outputs after both resets (Icarus)             passes
-Scan shift        16 chains of 973 and 974 flip-flops (15,571 in all) shift a pattern through  passes
-Power ratio       not finished when this record was written                                     not run
-================  ==========================================================================  ========
+===========  ===========================================================================  =======
+Check        Result                                                                       Verdict
+===========  ===========================================================================  =======
+SLVT share   15,571 of 87,806 standard cells, 17.7% (fill, taps and macros left out)      passes
+Clock tree   insertion 491.5 ps and skew 149.6 ps at SS, 333.7 ps and 127.0 ps at FF      fails
+X check      no unknown on the 12 control outputs after both resets (Icarus)              passes
+Scan shift   16 chains of 973 and 974 flip-flops (15,571 in all) shift a pattern through  passes
+Power ratio  virus 38.311 mW over workload 27.553 mW of standard-cell power at TT, 1.39   passes
+===========  ===========================================================================  =======
 
 With global-route wires the tree is slower and wider than with the placement estimate of run
 ``cts_sefix`` (410.9 ps and 97.3 ps at SS): the latest sink is ``u_intake.alloc_addr[36]`` in the west

@@ -54,7 +54,7 @@ in `runs/index.rst`.
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
 | Bench on the netlist | passes | 24 of 24 runs on the tree netlist (`signoff --only gatesim`) | `full1` |
-| Virus to workload standard-cell power | at least 1.3 | 1.39 on the tree of the RTL before the freeze; not measured since | `cts_tree` |
+| Virus to workload standard-cell power | at least 1.3 | 1.39 (38.31 mW over 27.55 mW at TT, global-route wires, zero-delay activity) | `route_sefix` |
 | Scan shift through every chain | passes | passes on the global-route netlist, 16 chains | `route_sefix` |
 | No control output unknown after reset | passes (Icarus, four-state) | passes on the global-route netlist | `route_sefix` |
 
