@@ -1,17 +1,16 @@
 .. ============================================================================
-.. route_sefix.rst    Route, GDS and sign-off of the run cts_sefix tree
+.. route_sefix.rst    Route of the run cts_sefix tree
 .. ============================================================================
 
-==========================================
-Run route_sefix: routed, GDS and sign-off
-==========================================
+===========================================
+Run route_sefix: the route of that tree
+===========================================
 
 This run took the tree database of run ``cts_sefix`` (synthesis of run ``full1``, flow of commit
-564208e, run directory ``p2``) through the flow's global and detailed route, fill, the final report
-and GDS with the route settings of commit 3070a83, and then judged the layout with a whole
-``signoff run signoff/nsanje_bie.toml -D variant=p2``. It is not ``make signoff`` from a clean clone:
-the stages ran one by one from the flow's own make targets in the working build folder, global
-route on four threads and the later stages on six.
+564208e, run directory ``p2``) into the flow's global and detailed route, with the route settings of
+commit f69c6ef (the later commits up to 0c0a936 change nothing these stages read). It is not ``make
+signoff`` from a clean clone: the stages ran one by one from the flow's own make targets in the
+working build folder, global route on four threads and detailed route on six.
 
 Global route
 ============
