@@ -110,5 +110,6 @@ Detailed route
 
 Detailed routing ran on six threads with the flow's cap of 30 rounds. Pin access and the first pass
 took 48 minutes and up to 30 GB of memory, and the first pass ended with 51,718 violations. The
-second pass was still running when these figures were written, so the run has no routed database,
-no GDS and no sign-off run, and its DRC count is the router's count after the first pass.
+second pass had run for 50 minutes (34 GB) without a report when the run was stopped, so it has no
+routed database, no GDS and no sign-off run, and its DRC count is the router's count after the first
+pass.

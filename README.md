@@ -28,8 +28,8 @@ not reach GDS: its placement scattered the units, the global route went on with 
 and the route stage then stopped at an incremental route that did not allow overflow. The same
 netlist, placed again with `scan_en` false for setup in the flow (commit 564208e), routed globally
 with no overflow (runs `cts_sefix` and `route_sefix`). Its detailed route ended its first pass with
-51,718 violations after 48 minutes and had not finished when these figures were written, so no GDS
-and no whole `signoff run` exist yet (`runs/route_sefix.rst`).
+51,718 violations after 48 minutes and was stopped in its second pass, so no GDS and no whole
+`signoff run` exist yet (`runs/route_sefix.rst`).
 
 The figures below come from run `route_sefix` unless another run is named. Bench, coverage and
 mutant figures come from the bench of commit 0906dce. Runs are recorded in `runs/`, with the table
