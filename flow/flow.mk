@@ -7,7 +7,10 @@ FLOW_WORK    := build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/nsanje_bie/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/nsanje_bie/$(FLOW_VARIANT)
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/nsanje_bie/$(FLOW_VARIANT)
-FLOW_THREADS  = 8
+# Placement and the tree differ with the thread count, so it is pinned. Runs
+# p2, cts_sefix and route_sefix placed on four threads.
+FLOW_THREADS        = 4
+FLOW_ROUTE_THREADS  = 12
 
 # The platform sets DONT_USE_CELLS itself, so only the command line overrides it.
 # DFFHQx4 has no scan twin, and SDF* come in by the swap at floorplan.
@@ -124,11 +127,17 @@ grt:
 	$(FLOW_MAKE) place-timing congestion FLOW_STAGE=5_1_grt
 
 route:
-	$(ORFS) route
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) route
 
 finish:
-	$(ORFS) finish
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) finish
 	$(FLOW_MAKE) place-timing FLOW_STAGE=6_final
+
+# Synthesis to GDS, the stages up to global route on FLOW_THREADS
+.PHONY: layout
+layout:
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(FLOW_ROUTE_THREADS) finish
 
 # Global-route usage over the macro columns, as a table and a picture
 congestion:

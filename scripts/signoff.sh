@@ -27,7 +27,7 @@ step() {
 }
 
 # Layout
-step flow make --no-print-directory finish
+step flow make --no-print-directory layout
 if [ ! -f build/flow/results/asap7/nsanje_bie/base/6_final.gds ]; then
   echo "signoff: no GDS, so no sign-off run"
   exit 1
