@@ -135,10 +135,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Detailed routing stops after its first pass and keeps its violations, so
-# that the GDS and sign-off show every miss. On the route_sefix placement the
-# first pass left 51,718 violations in 53 minutes and the second took longer
-# still, so more passes do not fit a run; the cure is in the placement.
+# Detailed routing stops after its second pass (passes 0 and 1) and keeps its
+# violations, so that the GDS and sign-off show every miss. On the placement
+# of run gds1 the passes left 51,718 and 16,132 violations after 42 and 52
+# minutes on 12 threads; the cure is in the placement.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # Each antenna repair after the detailed route reruns it over the whole layout.

@@ -5,11 +5,17 @@
 source $::env(BIE_ROOT)/flow/scripts/setup.tcl
 
 # From the clock tree on, clocks are propagated and the port budgets count
-# from the mean arrival. Parasitics come from the global route once it exists.
+# from the mean arrival. Parasitics come from the global route once it exists,
+# and from the extracted SPEF of the final database, read for each corner.
 set stage [file rootname [file tail $::env(BIE_ODB)]]
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 bie::load $::env(BIE_ODB) $::env(SDC_FILE)
-if {[string index $stage 0] >= 5} {
+set spef [file rootname $::env(BIE_ODB)].spef
+if {[string index $stage 0] >= 6 && [file exists $spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} elseif {[string index $stage 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
