@@ -10,7 +10,12 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
+
+# Routed databases show their wires, placed ones their cells
+set routed [regexp {^[56]_} [file tail $::env(BIE_ODB)]]
+gui::set_display_controls "Shape Types/Routing/*" visible $routed
+gui::set_display_controls "Nets/Signal" visible $routed
+gui::set_display_controls "Nets/Clock" visible $routed
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
