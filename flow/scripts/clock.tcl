@@ -202,4 +202,13 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+
+# global_connect passes over dont-touch instances, which left the supply pins
+# of every clock cell on no net (run gds1), so the flag is lifted around it.
+foreach inst $clock_cells {
+  $inst setDoNotTouch 0
+}
 global_connect
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
