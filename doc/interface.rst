@@ -218,8 +218,9 @@ The block captures a response in its channel's buffer and, when the buffer is em
 channel's head register, which holds the head of the buffer with its entry and core decoded to
 one-hot vectors. On the way to that register ``rspK_valid``, ``rspK_entry``, ``rspK_core`` and
 ``rspK_kind`` pass a select and a few gates of decode, within the input budget of the east edge.
-Apart from capture enables and the path of ``vic_valid`` (section 4.1), this is the only logic that
-an input other than ``mw_ready`` meets before a register.
+Apart from capture enables, the path of ``vic_valid`` (section 4.1) and the compare of ``vic_addr``
+with the live tags, whose result is registered beside the intake queue (specification, section 2),
+this is the only logic that an input other than ``mw_ready`` meets before a register.
 
 4.4 Memory write
 ----------------

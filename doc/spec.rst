@@ -66,16 +66,18 @@ the signals between them.
 Cycle numbers count cycles of ``clk``. Cycle 0 of a transfer is the cycle in which it is on the port
 and accepted, and Ek is the rising edge that ends cycle k, so a register loaded at Ek is visible in
 cycle k+1. All outputs are driven from registers, and all inputs except ``mw_ready`` are captured in
-registers before any logic. Apart from an enable mux in front of a capture register, there are two
+registers before any logic. Apart from an enable mux in front of a capture register, there are three
 exceptions:
 
 - The few gates by which ``vic_valid``, with ``vic_ready``, selects the next value of ``vic_ready``
   (Nsanje-BIE Interface, section 4.1).
+- The compare of ``vic_addr`` with the tags of the live entries, whose result is registered beside
+  the intake slot that captures the victim (section 2.2).
 - The decode in front of the head register of each response channel (section 2.3). That register
   loads the arriving response when the buffer is empty, so ``rspK_valid``, ``rspK_entry``,
   ``rspK_core`` and ``rspK_kind`` pass a select and a few gates of decode on their way in.
 
-Both paths are held within the input budget of their edge (section 9.1).
+These paths are held within the input budget of their edge (section 9.1).
 
 2.1 Lookup and HIT read
 -----------------------
@@ -113,7 +115,8 @@ A victim handed over in cycle h moves as below.
 Cycle  Intake
 =====  ================================================================
 h      ``vic_valid`` and ``vic_ready`` high. The victim is captured in
-       an intake slot at Eh.
+       an intake slot at Eh, with the list of live entries whose tag
+       equals its address.
 h+1    The victim is in the queue and is seen by the lookups compared
        in this cycle. The head requests the write port.
 w      Write granted (w is h+1 or later). The line is written into the
@@ -123,6 +126,13 @@ w+1    The tag is live and the pending snoops are visible to the snoop
        issuer.
 w+3    First snoop on the port, at the earliest.
 =====  ================================================================
+
+The two intake slots keep each victim where it was captured, and a head pointer names the older one.
+The list of matching live entries that each slot takes at capture loses an entry when that entry
+frees. The only entry that can go live while a victim waits is the one written from the head in
+front of it. Its address, still in the slot just left, is compared with the waiting victim's in the
+next cycle and then added to the list. The head's check of section 3.2 is the OR of its list and
+that one compare, so it starts from registers.
 
 The write port takes one write a cycle, covering all nine macros. It serves, in order of priority:
 
@@ -191,6 +201,11 @@ Ahead of the pick, the issuer moves the pending bits of one entry at a time into
 each channel. A pair held there still counts as set in P for the rules of section 3.3. The stage
 delays a new pending pair, so the first snoop of a victim written in cycle w is on the port in cycle
 w+3 at the earliest (section 2.2).
+
+An arm sets its bit of P only when its pair is not held in a stage, and that test reads the stage
+registers and the registered arm alone. A held pair that is picked in the cycle of its arm stays in
+its stage instead of leaving it, which is the bit of P staying set that section 3.3 gives. So the
+late pick never reaches the P vectors through an arm.
 
 At most one snoop leaves on each channel per cycle, and only against a credit. A pulse on
 ``snpK_credit`` in cycle c can pay for a snoop on the port in cycle c+2 at the earliest. How pending
@@ -719,12 +734,19 @@ so that it is clocked at the leaves' latency. Registers with a load enable are c
 ``bie_clock_gate``, which ``scan_en`` opens in shift.
 
 A clock gate takes its clock ahead of its registers by the delay of the gated branch, so a late
-enable loses that delay from its cycle. The gates of the P-vector rows and of the tags therefore
-open on a superset of their registers' changes that comes straight from registers. A row gate opens
-for the entry on offer for allocation, for the rows that the three arms name and for the rows that
-either entry stage may take. A row that the gate opens without a change keeps its value. A tag gate
-opens whenever its entry is on offer and not live, and the tag of an entry that is not live is read
-nowhere. Assertions check both arguments in the bench.
+enable loses that delay from its cycle. The gates of the P-vector rows, the tags, the intake slots
+and the data banks of the response buffers therefore open on a superset of their registers' changes
+that comes straight from registers, and no port reaches a gate enable. A row gate opens for the
+entry on offer for allocation, for the rows that the three arms name and for the rows that either
+entry stage may take. A row that the gate opens without a change keeps its value. A tag gate opens
+whenever its entry is on offer and not live, and the tag of an entry that is not live is read
+nowhere. The gates of an intake slot open whenever ``vic_ready`` is high and the slot is the one
+that takes the next victim, which is then empty. The data banks of a response slot open whenever
+the slot is empty and is the next to take a response on its channel, and they are read only behind
+a DIRTY response in the slot. Those slots are therefore clocked in every such cycle, not only on a
+transfer, which costs clock power in the sustained workload. Assertions check these arguments in the
+bench.
+
 ``reg_clk`` has a separate small tree in the south band. The targets of the ``clk`` tree are listed
 below.
 
@@ -786,7 +808,10 @@ flip-flops) and the register that reports an acceptance to the collector. The ac
 registered before the collector uses it (section 2.5), so ``mw_ready`` does not reach the write
 counts, the free or the lookup answer. This path is watched from the first placement. ``vic_valid``
 passes a few gates on its way to the ``vic_ready`` register (section 2), within the 570 ps of the
-west edge.
+west edge. ``vic_addr`` passes the compare with the tags of all entries on its way to the match list
+of the intake slot that captures it (section 2.2). The tags and the intake lie together in the west
+region, and that compare, with each address bit fanned out to every tag, must be held within the
+same 570 ps.
 
 9.2 Loads
 ---------
@@ -864,8 +889,8 @@ the beats already in the pipeline always find a slot when ``mw_ready`` falls, an
 
 The first estimate counted flip-flops from the widths in this document, at ``ENTRIES`` = 48. The
 table gives that count, and the count at 32 for the groups that scale with ``ENTRIES``. It does not
-list the head registers of the response channels (section 2.3) or the stage registers of the snoop
-issuer (section 2.4).
+list the head registers of the response channels (section 2.3), the match lists of the intake slots
+(section 2.2) or the stage registers of the snoop issuer (section 2.4).
 
 =======================================================================  ============  ============
 Group                                                                    At 48         At 32
@@ -1129,6 +1154,10 @@ Assertions in the RTL or the testbench hold in all runs:
   testbench's model).
 - A BIST run is active only with an empty intake queue and no live entry.
 - No port takes a transfer while the logic behind it is in reset.
+- The intake head's check from its match list agrees with a compare of its address with every live
+  tag.
+- The gates of the P-vector rows and of the response data banks open for every change of their
+  registers, an intake slot whose gates open is empty, and an allocation never names a live entry.
 
 10.3 Protocol models
 --------------------
@@ -1274,22 +1303,40 @@ flow takes it from ``BIE_CORE_SIZE`` instead of computing it from the synthesize
 change to ``rtl/`` needs a reason from a run report, a design review or a failing test, and its
 commit names that reason.
 
-The reports of run ``full1`` already give reasons for the changes below, which are not made.
+The reports of runs ``full1``, ``cts_sefix`` and ``route_sefix`` gave the reasons for the changes
+below, which were made after the freeze. None of them changes what is seen at the ports, and the
+pipelines of section 2 keep their cycles.
 
 +------------------------------------------------+--------------------------------------------------+
-| Path in the report                             | Change it calls for                              |
+| Path in the report                             | Change made                                      |
 +================================================+==================================================+
-| Intake head address to the P-vector rows and   | The head's conflict with the live tags registered|
-| the entry counts, through the compare with all | a cycle ahead, with the entry allocated in that  |
-| 32 tags (-188.6 ps after placement)            | cycle compared on its own                        |
+| Intake head address to the P-vector rows and   | Each intake slot keeps the live entries that     |
+| the entry counts, through the compare with all | matched its address at capture, compared from    |
+| 32 tags (-188.6 ps after placement in          | ``vic_addr``, and drops an entry when it frees.  |
+| ``full1``; -327.6 ps at global route in        | The entry written from the head in front is      |
+| ``route_sefix``, also to the snoop issuer's    | compared on its own in the next cycle (section   |
+| ``nonempty`` flags, the tail gate and the      | 2.2).                                            |
+| counts)                                        |                                                  |
 +------------------------------------------------+--------------------------------------------------+
-| ``next_bits`` of the entry stages to the       | The arms' waiting test taken from registered     |
-| P-vector rows, through the arm lookup          | state, as the row-gate enable already is         |
-| (-240.0 ps after the tree)                     |                                                  |
+| ``next_bits`` of the entry stages to the       | The arms' held test reads the stage registers    |
+| P-vector rows, through the arm lookup          | and the registered arm alone. A held pair picked |
+| (-240.0 ps after the tree in ``full1``,        | in the cycle of its arm stays in its stage       |
+| -369.1 ps at global route in ``route_sefix``;  | instead of setting its bit of P (section 2.4).   |
+| from the collector's head entry -150.7 ps and  |                                                  |
+| the HIT arm's entry -140.1 ps in               |                                                  |
+| ``cts_sefix``)                                 |                                                  |
 +------------------------------------------------+--------------------------------------------------+
-| Memory-write read pointer to the output        | Output words selected from a registered head     |
-| register (-202.0 ps after the tree)            |                                                  |
+| Memory-write read pointer to the output        | The head slot is held one-hot, in one copy for   |
+| register (-202.0 ps after the tree in          | each output word and one for the entry. Each     |
+| ``full1``)                                     | copy moves on a registered pop, so ``mw_ready``  |
+|                                                | loads one flip-flop for them.                    |
 +------------------------------------------------+--------------------------------------------------+
-| Tags to the intake head and bank gates         | Registered superset enables, as for the tag gates|
-| (-218.7 ps after the tree)                     |                                                  |
+| Tags to the intake head and bank gates         | The intake slots stay where they are captured,   |
+| (-218.7 ps after the tree in ``full1``; the    | with a head pointer, and a slot's gates open on  |
+| HIT arm's row to the head gate -133.7 ps in    | ``vic_ready`` while it takes the next victim     |
+| ``cts_sefix``)                                 | (section 8.5).                                   |
++------------------------------------------------+--------------------------------------------------+
+| ``rsp1_kind`` to the collector's bank-gate     | The data banks of a response slot open while the |
+| enables (-113.7 ps after the tree in           | slot is empty and takes the next response on its |
+| ``cts_sefix``)                                 | channel, from registers alone (section 8.5).     |
 +------------------------------------------------+--------------------------------------------------+

@@ -134,8 +134,11 @@ module bie_collect
   // Response buffers
   // ==========================================================================
 
-  // Each slot captures a response straight from the port. Only a DIRTY
-  // response clocks the data bank of its slot.
+  // Each slot captures a response straight from the port. The data banks of
+  // a slot open while it is the empty slot that the next response takes,
+  // which registers give, so no port reaches a gate enable. They then load
+  // whatever the port carries, and the data are read only behind a DIRTY
+  // response in the slot.
   logic [SLOTS-1:0]   slot_valid [2];
   logic [ENTRY_W-1:0] slot_entry [2][SLOTS];
   logic [CORE_W-1:0]  slot_core  [2][SLOTS];
@@ -147,10 +150,12 @@ module bie_collect
 
   for (genvar k = 0; k < 2; k++) begin : g_channel
     logic [SLOTS-1:0] capture;
+    logic [SLOTS-1:0] open;
     logic [SLOTS-1:0] release_slot;
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       assign capture[s]      = port_valid[k] && write_slot[k][s];
+      assign open[s]         = write_slot[k][s] && !slot_valid[k][s];
       assign release_slot[s] = pop[k] && read_slot[k][s];
 
       always_ff @(posedge clk) begin
@@ -167,7 +172,7 @@ module bie_collect
 
         bie_clock_gate u_bank_gate (
           .clk         (clk),
-          .enable      (capture[s] && port_kind[k] == KIND_DIRTY),
+          .enable      (open[s]),
           .test_enable (test_enable),
           .gated_clk   (bank_clk)
         );
@@ -193,6 +198,13 @@ module bie_collect
         if (pop[k]) begin
           read_slot[k] <= {read_slot[k][SLOTS-2:0], read_slot[k][SLOTS-1]};
         end
+      end
+    end
+
+    // The bank gates open for every capture
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert ((capture & ~open) == '0);
       end
     end
   end

@@ -26,7 +26,7 @@ module bie_intake
   output logic [1:0]           queue_valid,
   output logic [2*ADDR_W-1:0]  queue_addr,
   output logic                 head_valid,
-  output logic [ADDR_W-1:0]    head_addr,
+  output logic                 head_slot,
   input  logic                 head_conflict,
 
   // Write port
@@ -94,111 +94,104 @@ module bie_intake
   // Queue slots
   // ==========================================================================
 
-  // Slot 0 is the head. Both slots capture from the port, and slot 1 moves
-  // to slot 0 when the head is written. The head loads from the port only
-  // while slot 1 is empty, so slot 1's valid bit selects its input and the
-  // late write grant only enables the clock.
+  // The two slots keep a victim where it was captured, and the head pointer
+  // names the older one. The capture pointer names the slot that takes the
+  // next victim, which is empty whenever vic_ready is high, so its gates can
+  // open on vic_ready alone and a cycle without a handover changes nothing
+  // that is read.
   logic [1:0]        slot_valid;
   logic [ADDR_W-1:0] slot_addr [2];
   logic [CORES-1:0]  slot_cv   [2];
   logic [LINE_W-1:0] slot_line [2];
+  logic [6:0]        slot_count [2];
+  logic              head_pointer;
+  logic              line_pointer;
+  logic              capture_pointer;
+  logic              accept;
+  logic              pop;
+  logic              queue_empty;
+  logic              queue_full;
 
-  logic accept;
-  logic pop;
-  logic shift;
-  logic port_to_head;
-  logic port_to_tail;
-
-  assign accept       = vic_valid && vic_ready;
-  assign pop          = iw_grant;
-  assign shift        = pop && slot_valid[1];
-  assign port_to_head = accept && (!slot_valid[0] || (pop && !slot_valid[1]));
-  assign port_to_tail = accept && slot_valid[0] && (!pop || slot_valid[1]);
+  assign accept      = vic_valid && vic_ready;
+  assign pop         = iw_grant;
+  assign queue_empty = !slot_valid[head_pointer];
+  assign queue_full  = slot_valid[0] && slot_valid[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
+      slot_valid      <= '0;
+      head_pointer    <= 1'b0;
+      line_pointer    <= 1'b0;
+      capture_pointer <= 1'b0;
     end else begin
-      slot_valid[0] <= (slot_valid[0] && !pop) || shift || port_to_head;
-      slot_valid[1] <= (slot_valid[1] && !pop) || port_to_tail;
+      for (int s = 0; s < 2; s++) begin
+        slot_valid[s] <= (slot_valid[s] && !(pop && head_pointer == 1'(s)))
+                      || (accept && capture_pointer == 1'(s));
+      end
+      if (pop) begin
+        head_pointer <= !head_pointer;
+        line_pointer <= !line_pointer;
+      end
+      if (accept) begin
+        capture_pointer <= !capture_pointer;
+      end
     end
   end
 
-  // Head slot
-  logic              head_clk;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic              open;
+    logic              slot_clk;
+    logic [ADDR_W-1:0] address;
+    logic [CORES-1:0]  cores;
+
+    assign open = vic_ready && capture_pointer == 1'(s);
+
+    bie_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (open),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      address <= vic_addr;
+      cores   <= vic_cv;
+    end
+
+    assign slot_addr[s]  = address;
+    assign slot_cv[s]    = cores;
+    assign slot_count[s] = population(cores);
+
+    for (genvar w = 0; w < BANKS; w++) begin : g_bank
+      logic        bank_clk;
+      logic [63:0] word;
+
+      bie_clock_gate u_bank_gate (
+        .clk         (clk),
+        .enable      (open),
+        .test_enable (test_enable),
+        .gated_clk   (bank_clk)
+      );
+
+      always_ff @(posedge bank_clk) begin
+        word <= vic_line[64*w +: 64];
+      end
+
+      assign slot_line[s][64*w +: 64] = word;
+    end
+  end
+
+  // Head. The line has a pointer of its own, so the select of the 576 line
+  // bits does not load the pointer of the address, the cores and the count.
   logic [ADDR_W-1:0] head_slot_addr;
   logic [CORES-1:0]  head_slot_cv;
+  logic [6:0]        head_slot_count;
+  logic [LINE_W-1:0] head_slot_line;
 
-  bie_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (shift || port_to_head),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_slot_addr <= slot_valid[1] ? slot_addr[1] : vic_addr;
-    head_slot_cv   <= slot_valid[1] ? slot_cv[1] : vic_cv;
-  end
-
-  assign slot_addr[0] = head_slot_addr;
-  assign slot_cv[0]   = head_slot_cv;
-
-  for (genvar w = 0; w < BANKS; w++) begin : g_head_bank
-    logic        bank_clk;
-    logic [63:0] word;
-
-    bie_clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (shift || port_to_head),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-      word <= slot_valid[1] ? slot_line[1][64*w +: 64] : vic_line[64*w +: 64];
-    end
-
-    assign slot_line[0][64*w +: 64] = word;
-  end
-
-  // Tail slot
-  logic              tail_clk;
-  logic [ADDR_W-1:0] tail_slot_addr;
-  logic [CORES-1:0]  tail_slot_cv;
-
-  bie_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (port_to_tail),
-    .test_enable (test_enable),
-    .gated_clk   (tail_clk)
-  );
-
-  always_ff @(posedge tail_clk) begin
-    tail_slot_addr <= vic_addr;
-    tail_slot_cv   <= vic_cv;
-  end
-
-  assign slot_addr[1] = tail_slot_addr;
-  assign slot_cv[1]   = tail_slot_cv;
-
-  for (genvar w = 0; w < BANKS; w++) begin : g_tail_bank
-    logic        bank_clk;
-    logic [63:0] word;
-
-    bie_clock_gate u_bank_gate (
-      .clk         (clk),
-      .enable      (port_to_tail),
-      .test_enable (test_enable),
-      .gated_clk   (bank_clk)
-    );
-
-    always_ff @(posedge bank_clk) begin
-      word <= vic_line[64*w +: 64];
-    end
-
-    assign slot_line[1][64*w +: 64] = word;
-  end
+  assign head_slot_addr  = head_pointer ? slot_addr[1] : slot_addr[0];
+  assign head_slot_cv    = head_pointer ? slot_cv[1] : slot_cv[0];
+  assign head_slot_count = head_pointer ? slot_count[1] : slot_count[0];
+  assign head_slot_line  = line_pointer ? slot_line[1] : slot_line[0];
 
   // ==========================================================================
   // Ready
@@ -210,8 +203,8 @@ module bie_intake
   logic ready_after_idle;
 
   assign intake_open        = cfg_intake_enable && !intake_hold;
-  assign ready_after_accept = !slot_valid[0] || (pop && !slot_valid[1]);
-  assign ready_after_idle   = !slot_valid[1] || pop;
+  assign ready_after_accept = queue_empty || (pop && !queue_full);
+  assign ready_after_idle   = !queue_full || pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,20 +266,20 @@ module bie_intake
   // Head write and allocation
   // ==========================================================================
 
-  assign iw_request  = slot_valid[0] && !head_conflict && pick_valid;
+  assign iw_request  = !queue_empty && !head_conflict && pick_valid;
   assign iw_entry    = pick_entry;
-  assign iw_line     = slot_line[0];
+  assign iw_line     = head_slot_line;
 
   assign alloc_valid = iw_grant;
   assign alloc_entry = pick_entry;
-  assign alloc_addr  = slot_addr[0];
-  assign alloc_cv    = slot_cv[0];
-  assign alloc_count = population(slot_cv[0]);
+  assign alloc_addr  = head_slot_addr;
+  assign alloc_cv    = head_slot_cv;
+  assign alloc_count = head_slot_count;
 
   assign queue_valid = slot_valid;
   assign queue_addr  = {slot_addr[1], slot_addr[0]};
-  assign head_valid  = slot_valid[0];
-  assign head_addr   = slot_addr[0];
+  assign head_valid  = !queue_empty;
+  assign head_slot   = head_pointer;
 
   // ==========================================================================
   // Assertions
@@ -295,7 +288,10 @@ module bie_intake
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(iw_grant && !iw_request));
-      assert (!(vic_ready && slot_valid[1]));
+      assert (!(vic_ready && slot_valid[capture_pointer]));
+      assert (!(queue_full && head_pointer != capture_pointer));
+      assert (!(queue_empty && slot_valid != '0));
+      assert (line_pointer == head_pointer);
       assert (!(free_valid && (free & decode_entry(free_entry)) != '0));
       assert (!(pick_valid && (free & pick_select) == '0));
       assert (!(pick_valid && (free & (pick_select - 1'b1)) != '0));

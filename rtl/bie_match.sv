@@ -20,10 +20,11 @@ module bie_match
   output logic [1:0]                lkp_ans,
 
   // Intake queue
+  input  logic [ADDR_W-1:0]         vic_addr,
   input  logic [1:0]                queue_valid,
   input  logic [2*ADDR_W-1:0]       queue_addr,
   input  logic                      head_valid,
-  input  logic [ADDR_W-1:0]         head_addr,
+  input  logic                      head_slot,
   output logic                      head_conflict,
 
   // Allocation and free
@@ -111,17 +112,54 @@ module bie_match
   // Intake head check
   // ==========================================================================
 
-  // Live bits and tags already hold the entry allocated in the cycle before,
-  // and an entry freeing in this cycle still counts as live.
+  // Each slot holds the live entries that matched its address when it was
+  // captured, compared straight from vic_addr, so the head's check needs no
+  // compare of its own. An entry leaves the list when it frees, before it
+  // can be written again. The only entry that can go live while a victim is
+  // queued is the one allocated by the head in front of it, whose address
+  // is still in the slot just left, so it is compared on its own in the
+  // next cycle and then added to the list.
+  logic [ENTRIES-1:0] capture_match;
+  logic [ENTRIES-1:0] slot_match [2];
   logic [ENTRIES-1:0] head_match;
+  logic               recent_valid;
+  logic [ENTRY_W-1:0] recent_entry;
+  logic               recent_same;
+  logic [ENTRIES-1:0] recent_row;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      head_match[e] = live[e] && tag[e] == head_addr;
+      capture_match[e] = live[e] && !entry_freeing[e] && tag[e] == vic_addr;
+      recent_row[e]    = recent_entry == ENTRY_W'(e);
     end
   end
 
-  assign head_conflict = head_valid && |head_match;
+  assign recent_same = recent_valid && queue_addr[0 +: ADDR_W] == queue_addr[ADDR_W +: ADDR_W];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot_match
+    always_ff @(posedge clk) begin
+      if (!queue_valid[s]) begin
+        slot_match[s] <= capture_match;
+      end else begin
+        slot_match[s] <= (slot_match[s] & ~entry_freeing) | (recent_row & {ENTRIES{recent_same}});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= 1'b0;
+    end else begin
+      recent_valid <= alloc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_entry <= alloc_entry;
+  end
+
+  assign head_match    = head_slot ? slot_match[1] : slot_match[0];
+  assign head_conflict = head_valid && (|head_match || recent_same);
 
   // ==========================================================================
   // Cycle 0: capture
@@ -272,6 +310,20 @@ module bie_match
     if (rst_n) begin
       assert (!(valid_2 && (match_2 & (match_2 - 1'b1)) != '0));
       assert (!(alloc_valid && head_conflict));
+    end
+  end
+
+  // The kept lists answer as a compare of the head with every live tag would.
+  always @(posedge clk) begin : head_check
+    logic [ADDR_W-1:0] address;
+    logic              direct;
+    address = head_slot ? queue_addr[ADDR_W +: ADDR_W] : queue_addr[0 +: ADDR_W];
+    direct  = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      direct = direct || (live[e] && tag[e] == address);
+    end
+    if (rst_n) begin
+      assert (head_conflict == (head_valid && direct));
     end
   end
 

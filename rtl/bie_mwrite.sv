@@ -40,7 +40,6 @@ module bie_mwrite
   // ==========================================================================
 
   logic [POINTER_W-1:0] write_pointer;
-  logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   queue_count;
   logic [COUNT_W-1:0]   occupancy;
   logic                 push;
@@ -48,8 +47,8 @@ module bie_mwrite
   logic                 load;
 
   // mw_ready enters here without a capture flop, so it reaches only the
-  // load term, the clock-gate enables of the output stage and the
-  // acceptance flop.
+  // load term, the queue counts, the clock-gate enables of the output stage
+  // and the acceptance and pop flops.
   assign push = mr_data_valid;
   assign load = !mw_valid || mw_ready;
   assign pop  = load && queue_count != '0;
@@ -60,16 +59,12 @@ module bie_mwrite
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
       queue_count   <= '0;
       occupancy     <= '0;
       mw_valid      <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 1'b1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
       end
       queue_count <= queue_count + COUNT_W'(push) - COUNT_W'(pop);
       occupancy   <= occupancy + COUNT_W'(mr_grant) - COUNT_W'(pop);
@@ -120,12 +115,56 @@ module bie_mwrite
   // Queue head
   // ==========================================================================
 
-  logic [DATA_W-1:0]  head_data;
-  logic [ENTRY_W-1:0] head_entry;
-  logic [ADDR_W-1:0]  head_addr;
+  // The head slot is held one-hot, once for each output word and once for
+  // the entry, so that each copy can sit beside the bits it selects. Each
+  // copy holds the head of the last cycle, and a registered pop moves it on,
+  // so that mw_ready loads one flop here instead of every copy.
+  logic                popped;
+  logic [MW_DEPTH-1:0] last_word [WORDS];
+  logic [MW_DEPTH-1:0] last_slot;
+  logic [MW_DEPTH-1:0] head_word [WORDS];
+  logic [MW_DEPTH-1:0] head_slot;
+  logic [DATA_W-1:0]   head_data;
+  logic [ENTRY_W-1:0]  head_entry;
+  logic [ADDR_W-1:0]   head_addr;
 
-  assign head_data  = queue_data[read_pointer];
-  assign head_entry = queue_entry[read_pointer];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped    <= 1'b0;
+      last_slot <= MW_DEPTH'(1);
+    end else begin
+      popped    <= pop;
+      last_slot <= head_slot;
+    end
+  end
+
+  assign head_slot = popped ? {last_slot[MW_DEPTH-2:0], last_slot[MW_DEPTH-1]} : last_slot;
+
+  for (genvar w = 0; w < WORDS; w++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_word[w] <= MW_DEPTH'(1);
+      end else begin
+        last_word[w] <= head_word[w];
+      end
+    end
+
+    assign head_word[w] = popped ? {last_word[w][MW_DEPTH-2:0], last_word[w][MW_DEPTH-1]} : last_word[w];
+
+    always_comb begin
+      head_data[64*w +: 64] = '0;
+      for (int s = 0; s < MW_DEPTH; s++) begin
+        head_data[64*w +: 64] = head_data[64*w +: 64] | (queue_data[s][64*w +: 64] & {64{head_word[w][s]}});
+      end
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int s = 0; s < MW_DEPTH; s++) begin
+      head_entry = head_entry | (queue_entry[s] & {ENTRY_W{head_slot[s]}});
+    end
+  end
 
   // The entry cannot free before its write is accepted, so its tag holds.
   always_comb begin
@@ -214,6 +253,10 @@ module bie_mwrite
       assert (!(push && queue_count == COUNT_W'(MW_DEPTH)));
       assert (!(mr_grant && occupancy == COUNT_W'(MW_DEPTH)));
       assert (queue_count <= occupancy);
+      for (int w = 0; w < WORDS; w++) begin
+        assert (head_word[w] == head_slot);
+      end
+      assert (head_slot != '0 && (head_slot & (head_slot - 1'b1)) == '0);
     end
   end
 

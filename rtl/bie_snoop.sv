@@ -108,7 +108,6 @@ module bie_snoop
   logic [ENTRIES-1:0] arm_row     [3];
   logic [CORES-1:0]   arm_column  [3];
   logic [2:0]         arm_new;
-  logic [2:0]         arm_set;
 
   assign arm_valid     = {fill_arm_valid, hit_arm_valid};
   assign arm_entry[0]  = hit_arm_entry;
@@ -132,19 +131,40 @@ module bie_snoop
   // entry always leaves an empty row, because its count reached zero. The
   // entry stage moves a half row out of P into its channel, so a pending
   // pair is in P, in a channel's next or current row, or nowhere. An arm
-  // sets a clear bit of P unless its pair waits in a channel. A bit already
-  // set is left to the move, so the set needs no lookup of P.
+  // sets a clear bit of P unless its pair is held in a channel, which is
+  // read from the stage registers alone. A held pair that leaves in the
+  // cycle of its arm stays in its stage instead. A bit already set is left
+  // to the move, so the set needs no lookup of P.
   logic [CORES-1:0]   pending [ENTRIES];
   logic [ENTRIES-1:0] allocated;
   logic [ENTRIES-1:0] alloc_select;
   logic [ENTRIES-1:0] alloc_row;
   logic [ENTRIES-1:0] take [2];
   logic [ENTRIES-1:0] may_take [2];
+  logic [1:0]         next_valid;
+  logic [ENTRIES-1:0] next_select [2];
+  logic [HALF-1:0]    next_bits   [2];
+  logic [1:0]         row_busy;
+  logic [ENTRIES-1:0] row_select  [2];
+  logic [HALF-1:0]    row_bits    [2];
 
   assign alloc_row    = decode_entry(alloc_entry);
   assign alloc_select = alloc_row & {ENTRIES{alloc_valid}};
 
+  // The bit of each arm's core in the next and current row of each channel
+  logic [1:0] next_has [3];
+  logic [1:0] row_has  [3];
+
+  for (genvar a = 0; a < 3; a++) begin : g_has
+    for (genvar k = 0; k < 2; k++) begin : g_channel
+      assign next_has[a][k] = next_bits[k][arm_core[a][CORE_W-1:1]];
+      assign row_has[a][k]  = row_bits[k][arm_core[a][CORE_W-1:1]];
+    end
+  end
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_row
+    logic [1:0]       in_next;
+    logic [1:0]       in_row;
     logic [2:0]       setting;
     logic [CORES-1:0] set;
     logic [CORES-1:0] keep;
@@ -152,8 +172,22 @@ module bie_snoop
     logic             row_clk;
     logic [CORES-1:0] row;
 
+    for (genvar k = 0; k < 2; k++) begin : g_stage
+      assign in_next[k] = next_valid[k] && next_select[k][e];
+      assign in_row[k]  = row_busy[k] && row_select[k][e];
+    end
+
+    // Held test of each arm, from registers only
     for (genvar a = 0; a < 3; a++) begin : g_setting
-      assign setting[a] = arm_set[a] && arm_row[a][e];
+      logic [1:0] holds;
+      logic       held;
+
+      for (genvar k = 0; k < 2; k++) begin : g_channel
+        assign holds[k] = (in_next[k] && next_has[a][k]) || (in_row[k] && row_has[a][k]);
+      end
+
+      assign held       = holds[1'(e % 2) ^ arm_core[a][0]];
+      assign setting[a] = arm_valid[a] && arm_row[a][e] && !held;
     end
 
     for (genvar c = 0; c < CORES; c++) begin : g_bit
@@ -207,12 +241,9 @@ module bie_snoop
   logic [1:0]         issue;
   logic [ENTRY_W-1:0] work_entry  [2];
   logic [HALF-1:0]    work_low    [2];
-  logic [1:0]         next_valid;
+  logic [HALF-1:0]    work_armed  [2];
   logic [ENTRY_W-1:0] next_entry  [2];
-  logic [HALF-1:0]    next_bits   [2];
-  logic [1:0]         row_busy;
   logic [ENTRY_W-1:0] row_entry   [2];
-  logic [HALF-1:0]    row_bits    [2];
   logic [ADDR_W-1:0]  snoop_addr  [2];
   logic [CORE_W-1:0]  snoop_core  [2];
   logic [ENTRY_W-1:0] snoop_entry [2];
@@ -265,8 +296,6 @@ module bie_snoop
     // Issue stage: one pair from the current row, else from the next row
     // ------------------------------------------------------------------------
 
-    logic [ENTRIES-1:0] row_select;
-    logic [ENTRIES-1:0] next_select;
     logic               from_next;
     logic               work_valid;
     logic [ENTRIES-1:0] work_select;
@@ -277,10 +306,10 @@ module bie_snoop
     assign from_next     = !row_busy[k];
     assign work_valid    = from_next ? next_valid[k] : 1'b1;
     assign work_entry[k] = from_next ? next_entry[k] : row_entry[k];
-    assign work_select   = from_next ? next_select : row_select;
+    assign work_select   = from_next ? next_select[k] : row_select[k];
     assign work_bits     = from_next ? next_bits[k] : row_bits[k];
     assign work_low[k]   = lowest_core(work_bits);
-    assign rest_bits     = work_bits & ~work_low[k];
+    assign rest_bits     = (work_bits & ~work_low[k]) | work_armed[k];
     assign has_credit    = credits != '0 || credit_seen;
     assign issue[k]      = has_credit && work_valid && |work_bits;
 
@@ -301,9 +330,9 @@ module bie_snoop
 
     always_ff @(posedge clk) begin
       if (issue[k]) begin
-        row_entry[k] <= work_entry[k];
-        row_select   <= work_select;
-        row_bits[k]  <= rest_bits;
+        row_entry[k]  <= work_entry[k];
+        row_select[k] <= work_select;
+        row_bits[k]   <= rest_bits;
       end
     end
 
@@ -319,7 +348,7 @@ module bie_snoop
     logic [ENTRY_W-1:0] pointer;
 
     assign load     = !next_valid[k] || (issue[k] && from_next);
-    assign eligible = nonempty & ~(next_select & {ENTRIES{next_valid[k]}});
+    assign eligible = nonempty & ~(next_select[k] & {ENTRIES{next_valid[k]}});
     assign take[k]  = choice & {ENTRIES{load}};
 
     // choice is one bit of eligible, so take is a subset of eligible.
@@ -350,9 +379,9 @@ module bie_snoop
 
     always_ff @(posedge clk) begin
       if (load) begin
-        next_entry[k] <= encode_entry(choice);
-        next_select   <= choice;
-        next_bits[k]  <= choice_bits;
+        next_entry[k]  <= encode_entry(choice);
+        next_select[k] <= choice;
+        next_bits[k]   <= choice_bits;
       end
     end
 
@@ -385,8 +414,8 @@ module bie_snoop
         assert (!(credit_seen && credits == CREDIT_W'(SNP_CREDITS)));
         assert (!(issue[k] && !(|(work_select & allocated))));
         for (int e = 0; e < ENTRIES; e++) begin
-          assert (!(next_valid[k] && next_select[e] && (next_bits[k] & half[e]) != '0));
-          assert (!(row_busy[k] && row_select[e] && (row_bits[k] & half[e]) != '0));
+          assert (!(next_valid[k] && next_select[k][e] && (next_bits[k] & half[e]) != '0));
+          assert (!(row_busy[k] && row_select[k][e] && (row_bits[k] & half[e]) != '0));
         end
       end
     end
@@ -409,8 +438,11 @@ module bie_snoop
   // does not issue it in this cycle. The row of P is selected by the one-hot
   // entry before the core bit, so no single mux spans all of P. An arm of a
   // pair that is not pending adds one to N.
-  logic [2:0] arm_pending;
-  logic [2:0] arm_waiting;
+  logic [2:0]        arm_pending;
+  logic [2:0]        arm_waiting;
+  logic [2:0]        arm_issuing;
+  logic [2:0]        arm_channel;
+  logic [HALF_W-1:0] arm_index [3];
 
   for (genvar a = 0; a < 3; a++) begin : g_lookup
     logic [CORES-1:0]  row;
@@ -436,10 +468,26 @@ module bie_snoop
     assign issuing        = issue[channel] && work_entry[channel] == arm_entry[a] && work_low[channel][index];
     assign arm_waiting[a] = (in_next || in_row) && !issuing;
     assign arm_pending[a] = |(row & arm_column[a]) || arm_waiting[a];
+    assign arm_issuing[a] = arm_valid[a] && issuing;
+    assign arm_channel[a] = channel;
+    assign arm_index[a]   = index;
   end
 
   assign arm_new = arm_valid & ~arm_pending;
-  assign arm_set = arm_valid & ~arm_waiting;
+
+  // An armed pair that leaves in this cycle stays in its stage, where it
+  // counts as set in P, so its bit of P is never set from the late issue.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      work_armed[k] = '0;
+      for (int a = 0; a < 3; a++) begin
+        for (int i = 0; i < HALF; i++) begin
+          work_armed[k][i] = work_armed[k][i]
+                          || (arm_issuing[a] && arm_channel[a] == 1'(k) && arm_index[a] == HALF_W'(i));
+        end
+      end
+    end
+  end
 
   // Several arms of one pair count once, the FILLPEND arms first
   logic same_fill;

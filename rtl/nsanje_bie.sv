@@ -101,7 +101,7 @@ module nsanje_bie
   logic [1:0]                 queue_valid;
   logic [2*ADDR_W-1:0]        queue_addr;
   logic                       head_valid;
-  logic [ADDR_W-1:0]          head_addr;
+  logic                       head_slot;
   logic                       head_conflict;
   logic                       alloc_valid;
   logic [ENTRY_W-1:0]         alloc_entry;
@@ -198,7 +198,7 @@ module nsanje_bie
     .queue_valid       (queue_valid),
     .queue_addr        (queue_addr),
     .head_valid        (head_valid),
-    .head_addr         (head_addr),
+    .head_slot         (head_slot),
     .head_conflict     (head_conflict),
     .iw_request        (iw_request),
     .iw_entry          (iw_entry),
@@ -226,10 +226,11 @@ module nsanje_bie
     .lkp_ready      (lkp_ready),
     .lkp_ans_valid  (lkp_ans_valid),
     .lkp_ans        (lkp_ans),
+    .vic_addr       (vic_addr),
     .queue_valid    (queue_valid),
     .queue_addr     (queue_addr),
     .head_valid     (head_valid),
-    .head_addr      (head_addr),
+    .head_slot      (head_slot),
     .head_conflict  (head_conflict),
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
