@@ -697,7 +697,13 @@ Signals route on M1 to M7, and M8 and M9 carry power alone. Pins sit on M4 and M
 east edges and on M5 and M7 on the south edge. The pins of the 576-bit and 512-bit buses are ordered
 by word along their edge, level with the macro of that word, so each word runs straight to its
 macro, and the check-bit pins are level with macro 8. The word bands therefore follow the order of
-the macro centres (section 8.1). The other pins of each edge fill the space beside the word bands.
+the macro centres (section 8.1). The control pins sit in the band of macro 8, at the middle of each
+edge: intake and lookup control on the west edge, and both snoop and response channels with the
+memory-write control on the east edge. The snoop issuer and the collector serve both channels, so
+control pins at the ends of the edge stretched them over the full core height, and their vertical
+wiring filled M3 and M5 over a third of the core (run ``gds1``). With the control pins at the middle,
+the placement's vertical wire fell by 18% and its setup slack rose from -76.0 ps to -31.8 ps
+(run ``rty_pins``).
 ``clk`` enters at the middle of the south edge.
 
 Only M5 to M7 cross a macro, and M6 is the only horizontal layer among them, so M6 over the macros

@@ -86,6 +86,9 @@ export MACRO_ROWS_HALO_Y   = 2
 
 export PLACE_DENSITY       = 0.60
 
+# One free site each side of a cell eases pin access on M2 and M3
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
 export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_gp.tcl
 export POST_RESIZE_TCL       = $(BIE_ROOT)/flow/scripts/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl

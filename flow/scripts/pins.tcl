@@ -110,8 +110,7 @@ dict for {index inst} $macros {
 }
 set centres [lsort -real -index 1 $centres]
 
-# Each macro owns the band between the midpoints to its neighbours; the ends
-# of the edge, beyond the columns, take the control signals.
+# Each macro owns the band between the midpoints to its neighbours.
 set stack_low  [lindex $centres 0 2]
 set stack_high [lindex $centres end 3]
 set band {}
@@ -125,8 +124,6 @@ for {set level 0} {$level < $count} {incr level} {
                   : ($centre + [lindex $centres [expr {$level + 1}] 1]) / 2.0}]
   dict set band $index [list $low $high]
 }
-set below [list $core_y0 $stack_low]
-set above [list $stack_high $core_y1]
 
 proc bie::word_groups {centres buses check_buses} {
   set groups {}
@@ -153,12 +150,16 @@ set intake_control [concat vic_valid vic_ready [bie::bits vic_addr 0 39] [bie::b
 set lookup_control [concat lkp_valid [bie::bits lkp_addr 0 39] [bie::bits lkp_core 0 5] \
                       lkp_ready lkp_ans_valid [bie::bits lkp_ans 0 1] hit_valid]
 
-set groups [list $below $intake_control]
+# Intake and lookup control share the band of macro 8, the middle level.
+set groups {}
 foreach {index names} [bie::word_groups $centres {vic_line hit_data} {vic_line}] {
   if {$index == 8} {
-    set names [concat $names $lookup_control]
+    lassign [dict get $band $index] low high
+    lappend groups [list $low [expr {$low + 10.0}]] $intake_control
+    lappend groups [list [expr {$low + 10.0}] $high] [concat $names $lookup_control]
+  } else {
+    lappend groups [dict get $band $index] $names
   }
-  lappend groups [dict get $band $index] $names
 }
 bie::place_edge west $west_layers $core_y0 $core_y1 $groups
 
@@ -175,15 +176,20 @@ proc bie::channel_control {number} {
 }
 set write_control [concat mw_valid mw_ready [bie::bits mw_addr 0 39]]
 
-set groups [list $below [bie::channel_control 0]]
+# Both channels' control pins flank the check bits at the middle level, so
+# that the snoop issuer and collector, which serve both, need not span the edge.
+set groups {}
 foreach {index names} [bie::word_groups $centres {rsp0_data rsp1_data mw_data} \
                          {rsp0_data rsp1_data}] {
   if {$index == 8} {
-    set names [concat $names $write_control]
+    lassign [dict get $band $index] low high
+    lappend groups [list $low [expr {$low + 8.0}]] [bie::channel_control 0]
+    lappend groups [list [expr {$low + 8.0}] [expr {$high - 8.0}]] [concat $names $write_control]
+    lappend groups [list [expr {$high - 8.0}] $high] [bie::channel_control 1]
+  } else {
+    lappend groups [dict get $band $index] $names
   }
-  lappend groups [dict get $band $index] $names
 }
-lappend groups $above [bie::channel_control 1]
 bie::place_edge east $east_layers $core_y0 $core_y1 $groups
 
 # ----------------------------------------------------------------------------

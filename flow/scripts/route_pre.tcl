@@ -10,8 +10,12 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 # The platform holds back a quarter of every layer. With that, M6 over the
 # east column overflowed at the first global route (384 of 555 overflows,
 # run congestion_grt1), so the upper layers, which cross the macros and
-# carry no cell pins, keep a tenth only.
-set_global_routing_layer_adjustment M2-M4 0.25
+# carry no cell pins, keep a tenth only. M2 and M3 keep more for pin access:
+# with a quarter, M3 was full in a third of the core and the detailed route
+# left 16,132 violations after two passes, most of them on M2 and M3 (gds1).
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # The router disables a clock net's double-spacing rule one net at a time when
