@@ -97,16 +97,43 @@ export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# LVT buffers only, balanced across the clock gates, with leaf clusters of
-# about one row band of flops. The macro clock pins sit out the build.
+# LVT buffers only. The stock tree is the builder's own below the root, with
+# leaf clusters of about one row band of flops. The designed tree
+# (clock_trunk.tcl, clock_balance.tcl) puts an input buffer at the clk pin
+# and a trunk to three roots, for the widely spread gates, the other gates
+# and the ungated registers, grows leaf clusters of 16 registers within
+# 20 um below them and balances the gated branches with delay buffers. It
+# met the caps with placement wires and missed them at global route (run
+# clocktree_d), so it is not the default yet. The macro clock pins sit out
+# the build in both.
+export BIE_CLOCK_TREE ?= stock
 export PRE_CTS_TCL  = $(BIE_ROOT)/flow/scripts/clock_pre.tcl
 # Only the root nets take the double-spacing rule: with it on every one of
 # the 2,355 clock nets, the global route after the tree did not clear its
 # overflow (run grt_tree).
+ifeq ($(BIE_CLOCK_TREE),designed)
+export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
+                      -root_buf BUFx16f_ASAP7_75t_L \
+                      -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                      -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+                      -macro_clustering_size 4 -macro_clustering_max_diameter 30
+else
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr root_only \
                       -root_buf BUFx16f_ASAP7_75t_L \
                       -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                       -sink_clustering_size 24 -sink_clustering_max_diameter 40
+endif
+
+# Designed tree: gates whose registers spread wider than the global span (um)
+# take their own root, and gates with at most the direct count of registers
+# within the direct span drive them without a tree. Delay buffers balance
+# the branches, given with their delay at SS in ps, to within the tolerance.
+export BIE_GLOBAL_SPAN       = 80
+export BIE_DIRECT_SPAN       = 25
+export BIE_DIRECT_SINKS      = 80
+export BIE_PAD               = BUFx4_ASAP7_75t_L 32
+export BIE_FINE_PAD          = BUFx12f_ASAP7_75t_L 19
+export BIE_BALANCE_TOLERANCE = 10
 
 # Port budgets follow the built tree, so timing repair after the tree waits
 # for clock.tcl, which reads the constraints again. SDC_FILE is gone by then.

@@ -1,8 +1,60 @@
 # ============================================================================
-# clock.tcl    Macro clock pins, constraints and repair on the tree
+# clock.tcl    Root buffers, macro pins, balance and repair on the tree
 # ============================================================================
 
 source $::env(BIE_ROOT)/flow/scripts/setup.tcl
+
+# ----------------------------------------------------------------------------
+# Builder root buffers
+# ----------------------------------------------------------------------------
+
+# The builder puts a root buffer of its own behind each net that it is
+# given. Behind a trunk root or a clock gate that is a second driver in
+# series, so its loads go back to the net ahead of it and it is removed.
+# The stock tree has no trunk and keeps them.
+set block    [ord::get_db_block]
+set designed [expr {$::env(BIE_CLOCK_TREE) eq "designed"}]
+set merged   0
+if {$designed} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm GCLK]
+    } elseif {$name in {clkbuf_spread_gates clkbuf_gates clkbuf_registers}} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set second [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$second getName]]} {
+      continue
+    }
+    set second_net [[$second findITerm Y] getNet]
+    foreach iterm [$second_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    odb::dbInst_destroy $second
+    odb::dbNet_destroy $second_net
+    incr merged
+  }
+}
+utl::info FLW 938 "Builder root buffers merged into their drivers: $merged"
 
 # ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -107,25 +159,50 @@ dict for {inst_name pins} $pins_by_macro {
     utl::error FLW 944 "Leaf buffer [$leaf_buffer getName] has no input net."
   }
 
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
-  set net    [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach p $pins {
-    [$inst findITerm [lindex $p 0]] connect $net
-    incr hung
+  # The designed tree gives each clock pin a buffer of its own: one buffer
+  # for both pins drove about 50 fF, and the macros were then its latest sinks.
+  if {$designed} {
+    set groups [lmap p $pins {list $p}]
+  } else {
+    set groups [list $pins]
   }
-  # West of the macro's pin edge; detailed placement legalises it.
-  set width [[$leaf_buffer getMaster] getWidth]
-  $buffer setLocation [expr {round($x) - $width - [bie::dbu 1.0]}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 942 [format "%s: buffer %s (%s) on %s, the input of leaf buffer %s %.1f um away" \
-    $inst_name [$buffer getName] [[$leaf_buffer getMaster] getName] [$parent getName] \
+  foreach group $groups {
+    set suffix [expr {$designed ? "_[lindex $group 0 0]" : ""}]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index$suffix"]
+    set net    [odb::dbNet_create $block "clknet_macro_$index$suffix"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set sx 0
+    set sy 0
+    foreach p $group {
+      set iterm [$inst findITerm [lindex $p 0]]
+      $iterm connect $net
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set sx [expr {$sx + $pin_x}]
+      set sy [expr {$sy + $pin_y}]
+      incr hung
+    }
+    # West of the macro's pin edge; detailed placement legalises it.
+    set width [[$leaf_buffer getMaster] getWidth]
+    $buffer setLocation [expr {round($sx / [llength $group]) - $width - [bie::dbu 1.0]}] \
+      [expr {round($sy / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 942 [format "%s: %d buffers of %s on %s, the input of leaf buffer %s %.1f um away" \
+    $inst_name [llength $groups] [[$leaf_buffer getMaster] getName] [$parent getName] \
     [$leaf_buffer getName] [bie::um $best_distance]]
   incr index
 }
 utl::info FLW 943 "Macro clock pins on leaf-level buffers of their own: $hung"
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+if {$designed} {
+  source $::env(BIE_ROOT)/flow/scripts/clock_balance.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Clock cells in LVT

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_pre.tcl    Clock wire model and macro pins before the tree
+# clock_pre.tcl    Clock wire model, macro pins and trunk before the tree
 # ============================================================================
 
 source $::env(BIE_ROOT)/flow/scripts/setup.tcl
@@ -24,3 +24,11 @@ dict for {index inst} [bie::macros] {
   }
 }
 utl::info FLW 940 "Macro clock pins held out of the tree: [llength $::bie_macro_clock_pins]"
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+if {$::env(BIE_CLOCK_TREE) eq "designed"} {
+  source $::env(BIE_ROOT)/flow/scripts/clock_trunk.tcl
+}

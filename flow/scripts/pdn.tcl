@@ -57,7 +57,9 @@ add_pdn_ring   -grid macro -layers {M5 M6} -widths {0.6 0.6} -spacings {0.2 0.2}
 add_pdn_stripe -grid macro -layer M5 -width 1.500 -spacing 0.500 -pitch 4.000 -offset 1.180 \
   -starts_with POWER -extend_to_core_ring
 
-add_pdn_stripe -grid macro -layer M7 -width 1.000 -spacing 1.000 -pitch 4.000 -offset 1.430 \
+# M7 is at most 0.64 um wide (M7.W.2, three misses at 1.0 um in run gds1),
+# so the straps keep their centres at the widest width the core grid uses.
+add_pdn_stripe -grid macro -layer M7 -width 0.544 -spacing 1.456 -pitch 4.000 -offset 1.658 \
   -starts_with POWER -extend_to_core_ring
 
 add_pdn_connect -grid macro -layers {M4 M5}

@@ -235,3 +235,39 @@ proc bie_stitch_chains {count} {
   utl::info FLW 907 "Scan chains: $count stitched, lengths [lsort -integer -unique $chain_lengths],\
     $latches lock-up latch in chain $mixed, [llength $register_flops] reg_clk flops."
 }
+
+# Port buffers run before the chains exist, so each scan port gets its own
+# buffer here, placed at its pin for legalization to move.
+proc bie_buffer_scan_ports {count} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    foreach {port direction} [list "scan_in\[$chain\]" input "scan_out\[$chain\]" output] {
+      set bterm [$block findBTerm $port]
+      set net   [$bterm getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 924 "Scan port $port is on no net."
+      }
+      set name   [string map {[ _ ] ""} $port]
+      set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+      set inner  [odb::dbNet_create $block "${name}_buffered"]
+      if {$direction eq "input"} {
+        foreach iterm [$net getITerms] {
+          $iterm disconnect
+          $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+      } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+      }
+      set box [$bterm getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  utl::info FLW 925 "Scan ports buffered: [expr {2 * $count}]"
+}
