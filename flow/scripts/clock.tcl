@@ -159,15 +159,12 @@ dict for {inst_name pins} $pins_by_macro {
     utl::error FLW 944 "Leaf buffer [$leaf_buffer getName] has no input net."
   }
 
-  # The designed tree gives each clock pin a buffer of its own: one buffer
-  # for both pins drove about 50 fF, and the macros were then its latest sinks.
-  if {$designed} {
-    set groups [lmap p $pins {list $p}]
-  } else {
-    set groups [list $pins]
-  }
+  # Each clock pin gets a buffer of its own. One buffer for both pins drove
+  # 50.4 fF through 112 ps, so the macros were the latest sinks and their
+  # write-data inputs missed hold by 110 ps at FF (run gds1).
+  set groups [lmap p $pins {list $p}]
   foreach group $groups {
-    set suffix [expr {$designed ? "_[lindex $group 0 0]" : ""}]
+    set suffix "_[lindex $group 0 0]"
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index$suffix"]
     set net    [odb::dbNet_create $block "clknet_macro_$index$suffix"]
     $net setSigType CLOCK
