@@ -331,6 +331,9 @@ module nsanje_bie_tb;
   int          l_hit_last  [MAXL];
   int          l_last_write[MAXL];
   logic [63:0] l_cores     [MAXL];
+  int          l_prev      [MAXL];     // older open victim of the same address, or -1
+  int          l_next      [MAXL];
+  int          l_first_snoop [MAXL];
   int          n_life = 0;
 
   int           v_source    [MAXV];     // ECC case, or -1 for a data pattern
@@ -623,8 +626,37 @@ module nsanje_bie_tb;
   endfunction
 
   int open_lives = 0;
+  bit guard_handover = 0;     // the LLC hands over a victim whose address is held
 
-  function automatic void close_life(input int life, input int t, input string how);
+  function automatic int oldest_life(input int life);
+    while (life >= 0 && l_prev[life] >= 0) life = l_prev[life];
+    return life;
+  endfunction
+
+  function automatic bit later_holder(input int life, input int core);
+    for (int later = l_next[life]; later >= 0; later = l_next[later]) begin
+      if (l_status[later] == L_OPEN && l_cores[later][core]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit owes_snoop(input int life, input int core);
+    holder_t h;
+    h = get_holder(life, core);
+    return h.arms > h.snoops;
+  endfunction
+
+  function automatic bit holds_data(input int life, input logic [511:0] data);
+    int v;
+    v = l_newest[life];
+    while (v >= 0) begin
+      if (expected_data(v) == data) return 1'b1;
+      v = v_prev[v];
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void close_one(input int life, input int t, input string how);
     int      aidx;
     holder_t h;
     aidx = l_addr[life];
@@ -641,6 +673,8 @@ module nsanje_bie_tb;
           if (int'(h.snoops - h.hit_snoops) > 1) r13_extra += int'(h.snoops - h.hit_snoops) - 1;
         end
       end
+      // a copy of a later victim of the address belongs to that victim
+      if (later_holder(life, c)) continue;
       if (c_state[aidx * CORES + c] != CORE_INV && c_state[aidx * CORES + c] != CORE_REQUEST)
         fail($sformatf("line %0h freed while core %0d still holds it (state %0d)", a_addr[aidx], c, c_state[aidx * CORES + c]));
     end
@@ -653,13 +687,27 @@ module nsanje_bie_tb;
     l_status[life]    = L_CLOSED;
     open_lives--;
     if (l_entry[life] >= 0 && entry_owner[l_entry[life]] == life) entry_owner[l_entry[life]] = -1;
-    if (a_life[aidx] == life) a_life[aidx] = -1;
-    a_state[aidx] = A_FREE;
+    if (l_next[life] >= 0) l_prev[l_next[life]] = -1;
+    if (a_life[aidx] == life) begin
+      a_life[aidx]  = -1;
+      a_state[aidx] = A_FREE;
+    end
     if (l_last_write[life] != NONE) begin
       stay_total += longint'(l_last_write[life] - l_handover[life]);
       stay_count++;
       if (l_last_write[life] - l_handover[life] > longest_stay) longest_stay = l_last_write[life] - l_handover[life];
     end
+  endfunction
+
+  // An older victim of the address frees before a later one
+  function automatic void close_life(input int life, input int t, input string how);
+    int older;
+    older = oldest_life(life);
+    while (older >= 0 && older != life) begin
+      if (l_status[older] == L_OPEN) close_one(older, t, {how, ", before a later victim of its address"});
+      older = l_next[older];
+    end
+    close_one(life, t, how);
   endfunction
 
   function automatic int open_life(input victim_t v, input int h);
@@ -672,7 +720,14 @@ module nsanje_bie_tb;
       $finish;
     end
     aidx = v.aidx;
-    if (a_life[aidx] >= 0) fail($sformatf("bench: victim %0h handed over while live", a_addr[aidx]));
+    l_prev[life]        = -1;
+    l_next[life]        = -1;
+    l_first_snoop[life] = NONE;
+    if (a_life[aidx] >= 0) begin
+      if (!guard_handover) fail($sformatf("bench: victim %0h handed over while live", a_addr[aidx]));
+      l_prev[life]         = a_life[aidx];
+      l_next[a_life[aidx]] = life;
+    end
     l_addr[life]       = aidx;
     l_handover[life]   = h;
     l_entry[life]      = -1;
@@ -872,7 +927,7 @@ module nsanje_bie_tb;
     aidx = int'(l.aidx);
     slot = aidx * CORES + int'(l.core);
     life = a_life[aidx];
-    if (life >= 0 && l_handover[life] > int'(l.q)) life = -1;
+    while (life >= 0 && l_handover[life] > int'(l.q)) life = l_prev[life];
 
     if (life < 0) begin
       stall_ok = 1'b0;
@@ -884,6 +939,17 @@ module nsanje_bie_tb;
       stall_ok  = 1'b1;
       hit_ok    = int'(l.q) != l_handover[life] && (unit < 0 || dirty_possible(life, t));
       miss_ok   = int'(l.q) != l_handover[life] && unit < 0 && v_accept[v] != NONE && int'(v_accept[v]) <= t;
+
+      // Still queued behind a live entry of its address: the head writes two
+      // cycles after the older entry's last accepted write at the earliest.
+      if (l_prev[life] >= 0) begin
+        int older_write;
+        older_write = l_last_write[l_prev[life]];
+        if (older_write == NONE || older_write >= int'(l.q) - 1 || certain_unit(l_prev[life], t) >= 0) begin
+          hit_ok  = 1'b0;
+          miss_ok = 1'b0;
+        end
+      end
     end
 
     if (answer == ANY || (answer == MISS && !miss_ok) || (answer == STALL && !stall_ok) || (answer == HIT && !hit_ok)) begin
@@ -950,7 +1016,20 @@ module nsanje_bie_tb;
       return;
     end
     aidx = addr_index[mw_addr];
-    life = a_life[aidx];
+    life = oldest_life(a_life[aidx]);
+
+    // A later victim's write leaves only after the older entry has freed:
+    // written at a+2, read at a+4 and on the port at a+9 at the earliest.
+    while (life >= 0 && l_next[life] >= 0 && !holds_data(life, mw_data)) begin
+      int newer;
+      if (l_last_write[life] == NONE || x < l_last_write[life] + 9) begin
+        fail($sformatf("memory write of %0h in cycle %0d for the victim handed over in cycle %0d while the entry of the one before it was live (last memory write accepted in cycle %0d)",
+                       mw_addr, x, l_handover[l_next[life]], l_last_write[life] == NONE ? -1 : l_last_write[life]));
+      end
+      newer = l_next[life];
+      close_life(life, x - 8, "next victim of its address written to memory");
+      life = newer;
+    end
     if (life < 0 || l_handover[life] >= x) begin
       fail($sformatf("memory write to %0h with no live victim of that address (state %0d)", mw_addr, a_state[aidx]));
       return;
@@ -1018,11 +1097,26 @@ module nsanje_bie_tb;
       return;
     end
     aidx = addr_index[snp_addr[k]];
-    life = a_life[aidx];
+    life = oldest_life(a_life[aidx]);
+
+    // A later victim of the address is written, and snooped, only after the
+    // older entry has freed, at E(a+1) at the earliest after its last write
+    // was accepted in cycle a, so its first snoop comes in a+5 or later.
+    while (life >= 0 && l_next[life] >= 0
+           && !(owes_snoop(life, snp_core[k]) && (l_entry[life] < 0 || l_entry[life] == snp_entry[k]))) begin
+      if (l_last_write[life] == NONE || x < l_last_write[life] + 5) begin
+        fail($sformatf("snoop of %0h core %0d entry %0d for the victim handed over in cycle %0d while the entry of the one before it was live (last memory write accepted in cycle %0d)",
+                       snp_addr[k], snp_core[k], snp_entry[k], l_handover[l_next[life]], l_last_write[life] == NONE ? -1 : l_last_write[life]));
+      end
+      other = l_next[life];
+      close_life(life, x - 4, "next victim of its address written");
+      life = other;
+    end
     if (life < 0 || l_handover[life] + 3 > x) begin
       fail($sformatf("snoop of %0h core %0d entry %0d with no live victim of that address", snp_addr[k], snp_core[k], snp_entry[k]));
       return;
     end
+    if (l_first_snoop[life] == NONE) l_first_snoop[life] = x;
     e = snp_entry[k];
     if (e >= ENTRIES) fail($sformatf("snoop names entry %0d, beyond the %0d entries", e, ENTRIES));
     if (l_entry[life] < 0) begin
@@ -2345,13 +2439,224 @@ module nsanje_bie_tb;
     if (twin_fillpend == seen) fail("fill_race: no cycle with FILLPEND answers of one pair on both response channels");
   endtask
 
+  // Arms on pairs that the snoop issuer holds in its stages. Each round hands
+  // over two victims, of entries e and e + 1, while channel k gets no
+  // credits. The eight lowest pairs of entry e on channel k (the burners)
+  // spend the block's credits, so the rest of that row waits in the issue
+  // stage and the pairs of entry e + 1 wait in the entry stage. A modified
+  // core on the other channel makes each line final for one HIT. Entry e + 1
+  // is then looked up by a core whose pair waits there, or by one beside
+  // it. Entry e is looked up by a core of its waiting row, or, in even
+  // rounds, by a burner whose answer is held: four more credits then bring
+  // entry e back into the entry stage with that burner's new pair, and the
+  // held answer arrives as FILLPEND onto it. A burner with a fill in flight
+  // answers FILLPEND beside the waiting row.
+  int stage_hits_held         = 0;
+  int stage_hits_beside       = 0;
+  int stage_fills_held        = 0;
+  int stage_rounds_as_planned = 0;
+
+  function automatic int core_of(input int index, input int parity);
+    return 2 * (index % (CORES / 2)) + parity;
+  endfunction
+
+  function automatic int credits_due(input int k);
+    int count;
+    count = 0;
+    foreach (credit_due[i]) if (credit_due[i] % 2 == k) count++;
+    return count;
+  endfunction
+
+  task automatic lookup_by(input int aidx, input int core, input logic [1:0] expect_answer, input string what);
+    request_t q;
+    int       tag;
+    int       start;
+    if (c_state[aidx * CORES + core] != CORE_INV || a_request[aidx][core]) begin
+      fail($sformatf("%s: core %0d is not free to look up %0h", what, core, a_addr[aidx]));
+      return;
+    end
+    tag = next_tag++;
+    q.at            = cyc + 1;
+    q.exact         = 1'b0;
+    q.aidx          = aidx;
+    q.core          = 6'(core);
+    q.expect_answer = expect_answer;
+    q.tag           = tag;
+    requests.push_back(q);
+    start = cyc;
+    while (!lookup_result.exists(tag) && cyc - start < 200) @(negedge clk);
+    if (!lookup_result.exists(tag)) fail($sformatf("%s: lookup of %0h never answered", what, a_addr[aidx]));
+    else lookup_result.delete(tag);
+  endtask
+
+  task automatic stage_arm_round(input int sweep, input int j, input string what);
+    int          k;
+    int          e;
+    int          parity_a;
+    int          parity_b;
+    int          base;
+    int          span;
+    int          burners [8];
+    int          row_cores [3];
+    int          next_cores [3];
+    int          held_core;
+    int          fill_core;
+    int          owner_a;
+    int          owner_b;
+    int          seeker;
+    int          reply;
+    bit          refill;
+    bit          seeker_waits;
+    int          line_a;
+    int          line_b;
+    logic [63:0] cv_a;
+    logic [63:0] cv_b;
+    int          life_a;
+    int          life_b;
+    int          start;
+    bit          ready;
+    bit          planned;
+
+    k            = ((j >> 1) + sweep) & 1;
+    e            = 2 * j;
+    parity_a     = k ^ (e % 2);
+    parity_b     = k ^ ((e + 1) % 2);
+    reply        = ((j >> 2) + 1 + sweep) & 1;
+    refill       = (j % 2) == 0;
+    seeker_waits = (j % 2) == 1;
+
+    // cores: burners lowest on channel k, the waiting row above them
+    base = (j * 3 + sweep * 5) % 17;
+    span = 24 - base;
+    for (int i = 0; i < 8; i++) burners[i] = core_of(base + i, parity_a);
+    for (int i = 0; i < 3; i++) row_cores[i] = core_of(base + 8 + (j + 3 * i) % span, parity_a);
+    held_core = burners[(j + sweep) % 8];
+    fill_core = burners[(j + sweep + 3) % 8];
+    owner_a   = core_of(j * 7 + sweep * 3, 1 - parity_a);
+    seeker    = core_of(2 * j + sweep + 1, parity_b);
+    for (int i = 0; i < 3; i++) next_cores[i] = core_of(2 * j + sweep + 1 + i + (seeker_waits ? 0 : 1), parity_b);
+    owner_b   = core_of(j * 11 + sweep * 7 + 5, 1 - parity_b);
+
+    line_a = new_address(A_LLC);
+    line_b = new_address(A_LLC);
+    cv_a = '0;
+    cv_b = '0;
+    foreach (burners[i]) cv_a[burners[i]] = 1'b1;
+    foreach (row_cores[i]) cv_a[row_cores[i]] = 1'b1;
+    cv_a[owner_a] = 1'b1;
+    foreach (next_cores[i]) cv_b[next_cores[i]] = 1'b1;
+    cv_b[owner_b] = 1'b1;
+    set_core(line_a, owner_a, CORE_MOD, 0);
+    set_core(line_b, owner_b, CORE_MOD, 0);
+    set_core(line_a, fill_core, CORE_FILL, cyc + 150);
+    hold_until[line_a * CORES + held_core]    = 1 << 30;
+    reply_channel[line_a * CORES + held_core] = reply;
+    reply_channel[line_a * CORES + fill_core] = 1 - reply;
+
+    // channel k starts with all its credits in the block and then gets none
+    start = cyc;
+    while (!(dut_credits[k] == SNP_CREDITS && owed[k] == 0 && credits_due(k) == 0) && cyc - start < 500) @(negedge clk);
+    credit_enable[k] = 0;
+    make_victim(line_a, cv_a, clean_version());
+    make_victim(line_b, cv_b, clean_version());
+
+    // burners out, both modified lines written
+    ready = 0;
+    start = cyc;
+    while (!ready && cyc - start < 400) begin
+      @(negedge clk);
+      life_a = a_life[line_a];
+      life_b = a_life[line_b];
+      if (life_a >= 0 && life_b >= 0 && dut_credits[k] == 0 && mesh.size() <= 1
+          && c_state[line_a * CORES + owner_a] == CORE_INV && c_state[line_b * CORES + owner_b] == CORE_INV) ready = 1;
+    end
+    if (!ready) begin
+      fail($sformatf("%s: burners or modified cores not answered", what));
+      credit_enable[k] = 1;
+      return;
+    end
+    cycles(6);
+    if (l_entry[life_a] != e || l_entry[life_b] != e + 1)
+      fail($sformatf("%s: victims took entries %0d and %0d, the lowest free were %0d and %0d", what, l_entry[life_a], l_entry[life_b], e, e + 1));
+    planned = 1;
+    foreach (burners[i]) if (get_holder(life_a, burners[i]).snoops != 1) planned = 0;
+    foreach (row_cores[i]) if (get_holder(life_a, row_cores[i]).snoops != 0) planned = 0;
+    foreach (next_cores[i]) if (get_holder(life_b, next_cores[i]).snoops != 0) planned = 0;
+
+    // entry e + 1 in the entry stage
+    lookup_by(line_b, seeker, HIT, what);
+    if (seeker_waits) stage_hits_held++;
+    else stage_hits_beside++;
+    cycles(3);
+
+    if (refill) begin
+      // entry e in the issue stage, the held burner beside its row
+      lookup_by(line_a, held_core, HIT, what);
+      stage_hits_beside++;
+      cycles(3);
+      credit_force[k] += 4;
+      start = cyc;
+      while (!(credit_force[k] == 0 && dut_credits[k] == 0) && cyc - start < 200) @(negedge clk);
+      cycles(4);
+      foreach (row_cores[i]) if (get_holder(life_a, row_cores[i]).snoops != 1) planned = 0;
+      if (get_holder(life_a, held_core).snoops != 1) planned = 0;
+
+      // the held answer meets the burner's new pair in the entry stage
+      hold_until[line_a * CORES + held_core] = cyc + 1;
+      start = cyc;
+      while (get_holder(life_a, held_core).resps == 0 && cyc - start < 100) @(negedge clk);
+      if (get_holder(life_a, held_core).recent_kind[0] != FILLPEND) planned = 0;
+      else stage_fills_held++;
+      cycles(4);
+    end else begin
+      // a pair of the waiting row of entry e
+      lookup_by(line_a, row_cores[j % 3], HIT, what);
+      stage_hits_held++;
+      cycles(3);
+      hold_until.delete(line_a * CORES + held_core);
+    end
+    if (planned) stage_rounds_as_planned++;
+
+    credit_enable[k] = 1;
+    hold_until.delete(line_a * CORES + held_core);
+    wait_quiet(2000, what);
+    reply_channel.delete(line_a * CORES + held_core);
+    reply_channel.delete(line_a * CORES + fill_core);
+  endtask
+
+  task automatic stage_arm_sweep();
+    int saved_fill_delay;
+    stop_traffic();
+    saved_fill_delay = fill_delay;
+    fill_delay       = 60;
+    lat_min          = 3;
+    lat_max          = 3;
+    credit_delay_min = 3;
+    credit_delay_max = 3;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      drain_and_close($sformatf("stage arms, sweep %0d: start", sweep));
+      mw_mode  = 3;
+      mw_level = 0;
+      for (int j = 0; j < ENTRIES / 2; j++) stage_arm_round(sweep, j, $sformatf("stage arms, sweep %0d, entries %0d and %0d", sweep, 2 * j, 2 * j + 1));
+      mw_level = 1;
+      drain_and_close($sformatf("stage arms, sweep %0d: end", sweep));
+    end
+    mw_mode    = 0;
+    fill_delay = saved_fill_delay;
+    check_counters("stage arms");
+    $display("REPORT stage arms: %0d rounds, %0d as planned; HIT arms on waiting pairs %0d, beside them %0d; FILLPEND arms on a waiting pair %0d",
+             ENTRIES, stage_rounds_as_planned, stage_hits_held, stage_hits_beside, stage_fills_held);
+    if (stage_rounds_as_planned < ENTRIES / 2) fail("stage arms: fewer than half of the rounds reached the planned stage contents");
+  endtask
+
   task automatic run_fill_race();
-    max_cycles = 12000;
+    max_cycles = 24000;
     start_run(104);
     ready_model_on = 1;
     run_script("tests/cases/seq_r6.hex");
     run_script("tests/cases/seq_three.hex");
     twin_fillpend_phase();
+    stage_arm_sweep();
     random_traffic_settings();
     vic_cv_max    = 5;
     vic_fill_pct  = 35;
@@ -3173,6 +3478,208 @@ module nsanje_bie_tb;
     cycles(600);
   endtask
 
+
+  // --------------------------------------------------------------------------
+  // Intake against a held address
+  // --------------------------------------------------------------------------
+
+  // The LLC never hands over a victim whose address is live or queued, so
+  // these handovers break its integration rule on purpose, to show the guard.
+  int guard_cases   = 0;
+  int guard_blocked = 0;
+  int guard_edge    = 0;
+  int guard_legal   = 0;
+
+  function automatic void single_core_victim(input int aidx, input int core);
+    set_core(aidx, core, CORE_SHR, 0);
+    make_victim(aidx, 64'(1) << core, clean_version());
+  endfunction
+
+  // Checks the first snoop of a victim against the earliest write its head
+  // position allows.
+  task automatic check_first_snoop(input int life, input int earliest_write, input string what);
+    if (l_first_snoop[life] == NONE) fail($sformatf("%s: victim %0h never snooped", what, a_addr[l_addr[life]]));
+    else if (l_first_snoop[life] < earliest_write + 3)
+      fail($sformatf("%s: first snoop of %0h in cycle %0d, its write can come in cycle %0d at the earliest",
+                     what, a_addr[l_addr[life]], l_first_snoop[life], earliest_write));
+  endtask
+
+  // An older victim of address X waits with its line final for mw_ready,
+  // which rises offset cycles after the handover of the next victim of X,
+  // so the older entry frees at the edge that ends cycle h + offset + 1.
+  // Variant 1 puts two other victims behind the waiting head, variant 2
+  // hands X over twice more, variant 3 looks X up in the two cycles before
+  // the handover, and variant 4 has no older entry, so the second of two
+  // back-to-back victims of X waits for the entry of the first. Variant 5
+  // is the legal form: X is looked up four cycles before the handover,
+  // after the older entry has freed, and the answer must be MISS.
+  task automatic guard_case(input int offset, input int variant, input string what);
+    int x_addr;
+    int y_addr;
+    int z_addr;
+    int older;
+    int newer;
+    int third;
+    int behind;
+    int last;
+    int h;
+    int a;
+    int earliest;
+    int start;
+    int first_step;
+    request_t q;
+
+    x_addr = new_address(A_LLC);
+    y_addr = -1;
+    mw_level = 0;
+    older = -1;
+    if (variant != 4) begin
+      single_core_victim(x_addr, 3);
+      start = cyc;
+      while (!(mw_valid && mw_addr == a_addr[x_addr]) && cyc - start < 300) @(negedge clk);
+      if (!(mw_valid && mw_addr == a_addr[x_addr])) begin
+        fail($sformatf("%s: older victim's memory write never offered", what));
+        return;
+      end
+      older = a_life[x_addr];
+    end
+    guard_handover = 1;
+
+    // step j is the negative edge two cycles before cycle h + j
+    first_step = offset < 0 ? offset : 0;
+    if (variant == 3 && first_step > -2) first_step = -2;
+    if (variant == 5 && first_step > -4) first_step = -4;
+    for (int j = first_step; j <= 6; j++) begin
+      if (j == offset) mw_level = 1;
+      if (variant == 3 && (j == -2 || j == -1)) begin
+        q.at = cyc + 1;
+        q.exact = 1'b0;
+        q.aidx = x_addr;
+        q.core = 6'(40 + j + 2);
+        q.expect_answer = ANY;
+        q.tag = 0;
+        requests.push_back(q);
+      end
+      if (variant == 5 && j == -4) begin
+        q.at = cyc + 1;
+        q.exact = 1'b0;
+        q.aidx = x_addr;
+        q.core = 6'd44;
+        q.expect_answer = MISS;
+        q.tag = 0;
+        requests.push_back(q);
+      end
+      // after a MISS the core gets its copy once the answer is in
+      if (j == 0 && variant == 5) make_victim(x_addr, 64'(1) << 5, clean_version());
+      if (j == 1 && variant == 5) set_core(x_addr, 5, CORE_SHR, 0);
+      if (j == 0 && variant != 5) begin
+        single_core_victim(x_addr, 5);
+        if (variant == 1) begin
+          y_addr = new_address(A_LLC);
+          single_core_victim(y_addr, 7);
+          z_addr = new_address(A_LLC);
+          single_core_victim(z_addr, 9);
+        end
+        if (variant == 2) begin
+          single_core_victim(x_addr, 11);
+          single_core_victim(x_addr, 13);
+        end
+        if (variant == 4) single_core_victim(x_addr, 11);
+      end
+      if (j >= 0 && j <= 4) begin
+        q.at = cyc + 1;
+        q.exact = 1'b0;
+        q.aidx = x_addr;
+        q.core = 6'(50 + j);
+        q.expect_answer = ANY;
+        q.tag = 0;
+        requests.push_back(q);
+      end
+      @(negedge clk);
+    end
+    mw_level = 1;
+    wait_quiet(2000, what);
+    guard_handover = 0;
+    guard_cases++;
+    if (variant == 5) guard_legal++;
+
+    // the victims in handover order
+    newer = -1;
+    third = -1;
+    behind = -1;
+    last = -1;
+    for (int life = n_life - 1; life >= 0 && life >= n_life - 4; life--) begin
+      if (l_addr[life] == x_addr && life != older) begin
+        third = newer;
+        newer = life;
+      end
+      if (y_addr >= 0 && l_addr[life] == y_addr) behind = life;
+      if (variant == 1 && l_addr[life] == z_addr) last = life;
+    end
+    if (variant == 2) begin
+      // three victims of X after the older one: newer, third and one more
+      for (int life = n_life - 1; life >= 0 && life >= n_life - 4; life--) begin
+        if (l_addr[life] == x_addr && life != older && life != newer && life != third) last = life;
+      end
+    end
+    if (newer < 0) begin
+      fail($sformatf("%s: the victim was not taken", what));
+      return;
+    end
+    h = l_handover[newer];
+
+    // the head writes after the older entry frees, the victim behind it after the head
+    if (older >= 0) begin
+      a = l_last_write[older];
+      if (a == NONE) begin
+        fail($sformatf("%s: older victim never written to memory", what));
+        return;
+      end
+      earliest = (a + 2 > h + 1) ? a + 2 : h + 1;
+      if (a + 1 >= h) guard_blocked++;
+      if (a + 1 == h) guard_edge++;
+      check_first_snoop(newer, earliest, what);
+      if (l_beats[newer] == 0) fail($sformatf("%s: victim never written to memory", what));
+      if (trace) $display("TRACE guard %s handover %0d older write accepted %0d first snoop %0d", what, h, a, l_first_snoop[newer]);
+    end else begin
+      earliest = h + 1;
+      check_first_snoop(newer, earliest, what);
+    end
+    if (behind >= 0) begin
+      check_first_snoop(behind, (l_handover[behind] + 1 > earliest + 1) ? l_handover[behind] + 1 : earliest + 1, what);
+      if (last >= 0 && l_handover[last] < earliest + 1)
+        fail($sformatf("%s: third victim taken in cycle %0d while the head waited to write (cycle %0d at the earliest)", what, l_handover[last], earliest));
+    end
+    if (variant == 4 || variant == 2) begin
+      // each later victim of X after the entry of the one before it
+      if (third < 0) fail($sformatf("%s: second victim of the address not taken", what));
+      else if (l_last_write[newer] == NONE) fail($sformatf("%s: first victim of the address never written to memory", what));
+      else check_first_snoop(third, l_last_write[newer] + 2, what);
+    end
+    if (variant == 2 && last >= 0 && third >= 0 && l_last_write[third] != NONE)
+      check_first_snoop(last, l_last_write[third] + 2, what);
+  endtask
+
+  task automatic intake_guard_phase();
+    stop_traffic();
+    wait_quiet(2000, "intake guard: start");
+    mw_mode = 3;
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        for (int variant = 0; variant <= 3; variant++) begin
+          guard_case(offset, variant, $sformatf("intake guard, offset %0d, variant %0d", offset, variant));
+        end
+      end
+    end
+    for (int offset = -2; offset <= 8; offset++) guard_case(offset, 4, $sformatf("intake guard, back-to-back, offset %0d", offset));
+    for (int offset = -6; offset <= -3; offset++) guard_case(offset, 5, $sformatf("intake guard, handover after MISS, offset %0d", offset));
+    drain_and_close("intake guard");
+    mw_mode = 0;
+    $display("REPORT intake guard: %0d cases, %0d with the head waiting for the older entry, %0d with that entry freeing at the handover edge, %0d handed over in the cycle after a MISS",
+             guard_cases, guard_blocked, guard_edge, guard_legal);
+    if (guard_blocked == 0 || guard_edge == 0) fail("intake guard: no head waited for a live entry, or none freed at the handover edge");
+  endtask
+
   // --------------------------------------------------------------------------
   // test=review
   // --------------------------------------------------------------------------
@@ -3252,6 +3759,9 @@ module nsanje_bie_tb;
     reply_channel.delete();
     hold_until.delete();
     check_counters("two responses to one entry in one cycle");
+
+    intake_guard_phase();
+    check_counters("intake guard");
 
     // HITs under traffic, with the extra snoops they cost
     random_traffic_settings();
