@@ -1143,6 +1143,24 @@ The phase must give at least ENTRIES/2 HITs of these two kinds and at least one 
 the arm of its HIT pending. The starved channel then gets its credits back, and every line must
 free.
 
+The intake-guard phase of test=review hands over victims of an address that a live or queued entry
+still holds, which the LLC may not do (interface, section 8.1), because no legal sequence reaches
+the guard of section 3.2. In 71 cases the older entry's last memory write is accepted between three
+cycles before and three after the handover, eight of them freeing the entry at the handover edge,
+with the new victim alone, with two victims behind it, with the address handed over three times in
+a row, with lookups of it just before the handover, and with two victims of one address back to
+back. Four cases are the legal form, a handover in the cycle after a MISS. The later victim's first
+snoop must come at least 5 cycles and its first memory write at least 9 cycles after the older
+entry's last accepted write, lookups must answer STALL while it waits, and the victims behind it
+must wait too. These checks use the bench's own models, not the reference model.
+
+The stage-arm sweep of test=fill_race starves one snoop channel in each of 32 rounds, so that part
+of entry e's row waits in the issue stage and entry e+1 waits in the entry stage, and lands a HIT
+on a waiting pair and on the pair beside it, or in alternate rounds a FILLPEND on a pair waiting in
+the entry stage, over every entry and both channels. It steers the stages through the present issue
+order (lowest core first, entries in turn), which this specification leaves free, and fails when
+fewer than half of the rounds reach their planned stage contents.
+
 Sign-off measures the line and branch coverage of the RTL over all twelve runs, against a bar of
 90% for each. The one exclusion, given with its reason in the sign-off configuration, is the compare
 failure of the memory BIST, which only a faulty macro can cause and no port can reach.

@@ -30,6 +30,12 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``pg_oldpdn``    placement       -80.8     ..        ..           ..        ..         old grid, four threads
 ``cts_sefix``    clock tree      -150.7    -318.0    -42.2 (FF)   ..        ..         skew 97.3 ps at SS
 ``route_sefix``  detailed route  -369.1    -582.2    -110.0 (FF)  0         51,718     first pass, not finished
+``full2``        global route    ..        ..        ..           0         ..         equal to ``p2``, stopped
+``gds1``         GDS, sign-off   -440.2    -778.4    -110.0 (FF)  0         16,132     util. 60%, SIGNOFF FAIL
+``rtlfix2``      placement       -119.0    -154.5    ..           ..        ..         71,363 cells, new RTL
+``rty_pins``     global route    -31.8     ..        ..           0         ..         control pins at mid-edge
+``rty_pinspad``  global route    -22.9     ..        ..           0         ..         and one-site padding
+``clocktree_d``  global route    -200.8    ..        ..           0         ..         designed tree, no repair
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -55,3 +61,14 @@ comparison) and ``route_sefix.rst`` (that tree through global routing, with the 
 of its detailed route). The timing of ``route_sefix`` uses global-route parasitics, and its DRC count
 is the detailed router's violation count after its first pass.
 
+The runs after commit f81d0fc have their own records: ``gds1.rst`` (the detailed route, GDS and whole
+sign-off run on the global route of ``route_sefix``, with ``full2``, the ``make signoff`` of a clean
+clone that rebuilt the same databases through global route), ``rty_pins.rst`` (the cause of the
+routing violations and the pin plan that answers it, with ``rty_pinspad``), ``clocktree_d.rst`` (the
+designed clock tree) and ``rtlfix2.rst`` (the placement of the RTL changes of the specification's
+section 11). The timing of ``gds1`` is sign-off's, on extracted parasitics; its DRC count is the
+detailed router's. ``rty_pins``, ``rty_pinspad`` and ``clocktree_d`` started from the floorplan or
+placement of ``p2``; their overflow comes from global-route estimates (``rty_*`` with M2 and M3 held
+back to 0.45 and 0.35) and their WNS from placement (``rty_*``) or from the tree before repair
+(``clocktree_d``). Run ``full3``, ``make signoff`` in a clean clone of commit b21b062, had not ended
+at the commit of this table.
