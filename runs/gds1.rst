@@ -41,9 +41,13 @@ route had filled M3 and M5 (run ``rty_pins`` gives the cause and the pin plan th
 Sign-off
 ========
 
-The whole run ended in SIGNOFF FAIL. Checks that passed: lock, design, placement, size, structure,
-equiv, macros, coverage, crossings, bench, parasitics, corners, power, gatesim (24 of 24 on the
-final netlist) and mutants. Antenna is N/A, since the kit has no antenna rules.
+The whole run took 2 hours and ended in SIGNOFF FAIL. Checks that passed: lock, design, placement,
+size, structure, equiv, macros, coverage, crossings, bench, parasitics, corners, power, gatesim (24
+of 24 on the final netlist), mutants and goals. Antenna is N/A, since the kit has no antenna rules.
+The four constraint audits (sdc, exceptions, constrained and clocks) could not run: OpenROAD had not
+finished them after 60 minutes, the time-out at the default patience of 3, on a machine that was
+also running three other flows. The configuration now sets a patience of 6. The figures that the
+run recorded are in ``runs/signoff.csv`` (written by ``signoff run --record``).
 
 ==========  ======================================================================================
 Check       Result
@@ -60,6 +64,7 @@ lvs         860 shorts, from the routing violations
 routing     the detailed router's own violations, 31 of 35 rules failing
 drc         12 rules with misses that stock blocks do not have, among them M4 spacing near the
             north edge, V4 spacing, and M7 width over the macros (1.0 um against at most 0.64 um)
+audits      sdc, exceptions, constrained and clocks could not run (time-out of the constraint audits)
 rtl         10 of 1,212 outputs and 9,266 of 13,857 registers not matched to the RTL, because
             synthesis packed register arrays into memories under new names
 ==========  ======================================================================================

@@ -5,6 +5,10 @@
 include = ["signoff/nsanje_bie.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
+# The constraint audits of the routed block (92,000 instances) ran past their
+# 60-minute time-out at the default patience of 3 (run gds1)
+patience = 6
+
 # The flow's run directory; make signoff builds "base"
 [vars]
 variant = "base"

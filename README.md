@@ -25,7 +25,8 @@ The block is **not signed off**. The first GDS and the first whole `signoff run`
 `make signoff` in a clean clone of f81d0fc (run `full2`) rebuilt its databases bit for bit through
 global route and was stopped there for memory, so no `make signoff` has yet reached GDS by itself.
 The sign-off run of `gds1` ended in SIGNOFF FAIL, with the misses in the table below and in
-`signoff/pending`.
+`signoff/pending`. Its four constraint audits (sdc, exceptions, constrained and clocks) ran past
+their time-out and did not give a result.
 
 Since `gds1` the RTL carries the setup changes of the specification's section 11 (commit e2d8257),
 the bench has the intake-guard and stage-arm phases (4e42295), and the flow has the fixes that the
