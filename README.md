@@ -83,8 +83,9 @@ Open items are listed in `signoff/pending` and below.
 - In scan shift, paths from the register port's flops into the core's miss hold by up to 334.7 ps, and
   one scan output misses its output hold; the shift constraints need the two clocks' relation.
 - Sign-off's check of the netlist against the RTL fails, because synthesis packed register arrays
-  into memories under new names; `--no-implicit-memories` passed it on an unplaced netlist, but is
-  not in the flow yet.
+  into memories under new names; `--no-implicit-memories` passed it on an unplaced netlist, but with
+  the present RTL and pin plan its global placement filled the west side to 65.8% against 55.5%
+  (variant `nim`), outside the floorplan check's 10 points, so it is not in the flow yet.
 - The drop has not been measured on the present grid or a routed block.
 - The new input path from `vic_addr` through the compare with the live tags (RTL of e2d8257) has not
   been through a design review.
