@@ -36,6 +36,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``rty_pins``     global route    -31.8     ..        ..           0         ..         control pins at mid-edge
 ``rty_pinspad``  global route    -22.9     ..        ..           0         ..         and one-site padding
 ``clocktree_d``  global route    -200.8    ..        ..           0         ..         designed tree, no repair
+``full3``        global route    -483.1    -493.1    -299.8 (FF)  0         ..         71,372 cells, stopped
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -70,5 +71,5 @@ section 11). The timing of ``gds1`` is sign-off's, on extracted parasitics; its 
 detailed router's. ``rty_pins``, ``rty_pinspad`` and ``clocktree_d`` started from the floorplan or
 placement of ``p2``; their overflow comes from global-route estimates (``rty_*`` with M2 and M3 held
 back to 0.45 and 0.35) and their WNS from placement (``rty_*``) or from the tree before repair
-(``clocktree_d``). Run ``full3``, ``make signoff`` in a clean clone of commit b21b062, had not ended
-at the commit of this table.
+(``clocktree_d``). Run ``full3`` (``full3.rst``) is ``make signoff`` in a clean clone of commit
+b21b062, stopped after its global route; its figures use global-route parasitics.

@@ -31,9 +31,11 @@ their time-out and did not give a result.
 Since `gds1` the RTL carries the setup changes of the specification's section 11 (commit e2d8257),
 the bench has the intake-guard and stage-arm phases (4e42295), and the flow has the fixes that the
 sign-off run called for (commits 21fead5, b21b062, 30e2cf2 and f21cadf, listed in `runs/gds1.rst`).
-None of these has been through a routed run. Run `full3`, `make signoff` in a clean clone of
-commit b21b062 (the new RTL, pin plan and route settings, without the later flow fixes), was still
-running at this commit; `runs/index.rst` gives the stage it had reached.
+None of these has been through a detailed route. Run `full3`, `make signoff` in a clean clone of
+commit b21b062 (the new RTL, pin plan and route margins, without the later flow fixes), reached
+global route with no overflow and was stopped there (`runs/full3.rst`): setup came to -17.6 ps
+after placement and -58.5 ps after the tree, but to -483.1 ps with global-route parasitics, where
+the held-back M2 and M3 cost 20 congestion rounds and 6% more wire.
 
 Figures below come from run `gds1` (commit f81d0fc, RTL abad12d) unless another run is named. Bench,
 coverage and mutant figures come from the bench of commit 4e42295 on the RTL of e2d8257. Runs are
@@ -42,7 +44,7 @@ recorded in `runs/`, with the table in `runs/index.rst`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -440.2 ps (sign-off, extracted); -76.0 ps after placement | `gds1`, `cts_sefix` |
-| Setup, present RTL and pin plan | slack at least 0 | -119.0 ps after placement with the new RTL and old pins; -31.8 ps with the old RTL and new pins; not routed | `rtlfix2`, `rty_pins` |
+| Setup, present RTL and pin plan | slack at least 0 | -17.6 ps after placement, -58.5 ps after the tree, -483.1 ps at global route | `full3` |
 | Hold at FF | slack at least 0 | -110.0 ps, 8,066 endpoints (macro write data behind a late macro clock) | `gds1` |
 | Clock insertion and skew | at most 350 ps and 80 ps at every corner | 534.9 ps and 148.3 ps at SS, 343.5 ps and 110.0 ps at FF (extracted); the designed tree, an option of the flow, reached 403.0 ps and 110.5 ps at SS at global route | `gds1`, `clocktree_d` |
 | Detailed route | no violation | 16,132 after two passes; 860 shorts in LVS | `gds1` |
@@ -71,8 +73,9 @@ Open items are listed in `signoff/pending` and below.
 - No `make signoff` has reached GDS on its own; run `full2` matched `gds1` through global route and
   was stopped there.
 - Setup misses by 440.2 ps on the routed RTL of abad12d, on the arm lookup into the P-vector rows.
-  The RTL of e2d8257 removes the groups that the reports named, but its placement (-119.0 ps) has new
-  worst groups from the BIST state and the HIT arm, and it has no tree or route yet.
+  The RTL of e2d8257 with the new pin plan meets the placement target (-17.6 ps) but loses 425 ps
+  to wire at global route (run `full3`). The flow repairs timing against the placement wire estimate
+  only, and the held-back M2 and M3 lengthen the route; which of the two costs more is not known.
 - Hold misses by 110.0 ps at FF, and the flow's hold repair stops at its cap of 5% new buffers. No
   ECO stage exists yet.
 - The detailed route does not converge on the placement of `gds1`: the snoop issuer and collector
@@ -100,8 +103,8 @@ Open items are listed in `signoff/pending` and below.
 - The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
   written (FF delays are about 0.6 of SS), so it should apply at the slow corner. It is printed and
   not judged.
-- CI takes about 35 to 45 minutes, mostly synthesis and global placement, against an aim of 20
-  minutes.
+- CI takes about 38 minutes (37.5 in a clean clone of commit 4e42295), mostly synthesis and global
+  placement, against an aim of 20 minutes.
 
 ## Tools
 
