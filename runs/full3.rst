@@ -29,6 +29,7 @@ Global-route wire                   1,383,124 um        1,466,223 um
 Setup WNS at SS, global route       -369.1 ps           -483.1 ps
 Setup WNS at FF, global route       +59.3 ps            -203.7 ps
 Hold WNS at SS, FF, global route    -98.5, -110.0 ps    -317.4, -299.8 ps
+Clock insertion, skew at SS, GRT    491.5, 149.6 ps     620.2, 332.7 ps
 ==================================  ==================  ==================
 
 Setup after placement comes within the specification's 50 ps, and the worst endpoint is now the
@@ -47,6 +48,14 @@ through 470 ps of wire in 7 levels. Hold fails at input ports such as ``vic_cv[0
 FF. The placement and the tree were repaired against the placement wire estimate only, since the
 flow does no repair after the global route. Whether the margins or the wire model is the larger cause
 is not separated by this run.
+
+The clock tree adds to it. With global-route parasitics (``scripts/check_clock_tree.py``) it reaches
+620.2 ps of insertion and 332.7 ps of skew at SS, and 476.6 ps and 302.6 ps at FF, against 491.5 ps
+and 149.6 ps for ``p2``. Only 54 sinks are later than 450 ps at SS: 40 address registers of the
+intake slots (``u_intake.g_slot[*].address``), two of their core-valid registers and 12 P-vector row
+registers. The latest is ``u_intake.g_slot[0].cores[1]``, which also takes the worst hold path from
+the ``vic_cv`` port. The slot registers sit behind the slot gates that the RTL of e2d8257 added, so
+the tree below those gates is the first thing to mend.
 
 .. image:: full3_congestion.png
    :width: 300

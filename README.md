@@ -35,7 +35,8 @@ None of these has been through a detailed route. Run `full3`, `make signoff` in 
 commit b21b062 (the new RTL, pin plan and route margins, without the later flow fixes), reached
 global route with no overflow and was stopped there (`runs/full3.rst`): setup came to -17.6 ps
 after placement and -58.5 ps after the tree, but to -483.1 ps with global-route parasitics, where
-the held-back M2 and M3 cost 20 congestion rounds and 6% more wire.
+the held-back M2 and M3 cost 20 congestion rounds and 6% more wire and the tree below the new intake
+slot gates reached 620.2 ps (skew 332.7 ps at SS).
 
 Figures below come from run `gds1` (commit f81d0fc, RTL abad12d) unless another run is named. Bench,
 coverage and mutant figures come from the bench of commit 4e42295 on the RTL of e2d8257. Runs are
