@@ -28,6 +28,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Scan enable high: every scan flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan flop's Liberty has an unconditioned setup and hold check on D
+# beside the ones under !SE, so case analysis leaves D timed. With SE high
+# every scan flop loads SI and no D pin can capture, so hold to D is not
+# checked in shift. Setup to D stays, which keeps every path between the
+# clocks bounded. The reg_clk paths into the clk synchronizers and the
+# counter handshake are among these, and func bounds them as asynchronous
+# crossings. check_shift_exceptions.py shows that each flop matched takes
+# SE from scan_en through buffers and an even number of inverters.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] \
+                                   -filter "lib_pin_name == D"]
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -79,16 +90,37 @@ set_output_delay {*}$core_edge -max 550 $east_outputs
 set_output_delay {*}$core_edge -min 0   $east_outputs
 
 # ----------------------------------------------------------------------------
-# South edge, core reset and scan ports on clk
+# South edge, core reset and scan ports
 # ----------------------------------------------------------------------------
 
-set south_inputs  [get_ports {rst_n scan_en scan_in*}]
-set south_outputs [get_ports scan_out*]
+set south_inputs [get_ports {rst_n scan_en scan_in*}]
 
 set_input_delay  {*}$core_edge -max 500 $south_inputs
 set_input_delay  {*}$core_edge -min 0   $south_inputs
-set_output_delay {*}$core_edge -max 500 $south_outputs
-set_output_delay {*}$core_edge -min 0   $south_outputs
+
+# Scan outputs by launching clock
+set reg_flops {}
+foreach cell [all_registers -clock reg_clk -cells] {
+  dict set reg_flops [get_full_name $cell] 1
+}
+set core_scan_outputs {}
+set reg_scan_outputs  {}
+foreach port [get_ports scan_out*] {
+  set on_reg_clk 0
+  foreach cell [get_fanin -to $port -startpoints_only -only_cells -flat] {
+    if {[dict exists $reg_flops [get_full_name $cell]]} {
+      set on_reg_clk 1
+    }
+  }
+  if {$on_reg_clk} {
+    lappend reg_scan_outputs $port
+  } else {
+    lappend core_scan_outputs $port
+  }
+}
+
+set_output_delay {*}$core_edge -max 500 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0   $core_scan_outputs
 
 # ----------------------------------------------------------------------------
 # South edge, register port on reg_clk
@@ -102,4 +134,13 @@ set_input_delay  {*}$reg_edge -max 4000 $reg_inputs
 set_input_delay  {*}$reg_edge -min 0    $reg_inputs
 set_output_delay {*}$reg_edge -max 4000 $reg_outputs
 set_output_delay {*}$reg_edge -min 0    $reg_outputs
+
+# The chain through the register-port flops ends on a reg_clk flop, so its
+# scan_out is timed from reg_clk. The tester shifts both clocks from one
+# edge, and against clk, whose tree is about 340 ps later at SS, the output
+# would miss hold by the difference.
+if {[llength $reg_scan_outputs]} {
+  set_output_delay {*}$reg_edge -max 500 $reg_scan_outputs
+  set_output_delay {*}$reg_edge -min 0   $reg_scan_outputs
+}
 

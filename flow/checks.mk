@@ -8,6 +8,7 @@ CHECKS_ODB      = $(FLOW_RESULTS)/$(CHECKS_STAGE).odb
 CHECKS_NETLIST  = $(FLOW_RESULTS)/$(CHECKS_STAGE).v
 CHECKS_SPEF     = $(FLOW_RESULTS)/$(CHECKS_STAGE).spef
 CHECKS_SDC      = constraints/func.sdc
+CHECKS_SHIFT_SDC = constraints/shift.sdc
 CHECKS_THREADS  = 4
 
 CHECK_SLVT        = python3 scripts/check_slvt.py --odb $(CHECKS_ODB) --out $(CHECKS_OUT)/slvt
@@ -18,9 +19,11 @@ CHECK_POWER_RATIO = python3 scripts/check_power_ratio.py --netlist $(CHECKS_NETL
                       --out $(CHECKS_OUT)/power_ratio
 CHECK_XPROP       = python3 scripts/check_xprop.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_OUT)/xprop
 CHECK_SCAN_SHIFT  = python3 scripts/check_scan_shift.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_OUT)/scan_shift
+CHECK_SHIFT_EXCEPTIONS = python3 scripts/check_shift_exceptions.py --netlist $(CHECKS_NETLIST) \
+                           --sdc $(CHECKS_SHIFT_SDC)
 
 .PHONY: check-own check-slvt check-clock-tree check-power-ratio check-xprop check-scan-shift \
-        check-own-bad
+        check-shift-exceptions check-own-bad
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -41,6 +44,9 @@ check-xprop:
 check-scan-shift:
 	$(CHECK_SCAN_SHIFT)
 
+check-shift-exceptions:
+	$(CHECK_SHIFT_EXCEPTIONS)
+
 # Every check runs, and the target fails if any of them failed.
 check-own:
 	@failed=""; \
@@ -49,6 +55,7 @@ check-own:
 	$(CHECK_POWER_RATIO) || failed="$$failed check-power-ratio"; \
 	$(CHECK_XPROP)       || failed="$$failed check-xprop"; \
 	$(CHECK_SCAN_SHIFT)  || failed="$$failed check-scan-shift"; \
+	$(CHECK_SHIFT_EXCEPTIONS) || failed="$$failed check-shift-exceptions"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
@@ -69,5 +76,7 @@ check-own-bad:
 	  --out $(CHECKS_OUT)/xprop_bad && passed="$$passed check_xprop"; \
 	python3 scripts/check_scan_shift.py --netlist tests/cases/own_scan_shift_bad.v \
 	  --out $(CHECKS_OUT)/scan_shift_bad && passed="$$passed check_scan_shift"; \
+	python3 scripts/check_shift_exceptions.py --netlist tests/cases/own_shift_exceptions_bad.v \
+	  --sdc $(CHECKS_SHIFT_SDC) && passed="$$passed check_shift_exceptions"; \
 	if [ -n "$$passed" ]; then echo "passed a bad input:$$passed"; exit 1; fi; \
 	echo "every own check failed on its bad input, as it must"
