@@ -22,6 +22,10 @@ if {[string index $stage 0] >= 6 && [file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# The port budgets count from the mean clock arrival on these wires, as in
+# sign-off, so the constraints are read again once the parasitics exist.
+read_sdc $::env(SDC_FILE)
+
 set out $::env(BIE_OUT)
 file mkdir $out
 
