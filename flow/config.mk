@@ -100,12 +100,14 @@ export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 # LVT buffers only. The stock tree is the builder's own below the root, with
 # leaf clusters of about one row band of flops. The designed tree
 # (clock_trunk.tcl, clock_balance.tcl) puts an input buffer at the clk pin
-# and a trunk to three roots, for the widely spread gates, the other gates
-# and the ungated registers, grows leaf clusters of 16 registers within
-# 20 um below them and balances the gated branches with delay buffers. It
-# met the caps with placement wires and missed them at global route (run
-# clocktree_d), so it is not the default yet. The macro clock pins sit out
-# the build in both.
+# and a trunk along the south edge to each side of the macro columns. Each
+# side has three roots, for the widely spread gates, the other gates and
+# the ungated registers. The builder grows leaf clusters of 16 registers
+# within 20 um below them, and delay buffers balance the gated branches.
+# It missed the caps at global route (runs clocktree_d, ck4), so it is not
+# the default yet. In both trees a gate with registers on both sides of a
+# macro column gets a copy for each side, and the macro clock pins sit out
+# the build.
 export BIE_CLOCK_TREE ?= stock
 export PRE_CTS_TCL  = $(BIE_ROOT)/flow/scripts/clock_pre.tcl
 # Only the root nets take the double-spacing rule: with it on every one of
@@ -128,9 +130,12 @@ endif
 # take their own root, and gates with at most the direct count of registers
 # within the direct span drive them without a tree. Delay buffers balance
 # the branches, given with their delay at SS in ps, to within the tolerance.
+# With global-route wires a gate driving 64 registers directly had a slew
+# near 100 ps at SS and spread them over 50 ps (run ck4), so a gate drives
+# its registers only when they fit one leaf cluster.
 export BIE_GLOBAL_SPAN       = 80
 export BIE_DIRECT_SPAN       = 25
-export BIE_DIRECT_SINKS      = 80
+export BIE_DIRECT_SINKS      = 16
 export BIE_PAD               = BUFx4_ASAP7_75t_L 32
 export BIE_FINE_PAD          = BUFx12f_ASAP7_75t_L 19
 export BIE_BALANCE_TOLERANCE = 10

@@ -20,7 +20,7 @@ if {$designed} {
     set name [$inst getName]
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set output [$inst findITerm GCLK]
-    } elseif {$name in {clkbuf_spread_gates clkbuf_gates clkbuf_registers}} {
+    } elseif {[regexp {^clkbuf_(spread_gates|gates|registers)_(west|channel|east)$} $name]} {
       set output [$inst findITerm Y]
     } else {
       continue

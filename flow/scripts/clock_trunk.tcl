@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl    Clock input buffer, trunk and gate classes
+# clock_trunk.tcl    Clock input buffer, side trunks and gate classes
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -26,6 +26,17 @@ proc bie_clock_net {name} {
   return $net
 }
 
+# Side of the macro columns, split at the column centres
+proc bie_side {x west east} {
+  if {$x < [lindex $west 0]} {
+    return west
+  }
+  if {$x > [lindex $east 0]} {
+    return east
+  }
+  return channel
+}
+
 # ----------------------------------------------------------------------------
 # Gate classes
 # ----------------------------------------------------------------------------
@@ -40,15 +51,16 @@ set gate_master [$db findMaster ICGx8DC_ASAP7_75t_L]
 
 set port   [$block findBTerm clk]
 set source [$port getNet]
-set spread_pins   {}
-set gate_pins     {}
-set register_pins {}
-set gated_nets    {}
+set groups     [dict create]
+set gated_nets {}
+set spread 0
+set local  0
 set direct 0
 foreach iterm [$source getITerms] {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} {
-    lappend register_pins $iterm
+    lassign [bie_location $iterm] x y
+    dict lappend groups "registers [bie_side $x $west $east]" [list $iterm $x $y]
     continue
   }
   $inst swapMaster $gate_master
@@ -64,21 +76,28 @@ foreach iterm [$source getITerms] {
   }
   set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+
+  # The builder moves the gate to the middle of its registers
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set side [bie_side $x $west $east]
   if {$span > $global_span} {
-    lappend spread_pins $iterm
+    dict lappend groups "spread_gates $side" [list $iterm $x $y]
     lappend gated_nets [$gated getName]
+    incr spread
   } elseif {$span <= $direct_span && [llength $xs] <= $::env(BIE_DIRECT_SINKS)} {
-    lappend gate_pins $iterm
+    dict lappend groups "gates $side" [list $iterm $x $y]
     incr direct
   } else {
-    lappend gate_pins $iterm
+    dict lappend groups "gates $side" [list $iterm $x $y]
     lappend gated_nets [$gated getName]
+    incr local
   }
 }
-utl::info FLW 936 "Clock gates: [llength $spread_pins] spread wide, [llength $gate_pins] local, of which $direct drive their registers."
+utl::info FLW 936 "Clock gates: $spread spread wide, [expr {$local + $direct}] local, of which $direct drive their registers."
 
 # ----------------------------------------------------------------------------
-# Input buffer and trunk
+# Input buffer and trunks
 # ----------------------------------------------------------------------------
 
 # The input buffer sits at the clk pin so that the port's driver sees one
@@ -93,12 +112,12 @@ set trunk        [bie_clock_net clknet_trunk]
 [$input_buffer findITerm Y] connect $trunk
 bie_place $input_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
 
-# Trunk roots at the centroid of their loads
-proc bie_root {name pins trunk} {
+# Roots at the middle of their loads
+proc bie_root {name loads trunk} {
   set sx 0.0
   set sy 0.0
-  foreach iterm $pins {
-    lassign [bie_location $iterm] x y
+  foreach load $loads {
+    lassign $load iterm x y
     set sx [expr {$sx + $x}]
     set sy [expr {$sy + $y}]
   }
@@ -106,16 +125,46 @@ proc bie_root {name pins trunk} {
   set net    [bie_clock_net clknet_$name]
   [$buffer findITerm A] connect $trunk
   [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
+  foreach load $loads {
+    set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $net
   }
-  bie_place $buffer [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+  bie_place $buffer [expr {$sx / [llength $loads]}] [expr {$sy / [llength $loads]}]
   return $net
 }
 
-set roots [list [bie_root spread_gates $spread_pins $trunk] [bie_root gates $gate_pins $trunk] \
-             [bie_root registers $register_pins $trunk]]
+# Each side of the macro columns gets a trunk of its own: a buffer on the
+# south edge, below the columns, under the middle of the side's loads. Its
+# roots are fed from there, so that no branch above it crosses a column.
+# Branches of one tree that crossed a column detoured at global route and
+# came 80 to 100 ps late (run ck4).
+set roots {}
+foreach side {west channel east} {
+  set side_loads {}
+  foreach class {spread_gates gates registers} {
+    if {[dict exists $groups "$class $side"]} {
+      lappend side_loads {*}[dict get $groups "$class $side"]
+    }
+  }
+  if {[llength $side_loads] == 0} {
+    continue
+  }
+  set side_x 0.0
+  foreach load $side_loads {
+    set side_x [expr {$side_x + [lindex $load 1]}]
+  }
+  set side_buffer [odb::dbInst_create $block $buffer_master clkbuf_trunk_$side]
+  set side_trunk  [bie_clock_net clknet_trunk_$side]
+  [$side_buffer findITerm A] connect $trunk
+  [$side_buffer findITerm Y] connect $side_trunk
+  bie_place $side_buffer [expr {$side_x / [llength $side_loads]}] [$core yMin]
+  foreach class {spread_gates gates registers} {
+    if {[dict exists $groups "$class $side"]} {
+      lappend roots [bie_root ${class}_$side [dict get $groups "$class $side"] $side_trunk]
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Nets for the builder
@@ -130,4 +179,4 @@ foreach net $roots {
   lappend names [$net getName]
 }
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [concat $names $gated_nets]]}"
-utl::info FLW 937 "Clock nets for the builder: [expr {[llength $gated_nets] + 3}]"
+utl::info FLW 937 "Clock nets for the builder: [expr {[llength $gated_nets] + [llength $roots]}]"
