@@ -164,6 +164,13 @@ export PRE_GLOBAL_ROUTE_TCL   = $(BIE_ROOT)/flow/scripts/route_pre.tcl
 # endpoints failing, so the route takes the tree's repaired netlist as it is.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# The router bends long nets round congested gcells to two to four times
+# their estimated length, which the placement estimate does not foresee
+# (run wr4). A bounded repair of slew and setup on the global-route wires
+# follows the route instead; it took setup at SS from -309.8 ps (full4) to
+# -131.5 ps on the same placement, for 31 minutes in place of 21 (run n5).
+export POST_GLOBAL_ROUTE_TCL  = $(BIE_ROOT)/flow/scripts/grt_repair.tcl
+
 # The route goes on with what overflow is left after its congestion rounds,
 # so that the detailed route, the GDS and sign-off show every miss; the
 # overflow is recorded in the stage's log and runs/.
