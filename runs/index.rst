@@ -37,6 +37,13 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``rty_pinspad``  global route    -22.9     ..        ..           0         ..         and one-site padding
 ``clocktree_d``  global route    -200.8    ..        ..           0         ..         designed tree, no repair
 ``full3``        global route    -483.1    -493.1    -299.8 (FF)  0         ..         71,372 cells, stopped
+``ck4``          global route    -414.2    ..        -125.3 (FF)  0         ..         designed tree, split gates
+``ck4b``         global route    -530.4    ..        -168.2 (FF)  0         ..         and a trunk for each side
+``ck4c``         clock tree      ..        ..        ..           ..        ..         stock tree, split gates
+``wr4b``         global route    -266.8    -208.7    -90.4 (FF)   0         ..         M2, M3 at 0.35, 0.25
+``wr4c``         global route    -140.6    -92.0     -90.4 (FF)   0         ..         and repair after the route
+``full4``        GDS, sign-off   -404.2    -504.5    -134.7 (FF)  0         9,612      util. 60%, SIGNOFF FAIL
+``n5``           global route    -131.5    -238.1    -100.5 (FF)  0         ..         split gates, repair
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -73,3 +80,11 @@ placement of ``p2``; their overflow comes from global-route estimates (``rty_*``
 back to 0.45 and 0.35) and their WNS from placement (``rty_*``) or from the tree before repair
 (``clocktree_d``). Run ``full3`` (``full3.rst``) is ``make signoff`` in a clean clone of commit
 b21b062, stopped after its global route; its figures use global-route parasitics.
+
+The runs after commit 6e9e1bb have their own records: ``ck4.rst`` (the clock gates split at the
+macro columns, with ``ck4b`` and ``ck4c``), ``wr4.rst`` (the wire model and route margins at
+global route, with ``wr4b`` to ``wr4d``, on the databases of ``full3``), ``full4.rst`` (``make
+signoff`` in a clean clone of 6e9e1bb, the first to reach GDS and sign-off by itself) and
+``n5.rst`` (the split gates and the repair after global route on the placement of ``full4``). The
+timing of ``full4`` is sign-off's, on extracted parasitics, and its DRC count is the detailed
+router's; the other runs use global-route parasitics.

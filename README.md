@@ -9,9 +9,9 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/gds1.png" width="240" alt="Routed layout, run gds1">
+<img src="runs/full4.png" width="240" alt="Routed layout, run full4">
 
-Routed layout of run `gds1` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle), the first GDS.
+Routed layout of run `full4` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle), the first `make signoff` to reach GDS.
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 and the findings of the plan's design reviews with their covering tests are in
@@ -19,78 +19,92 @@ and the findings of the plan's design reviews with their covering tests are in
 
 ## Status
 
-The block is **not signed off**. The first GDS and the first whole `signoff run` come from run
-`gds1` (`runs/gds1.rst`): the RTL of commit abad12d, placed and routed globally in run
-`route_sefix`, with two detailed-route passes and the flow settings of commit f81d0fc. A
-`make signoff` in a clean clone of f81d0fc (run `full2`) rebuilt its databases bit for bit through
-global route and was stopped there for memory, so no `make signoff` has yet reached GDS by itself.
-The sign-off run of `gds1` ended in SIGNOFF FAIL, with the misses in the table below and in
-`signoff/pending`. Its four constraint audits (sdc, exceptions, constrained and clocks) ran past
-their time-out and did not give a result.
+The block is **not signed off**. Run `full4` (`runs/full4.rst`) is `make signoff` in a clean clone
+of commit 6e9e1bb: synthesis, floorplan, placement with the scan chains, the stock clock tree,
+global and detailed routing, fill and GDS in 3 hours 10 minutes, then the hand-off views, the whole
+`signoff run` in every mode and corner, and the project's own checks. Sign-off ended in
+SIGNOFF FAIL, with the misses in the table below and in `signoff/pending`.
 
-Since `gds1` the RTL carries the setup changes of the specification's section 11 (commit e2d8257),
-the bench has the intake-guard and stage-arm phases (4e42295), and the flow has the fixes that the
-sign-off run called for (commits 21fead5, b21b062, 30e2cf2 and f21cadf, listed in `runs/gds1.rst`).
-None of these has been through a detailed route. Run `full3`, `make signoff` in a clean clone of
-commit b21b062 (the new RTL, pin plan and route margins, without the later flow fixes), reached
-global route with no overflow and was stopped there (`runs/full3.rst`): setup came to -17.6 ps
-after placement and -58.5 ps after the tree, but to -483.1 ps with global-route parasitics, where
-the held-back M2 and M3 cost 20 congestion rounds and 6% more wire and the tree below the new intake
-slot gates reached 620.2 ps (skew 332.7 ps at SS).
+The RTL is frozen as the specification's section 11 describes: at commit abad12d, with the die of
+137.808 um by 207.360 um that the first routed run used, and with the setup changes of commit
+e2d8257, made after the freeze for the report lines listed there. `full4` used that RTL.
 
-Figures below come from run `gds1` (commit f81d0fc, RTL abad12d) unless another run is named. Bench,
-coverage and mutant figures come from the bench of commit 4e42295 on the RTL of e2d8257. Runs are
-recorded in `runs/`, with the table in `runs/index.rst`.
+The flow commits after `full4` have not been through a detailed route: the shift-mode constraints
+(9fde07f), the timing report's constraints read after the parasitics (5140093), the clock gates
+split at the macro columns (03937af) and the repair on global-route wires (d35a94e). Together the
+last two took setup at SS at global route from -309.8 ps to -131.5 ps on the placement of `full4`
+(run `n5`, `runs/n5.rst`).
+
+Figures below come from run `full4` (commit 6e9e1bb) unless another run is named. Bench,
+coverage and mutant figures come from the same run's sign-off, on the bench of commit 4e42295.
+Runs are recorded in `runs/`, with the table in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -440.2 ps (sign-off, extracted); -76.0 ps after placement | `gds1`, `cts_sefix` |
-| Setup, present RTL and pin plan | slack at least 0 | -17.6 ps after placement, -58.5 ps after the tree, -483.1 ps at global route | `full3` |
-| Hold at FF | slack at least 0 | -110.0 ps, 8,066 endpoints (macro write data behind a late macro clock) | `gds1` |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 534.9 ps and 148.3 ps at SS, 343.5 ps and 110.0 ps at FF (extracted); the designed tree, an option of the flow, reached 403.0 ps and 110.5 ps at SS at global route | `gds1`, `clocktree_d` |
-| Detailed route | no violation | 16,132 after two passes; 860 shorts in LVS | `gds1` |
-| Global-route overflow | none | 0; 0 with M2 and M3 held back to 0.45 and 0.35 on the new pin plan | `gds1`, `rty_pins` |
-| DRC | no class beyond a stock block's | 12 rule classes fail | `gds1` |
-| Slew | within the library limits | 522 pins over at SS (worst 688.5 ps) | `gds1` |
-| Static IR drop | at most 3% at 1.25 times virus power | not measured: sign-off's drop check could not count the clock buffers, whose supply pins were on no net | `gds1` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -404.2 ps (sign-off, extracted), 4,003 endpoints; -41.9 ps after placement, -309.8 ps at global route | `full4` |
+| Setup at global route, present flow | slack at least 0 | -131.5 ps at SS | `n5` |
+| Hold at FF | slack at least 0 | -134.7 ps, 7,601 endpoints (scan inputs behind late row clocks) | `full4` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 514.4 ps and 189.5 ps at SS, 351.3 ps and 155.0 ps at FF (extracted); 440.4 ps and 140.5 ps at SS at global route with the split gates (`n5`) | `full4` |
+| Detailed route | no violation | 9,612 after two passes; 494 shorts in LVS | `full4` |
+| Global-route overflow | none | 0 after 15 of 30 rounds | `full4` |
+| DRC | no class beyond a stock block's | 12 rule classes fail | `full4` |
+| Slew | within the library limits | 733 pins over at SS (worst 877.2 ps) | `full4` |
+| Static IR drop | at most 3% at 1.25 times virus power | 3.15% on VDD, 2.52% on VSS against sign-off's 2.4% | `full4` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 70,124 (62,564 without buffers and ties); 71,363 with the RTL of e2d8257 | `full1`, `rtlfix2` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 71,363 (sign-off's count) | `full4` |
 | Outline | 1.5 times taller than wide | 1.505 (137.8 um by 207.4 um), frozen with the RTL | `full1` |
-| Utilization | 52% | 51.7% at floorplan, 60% after routing | `full1`, `gds1` |
-| SLVT share | at most 25% of cells | 17.7% (own check) | `gds1` |
-| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `gds1` |
-| Scan | full scan, 16 chains within one flop | 16 chains of 973 and 974 flops, one lock-up latch | `gds1` |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `signoff --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff --only mutants` |
-| Bench on the netlist | passes | 24 of 24 runs on the final netlist (`gatesim`) | `gds1` |
-| Virus to workload standard-cell power | at least 1.3 | 1.40 (38.94 mW over 27.89 mW at TT, extracted, zero-delay activity) | `gds1` |
-| Scan shift through every chain | passes | passes, 16 chains | `gds1` |
-| No control output unknown after reset | passes (Icarus, four-state) | passes | `gds1` |
+| Utilization | 52% | 51.7% at floorplan, 60% after routing | `full1`, `full4` |
+| SLVT share | at most 25% of cells | 14.7% (own check) | `full4` |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `full4` |
+| Scan | full scan, 16 chains within one flop | 16 chains of 979 and 980 flops (15,679), one lock-up latch | `full4` |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `full4` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `full4` |
+| Bench on the netlist | passes | 24 of 24 runs on the final netlist (`gatesim`) | `full4` |
+| Virus to workload standard-cell power | at least 1.3 | 1.26 (42.33 mW over 33.63 mW at TT, extracted, zero-delay activity); 1.40 before the RTL of e2d8257 (`gds1`) | `full4` |
+| Scan shift through every chain | passes | passes, 16 chains (285 s) | `full4` |
+| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `full4` |
 
 Open items are listed in `signoff/pending` and below.
 
-- No `make signoff` has reached GDS on its own; run `full2` matched `gds1` through global route and
-  was stopped there.
-- Setup misses by 440.2 ps on the routed RTL of abad12d, on the arm lookup into the P-vector rows.
-  The RTL of e2d8257 with the new pin plan meets the placement target (-17.6 ps) but loses 425 ps
-  to wire at global route (run `full3`). The flow repairs timing against the placement wire estimate
-  only, and the held-back M2 and M3 lengthen the route; which of the two costs more is not known.
-- Hold misses by 110.0 ps at FF, and the flow's hold repair stops at its cap of 5% new buffers. No
-  ECO stage exists yet.
-- The detailed route does not converge on the placement of `gds1`: the snoop issuer and collector
-  spread over the core height, and M3 was full over a third of the core. The pin plan of b21b062
-  answers it at global route (run `rty_pins`), but no detailed route has run on it.
-- The clock tree misses its caps at SS and the skew cap at FF. The designed tree (trunk, gate
-  classes, branch balance) meets them with placement wires only.
-- In scan shift, paths from the register port's flops into the core's miss hold by up to 334.7 ps, and
-  one scan output misses its output hold; the shift constraints need the two clocks' relation.
+- Setup misses by 404.2 ps at SS (4,003 endpoints). The worst path, from the collector's head select
+  into the P-vector rows of entry 20, loses 433 ps on one net that the router bent round congested
+  gcells, and 733 pins are over the slew limit for the same cause. The flow repairs on the
+  global-route wires since commit d35a94e (run `n5`: -131.5 ps at global route), but no detailed
+  route has run with it.
+- Hold misses by 134.7 ps at FF (7,601 endpoints), mostly scan inputs of registers whose leaf nets
+  arrive late. The flow's hold repair stops at its cap of 5% new buffers (4,447), and no ECO stage
+  exists yet.
+- The clock tree misses its caps: 514.4 ps and 189.5 ps at SS, 351.3 ps and 155.0 ps at FF on the
+  extracted layout, the clock pins' slew reaches 245.5 ps at TT against 60 ps, and seven port
+  registers sit more than 50 ps from the mean arrival. The split clock gates of commit 03937af took
+  the intake slot registers off the late end (run `n5`: 440.4 ps and 140.5 ps at SS at global route).
+  The designed tree, an option of the flow, has not met the caps at global route either (runs
+  `clocktree_d`, `ck4`).
+- The detailed route stops after two passes with 9,612 violations, which leave 494 shorts in LVS and
+  12 DRC rule classes. The global route had no overflow after 15 of 30 rounds, with M3 at 85.7% in
+  the channel between the columns. The margins of 0.35 and 0.25 on M2 and M3 shorten the route (run
+  `wr4b`) but have not been through a detailed route.
+- The static drop is 3.15% on VDD and 2.52% on VSS at the macros of the west column, against
+  sign-off's 2.4%. VDD has 216 feed points against 333 for VSS.
+- In scan shift, register-port flops miss hold into a synchronizer's first stage by 269.9 ps and
+  scan_out[4] misses its output hold in `full4`. The shift constraints of commit 9fde07f leave the
+  D pins of scan flops out of hold in shift, with a structural proof (`check-shift-exceptions`),
+  and time the scan output of the register-port chain from reg_clk. On the layout of `full4` they
+  leave shift hold at -140.7 ps at SS (1,493 endpoints, the scan-input misses that func shares) and
+  pass every output hold (`signoff run --only slack`). The constraint audits have not been run on
+  them.
 - Sign-off's check of the netlist against the RTL fails, because synthesis packed register arrays
   into memories under new names; `--no-implicit-memories` passed it on an unplaced netlist, but with
   the present RTL and pin plan its global placement filled the west side to 65.8% against 55.5%
   (variant `nim`), outside the floorplan check's 10 points, so it is not in the flow yet.
-- The drop has not been measured on the present grid or a routed block.
+- The virus-to-workload ratio of standard-cell power fell to 1.26, against at least 1.3. It was
+  1.40 in `gds1`, before the RTL of e2d8257. The likely cause is that commit's response slot bank
+  gates, which open whenever the next slot is empty and so clock more registers under the workload;
+  this has not been measured.
+- `runs/signoff.csv` still holds the figures of `gds1`, so sign-off's record check fails; recording
+  `full4` needs another run of the constraint audits, which took 85 minutes.
 - The new input path from `vic_addr` through the compare with the live tags (RTL of e2d8257) has not
   been through a design review.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
@@ -104,8 +118,9 @@ Open items are listed in `signoff/pending` and below.
 - The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
   written (FF delays are about 0.6 of SS), so it should apply at the slow corner. It is printed and
   not judged.
-- CI takes about 38 minutes (37.5 in a clean clone of commit 4e42295), mostly synthesis and global
-  placement, against an aim of 20 minutes.
+- `make signoff` takes about five and a half hours (run `full4`: 3 hours 10 minutes to GDS, 15
+  minutes of views, 86 minutes of sign-off and 29 minutes of own checks), and CI about 38 minutes
+  against an aim of 20.
 
 ## Tools
 
@@ -126,6 +141,6 @@ The project needs these installed tools:
 | `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) under `build/views`, from the final database |
 | `make layout` | Synthesis to GDS: the stages up to global route on four threads, detailed route and finish on twelve |
-| `make signoff` | `make layout`, the views, the whole `signoff run` and the project's own checks (hours; run `full2` reproduced `gds1` through global route) |
+| `make signoff` | `make layout`, the views, the whole `signoff run` and the project's own checks (about five and a half hours in run `full4`) |
 
 `build/` holds every generated file. Nothing generated by the flow is committed.
