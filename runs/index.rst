@@ -44,6 +44,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``wr4c``         global route    -140.6    -92.0     -90.4 (FF)   0         ..         and repair after the route
 ``full4``        GDS, sign-off   -404.2    -504.5    -134.7 (FF)  0         9,612      util. 60%, SIGNOFF FAIL
 ``n5``           global route    -131.5    -238.1    -100.5 (FF)  0         ..         split gates, repair
+``ck5``          global route    ..        ..        ..           0         ..         stopped in its repair
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -84,7 +85,8 @@ b21b062, stopped after its global route; its figures use global-route parasitics
 The runs after commit 6e9e1bb have their own records: ``ck4.rst`` (the clock gates split at the
 macro columns, with ``ck4b`` and ``ck4c``), ``wr4.rst`` (the wire model and route margins at
 global route, with ``wr4b`` to ``wr4d``, on the databases of ``full3``), ``full4.rst`` (``make
-signoff`` in a clean clone of 6e9e1bb, the first to reach GDS and sign-off by itself) and
-``n5.rst`` (the split gates and the repair after global route on the placement of ``full4``). The
+signoff`` in a clean clone of 6e9e1bb, the first to reach GDS and sign-off by itself),
+``n5.rst`` (the split gates and the repair after global route on the placement of ``full4``), with
+``ck5.rst`` (the causes of the skew of ``n5``, and two tree changes whose run was stopped). The
 timing of ``full4`` is sign-off's, on extracted parasitics, and its DRC count is the detailed
 router's; the other runs use global-route parasitics.
