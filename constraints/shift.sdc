@@ -35,9 +35,11 @@ set_case_analysis 1 [get_ports scan_en]
 # clocks bounded. The reg_clk paths into the clk synchronizers and the
 # counter handshake are among these, and func bounds them as asynchronous
 # crossings. check_shift_exceptions.py shows that each flop matched takes
-# SE from scan_en through buffers and an even number of inverters.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] \
-                                   -filter "lib_pin_name == D"]
+# SE from scan_en through buffers and an even number of inverters. Only
+# register-launched paths are cut, so every input port keeps its hold check.
+set_false_path -hold -from [all_registers] \
+               -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] \
+                             -filter "lib_pin_name == D"]
 
 # ----------------------------------------------------------------------------
 # Derates

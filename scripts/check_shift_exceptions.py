@@ -23,8 +23,10 @@ EXCEPTIONS = {"set_false_path", "set_multicycle_path", "set_max_delay", "set_min
               "set_clock_groups", "set_case_analysis", "set_logic_zero", "set_logic_one", "set_logic_dc"}
 
 # The one exception form that is proven here: a false path to one input pin
-# of every cell whose master matches a pattern
-PIN_FALSE_PATH = re.compile(r'^set_false_path(\s+-(?:setup|hold))?\s+-to\s+\[get_pins\s+-of_objects\s+'
+# of every cell whose master matches a pattern, from anywhere or from the
+# registers only
+PIN_FALSE_PATH = re.compile(r'^set_false_path(\s+-(?:setup|hold))?(\s+-from\s+\[all_registers\])?'
+                            r'\s+-to\s+\[get_pins\s+-of_objects\s+'
                             r'\[get_cells\s+-filter\s+"ref_name\s+=~\s+([\w*?]+)"\]\s+'
                             r'-filter\s+"lib_pin_name\s+==\s+(\w+)"\]$')
 CASE_ANALYSIS = re.compile(r"^set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]$")
@@ -75,7 +77,7 @@ def read_sdc(path):
         found = PIN_FALSE_PATH.match(line)
         if found is None:
             fail(f"{path}:{number} has an exception that this check cannot prove: {line}")
-        exceptions.append((number, found.group(2), found.group(3), line))
+        exceptions.append((number, found.group(3), found.group(4), line))
     return exceptions, cases
 
 
