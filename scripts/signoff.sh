@@ -37,7 +37,9 @@ fi
 step views make --no-print-directory views check-views
 
 # The command's verdict is the last line of its output; only PASS counts.
-step signoff bash -c "set -o pipefail; signoff run signoff/nsanje_bie.toml -j ${cores} 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
+# The whole run writes its figures to runs/signoff.csv, to be committed with
+# the run's record.
+step signoff bash -c "set -o pipefail; signoff run signoff/nsanje_bie.toml --record -j ${cores} 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 tail -n 1 build/signoff_steps/signoff.log
 
 # Own checks on the final layout
