@@ -109,6 +109,33 @@ ci-checks-bad:
 early:
 	signoff run signoff/nsanje_bie.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
 
+# Static drop of the floorplan's grid from the bumps, before placement. Each
+# macro draws the 4 mW of the specification on top of the 5.5 mW that its
+# Liberty gives its two clock pins at 1 GHz, since sign-off adds the two.
+# The cells draw the virus run's standard-cell power of run full4, spread
+# evenly over the rows. GRID_DROP_ORIGIN places a VSS bump, in um from the
+# core's lower left corner, in place of the core centre.
+GRID_DROP_STAGE    ?= 2_floorplan
+GRID_DROP_MACRO_MW ?= 9.5
+GRID_DROP_CELLS_MW ?= 42.33
+GRID_DROP_SCALE    ?= 1.0
+GRID_DROP_ORIGIN   ?=
+GRID_DROP_OUT       = $(CURDIR)/$(FLOW_REPORTS)/grid_drop
+
+.PHONY: grid-drop
+grid-drop:
+	mkdir -p $(GRID_DROP_OUT)
+	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(GRID_DROP_STAGE).odb BIE_OUT=$(GRID_DROP_OUT)/straps.json \
+	  $(call ORFS_RUN,dump_straps,grid_drop_straps) > /dev/null
+	python3 scripts/bump_sources.py $(GRID_DROP_OUT)/straps.json -o $(GRID_DROP_OUT)/power_sources.toml \
+	  --vsrc $(GRID_DROP_OUT)/sources $(if $(GRID_DROP_ORIGIN),--origin $(GRID_DROP_ORIGIN))
+	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(GRID_DROP_STAGE).odb BIE_OUT=$(GRID_DROP_OUT) \
+	  BIE_SOURCES=$(GRID_DROP_OUT)/sources BIE_SUPPLY_V=0.70 BIE_SCALE=$(GRID_DROP_SCALE) \
+	  BIE_MACRO_MW=$(GRID_DROP_MACRO_MW) BIE_CELLS_MW=$(GRID_DROP_CELLS_MW) \
+	  $(call ORFS_RUN,grid_drop,grid_drop) > /dev/null
+	python3 scripts/grid_drop_report.py $(FLOW_LOGS)/grid_drop.log \
+	  $(GRID_DROP_OUT)/VDD.voltage.csv $(GRID_DROP_OUT)/VSS.voltage.csv
+
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/nsanje_bie/$(FLOW_VARIANT)
 

@@ -45,6 +45,12 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``full4``        GDS, sign-off   -404.2    -504.5    -134.7 (FF)  0         9,612      util. 60%, SIGNOFF FAIL
 ``n5``           global route    -131.5    -238.1    -100.5 (FF)  0         ..         split gates, repair
 ``ck5``          global route    ..        ..        ..           0         ..         stopped in its repair
+``full5``        GDS, sign-off   -193.2    -381.1    -109.6 (FF)  0         9,265      util. 60%, SIGNOFF OPEN
+``nim``          placement       ..        ..        ..           ..        ..         72,486 cells, sides fail
+``nim2``         placement       ..        ..        ..           ..        ..         sides 60.7%, 56.6% at GPL
+``nim3``         placement       -128.7    -225.0    -0.9 (FF)    ..        ..         stopped after placement
+``grid_drop2``   floorplan       ..        ..        ..           ..        ..         drop 3.19% at sign-off load
+``ir3``          global route    -166.1    -151.3    -138.5 (FF)  0         ..         trial grid, 21 of 30 rounds
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -90,3 +96,11 @@ signoff`` in a clean clone of 6e9e1bb, the first to reach GDS and sign-off by it
 ``ck5.rst`` (the causes of the skew of ``n5``, and two tree changes whose run was stopped). The
 timing of ``full4`` is sign-off's, on extracted parasitics, and its DRC count is the detailed
 router's; the other runs use global-route parasitics.
+
+Run ``full5`` (``full5.rst``) is ``make signoff`` in a clean clone of 83456be, the first detailed
+route of the split gates and the repair after global route; its timing is sign-off's. Runs ``nim``
+to ``nim3`` (``nim2.rst``) synthesized the RTL without memory inference, before and after the
+macro columns were set for the cells that placement puts in the channel, and placed the second;
+their timing uses placement parasitics with ideal clocks.
+Runs ``grid_drop2`` and ``ir3`` (``grid_drop2.rst``) loaded the grid-only drop run as sign-off
+loads the macros and took a stronger trial grid through global route.

@@ -26,11 +26,15 @@ PAD = 16.0
 STEP = 2.0
 
 
-def bump_sites(core, arrangement):
-    """Bump centres by net use, VSS at the centre of the core."""
+def bump_sites(core, arrangement, origin=None):
+    """Bump centres by net use, a VSS bump at the origin or the core centre."""
     x0, y0, x1, y1 = core
-    centre_x = (x0 + x1) / 2.0
-    centre_y = (y0 + y1) / 2.0
+    if origin is None:
+        centre_x = (x0 + x1) / 2.0
+        centre_y = (y0 + y1) / 2.0
+    else:
+        centre_x = x0 + origin[0]
+        centre_y = y0 + origin[1]
     reach = int(max(x1 - x0, y1 - y0) / OFFSET) + 2
     sites = {"GROUND": [], "POWER": []}
     for i in range(-reach, reach + 1):
@@ -73,12 +77,14 @@ def feed_points(site, straps, vertical, pad, step):
 # Output
 # ----------------------------------------------------------------------------
 
-def write_toml(path, layer, sources, source_name, arrangement, pad, step):
+def write_toml(path, layer, sources, source_name, arrangement, pad, step, origin):
     if arrangement == "split":
         plan = ["# Each rail has its own 50 um bump grid, VSS at the core centre and VDD",
                 "# offset from it by 25 um in x and in y."]
     else:
         plan = ["# VDD and VSS alternate on one 50 um bump grid, VSS at the core centre."]
+    if origin is not None:
+        plan[-1] = plan[-1].replace("VSS at the core centre", f"VSS at ({origin[0]:g}, {origin[1]:g}) um")
     lines = [
         "# " + "=" * 76,
         f"# {os.path.basename(path)}    Bump feed points of the supplies",
@@ -119,12 +125,15 @@ def main():
     parser.add_argument("--arrangement", choices=["split", "alternating"], default="split")
     parser.add_argument("--pad", type=float, default=PAD)
     parser.add_argument("--step", type=float, default=STEP)
+    parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"),
+                        help="a VSS bump's place from the core's lower left corner, um "
+                             "(default: the core centre)")
     args = parser.parse_args()
 
     with open(args.straps) as handle:
         data = json.load(handle)
     vertical = data["direction"].upper() == "VERTICAL"
-    sites = bump_sites(data["core"], args.arrangement)
+    sites = bump_sites(data["core"], args.arrangement, args.origin)
 
     sources = {}
     volts = {}
@@ -151,7 +160,7 @@ def main():
             print(f"     bump at ({x:8.3f}, {y:8.3f})")
 
     write_toml(args.out, data["layer"], sources, data.get("database", args.straps),
-               args.arrangement, args.pad, args.step)
+               args.arrangement, args.pad, args.step, args.origin)
     if args.vsrc:
         write_vsrc(args.vsrc, sources, volts)
 

@@ -34,11 +34,12 @@ utl::info FLW 933 "Supply pins of $cut logic cells cut for the analysis."
 # Resistance
 # ----------------------------------------------------------------------------
 
-# The platform gives M8 and M9 no resistance (PSM-0021), so they take the
-# values of its extraction rules.
+# The platform gives M8 and M9 no resistance (PSM-0021). They take the value
+# that sign-off's drop check reads, 0.4 ohm a square, which is 12 to 19%
+# above the extraction rules.
 source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+set_layer_rc -layer M8 -resistance 1.0e-2
+set_layer_rc -layer M9 -resistance 1.0e-2
 
 # ----------------------------------------------------------------------------
 # Load

@@ -9,9 +9,9 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/full4.png" width="240" alt="Routed layout, run full4">
+<img src="runs/full5.png" width="240" alt="Routed layout, run full5">
 
-Routed layout of run `full4` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle), the first `make signoff` to reach GDS.
+Routed layout of run `full5` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle).
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 and the findings of the plan's design reviews with their covering tests are in
@@ -19,92 +19,84 @@ and the findings of the plan's design reviews with their covering tests are in
 
 ## Status
 
-The block is **not signed off**. Run `full4` (`runs/full4.rst`) is `make signoff` in a clean clone
-of commit 6e9e1bb: synthesis, floorplan, placement with the scan chains, the stock clock tree,
-global and detailed routing, fill and GDS in 3 hours 10 minutes, then the hand-off views, the whole
-`signoff run` in every mode and corner, and the project's own checks. Sign-off ended in
-SIGNOFF FAIL, with the misses in the table below and in `signoff/pending`.
+The block is **not signed off**. Run `full5` (`runs/full5.rst`) is `make signoff` in a clean clone
+of commit 83456be, moved to commit ac7ecd1 (shift constraints only) before its sign-off step:
+synthesis, floorplan, placement with the scan chains, the stock clock tree with the clock gates
+split at the macro columns, global route with repair on its wires, detailed route, fill and GDS in
+2 hours 2 minutes, then the hand-off views, the whole `signoff run` in every mode and corner (40
+minutes) and the project's own checks, 3 hours 9 minutes in all. Sign-off ended in SIGNOFF OPEN:
+every check that failed is on the pending list, and the misses are in the table below and in
+`signoff/pending`.
 
 The RTL is frozen as the specification's section 11 describes: at commit abad12d, with the die of
 137.808 um by 207.360 um that the first routed run used, and with the setup changes of commit
-e2d8257, made after the freeze for the report lines listed there. `full4` used that RTL.
+e2d8257, made after the freeze for the report lines listed there. `full5` used that RTL.
 
-The flow commits after `full4` have not been through a detailed route: the shift-mode constraints
-(9fde07f), the timing report's constraints read after the parasitics (5140093), the clock gates
-split at the macro columns (03937af) and the repair on global-route wires (d35a94e). Together the
-last two took setup at SS at global route from -309.8 ps to -131.5 ps on the placement of `full4`
-(run `n5`, `runs/n5.rst`).
-
-Figures below come from run `full4` (commit 6e9e1bb) unless another run is named. Bench,
-coverage and mutant figures come from the same run's sign-off, on the bench of commit 4e42295.
-Runs are recorded in `runs/`, with the table in `runs/index.rst`.
+Figures below come from run `full5` unless another run is named. Bench, coverage and mutant
+figures come from the same run's sign-off, on the bench of commit 4e42295. Runs are recorded in
+`runs/`, with the table in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -404.2 ps (sign-off, extracted), 4,003 endpoints; -41.9 ps after placement, -309.8 ps at global route | `full4` |
-| Setup at global route, present flow | slack at least 0 | -131.5 ps at SS | `n5` |
-| Hold at FF | slack at least 0 | -134.7 ps, 7,601 endpoints (scan inputs behind late row clocks) | `full4` |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 514.4 ps and 189.5 ps at SS, 351.3 ps and 155.0 ps at FF (extracted); 440.4 ps and 140.5 ps at SS at global route with the split gates (`n5`) | `full4` |
-| Detailed route | no violation | 9,612 after two passes; 494 shorts in LVS | `full4` |
-| Global-route overflow | none | 0 after 15 of 30 rounds | `full4` |
-| DRC | no class beyond a stock block's | 12 rule classes fail | `full4` |
-| Slew | within the library limits | 733 pins over at SS (worst 877.2 ps) | `full4` |
-| Static IR drop | at most 3% at 1.25 times virus power | 3.15% on VDD, 2.52% on VSS against sign-off's 2.4% | `full4` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -193.2 ps (sign-off, extracted), 3,826 endpoints; -131.5 ps at global route; met at TT and FF | `full5` |
+| Hold at FF | slack at least 0 | -109.6 ps, 6,626 endpoints (scan shift paths behind late row clocks); -111.6 ps at SS | `full5` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 477.6 ps and 147.3 ps at SS, 317.4 ps and 120.0 ps at FF (extracted) | `full5` |
+| Detailed route | no violation | 9,265 after two passes; 486 shorts in LVS | `full5` |
+| Global-route overflow | none | 0 after 11 of 30 rounds | `full5` |
+| DRC | no class beyond a stock block's | 10 rule classes fail (401 markers) | `full5` |
+| Slew | within the library limits | 262 pins over at SS (worst 427.5 ps) | `full5` |
+| Static IR drop | at most 3% at 1.25 times virus power | 3.16% on VDD, 2.53% on VSS against sign-off's 2.4% | `full5` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 71,363 (sign-off's count) | `full4` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 71,363 (sign-off's count) | `full5` |
 | Outline | 1.5 times taller than wide | 1.505 (137.8 um by 207.4 um), frozen with the RTL | `full1` |
-| Utilization | 52% | 51.7% at floorplan, 60% after routing | `full1`, `full4` |
-| SLVT share | at most 25% of cells | 14.7% (own check) | `full4` |
-| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `full4` |
-| Scan | full scan, 16 chains within one flop | 16 chains of 979 and 980 flops (15,679), one lock-up latch | `full4` |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `full4` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `full4` |
-| Bench on the netlist | passes | 24 of 24 runs on the final netlist (`gatesim`) | `full4` |
-| Virus to workload standard-cell power | at least 1.3 | 1.26 (42.33 mW over 33.63 mW at TT, extracted, zero-delay activity); 1.40 before the RTL of e2d8257 (`gds1`) | `full4` |
-| Scan shift through every chain | passes | passes, 16 chains (285 s) | `full4` |
-| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `full4` |
+| Utilization | 52% | 51.7% at floorplan, 60% after routing (16,183 um2 of cells) | `full1`, `full5` |
+| SLVT share | at most 25% of cells | 15.6% (own check) | `full5` |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `full5` |
+| Scan | full scan, 16 chains within one flop | 16 chains of 979 and 980 flops (15,679), one lock-up latch | `full5` |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `full5` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `full5` |
+| Bench on the netlist | passes | 24 of 24 runs on the final netlist (`gatesim`) | `full5` |
+| Virus to workload standard-cell power | at least 1.3 | 1.25 (41.97 mW over 33.68 mW at TT, extracted, zero-delay activity); 1.40 before the RTL of e2d8257 (`gds1`) | `full5` |
+| Scan shift through every chain | passes | passes, 16 chains (230 s) | `full5` |
+| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `full5` |
 
 Open items are listed in `signoff/pending` and below.
 
-- Setup misses by 404.2 ps at SS (4,003 endpoints). The worst path, from the collector's head select
-  into the P-vector rows of entry 20, loses 433 ps on one net that the router bent round congested
-  gcells, and 733 pins are over the slew limit for the same cause. The flow repairs on the
-  global-route wires since commit d35a94e (run `n5`: -131.5 ps at global route), but no detailed
-  route has run with it.
-- Hold misses by 134.7 ps at FF (7,601 endpoints), mostly scan inputs of registers whose leaf nets
-  arrive late. The flow's hold repair stops at its cap of 5% new buffers (4,447), and no ECO stage
-  exists yet.
-- The clock tree misses its caps: 514.4 ps and 189.5 ps at SS, 351.3 ps and 155.0 ps at FF on the
-  extracted layout, the clock pins' slew reaches 245.5 ps at TT against 60 ps, and seven port
-  registers sit more than 50 ps from the mean arrival. The split clock gates of commit 03937af took
-  the intake slot registers off the late end (run `n5`: 440.4 ps and 140.5 ps at SS at global route).
-  The designed tree, an option of the flow, has not met the caps at global route either (runs
-  `clocktree_d`, `ck4`).
-- The detailed route stops after two passes with 9,612 violations, which leave 494 shorts in LVS and
-  12 DRC rule classes. The global route had no overflow after 15 of 30 rounds, with M3 at 85.7% in
+- Setup misses by 193.2 ps at SS (3,826 endpoints) and is met at TT and FF. The worst path, from
+  the collector's head select into the P-vector rows, is launched 65 ps after its capture, because
+  the tree puts three delay buffers at the root of the ungated register branch, and it loses about
+  300 ps on loaded buffers ahead of wide gates. The repair on global-route wires of commit d35a94e
+  took the miss from -404.2 ps (`full4`) to this figure, and 262 pins stay over the slew limit.
+- Hold misses by 109.6 ps at FF and 111.6 ps at SS (6,626 endpoints at FF), mostly scan shift paths
+  into registers whose leaf nets arrive late. The flow's hold repair stops at its cap of 5% new
+  buffers (4,447), and no ECO stage exists yet.
+- The clock tree misses its caps: 477.6 ps and 147.3 ps at SS, 317.4 ps and 120.0 ps at FF on the
+  extracted layout. The macro clock pins arrive last (382.6 ps to 477.6 ps at SS), the clock pins'
+  slew reaches 135.6 ps at TT against 60 ps, and 30 port registers sit more than 50 ps from the
+  mean arrival. The designed tree, an option of the flow, has not met the caps at global route
+  either (runs `clocktree_d`, `ck4`).
+- The detailed route stops after two passes with 9,265 violations, which leave 486 shorts in LVS and
+  10 DRC rule classes. The global route had no overflow after 11 of 30 rounds, with M3 at 86.1% in
   the channel between the columns. The margins of 0.35 and 0.25 on M2 and M3 shorten the route (run
   `wr4b`) but have not been through a detailed route.
-- The static drop is 3.15% on VDD and 2.52% on VSS at the macros of the west column, against
-  sign-off's 2.4%. VDD has 216 feed points against 333 for VSS.
-- In scan shift, register-port flops miss hold into a synchronizer's first stage by 269.9 ps and
-  scan_out[4] misses its output hold in `full4`. The shift constraints of commit 9fde07f leave the
-  D pins of scan flops out of hold in shift, with a structural proof (`check-shift-exceptions`),
-  and time the scan output of the register-port chain from reg_clk. On the layout of `full4` they
-  leave shift hold at -140.7 ps at SS (1,493 endpoints, the scan-input misses that func shares) and
-  pass every output hold (`signoff run --only slack`). The constraint audits have not been run on
-  them.
+- The static drop is 3.16% on VDD and 2.53% on VSS at the macros of the west column, against
+  sign-off's 2.4%. Sign-off loads each macro with the 5.5 mW of its Liberty plus the 4 mW that the
+  limits add, 9.5 mW, where the requirements count 4 mW a macro, so the limit as the check applies
+  it misstates the requirement. At 4 mW a macro the grid-only run drops 9.2 mV (run `grid_drop2`).
+  A stronger trial grid meets 2.4% on the grid alone at the sign-off load, but took ten more
+  congestion rounds at global route (run `ir3`) and is not in the flow.
 - Sign-off's check of the netlist against the RTL fails, because synthesis packed register arrays
-  into memories under new names; `--no-implicit-memories` passed it on an unplaced netlist, but with
-  the present RTL and pin plan its global placement filled the west side to 65.8% against 55.5%
-  (variant `nim`), outside the floorplan check's 10 points, so it is not in the flow yet.
-- The virus-to-workload ratio of standard-cell power fell to 1.26, against at least 1.3. It was
+  into memories under new names. Synthesis with `--no-implicit-memories` and a column split that
+  counts the cells placed in the channel passes the check on a global placement (run `nim2`), but
+  that netlist placed at -128.7 ps against -49.4 ps for the packed one (run `nim3`, the collector's
+  fill-arm logic), so neither change is in the flow.
+- The virus-to-workload ratio of standard-cell power is 1.25, against at least 1.3. It was
   1.40 in `gds1`, before the RTL of e2d8257. The likely cause is that commit's response slot bank
   gates, which open whenever the next slot is empty and so clock more registers under the workload;
   this has not been measured.
-- `runs/signoff.csv` still holds the figures of `gds1`, so sign-off's record check fails; recording
-  `full4` needs another run of the constraint audits, which took 85 minutes.
+RECORD_ITEM
 - The new input path from `vic_addr` through the compare with the live tags (RTL of e2d8257) has not
   been through a design review.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
@@ -118,8 +110,8 @@ Open items are listed in `signoff/pending` and below.
 - The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
   written (FF delays are about 0.6 of SS), so it should apply at the slow corner. It is printed and
   not judged.
-- `make signoff` takes about five and a half hours (run `full4`: 3 hours 10 minutes to GDS, 15
-  minutes of views, 86 minutes of sign-off and 29 minutes of own checks), and CI about 38 minutes
+- `make signoff` takes 3 hours 9 minutes on this machine (run `full5`: 2 hours 2 minutes to GDS, 8
+  minutes of views, 40 minutes of sign-off and 18 minutes of own checks), and CI about 40 minutes
   against an aim of 20.
 
 ## Tools
@@ -141,6 +133,6 @@ The project needs these installed tools:
 | `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns |
 | `make views` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) under `build/views`, from the final database |
 | `make layout` | Synthesis to GDS: the stages up to global route on four threads, detailed route and finish on twelve |
-| `make signoff` | `make layout`, the views, the whole `signoff run` and the project's own checks (about five and a half hours in run `full4`) |
+| `make signoff` | `make layout`, the views, the whole `signoff run` with `--record` and the project's own checks (3 hours 9 minutes in run `full5`) |
 
 `build/` holds every generated file. Nothing generated by the flow is committed.
