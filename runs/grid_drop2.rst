@@ -11,7 +11,7 @@ macro 4, against a bar of 2.4%, and run ``full5`` read the same. The grid-only d
 grid had passed, with 9.2 mV at macro 1. This run finds the difference, tries a stronger grid and
 checks it at every place of the block under the bump grid. It used the floorplan of run ``full5``
 (commit 83456be), OpenROAD's ``analyze_power_grid`` on one or two threads, and the target
-``make grid-drop`` of commit GRIDCOMMIT. Run ``ir3`` took the trial grid through placement, the
+``make grid-drop`` of commit 7fb1b04. Run ``ir3`` took the trial grid through placement, the
 tree and global route.
 
 Cause
