@@ -135,5 +135,7 @@ Shift exception proof        15,679 D pins, SE from ``scan_en`` through buffers 
 Against ``full4``, setup at SS improved from -404.2 ps to -193.2 ps, hold at FF from -134.7 ps to
 -109.6 ps, the slew misses from 733 to 262 pins and the clock insertion at SS from 514.4 ps to
 477.6 ps. The clock skew and the tree's late macro pins are now the largest single term in both
-setup and hold. The record check was renewed afterwards by ``signoff run --record`` on the same
-database (RECORD_RESULT).
+setup and hold. Its figures were written to ``runs/signoff.csv`` afterwards by a second whole run with
+``--record`` on the same database (75 minutes on six cores), whose figures equal those of the
+first. That run failed only its record check, on the pending row that the renewed file leaves
+without a miss, and the row is removed.

@@ -96,7 +96,6 @@ Open items are listed in `signoff/pending` and below.
   1.40 in `gds1`, before the RTL of e2d8257. The likely cause is that commit's response slot bank
   gates, which open whenever the next slot is empty and so clock more registers under the workload;
   this has not been measured.
-RECORD_ITEM
 - The new input path from `vic_addr` through the compare with the live tags (RTL of e2d8257) has not
   been through a design review.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
