@@ -104,16 +104,11 @@ export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 # side has three roots, for the widely spread gates, the other gates and
 # the ungated registers. The builder grows leaf clusters of 16 registers
 # within 20 um below them, and delay buffers balance the gated branches.
-# In both trees a gate with registers on both sides of a macro column gets
-# a copy for each side, and the macro clock pins sit out the build.
-#
-# The designed tree is the default. The stock tree's upper nets cross the
-# macro columns over their length, where M6 is the only horizontal clock
-# layer and carries the buses, and at global route they routed up to four
-# times their length: 440.4 ps of insertion and 140.5 ps of skew at SS
-# (run ck6a). The designed tree crosses the columns only in its trunk along
-# the south edge.
-export BIE_CLOCK_TREE ?= designed
+# It missed the caps at global route (runs clocktree_d, ck4), so it is not
+# the default yet. In both trees a gate with registers on both sides of a
+# macro column gets a copy for each side, and the macro clock pins sit out
+# the build.
+export BIE_CLOCK_TREE ?= stock
 export PRE_CTS_TCL  = $(BIE_ROOT)/flow/scripts/clock_pre.tcl
 # Only the root nets take the double-spacing rule: with it on every one of
 # the 2,355 clock nets, the global route after the tree did not clear its
@@ -130,18 +125,6 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr root
                       -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                       -sink_clustering_size 24 -sink_clustering_max_diameter 40
 endif
-
-# After global route the tree is trimmed on the routed wires
-# (clock_trim.tcl): builder delay buffers and balance pads come out of
-# branches whose sinks all stay within the window (ps) below the arrival of
-# the share of the sinks, where the net that takes their loads stays within
-# the span (um), and early branches get pads of the given cell, with its
-# delay at SS, to within the tolerance below that arrival.
-export BIE_TRIM_SHARE     = 0.995
-export BIE_TRIM_WINDOW    = 100
-export BIE_TRIM_SPAN      = 40
-export BIE_TRIM_TOLERANCE = 10
-export BIE_TRIM_PAD       = BUFx4_ASAP7_75t_L 32
 
 # Designed tree: gates whose registers spread wider than the global span (um)
 # take their own root, and gates with at most the direct count of registers
