@@ -51,6 +51,9 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``nim3``         placement       -128.7    -225.0    -0.9 (FF)    ..        ..         stopped after placement
 ``grid_drop2``   floorplan       ..        ..        ..           ..        ..         drop 3.19% at sign-off load
 ``ir3``          global route    -166.1    -151.3    -138.5 (FF)  0         ..         trial grid, 21 of 30 rounds
+``ck6a``         global route    -131.5    -238.1    -100.5 (FF)  0         ..         stock tree, as ``n5``
+``ck6c``         global route    -132.9    -181.6    -48.0 (FF)   0         ..         designed tree, trimmed
+``ck6``          GDS, partial    -196.3    -363.9    -61.3 (FF)   0         9,169      reg_clk left without tree
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -104,3 +107,6 @@ macro columns were set for the cells that placement puts in the channel, and pla
 their timing uses placement parasitics with ideal clocks.
 Runs ``grid_drop2`` and ``ir3`` (``grid_drop2.rst``) loaded the grid-only drop run as sign-off
 loads the macros and took a stronger trial grid through global route.
+Runs ``ck6a`` to ``ck6c`` and ``ck6`` (``ck6.rst``) took the placement of ``full5`` through the
+designed tree with a trim on global-route wires, and ``ck6`` through the detailed route and
+sign-off's timing checks; its timing is sign-off's.

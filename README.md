@@ -32,6 +32,10 @@ The RTL is frozen as the specification's section 11 describes: at commit abad12d
 137.808 um by 207.360 um that the first routed run used, and with the setup changes of commit
 e2d8257, made after the freeze for the report lines listed there. `full5` used that RTL.
 
+The flow of the present commit is that of `full5`: the commits after it change the records, the
+figures in `runs/signoff.csv` and the grid-only drop target, and the designed-tree default of
+commit 7ff1bae was taken back.
+
 Figures below come from run `full5` unless another run is named. Bench, coverage and mutant
 figures come from the same run's sign-off, on the bench of commit 4e42295. Runs are recorded in
 `runs/`, with the table in `runs/index.rst`.
@@ -75,8 +79,9 @@ Open items are listed in `signoff/pending` and below.
 - The clock tree misses its caps: 477.6 ps and 147.3 ps at SS, 317.4 ps and 120.0 ps at FF on the
   extracted layout. The macro clock pins arrive last (382.6 ps to 477.6 ps at SS), the clock pins'
   slew reaches 135.6 ps at TT against 60 ps, and 30 port registers sit more than 50 ps from the
-  mean arrival. The designed tree, an option of the flow, has not met the caps at global route
-  either (runs `clocktree_d`, `ck4`).
+  mean arrival. The designed tree with a trim on global-route wires (commit 7ff1bae, run `ck6`)
+  reached 368.3 ps and 103.9 ps at SS and halved hold (-61.3 ps at FF) once routed, but it left
+  `reg_clk` without a tree, so the flow went back to the stock tree (commit 6f74f1b).
 - The detailed route stops after two passes with 9,265 violations, which leave 486 shorts in LVS and
   10 DRC rule classes. The global route had no overflow after 11 of 30 rounds, with M3 at 86.1% in
   the channel between the columns. The margins of 0.35 and 0.25 on M2 and M3 shorten the route (run
