@@ -54,6 +54,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 
+# Register arrays stay flip-flops of their own. Inferred as memories, their
+# entries were packed into wide words under new names, and the check of the
+# final netlist against the RTL then paired the wrong bits.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -104,11 +109,16 @@ export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
 # side has three roots, for the widely spread gates, the other gates and
 # the ungated registers. The builder grows leaf clusters of 16 registers
 # within 20 um below them, and delay buffers balance the gated branches.
-# It missed the caps at global route (runs clocktree_d, ck4), so it is not
-# the default yet. In both trees a gate with registers on both sides of a
-# macro column gets a copy for each side, and the macro clock pins sit out
-# the build.
-export BIE_CLOCK_TREE ?= stock
+# In both trees a gate with registers on both sides of a macro column gets
+# a copy for each side, and the macro clock pins sit out the build.
+#
+# The designed tree is the default. The stock tree's upper nets cross the
+# macro columns over their length, where M6 is the only horizontal clock
+# layer and carries the buses, and at global route they routed up to four
+# times their length: 440.4 ps of insertion and 140.5 ps of skew at SS
+# (run ck6a). The designed tree crosses the columns only in its trunk along
+# the south edge.
+export BIE_CLOCK_TREE ?= designed
 export PRE_CTS_TCL  = $(BIE_ROOT)/flow/scripts/clock_pre.tcl
 # Only the root nets take the double-spacing rule: with it on every one of
 # the 2,355 clock nets, the global route after the tree did not clear its
@@ -125,6 +135,18 @@ export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets -apply_ndr root
                       -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                       -sink_clustering_size 24 -sink_clustering_max_diameter 40
 endif
+
+# After global route the tree is trimmed on the routed wires
+# (clock_trim.tcl): builder delay buffers and balance pads come out of
+# branches whose sinks all stay within the window (ps) below the arrival of
+# the share of the sinks, where the net that takes their loads stays within
+# the span (um), and early branches get pads of the given cell, with its
+# delay at SS, to within the tolerance below that arrival.
+export BIE_TRIM_SHARE     = 0.995
+export BIE_TRIM_WINDOW    = 100
+export BIE_TRIM_SPAN      = 40
+export BIE_TRIM_TOLERANCE = 10
+export BIE_TRIM_PAD       = BUFx4_ASAP7_75t_L 32
 
 # Designed tree: gates whose registers spread wider than the global span (um)
 # take their own root, and gates with at most the direct count of registers
@@ -147,8 +169,10 @@ export POST_CTS_TCL           = $(BIE_ROOT)/flow/scripts/clock.tcl
 export BIE_SDC                = $(BIE_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 10
 export BIE_HOLD_REPAIR       ?= 1
-# New hold buffers, as a share of the instances (clock.tcl)
-export BIE_HOLD_BUFFER_PERCENT ?= 5
+# Hold repair after the tree is not bounded by its share of new buffers,
+# which stopped it at 5% with 6,626 endpoints left in run full5. The count
+# of hold buffers is reported in the stage's log.
+export BIE_HOLD_BUFFER_PERCENT ?= 100
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -177,11 +201,7 @@ export POST_GLOBAL_ROUTE_TCL  = $(BIE_ROOT)/flow/scripts/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
                            -allow_congestion -verbose
 
-# Detailed routing stops after its second pass (passes 0 and 1) and keeps its
-# violations, so that the GDS and sign-off show every miss. On the placement
-# of run gds1 the passes left 51,718 and 16,132 violations after 42 and 52
-# minutes on 12 threads; the cure is in the placement.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The detailed route runs to convergence, with the router's own pass limit.
 
 # Each antenna repair after the detailed route reruns it over the whole layout.
 # Global route repairs antennas, and check_antennas still reports.

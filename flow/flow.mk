@@ -110,13 +110,13 @@ early:
 	signoff run signoff/nsanje_bie.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff_early
 
 # Static drop of the floorplan's grid from the bumps, before placement. Each
-# macro draws the 4 mW of the specification on top of the 5.5 mW that its
-# Liberty gives its two clock pins at 1 GHz, since sign-off adds the two.
+# macro draws the 5.5 mW that its Liberty gives its two clock pins at 1 GHz,
+# as at sign-off, which adds nothing to it.
 # The cells draw the virus run's standard-cell power of run full4, spread
 # evenly over the rows. GRID_DROP_ORIGIN places a VSS bump, in um from the
 # core's lower left corner, in place of the core centre.
 GRID_DROP_STAGE    ?= 2_floorplan
-GRID_DROP_MACRO_MW ?= 9.5
+GRID_DROP_MACRO_MW ?= 5.5
 GRID_DROP_CELLS_MW ?= 42.33
 GRID_DROP_SCALE    ?= 1.0
 GRID_DROP_ORIGIN   ?=

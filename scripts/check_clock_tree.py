@@ -13,12 +13,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 NAME = "check_clock_tree"
 
-# Specification limits and plan targets, in ps
+# Specification caps at every corner, in ps
 INSERTION_CAP    = 350.0
 SKEW_CAP         = 80.0
-INSERTION_TARGET = 300.0
-SKEW_TARGET      = 60.0
-MEAN_FLOOR       = 250.0
 MACRO_PINS       = 18
 
 CORNERS     = {"slow": "SS", "fast": "FF"}
@@ -149,15 +146,14 @@ def main():
         insertion, skew = latest[4], latest[4] - earliest[3]
         late_skew = latest[4] - min(row[4] for row in sinks)
         mean = statistics.mean((row[3] + row[4]) / 2 for row in sinks)
-        floor = f", under the specification's floor of {MEAN_FLOOR:.0f} ps (not judged)" if mean < MEAN_FLOOR else ""
         print(f"{corner} ({CORNERS[corner]}): {len(registers)} register and {len(macros)} macro clock pins")
         print(f"  port net       {min(row[3] for row in port):6.1f} to {max(row[4] for row in port):.1f} ps "
               f"at the clk port's loads, with the driver of the constraints")
         print(f"  insertion max  {insertion:6.1f} ps (cap {INSERTION_CAP:.0f}) at {latest[1]}")
-        print(f"  insertion mean {mean:6.1f} ps (target {INSERTION_TARGET:.0f}){floor}")
+        print(f"  insertion mean {mean:6.1f} ps")
         print(f"  insertion min  {earliest[3]:6.1f} ps at {earliest[1]}")
         print(f"  macro pins     {min(row[3] for row in macros):6.1f} to {max(row[4] for row in macros):.1f} ps")
-        print(f"  skew           {skew:6.1f} ps (target {SKEW_TARGET:.0f}, cap {SKEW_CAP:.0f}); "
+        print(f"  skew           {skew:6.1f} ps (cap {SKEW_CAP:.0f}); "
               f"{late_skew:.1f} ps over late arrivals alone")
         if insertion > INSERTION_CAP:
             failures.append(f"insertion {insertion:.1f} ps at {corner}")

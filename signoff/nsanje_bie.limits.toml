@@ -21,10 +21,12 @@ ir_drop_pct = 2.4
 
 # The power-virus run of the bench gives the activity for power and drop.
 # Each SRAM macro counts as 4 mW at one read and one write per cycle, which
-# the virus does on every macro in every cycle.
+# the virus does on every macro in every cycle. The macro's Liberty already
+# gives it 5.5 mW under the virus, more than that estimate, and macro_mw is
+# added to the Liberty's figure, so nothing is added here.
 [power]
 workload                       = "test=virus"
-macro_mw.fakeregfile_64x64     = 4.0
+macro_mw.fakeregfile_64x64     = 0.0
 
 # ------------------------------------------------------------------------------
 # Routing layers
@@ -117,3 +119,20 @@ max    = 3
 [[goal]]
 figure = "bench_hit_data_cycles"
 max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Frozen with the RTL: the die of 137.808 um by 207.360 um (28,577 um2) that
+# 52% utilization and the 1.5 aspect ratio gave at the first routed run.
+[[goal]]
+figure = "die_area_um2"
+min    = 28000
+max    = 28600
+
+[[goal]]
+figure = "die_aspect"
+value  = "die_height_um / die_width_um"
+min    = 1.45
+max    = 1.55

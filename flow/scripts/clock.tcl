@@ -262,13 +262,16 @@ estimate_parasitics -placement
 # remaining misses are left to the RTL. A run without hold repair measures
 # the tree alone (BIE_HOLD_REPAIR = 0).
 repair_timing -setup -repair_tns 5 -max_iterations 100 -verbose
-# Hold repair is bounded by its share of new buffers: unbounded, it had not
-# converged after about 20,000 moves (run cts_r1). What it leaves is reported.
+# Hold repair with the stock tree had not converged after about 20,000 moves
+# (run cts_r1), so its buffer share stays a setting. What it leaves is reported.
 if {$::env(BIE_HOLD_REPAIR)} {
+  set before [llength [[ord::get_db_block] getInsts]]
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
                 -max_buffer_percent $::env(BIE_HOLD_BUFFER_PERCENT) -verbose} message]} {
     utl::warn FLW 947 "Hold repair stopped: $message"
   }
+  set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+  utl::info FLW 948 "Hold repair added $added cells, [format %.1f [expr {100.0 * $added / $before}]]% of $before."
 }
 
 set_placement_padding -global \

@@ -34,39 +34,13 @@ utl::info FLW 940 "Macro clock pins held out of the tree: [llength $::bie_macro_
 # branch nets cross the macros on M5 to M7 beside the buses. At global route
 # they detoured to four times their length, and the intake slot registers
 # came up to 280 ps after the mean (run full3). Such a gate gets a copy for
-# each side, on the same clock, enable and test enable. A register above or
-# below a column is not cut off by it and joins the nearest side.
-set block   [ord::get_db_block]
-set macros  [bie::macros]
-set columns {}
-foreach names [list $bie::west_column $bie::east_column] {
-  set x_min 1e12
-  set x_max -1e12
-  set y_min 1e12
-  set y_max -1e12
-  foreach index $names {
-    set box [[dict get $macros $index] getBBox]
-    set x_min [expr {min($x_min, [$box xMin])}]
-    set x_max [expr {max($x_max, [$box xMax])}]
-    set y_min [expr {min($y_min, [$box yMin])}]
-    set y_max [expr {max($y_max, [$box yMax])}]
-  }
-  lappend columns [list [expr {($x_min + $x_max) / 2}] $y_min $y_max]
-}
-lassign $columns west east
-
-proc bie_column_side {x y west east} {
-  lassign $west west_x west_low west_high
-  lassign $east east_x east_low east_high
-  if {$x < $west_x} {
-    return [expr {$y >= $west_low && $y <= $west_high ? "west" : ""}]
-  }
-  if {$x > $east_x} {
-    return [expr {$y >= $east_low && $y <= $east_high ? "east" : ""}]
-  }
-  return channel
-}
-
+# each side, on the same clock, enable and test enable.
+#
+# Sides are split at the column centres alone. Registers above or below a
+# column once joined the side of their nearest register, which left the gate
+# of snoop row 28 with registers on both sides of the east column, and its
+# first branch net took 62.8 ps of wire at global route (run ck5).
+set block [ord::get_db_block]
 set gates {}
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -79,38 +53,15 @@ set copies 0
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sides [dict create]
-  set open  {}
   foreach load [$gated getITerms] {
     if {![$load isInputSignal]} {
       continue
     }
     lassign [$load getAvgXY] found x y
-    set side [bie_column_side $x $y $west $east]
-    if {$side eq ""} {
-      lappend open [list $load $x $y]
-    } else {
-      dict lappend sides $side [list $load $x $y]
-    }
+    dict lappend sides [bie::column_side $x] [list $load $x $y]
   }
   if {[dict size $sides] < 2} {
     continue
-  }
-
-  # Registers off the column band join the side of their nearest register
-  foreach load $open {
-    lassign $load iterm x y
-    set nearest ""
-    set nearest_distance 1e30
-    dict for {side loads} $sides {
-      foreach other $loads {
-        set distance [expr {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y)}]
-        if {$distance < $nearest_distance} {
-          set nearest $side
-          set nearest_distance $distance
-        }
-      }
-    }
-    dict lappend sides $nearest $load
   }
 
   # The largest side stays on the gate
@@ -153,5 +104,6 @@ utl::info FLW 939 "Clock gates with registers across a macro column: $split, cop
 # ----------------------------------------------------------------------------
 
 if {$::env(BIE_CLOCK_TREE) eq "designed"} {
+  lassign [bie::column_centres] west east
   source $::env(BIE_ROOT)/flow/scripts/clock_trunk.tcl
 }

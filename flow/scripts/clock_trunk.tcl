@@ -178,5 +178,9 @@ set names {}
 foreach net $roots {
   lappend names [$net getName]
 }
+
+# The register port's clock gets a tree of its own from its pin, so that the
+# reg_clk port meets a buffer and not the register-port flops (run ck6).
+lappend names [[[$block findBTerm reg_clk] getNet] getName]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join [concat $names $gated_nets]]}"
-utl::info FLW 937 "Clock nets for the builder: [expr {[llength $gated_nets] + [llength $roots]}]"
+utl::info FLW 937 "Clock nets for the builder: [expr {[llength $gated_nets] + [llength $names]}]"

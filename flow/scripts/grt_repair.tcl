@@ -5,6 +5,7 @@
 # The placement estimate misses the detours of the congested route, so the
 # long nets that the router bends round are repaired here, on the routed
 # wires. Each step reroutes only the nets that it changed.
+source $::env(BIE_ROOT)/flow/scripts/setup.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The stage's constraints count the port budgets from the register that was
@@ -16,6 +17,48 @@ read_sdc $::env(BIE_SDC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Clock trim
+# ----------------------------------------------------------------------------
+
+# The tree was balanced on the placement estimate, and the routed wires move
+# its branches apart again, so it is trimmed here on the routed wires. With
+# cells edited in the database directly and the parasitics estimated inside
+# the incremental routes, the estimate after the second route failed
+# (EST-0104, run ck6b), so the trim edits through the resizer and the
+# parasitics are estimated between the routes.
+set block [ord::get_db_block]
+set kept  {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+source $::env(BIE_ROOT)/flow/scripts/clock_trim.tcl
+foreach step {late early} {
+  global_route -start_incremental
+  bie_trim_$step
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+foreach name $kept {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match clkpad_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 
 # Slew and capacitance
 repair_design -verbose

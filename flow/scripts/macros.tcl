@@ -17,9 +17,8 @@ set halo         [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # The sides, from the core's edges to the channel and without the macros and
 # their halos, are filled alike. Each holds its own units and half of the
-# rest. The victim buffer counts half to each side too: its corrected data
-# leaves by both edges, and global placement spreads it so, which leaves the
-# channel to its write and read registers.
+# rest. The victim buffer counts half to each side too, since its corrected
+# data leaves by both edges.
 set west_area   0.0
 set east_area   0.0
 set shared_area 0.0
@@ -40,7 +39,13 @@ set west_blocked [expr {[llength $bie::west_column] * $blocked_each}]
 set east_blocked [expr {[llength $bie::east_column] * $blocked_each}]
 set sides_width  [expr {$core_x1 - $core_x0 - $bie::channel_width}]
 set free_total   [expr {$sides_width * $core_height - $west_blocked - $east_blocked}]
-set fill         [expr {($west_cells + $east_cells) / $free_total}]
+
+# Global placement also fills the channel, to about 0.7 of the sides' fill,
+# with P-vector rows and collector logic from the east side. The channel's
+# area therefore counts at that weight, and the east side gives up its cells.
+set channel_weight 0.7
+set channel_free   [expr {$bie::channel_width * $core_height}]
+set fill [expr {($west_cells + $east_cells) / ($free_total + $channel_weight * $channel_free)}]
 
 set west_width [expr {($west_cells / $fill + $west_blocked) / $core_height}]
 set channel_x  [bie::snap [expr {$core_x0 + $west_width + $bie::channel_width / 2.0}] 0.432]

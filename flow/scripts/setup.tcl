@@ -53,6 +53,41 @@ proc bie::macros {} {
   return $found
 }
 
+# Centres of the west and east macro columns, in database units
+proc bie::column_centres {} {
+  variable west_column
+  variable east_column
+  set macros  [macros]
+  set centres {}
+  foreach names [list $west_column $east_column] {
+    set x_min 1e12
+    set x_max -1e12
+    foreach index $names {
+      set box [[dict get $macros $index] getBBox]
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+    }
+    lappend centres [expr {($x_min + $x_max) / 2}]
+  }
+  return $centres
+}
+
+# Side of the macro columns at x (database units), split at their centres
+proc bie::column_side {x} {
+  variable centres
+  if {![info exists centres]} {
+    set centres [column_centres]
+  }
+  lassign $centres west east
+  if {$x < $west} {
+    return west
+  }
+  if {$x > $east} {
+    return east
+  }
+  return channel
+}
+
 proc bie::core_box {} {
   set core [[ord::get_db_block] getCoreArea]
   return [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
