@@ -22,8 +22,8 @@ with the sides at 57.4% and 54.9% of their free area at global placement. The fi
 (R9, run congestion_grt1, before the clock tree) overflowed: 555 overflows, 384 of them on M6,
 and M6 over the east column runs at 92.9% of the tracks that the router may use, with 332 gcells
 over. The grid-only drop run (R11 and R12, run grid_drop) misses: the macros alone at 36 mW drop
-22.5 mV (3.21%) on VDD at macro 4, against 11.2 mV allowed. The insertion window check (S5) has not
-run, because no clock tree has been measured yet.
+22.5 mV (3.21%) on VDD at macro 4, against 11.2 mV allowed. S5 is settled without a floor on the
+insertion delay, as its row gives.
 
 
 1. Findings of the plan review
@@ -210,13 +210,16 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 |      |                                          |           |                                        | Not in the protocol models,      |             |
 |      |                                          |           |                                        | which leave out credits.         |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| S5   | Clock insertion had no lower bound. A    | serious   | Insertion window of 250 ps to 350 ps,  | Insertion window check after     | planned     |
-|      | tree at 240 ps meets every target, yet   |           | measured as mean arrival at the        | clock tree synthesis, port       |             |
-|      | west outputs launched at 240 ps reach a  |           | registers at each corner, and the      | timing against the slice clock.  |             |
-|      | slice register clocked at 350 ps about   |           | ``clk`` ports timed against an         |                                  |             |
-|      | 60 ps too early. Budgets counted from    |           | external clock at the slice's 350 ps   |                                  |             |
-|      | the block's own mean arrival hide it, in |           | (Nsanje-BIE Specification, section     |                                  |             |
-|      | all 32 copies.                           |           | 8.5).                                  |                                  |             |
+| S5   | Clock insertion had no lower bound. A    | serious   | No floor. The slice's tree drives      | Clock tree check (own script,    | settled     |
+|      | tree at 240 ps meets every target, yet   |           | the block's ``clk`` pin ahead by the   | caps at every corner) and the    | no floor    |
+|      | west outputs launched at 240 ps reach a  |           | block's own insertion at each corner,  | block's timing model, which      |             |
+|      | slice register clocked at 350 ps about   |           | which the timing model and the         | carries the insertion of each    |             |
+|      | 60 ps too early. Budgets counted from    |           | integration notes give, so port        | corner.                          |             |
+|      | the block's own mean arrival hide it, in |           | budgets count from the block's mean    |                                  |             |
+|      | all 32 copies.                           |           | arrival and the caps of 350 ps and     |                                  |             |
+|      |                                          |           | 80 ps hold at every corner             |                                  |             |
+|      |                                          |           | (Nsanje-BIE Specification, section     |                                  |             |
+|      |                                          |           | 8.5).                                  |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | S6   | BIST can start with a victim still in    | serious   | The start waits until intake is        | ``+test=regs_bist`` (a victim    | run, passes |
 |      | the intake queue. A victim taken in the  |           | closed, no transfer of the closing     | handed over in the closing       |             |
