@@ -143,7 +143,7 @@ clean-flow:
 # Clock tree, routing and GDS
 # ------------------------------------------------------------------------------
 
-.PHONY: cts grt route finish congestion congestion-bad layout-picture
+.PHONY: cts grt route finish congestion congestion-bad layout-picture picture
 
 cts:
 	$(ORFS) cts
@@ -185,3 +185,16 @@ layout-picture:
 	BIE_ODB=$(FLOW_ODB) BIE_PNG=$(CURDIR)/$(FLOW_REPORTS)/$(FLOW_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_png.tcl \
 	  RUN_LOG_NAME_STEM=layout_png OPENROAD_CMD='openroad -gui -exit' > /dev/null
+
+# Units, macro columns, channel and designed clock trunk, 240 pixels wide
+# for the README and 480 for the run records
+PICTURE_STAGE ?= 4_cts
+PICTURE_ODB   ?= $(CURDIR)/$(FLOW_RESULTS)/$(PICTURE_STAGE).odb
+PICTURE_OUT    = $(FLOW_REPORTS)/picture
+
+picture:
+	mkdir -p $(PICTURE_OUT)
+	rm -f $(PICTURE_OUT)/$(PICTURE_STAGE).txt
+	BIE_ODB=$(PICTURE_ODB) BIE_OUT=$(CURDIR)/$(PICTURE_OUT)/$(PICTURE_STAGE).txt \
+	  $(call ORFS_RUN,picture,picture_$(PICTURE_STAGE)) > /dev/null
+	python3 scripts/layout_picture.py $(PICTURE_OUT)/$(PICTURE_STAGE).txt $(PICTURE_OUT)/$(PICTURE_STAGE).png
