@@ -237,6 +237,15 @@ foreach inst [$block getInsts] {
 utl::info FLW 946 "Clock cells: [llength $clock_cells], swapped to LVT: $swapped"
 
 # ----------------------------------------------------------------------------
+# Scan chains in clock-leaf order
+# ----------------------------------------------------------------------------
+
+if {$::env(BIE_SCAN_STITCH)} {
+  source $::env(BIE_ROOT)/flow/scripts/scan.tcl
+  bie_restitch_by_leaf
+}
+
+# ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
 

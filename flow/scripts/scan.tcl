@@ -271,3 +271,121 @@ proc bie_buffer_scan_ports {count} {
   }
   utl::info FLW 925 "Scan ports buffered: [expr {2 * $count}]"
 }
+
+# ----------------------------------------------------------------------------
+# Chain order by clock leaf
+# ----------------------------------------------------------------------------
+
+# Scan links followed from a flop's QN to the SI pins that it drives
+proc bie_next_flops {inst} {
+  set net [[$inst findITerm QN] getNet]
+  set next {}
+  if {$net eq "NULL"} {
+    return $next
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend next [$iterm getInst]
+    }
+  }
+  return $next
+}
+
+# Once the tree is built, each run of scan flops linked QN to SI is put in
+# clock-leaf order: the flops of one leaf net stay together, and the leaves
+# follow in the order of their mean place in the run. A shift path inside a
+# leaf has no skew, while the placement order crossed leaves at most links
+# and each crossing took hold buffers. A run ends where repair put a buffer
+# on the scan path, so its last flop keeps its place and what it drives.
+proc bie_restitch_by_leaf {} {
+  set block [ord::get_db_block]
+
+  # Heads: scan flops whose SI is not driven by a scan flop's QN
+  set heads {}
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr flops
+    set linked 0
+    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "QN"
+          && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+        set linked 1
+      }
+    }
+    if {!$linked} {
+      lappend heads $inst
+    }
+  }
+
+  set walked 0
+  set before 0
+  set after  0
+  foreach head $heads {
+    set run [list $head]
+    set inst $head
+    while {[llength [set next [bie_next_flops $inst]]] == 1} {
+      set inst [lindex $next 0]
+      lappend run $inst
+    }
+    if {[llength $next] > 1} {
+      utl::error FLW 949 "Scan flop [$inst getName] drives [llength $next] scan inputs."
+    }
+    incr walked [llength $run]
+    incr before [bie_leaf_changes $run]
+    if {[llength $run] < 3} {
+      incr after [bie_leaf_changes $run]
+      continue
+    }
+
+    # Leaf groups in the order of their mean index along the run
+    set tail   [lindex $run end]
+    set groups [dict create]
+    set index 0
+    foreach flop [lrange $run 0 end-1] {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+      incr index
+    }
+    set ranked {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      lappend ranked [list [expr {double($sum) / [llength $members]}] $leaf]
+    }
+    set order {}
+    foreach entry [lsort -real -index 0 $ranked] {
+      foreach member [dict get $groups [lindex $entry 1]] {
+        lappend order [lindex $member 1]
+      }
+    }
+    lappend order $tail
+    incr after [bie_leaf_changes $order]
+
+    set net [[$head findITerm SI] getNet]
+    foreach flop $order {
+      bie_connect_si $flop $net
+      set net [bie_output_net $flop QN]
+    }
+  }
+  if {$walked != $flops} {
+    utl::error FLW 950 "Scan runs hold $walked of $flops scan flops."
+  }
+  utl::info FLW 951 "Scan runs in clock-leaf order: [llength $heads], leaf changes along them $before before, $after after."
+}
+
+proc bie_leaf_changes {flops} {
+  set changes  0
+  set previous ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
