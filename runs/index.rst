@@ -54,6 +54,9 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``ck6a``         global route    -131.5    -238.1    -100.5 (FF)  0         ..         stock tree, as ``n5``
 ``ck6c``         global route    -132.9    -181.6    -48.0 (FF)   0         ..         designed tree, trimmed
 ``ck6``          GDS, partial    -196.3    -363.9    -61.3 (FF)   0         9,169      reg_clk left without tree
+``grid_drop3``   floorplan       ..        ..        ..           ..        ..         1.94% VDD, macros 5.5 mW
+``rs_a``         clock tree      -68.8     ..        -40.2        ..        ..         18,431 hold buffers
+``rs_b``         clock tree      -72.2     ..        +10.0        ..        ..         chains in leaf order, 10,278
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -110,3 +113,7 @@ loads the macros and took a stronger trial grid through global route.
 Runs ``ck6a`` to ``ck6c`` and ``ck6`` (``ck6.rst``) took the placement of ``full5`` through the
 designed tree with a trim on global-route wires, and ``ck6`` through the detailed route and
 sign-off's timing checks; its timing is sign-off's.
+Run ``grid_drop3`` (``grid_drop3.rst``) is the grid-only drop run at the macro load of the present
+limits. Runs ``rs_a`` and ``rs_b`` (``scan_leaf.rst``) took the placement of ``full5`` through the
+designed tree and an uncapped hold repair, with the scan chains in placement order and in
+clock-leaf order; their figures are the repair's own, with placement parasitics.
