@@ -36,7 +36,8 @@
       "tests/cases/seq_r6.hex",
       "tests/cases/seq_three.hex",
       "tests/cases/seq_case1.hex",
-      "tests/cases/seq_s3.hex"
+      "tests/cases/seq_s3.hex",
+      "tests/cases/seq_accept.hex"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1107,18 +1107,18 @@ to the plan but are not yet part of the run.
 |                        | kinds from the reference model: lookups of two   | Interface, section 7, the answers and kinds of the |
 |                        | victims in every cycle around their handover     | reference model for the directed sequences, and    |
 |                        | (finding R4), the cases of findings R5, S1 and   | each stray counted in RSP_DROP.                    |
-|                        | S3, and strays (responses naming a free entry,   |                                                    |
-|                        | entry ENTRIES or 63, a live entry with N at 0,   |                                                    |
-|                        | and an entry in the cycles around its free). Two |                                                    |
-|                        | responses to one entry with N at 1 in one cycle  |                                                    |
-|                        | follow, then 1,500 cycles of random traffic with |                                                    |
-|                        | lookups.                                         |                                                    |
+|                        | S3, lookups resolving from one cycle before to   |                                                    |
+|                        | two cycles after the acceptance of an entry's    |                                                    |
+|                        | only memory write, and strays (responses naming  |                                                    |
+|                        | a free entry, entry ENTRIES or 63, a live entry  |                                                    |
+|                        | with N at 0, and an entry in the cycles around   |                                                    |
+|                        | its free). Two responses to one entry with N at  |                                                    |
+|                        | 1 in one cycle follow, then 1,500 cycles of      |                                                    |
+|                        | random traffic with lookups.                     |                                                    |
 |                        |                                                  |                                                    |
 |                        | Not in the bench yet: a DIRTY response at a      |                                                    |
 |                        | buffer head while lookups of its address arrive  |                                                    |
-|                        | in every cycle, a lookup resolving in the cycle  |                                                    |
-|                        | in which its entry's last memory write is        |                                                    |
-|                        | accepted, and the counterexamples of the         |                                                    |
+|                        | in every cycle, and the counterexamples of the   |                                                    |
 |                        | protocol models other than those of R5, R6, S1   |                                                    |
 |                        | and S3.                                          |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
@@ -1197,12 +1197,12 @@ threads, gave the results below.
 +-------------------------------+------------------------------------------------------+-----------+-------+----------+
 | Model                         | Scope                                                | States    | Time  | Result   |
 +===============================+======================================================+===========+=======+==========+
-| Message model                 | The messages between the LLC, the block and the      | 89,558    | 2.9 s | no error |
+| Message model                 | The messages between the LLC, the block and the      | 89,558    | 1.6 s | no error |
 | (``model/murphi/messages.m``) | cores at 2 cores, 2 entries and 1 address. Every     |           |       |          |
 |                               | event is one atomic step, and a message that its     |           |       |          |
 |                               | receiver does not expect is an error.                |           |       |          |
 +-------------------------------+------------------------------------------------------+-----------+-------+----------+
-| Pipeline model                | The lookup and count pipeline of the entry of the    | 1,205,477 | 138 s | no error |
+| Pipeline model                | The lookup and count pipeline of the entry of the    | 1,723,989 | 127 s | no error |
 | (``model/murphi/pipeline.m``) | address, cycle by cycle, with the tables of sections |           |       |          |
 |                               | 2 and 3 and only the stalls and bypasses they state. |           |       |          |
 +-------------------------------+------------------------------------------------------+-----------+-------+----------+
@@ -1210,7 +1210,7 @@ threads, gave the results below.
 Eight further runs follow the sequences of findings R5, R6 (also in one cycle), S1 and S3 step by
 step, and each ends with the entry free and memory holding the newest version. Each rule that has a
 switch in the models is also turned off once in a copy, and each of those 25 runs must fail on the
-property that the rule protects. ``make model`` runs all 35 verifiers in about five minutes. Each
+property that the rule protects. ``make model`` runs all 35 verifiers in about three minutes. Each
 counterexample is to become a bench case. The R6 sequences are in run test=fill_race and those of
 R5, S1 and S3 in run test=review, and the others are not in the bench yet (section 10.1).
 
@@ -1218,8 +1218,8 @@ Deadlock is checked in two ways. In the message model, rumur's liveness check pr
 entry frees and every core can obtain the line. In the pipeline model that check was stopped,
 because its final phase runs on one thread and proved about 2,000 of 3.5 million constraints a
 second. A drain check stands in for it. From every reachable state, a fixed fair schedule without
-new requests or victims must free the entry within 15 cycles. The longest drain found is 15 cycles,
-and a bound of 14 fails. Both models also stop on a state in which no rule is enabled.
+new requests or victims must free the entry within 16 cycles. The longest drain found is 16 cycles,
+and a bound of 15 fails. Both models also stop on a state in which no rule is enabled.
 
 The models leave out the following, and these points rest on the testbench alone:
 
@@ -1235,18 +1235,13 @@ The models leave out the following, and these points rest on the testbench alone
   HITs are not checked. It also leaves out response buffers deeper than two per channel, more than
   two writes of the line, and liveness beyond the drain schedule.
 
-The models also differ from the block as now specified in four points:
+The models also differ from the block as now specified in three points:
 
-- The pipeline model frees the entry in the cycle in which its last memory write is accepted, one
-  cycle earlier than section 3.6 gives. A lookup resolving in the cycle of that acceptance, which
-  the block can answer HIT, is therefore not model-checked.
 - The pipeline model holds a DIRTY write back when the lookup in resolve HITs its entry, and the
   block when that lookup matched the entry with D set. Such a lookup answers HIT, so the two hold
   the same writes back.
-- The pipeline model arms the core of a HIT and clears D at the edge that ends the resolve cycle.
-  The block does both one cycle later, holds the entry not final and not freeing in that cycle, lets
-  a response that finds N at 0 then wait a cycle, and treats D as clear for the DIRTY hold. Later
-  lookups get the same answers, but the delayed arm and these holds are not model-checked.
+- In the pipeline model a response that finds N at 0 is an error. The block lets such a response
+  wait in the cycle of a HIT arm and drops it otherwise, so that wait is not model-checked.
 - The models' cores answer FILLPEND while any request for the line is outstanding, and a STALL ends
   the request. The rule of the Nsanje-BIE Interface, section 8.2, lets a core answer FILLPEND only
   for a fill committed to it, so a core whose lookup is still unanswered answers a snoop as if no

@@ -236,6 +236,8 @@ class BieModel:
         self.reads = []                # (ready cycle, kind, entry, data)
         self.mw_queue = []             # (entry, addr, data)
         self.mw_out = None
+        self.mw_done = None            # entry of the write accepted in the last cycle
+        self.hit_arm = None            # (entry, core) of the HIT resolved in the last cycle
         self.dirty_turn = 0
         self.snoop_turn = 0
         self.read_turn = 0
@@ -291,11 +293,19 @@ class BieModel:
             "mw": self.mw_out,
         }
 
-        # memory-write acceptance
+        # memory-write acceptance, counted off by its entry in the next cycle
+        if self.mw_done is not None:
+            self.entries[self.mw_done].outstanding -= 1
+            self.mw_done = None
         if self.mw_out is not None and mw_ready:
-            self.entries[self.mw_out[0]].outstanding -= 1
+            self.mw_done = self.mw_out[0]
             out["mw_accept"] = self.mw_out
             self.mw_out = None
+
+        # HIT arm of the lookup resolved in the last cycle
+        arm = self.hit_arm
+        self.hit_arm = None
+        arm_entry = arm[0] if arm is not None else None
 
         # buffer heads of this cycle
         heads = []
@@ -317,6 +327,9 @@ class BieModel:
                 continue
             live = head.entry < len(self.entries) and self.entries[head.entry].live
             left = self.entries[head.entry].count - decrement.get(head.entry, 0) if live else 0
+            if live and head.entry == arm_entry and self.entries[head.entry].count == 0:
+                # waits for the HIT arm, which raises N at the end of this cycle
+                continue
             if not live or left <= 0:
                 applied[k] = True
                 self.registers.count("RSP_DROP")
@@ -362,10 +375,18 @@ class BieModel:
             if core not in self.entries[index].pending:
                 increment[index] = increment.get(index, 0) + 1
 
+        # the HIT arm counts once beside the FILLPEND arms of its pair
+        if arm is not None:
+            if arm not in counted and arm[1] not in self.entries[arm_entry].pending:
+                increment[arm_entry] = increment.get(arm_entry, 0) + 1
+            counted.add(arm)
+
         # the entry that frees this cycle (at most one)
         freeing = None
         for index, entry in enumerate(self.entries):
             if not entry.live or entry.count != 0 or entry.write or entry.outstanding:
+                continue
+            if index == arm_entry:
                 continue
             if increment.get(index, 0) or any(h is not None and h.entry == index for h in dirty_heads):
                 continue
@@ -384,7 +405,8 @@ class BieModel:
             else:
                 entry = self.entries[match]
                 left = entry.count - decrement.get(match, 0) + increment.get(match, 0)
-                answer = HIT if entry.dirty or left == 0 else STALL
+                final = (entry.dirty or left == 0) and match != arm_entry
+                answer = HIT if final else STALL
                 if answer == HIT:
                     hit = (match, core)
             self.answers[c + 1] = answer
@@ -418,12 +440,6 @@ class BieModel:
                 self.buffers[k].pop(0)
                 self.credit_owed[k] += 1
 
-        # the HIT arm goes first among the arms of its (entry, core)
-        if hit is not None:
-            index, core = hit
-            if (index, core) not in counted and core not in self.entries[index].pending:
-                increment[index] = increment.get(index, 0) + 1
-            counted.add((index, core))
         for index, core in counted:
             self.entries[index].pending.add(core)
 
@@ -436,13 +452,15 @@ class BieModel:
             assert entry.count >= 0, f"count of entry {index} below zero"
             if before > 0 and entry.count == 0:
                 entry.write = True
+        if arm is not None:
+            self.entries[arm_entry].dirty = False
         if dirty_written is not None:
             index, data = dirty_written
             self.entries[index].line = data
             self.entries[index].dirty = True
             self.entries[index].write = True
         if hit is not None:
-            self.entries[hit[0]].dirty = False
+            self.hit_arm = hit
             self.reads.append((c + 3, "hit", hit[0], None))
 
         # read port: the HIT read, else a memory-write read

@@ -272,6 +272,32 @@ def seq_s3():
     return ops
 
 
+def seq_accept():
+    """Lookups resolving around the cycle in which the entry's only memory
+    write is accepted. The acceptance reaches the entry a cycle later, so a
+    lookup resolving in the acceptance cycle HITs and keeps the entry, and
+    one resolving in the next cycle answers MISS as the entry frees."""
+    ops = []
+    instances = [(-1, True), (0, True), (0, False), (1, False), (2, False)]
+    for n, (offset, modify) in enumerate(instances):
+        base = 150 * n
+        a = n
+        accept = base + 40
+        lookup = accept - 2 + offset
+        ops += [
+            Op(base, OP_MWRDY, 0, 0, 0),
+            Op(base, OP_CORE, a, 1, 0, SHR),
+            Op(base, OP_VIC, a),
+            Op(accept, OP_MWRDY, 0, 0, 1),
+            Op(lookup, OP_LKP, a, 2),
+            Op(base + 120, OP_LKP, a, 3),
+        ]
+        if modify:
+            ops.append(Op(lookup + 1, OP_MODIFY, a, 2))
+    ops.append(Op(150 * len(instances) + 10, OP_END))
+    return ops
+
+
 SEQUENCES = {
     "seq_r6.hex": seq_r6,
     "seq_case1.hex": seq_case1,
@@ -279,6 +305,7 @@ SEQUENCES = {
     "seq_r4.hex": seq_r4,
     "seq_three.hex": seq_three_arms,
     "seq_s3.hex": seq_s3,
+    "seq_accept.hex": seq_accept,
 }
 
 # The model runs each sequence under every choice below, and the files keep

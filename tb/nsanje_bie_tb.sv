@@ -3695,6 +3695,7 @@ module nsanje_bie_tb;
     run_script("tests/cases/seq_r5.hex");
     run_script("tests/cases/seq_case1.hex");
     run_script("tests/cases/seq_s3.hex");
+    run_script("tests/cases/seq_accept.hex");
     $display("REPORT S3: %0d HIT arms met the issue of their own snoop in the resolve cycle", arm_issue_meets);
 
     // strays: a free entry, entries beyond ENTRIES

@@ -15,7 +15,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import bie_model as m                                    # noqa: E402
 from bie_model import BieModel, Timing, Response         # noqa: E402
-from bie_system import System, FILL                      # noqa: E402
+from bie_system import System, FILL, address_of          # noqa: E402
 import gen_cases                                         # noqa: E402
 
 
@@ -162,11 +162,13 @@ def test_same_cycle_fill_and_hit_arms_count_once():
     model.entries[3].__dict__.update(live=True, tag=addr, pending=set(), count=1,
                                      dirty=True, write=False, outstanding=0,
                                      line=m.encode_line(5))
-    # core 9's old snoop is in flight; its FILLPEND is applied in the resolve cycle
+    # core 9's old snoop is in flight; its FILLPEND is applied in the cycle of the HIT arm
     model.step(lkp=(addr, 9))
     model.step()
-    model.buffers[0].append(Response(model.cycle - 1, 3, 9, m.FILLPEND))
     model.snoop_credits = [0, 0]
+    model.step()
+    assert model.hit_arm == (3, 9)
+    model.buffers[0].append(Response(model.cycle - 1, 3, 9, m.FILLPEND))
     model.step()
     entry = model.entries[3]
     assert entry.count == 1
@@ -257,6 +259,45 @@ def test_r5_sequence_keeps_entry_until_second_write(timing):
     versions = [beat for beat in result.beats]
     assert len(versions) >= 2
     assert result.frees[0] > 70
+
+
+@pytest.mark.parametrize("timing", gen_cases.TIMINGS, ids=str)
+def test_accept_sequence_holds_entry_on_a_hit(timing):
+    ops = gen_cases.seq_accept()
+    result = System(timing).run(ops)
+    assert not result.errors
+    assert not result.live
+    lookups = [i for i, op in enumerate(ops) if op.op == gen_cases.OP_LKP]
+    # resolve one cycle before, in, and one and two cycles after the acceptance
+    answers = [result.answers[i] for i in lookups]
+    assert answers[0::2] == [m.HIT, m.HIT, m.HIT, m.MISS, m.MISS]
+    assert answers[1::2] == [m.MISS] * 5
+    # a HIT in the acceptance cycle costs a second memory write
+    beats = {}
+    for _, addr, _ in result.beats:
+        beats[addr] = beats.get(addr, 0) + 1
+    assert [beats[address_of(n)] for n in range(5)] == [2, 2, 2, 1, 1]
+
+
+def test_hit_arm_and_free_follow_the_registered_reports():
+    """The HIT arm lands in the cycle after the resolve, and an acceptance
+    frees its entry in the cycle after it."""
+    model = idle_model()
+    addr = 0x66
+    model.entries[4].__dict__.update(live=True, tag=addr, pending=set(), count=0,
+                                     dirty=False, write=False, outstanding=1,
+                                     line=m.encode_line(3))
+    model.mw_out = (4, addr, 3)
+    model.step(lkp=(addr, 7), mw_ready=0)
+    model.step(mw_ready=0)
+    out = model.step(mw_ready=1)
+    assert out["mw_accept"] is not None
+    assert model.hit_arm == (4, 7)
+    assert model.entries[4].count == 0 and model.entries[4].live
+    model.step()
+    entry = model.entries[4]
+    assert entry.live and entry.count == 1 and entry.pending == {7}
+    assert entry.outstanding == 0
 
 
 def test_generated_files_are_current():

@@ -10,7 +10,7 @@ const
   MW_READ_STAGES:       3;
   HIT_STAGES:           4;
   WRITE_MAX:            5;
-  DRAIN_CYCLES:         15;
+  DRAIN_CYCLES:         16;
   DRAIN_CHECK:          true;
 
   -- Design switches, all true in the design as modelled. The Makefile turns
@@ -145,11 +145,13 @@ var
   compare:   LookupRegister;
   resolve:   MatchRegister;
   answer:    AnswerRegister;
+  hitArm:    LookupRegister;
   hitPipe:   array [0..HIT_STAGES-1] of HitRegister;
   mwPipe:    array [0..MW_READ_STAGES-1] of BeatRegister;
   mwQueue:   array [0..MW_DEPTH-1] of Version;
   mwCount:   0..MW_DEPTH;
   mwOut:     BeatRegister;
+  mwDone:    boolean;
   memory:    Version;
   newest:    Version;
   step:      0..SCRIPT_MAX;
@@ -217,21 +219,23 @@ begin
   case 14: return Tick(I_LOOKUP1);
   case 15: return Tick(0);
   case 16: return Tick(0);
-  case 17: return Code(A_ARRIVE,  1, 1);
-  case 18: return Tick(I_TAKE1);
-  case 19: return Tick(I_MW_READ);
-  case 20: return Tick(0);
+  case 17: return Tick(0);
+  case 18: return Code(A_ARRIVE,  1, 1);
+  case 19: return Tick(I_TAKE1);
+  case 20: return Tick(I_MW_READ);
   case 21: return Tick(0);
-  case 22: return Code(A_FILL,    1, 0);
-  case 23: return Tick(I_ISSUE1);
-  case 24: return Code(A_ARRIVE,  1, 0);
-  case 25: return Tick(I_TAKE0);
-  case 26: return Tick(I_MW_READ + I_MW_READY);
-  case 27: return Tick(0);
+  case 22: return Tick(0);
+  case 23: return Code(A_FILL,    1, 0);
+  case 24: return Tick(I_ISSUE1);
+  case 25: return Code(A_ARRIVE,  1, 0);
+  case 26: return Tick(I_TAKE0);
+  case 27: return Tick(I_MW_READ + I_MW_READY);
   case 28: return Tick(0);
   case 29: return Tick(0);
   case 30: return Tick(0);
-  case 31: return Tick(I_MW_READY);
+  case 31: return Tick(0);
+  case 32: return Tick(I_MW_READY);
+  case 33: return Tick(0);
   else     return 0;
   endswitch;
 end;
@@ -246,22 +250,24 @@ begin
   case 14: return Code(A_ARRIVE,  1, 1);
   case 15: return Tick(I_LOOKUP1);
   case 16: return Tick(0);
-  case 17: return Tick(I_TAKE1);
-  case 18: return Tick(I_MW_READ);
-  case 19: return Tick(0);
+  case 17: return Tick(0);
+  case 18: return Tick(I_TAKE1);
+  case 19: return Tick(I_MW_READ);
   case 20: return Tick(0);
   case 21: return Tick(0);
   case 22: return Tick(0);
-  case 23: return Code(A_FILL,    1, 0);
-  case 24: return Tick(I_ISSUE1 + I_MW_READY);
-  case 25: return Code(A_ARRIVE,  1, 0);
-  case 26: return Tick(I_TAKE0);
-  case 27: return Tick(I_MW_READ);
-  case 28: return Tick(0);
+  case 23: return Tick(0);
+  case 24: return Code(A_FILL,    1, 0);
+  case 25: return Tick(I_ISSUE1 + I_MW_READY);
+  case 26: return Code(A_ARRIVE,  1, 0);
+  case 27: return Tick(I_TAKE0);
+  case 28: return Tick(I_MW_READ);
   case 29: return Tick(0);
   case 30: return Tick(0);
   case 31: return Tick(0);
-  case 32: return Tick(I_MW_READY);
+  case 32: return Tick(0);
+  case 33: return Tick(I_MW_READY);
+  case 34: return Tick(0);
   else     return 0;
   endswitch;
 end;
@@ -293,12 +299,14 @@ begin
   case 20: return Code(A_ARRIVE,  1, 0);
   case 21: return Tick(I_TAKE0);
   case 22: return Tick(I_MW_READY);
-  case 23: return Tick(I_MW_READ);
-  case 24: return Tick(0);
+  case 23: return Tick(0);
+  case 24: return Tick(I_MW_READ);
   case 25: return Tick(0);
   case 26: return Tick(0);
   case 27: return Tick(0);
-  case 28: return Tick(I_MW_READY);
+  case 28: return Tick(0);
+  case 29: return Tick(I_MW_READY);
+  case 30: return Tick(0);
   else     return 0;
   endswitch;
 end;
@@ -338,6 +346,7 @@ begin
   case 39: return Tick(0);
   case 40: return Tick(0);
   case 41: return Tick(I_MW_READY);
+  case 42: return Tick(0);
   else     return 0;
   endswitch;
 end;
@@ -345,25 +354,27 @@ end;
 -- Arm of core 1 in the cycle its own pending bit issues a snoop
 function ScriptArmAtIssue(n: 0..SCRIPT_MAX): StepCode;
 begin
-  if n < 18 then
+  if n < 19 then
     return ScriptR6(n);
   endif;
   switch n
-  case 18: return Tick(I_ISSUE1 + I_TAKE1);
-  case 19: return Code(A_ARRIVE,  1, 1);
-  case 20: return Tick(I_TAKE1 + I_MW_READ);
-  case 21: return Tick(0);
+  case 18: return Tick(0);
+  case 19: return Tick(I_ISSUE1 + I_TAKE1);
+  case 20: return Code(A_ARRIVE,  1, 1);
+  case 21: return Tick(I_TAKE1 + I_MW_READ);
   case 22: return Tick(0);
-  case 23: return Code(A_FILL,    1, 0);
-  case 24: return Tick(I_ISSUE1);
-  case 25: return Code(A_ARRIVE,  1, 0);
-  case 26: return Tick(I_TAKE0);
-  case 27: return Tick(I_MW_READ + I_MW_READY);
-  case 28: return Tick(0);
+  case 23: return Tick(0);
+  case 24: return Code(A_FILL,    1, 0);
+  case 25: return Tick(I_ISSUE1);
+  case 26: return Code(A_ARRIVE,  1, 0);
+  case 27: return Tick(I_TAKE0);
+  case 28: return Tick(I_MW_READ + I_MW_READY);
   case 29: return Tick(0);
   case 30: return Tick(0);
   case 31: return Tick(0);
-  case 32: return Tick(I_MW_READY);
+  case 32: return Tick(0);
+  case 33: return Tick(I_MW_READY);
+  case 34: return Tick(0);
   else     return 0;
   endswitch;
 end;
@@ -552,23 +563,25 @@ begin
   return mwOut.valid & mwReady;
 end;
 
--- The entry frees at this edge, judged without a HIT arm
+-- The entry frees at this edge, judged without the HIT resolved in this
+-- cycle. It is held in the cycle of a HIT arm, and an acceptance is counted
+-- off in the cycle after it.
 function Frees(take0: boolean; take1: boolean; issue0: boolean; issue1: boolean;
                mwRead: boolean; mwReady: boolean): boolean;
 var n: Count;
     w: boolean;
     writes: 0..WRITE_MAX+1;
 begin
-  if !entry.live then
+  if !entry.live | hitArm.valid then
     return false;
   endif;
   n := CountWithoutHit(take0, take1, issue0, issue1);
   w := (entry.writeNeed & !mwRead) | DirtyWritten(take0, take1) | (n = 0 & entry.count != 0);
-  writes := entry.writes + Bit(mwRead) - Bit(Accepted(mwReady));
+  writes := entry.writes + Bit(mwRead) - Bit(mwDone);
   if W_HOLDS_FREE then
     return n = 0 & !w & writes = 0;
   else
-    return n = 0 & writes = 0 & Accepted(mwReady);
+    return n = 0 & writes = 0 & mwDone;
   endif;
 end;
 
@@ -586,6 +599,9 @@ begin
   endif;
   if Frees(take0, take1, issue0, issue1, mwRead, mwReady) then
     return MISS;
+  endif;
+  if hitArm.valid then
+    return STALL;
   endif;
 
   -- The specified resolve reads N after this cycle's decrements and D after
@@ -720,6 +736,8 @@ begin
   answer.valid := false;
   undefine answer.core;
   undefine answer.answer;
+  hitArm.valid := false;
+  undefine hitArm.core;
   for k: 0..HIT_STAGES-1 do
     hitPipe[k].valid := false;
     undefine hitPipe[k].core;
@@ -733,6 +751,7 @@ begin
   mwCount := 0;
   mwOut.valid := false;
   undefine mwOut.data;
+  mwDone := false;
 
   memory := 0;
   newest := 0;
@@ -930,7 +949,7 @@ begin
       if FILLPEND_DECREMENTS then
         arms := FillpendArms(cc, take0, take1);
       endif;
-      if hit & resolve.core = cc then
+      if hitArm.valid & hitArm.core = cc then
         arms := arms + 1;
       endif;
       increment := increment + ArmIncrement(cc, arms, issue0, issue1);
@@ -998,14 +1017,16 @@ begin
   if entry.live then
     nextCount := entry.count - decrement + increment;
     nextW := (entry.writeNeed & !mwRead) | dirtyWrite | (nextCount = 0 & entry.count != 0);
-    nextWrites := entry.writes + Bit(mwRead) - Bit(accepted);
-    if accepted & entry.writes = 0 then
+    nextWrites := entry.writes + Bit(mwRead) - Bit(mwDone);
+    if accepted & entry.writes <= Bit(mwDone) then
       error "memory write accepted for an idle entry";
     endif;
-    if W_HOLDS_FREE then
+    if hitArm.valid then
+      freeing := false;
+    elsif W_HOLDS_FREE then
       freeing := nextCount = 0 & !nextW & nextWrites = 0;
     else
-      freeing := nextCount = 0 & nextWrites = 0 & accepted;
+      freeing := nextCount = 0 & nextWrites = 0 & mwDone;
     endif;
 
     if freeing then
@@ -1021,7 +1042,7 @@ begin
       entry.count := nextCount;
       entry.writeNeed := nextW;
       entry.writes := nextWrites;
-      if hit & D_CLEAR_ON_HIT then
+      if hitArm.valid & D_CLEAR_ON_HIT then
         entry.dirty := false;
       endif;
       if dirtyWrite then
@@ -1032,6 +1053,7 @@ begin
   elsif accepted then
     error "memory write accepted for an idle entry";
   endif;
+  mwDone := accepted;
 
   for ch: ChannelId do
     if Taken(ch, take0, take1) then
@@ -1103,6 +1125,13 @@ begin
   endif;
 
   -- lookup pipeline registers
+  hitArm.valid := hit;
+  if hit then
+    hitArm.core := resolve.core;
+  else
+    undefine hitArm.core;
+  endif;
+
   if resolve.valid then
     answer.valid := true;
     answer.core := resolve.core;
@@ -1234,11 +1263,13 @@ var savedCore:    array [CoreId] of CoreLine;
     savedCompare: LookupRegister;
     savedResolve: MatchRegister;
     savedAnswer:  AnswerRegister;
+    savedHitArm:  LookupRegister;
     savedHit:     array [0..HIT_STAGES-1] of HitRegister;
     savedMwPipe:  array [0..MW_READ_STAGES-1] of BeatRegister;
     savedMwQueue: array [0..MW_DEPTH-1] of Version;
     savedMwCount: 0..MW_DEPTH;
     savedMwOut:   BeatRegister;
+    savedMwDone:  boolean;
     savedMemory:  Version;
     savedNewest:  Version;
     cycles:       0..DRAIN_CYCLES;
@@ -1252,11 +1283,13 @@ begin
   savedCompare := compare;
   savedResolve := resolve;
   savedAnswer := answer;
+  savedHitArm := hitArm;
   savedHit := hitPipe;
   savedMwPipe := mwPipe;
   savedMwQueue := mwQueue;
   savedMwCount := mwCount;
   savedMwOut := mwOut;
+  savedMwDone := mwDone;
   savedMemory := memory;
   savedNewest := newest;
 
@@ -1276,11 +1309,13 @@ begin
   compare := savedCompare;
   resolve := savedResolve;
   answer := savedAnswer;
+  hitArm := savedHitArm;
   hitPipe := savedHit;
   mwPipe := savedMwPipe;
   mwQueue := savedMwQueue;
   mwCount := savedMwCount;
   mwOut := savedMwOut;
+  mwDone := savedMwDone;
   memory := savedMemory;
   newest := savedNewest;
 end;
@@ -1301,11 +1336,11 @@ invariant "N counts pending bits and snoops in flight"
 invariant "no message names an idle entry"
   !entry.live ->
     (channel[0].count = 0 & channel[1].count = 0 &
-     ReadsInFlight() = 0 & mwCount = 0 & !mwOut.valid &
+     ReadsInFlight() = 0 & mwCount = 0 & !mwOut.valid & !mwDone & !hitArm.valid &
      forall c: CoreId do snoop[c] = 0 endforall);
 
 invariant "outstanding writes count the beats in flight"
-  entry.live -> entry.writes = ReadsInFlight() + mwCount + Bit(mwOut.valid);
+  entry.live -> entry.writes = ReadsInFlight() + mwCount + Bit(mwOut.valid) + Bit(mwDone);
 
 invariant "at most one owner"
   forall c: CoreId do
@@ -1317,7 +1352,8 @@ invariant "every holder is known"
     Holds(c) ->
       ((llc.present & llc.cv[c]) |
        (intake.valid & intake.cv[c]) |
-       (entry.live & (entry.pending[c] | snoop[c] > 0 | Buffered(c, FILLPEND) > 0)))
+       (entry.live & (entry.pending[c] | snoop[c] > 0 | Buffered(c, FILLPEND) > 0 |
+                      (hitArm.valid & hitArm.core = c))))
   endforall;
 
 invariant "every copy holds the newest value"
