@@ -198,3 +198,12 @@ picture:
 	BIE_ODB=$(PICTURE_ODB) BIE_OUT=$(CURDIR)/$(PICTURE_OUT)/$(PICTURE_STAGE).txt \
 	  $(call ORFS_RUN,picture,picture_$(PICTURE_STAGE)) > /dev/null
 	python3 scripts/layout_picture.py $(PICTURE_OUT)/$(PICTURE_STAGE).txt $(PICTURE_OUT)/$(PICTURE_STAGE).png
+
+# Detailed-route violations mapped by place and cause, on the global route's
+# cells, nets and grid
+.PHONY: route-violations
+route-violations:
+	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/route_dump.txt \
+	  $(call ORFS_RUN,route_dump,route_dump) > /dev/null
+	python3 scripts/route_violations.py $(FLOW_REPORTS)/route_dump.txt $(FLOW_REPORTS)/5_route_drc.rpt \
+	  --name $(FLOW_VARIANT) --out $(FLOW_REPORTS)/route_violations --window 62 100 97 195

@@ -117,3 +117,5 @@ Run ``grid_drop3`` (``grid_drop3.rst``) is the grid-only drop run at the macro l
 limits. Runs ``rs_a`` and ``rs_b`` (``scan_leaf.rst``) took the placement of ``full5`` through the
 designed tree and an uncapped hold repair, with the scan chains in placement order and in
 clock-leaf order; their figures are the repair's own, with placement parasitics.
+``drt_map.rst`` maps the detailed-route violations of ``full5`` and ``ck6`` by place and cause
+(``full5_violations.png``); it ran no flow stage.
