@@ -94,6 +94,11 @@ export PLACE_DENSITY       = 0.60
 # One free site each side of a cell eases pin access on M2 and M3
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# Gates of four or more inputs get two free sites each side (pad_wide.tcl),
+# sourced before every legalisation: detailed placement here, and the tree
+# and global-route stages through their own hooks.
+export PRE_DETAIL_PLACE_TCL  = $(BIE_ROOT)/flow/scripts/pad_wide.tcl
+
 export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_gp.tcl
 export POST_RESIZE_TCL       = $(BIE_ROOT)/flow/scripts/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl
