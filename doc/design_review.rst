@@ -229,3 +229,133 @@ stood, and each is settled in the Nsanje-BIE Specification or the Nsanje-BIE Int
 |      | stale line.                              |           |                                        | Not in the protocol models,      |             |
 |      |                                          |           |                                        | which leave out BIST.            |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+
+
+3. Cases of the third review
+============================
+
+The architecture changes made after the review of the plan went to a third review, which had only
+the requirements and the Nsanje-BIE Specification and looked for failing cases. They are those of
+commit e2d8257, the last change to the RTL. It compares ``vic_addr`` with the live tags into a match
+list of each intake slot, opens the response slot bank gates and the intake slot gates from
+registers, takes the held test of the snoop arms from the stage registers alone, and selects the
+memory-write output words from a one-hot head. The review gave the three findings below. Their gate
+figures were counted on the RTL over the power windows of the two runs (cycles 1,000 to 4,800 of
+``+test=workload`` and 800 to 2,600 of ``+test=virus``), by a monitor bound into the collector and
+the intake outside the testbench.
+
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
++======+==========================================+===========+========================================+==================================+=============+
+| T1   | The response slot bank gates open        | moderate  | Open each bank only for a write into   | The virus-to-workload power      | run, misses |
+|      | whenever the next slot of their channel  |           | its slot, and the intake slot gates    | check of ``make check-own``,     |             |
+|      | is empty. They were open in every cycle  |           | only for ``vic_valid`` and             | which fails at 1.25 (run full5). |             |
+|      | of both windows on both channels, so     |           | ``vic_ready`` together. Gated on DIRTY | The assertion that the bank      |             |
+|      | 1,152 bank flip-flops are clocked each   |           | captures, the banks of the two         | gates open for every capture     |             |
+|      | cycle. In the workload window the        |           | channels would be clocked in 12.8% and | guards the change. No test       |             |
+|      | channels take a response in 1,900 and    |           | 12.2% of the workload's cycles and in  | measures how often the gates     |             |
+|      | 1,884 of the 3,800 cycles, and a DIRTY   |           | 28.5% and 30.3% of the virus's. The    | open.                            |             |
+|      | one in 488 and 463. The intake slot      |           | intake slot gates were open in the     |                                  |             |
+|      | gates open on ``vic_ready`` and were     |           | virus window only in its 741 handover  |                                  |             |
+|      | open in 3,673 of those cycles (97%),     |           | cycles, so that change saves power in  |                                  |             |
+|      | against 1,900 handovers.                 |           | the workload alone.                    |                                  |             |
+|      |                                          |           |                                        |                                  |             |
+|      | The virus-to-workload ratio of           |           | Both enables then come from a port, so |                                  |             |
+|      | standard-cell power is 1.25 in run       |           | the change needs the exception of T2.  |                                  |             |
+|      | full5, against at least 1.3. It was 1.40 |           |                                        |                                  |             |
+|      | in run gds1, before commit e2d8257.      |           |                                        |                                  |             |
+|      | Between the two runs the workload rose   |           |                                        |                                  |             |
+|      | by 5.8 mW and the virus by 3.0 mW. The   |           |                                        |                                  |             |
+|      | gates are the likely main cause, but no  |           |                                        |                                  |             |
+|      | power run separates them from the flow   |           |                                        |                                  |             |
+|      | changes made in between.                 |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| T2   | The enable of T1, decoded from the port. | moderate  | Enables from registered state only, or | Sign-off's sdc check (port       | open        |
+|      | A bank gate that opens on a DIRTY        |           | an exception for these ports with a    | budgets) and slack check (setup  |             |
+|      | capture takes ``rspK_valid`` and         |           | written budget in sections 2, 9.1 and  | at each gate enable), on a       |             |
+|      | ``rspK_kind`` to the enables of all 36   |           | 11 of the Nsanje-BIE Specification,    | routed run of the change. No     |             |
+|      | bank gates of the channel (4 slots of 9  |           | which takes the gated branch's delay   | check tests the rule of section  |             |
+|      | banks), and ``vic_valid`` would reach    |           | off the 470 ps of the east edge and    | 8.5 itself.                      |             |
+|      | the 20 gates of the intake slots.        |           | the 570 ps of the west edge.           |                                  |             |
+|      | Section 8.5 of the Nsanje-BIE            |           |                                        |                                  |             |
+|      | Specification lets no port reach these   |           |                                        |                                  |             |
+|      | gate enables, because a gate takes its   |           |                                        |                                  |             |
+|      | clock ahead of its registers by the      |           |                                        |                                  |             |
+|      | delay of the gated branch. The enable    |           |                                        |                                  |             |
+|      | before commit e2d8257 was of this kind   |           |                                        |                                  |             |
+|      | and missed setup by 113.7 ps after the   |           |                                        |                                  |             |
+|      | tree (run cts_sefix, ``rsp1_kind`` to    |           |                                        |                                  |             |
+|      | the bank gates, three levels and 355.5   |           |                                        |                                  |             |
+|      | ps of data path).                        |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| T3   | Section 9.1 of the Nsanje-BIE            | minor     | Section 9.1 now lists these loads and  | Sign-off's slack check, at the   | spec fixed  |
+|      | Specification understated the loads of   |           | the budget of the gate enables.        | east input budget that its sdc   |             |
+|      | ``mw_ready``. It named a load enable of  |           |                                        | check holds, times these paths.  |             |
+|      | the output register and queue head, and  |           |                                        | No run record gives their slack  |             |
+|      | the acceptance register. In the block    |           |                                        | yet.                             |             |
+|      | ``mw_ready`` forms the pop of the        |           |                                        |                                  |             |
+|      | memory-write queue, which enables the    |           |                                        |                                  |             |
+|      | nine clock gates of the output stage     |           |                                        |                                  |             |
+|      | (557 flip-flops) and loads the queue     |           |                                        |                                  |             |
+|      | count, the occupancy, ``mw_valid`` and   |           |                                        |                                  |             |
+|      | the flip-flop that moves the one-hot     |           |                                        |                                  |             |
+|      | head on a cycle later. The gate enables  |           |                                        |                                  |             |
+|      | have the east budget less the gated      |           |                                        |                                  |             |
+|      | branch's delay, which the section did    |           |                                        |                                  |             |
+|      | not give.                                |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+
+The cases below were worked through the changed design as well, and each held.
+
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| No.  | Case that held                                                                 | Covered by                                    | Status      |
++======+================================================================================+===============================================+=============+
+| H1   | Install after MISS. A victim of X is handed over in the cycle after a lookup   | Intake-guard phase of ``+test=review`` (4     | held        |
+|      | of X answered MISS, its older entry already free. The compare of ``vic_addr``  | cases).                                       |             |
+|      | finds no live entry, and the head writes without waiting.                      |                                               |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H2   | Handover race. The older entry of X has its last write accepted from three     | Intake-guard phase of ``+test=review`` (71    | held        |
+|      | cycles before to three cycles after the handover of a new victim of X. An      | cases, 40 with the head waiting, 8 freeing at |             |
+|      | entry that frees at the capture edge is left out of the list, and a later free | the handover edge), and the assertion that    |             |
+|      | clears its bit, so the head writes in the cycle after the free at the          | the list agrees with a compare against every  |             |
+|      | earliest.                                                                      | live tag.                                     |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H3   | Two victims of X back to back. The second is captured before the entry of the  | Back-to-back cases of the intake-guard phase  | held        |
+|      | first is live. That entry goes live at the edge of the first victim's write,   | (11 offsets), and the assertion of H2.        |             |
+|      | and in the next cycle the compare of the two slot addresses adds it to the     |                                               |             |
+|      | second victim's list.                                                          |                                               |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H4   | Slot reopened after its write. With the queue full, ``vic_ready`` rises with   | The assertion of H2 in all runs. No directed  | held        |
+|      | the pop, and the slot just written opens in the next cycle without a handover. | case aims at it.                              |             |
+|      | It loads at the end of that cycle, after the compare of H3 has read its        |                                               |             |
+|      | address.                                                                       |                                               |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H5   | Lookup and handover in one cycle. A lookup of X accepted in the handover cycle | The R4 sequence of ``+test=review``,          | held        |
+|      | is compared with the intake slot of X and answers STALL. A lookup accepted one | ``+test=lookup_sweep``.                       |             |
+|      | cycle earlier does not see the victim.                                         |                                               |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H6   | Response and lookup in one cycle. A DIRTY response written, or a FILLPEND      | The pipeline model. The bench has no directed | held        |
+|      | response applied, in the resolve cycle of a lookup of its entry makes the      | case.                                         |             |
+|      | answer STALL unless D was already set.                                         |                                               |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H7   | Arm of a held pair. A HIT or FILLPEND arm of a pair waiting in a snoop stage,  | Stage-arm sweep of ``+test=fill_race`` (32    | held        |
+|      | also of one picked in the cycle of the arm, leaves P clear and keeps the pair  | rounds, all as planned), and the testbench's  |             |
+|      | in its stage, so N counts it once.                                             | check of N against P and the snoops in        |             |
+|      |                                                                                | flight.                                       |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H8   | Response into the last free slot. A response that arrives while its channel    | The assertion that the bank gates open for    | held        |
+|      | holds three others finds the next slot empty and its bank gate open. A fifth   | every capture, ``+test=dirty_burst``,         |             |
+|      | cannot arrive against four credits.                                            | ``+test=ecc``.                                |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H9   | Snoop credit at zero. A channel without credits gets a pulse in cycle c and    | The assertion of snoops against credits in    | held        |
+|      | sends its next snoop in cycle c+2 at the earliest.                             | all runs, ``+test=dirty_burst`` and the       |             |
+|      |                                                                                | starved-channel phases.                       |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H10  | Memory-write head moved on a registered pop. With ``mw_ready`` low in bursts,  | ``+test=dirty_burst``, and the assertion that | held        |
+|      | every output word selects the slot that the entry's copy names, and no beat is | each word's head copy equals the entry's and  |             |
+|      | lost, doubled or reordered.                                                    | is one-hot.                                   |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+| H11  | Victim in the first cycle after a core reset. The lists load from the compare  | ``+test=core_reset`` (three resets).          | held        |
+|      | in every cycle in which their slot is empty, no entry is live, and the victim  |                                               |             |
+|      | is written without waiting.                                                    |                                               |             |
++------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+

@@ -808,16 +808,20 @@ South  ``reg_clk``  4 ns         4 ns          5.97 ns            5.97 ns
 Because each port has a register beside it, the west and east budgets hold at any placement of the
 logic behind them. The head registers of the response channels are placed with the response buffers
 in the east region, and the select and decode in front of them (section 2.3) stay within the 470 ps
-of the east edge. ``mw_ready`` is the one input that drives wide logic before a register. Its 470
-ps must cover the load enable of the memory-write output register and queue head (about 560
-flip-flops) and the register that reports an acceptance to the collector. The acceptance is
-registered before the collector uses it (section 2.5), so ``mw_ready`` does not reach the write
-counts, the free or the lookup answer. This path is watched from the first placement. ``vic_valid``
-passes a few gates on its way to the ``vic_ready`` register (section 2), within the 570 ps of the
-west edge. ``vic_addr`` passes the compare with the tags of all entries on its way to the match list
-of the intake slot that captures it (section 2.2). The tags and the intake lie together in the west
-region, and that compare, with each address bit fanned out to every tag, must be held within the
-same 570 ps.
+of the east edge. ``mw_ready`` is the one input that drives wide logic before a register. It forms
+the pop of the memory-write queue, which enables the nine clock gates of the output register (eight
+data words, and the address with the entry, 557 flip-flops) and loads the queue count, the
+occupancy, ``mw_valid`` and the flip-flop that moves the queue head on in the next cycle.
+``mw_ready`` also loads the register that reports an acceptance to the collector. These nine are the
+only clock-gate enables that a port reaches. Each gate takes its clock ahead of the output register
+by the delay of the gated branch (section 8.5), so the enables have 470 ps less that delay, and the
+flip-flops the full 470 ps. The acceptance is registered before the collector uses it (section 2.5),
+so ``mw_ready`` does not reach the write counts, the free or the lookup answer. This path is watched
+from the first placement. ``vic_valid`` passes a few gates on its way to the ``vic_ready`` register
+(section 2), within the 570 ps of the west edge. ``vic_addr`` passes the compare with the tags of
+all entries on its way to the match list of the intake slot that captures it (section 2.2). The tags
+and the intake lie together in the west region, and that compare, with each address bit fanned out
+to every tag, must be held within the same 570 ps.
 
 9.2 Loads
 ---------

@@ -99,10 +99,12 @@ Open items are listed in `signoff/pending` and below.
   fill-arm logic), so neither change is in the flow.
 - The virus-to-workload ratio of standard-cell power is 1.25, against at least 1.3. It was
   1.40 in `gds1`, before the RTL of e2d8257. The likely cause is that commit's response slot bank
-  gates, which open whenever the next slot is empty and so clock more registers under the workload;
-  this has not been measured.
-- The new input path from `vic_addr` through the compare with the live tags (RTL of e2d8257) has not
-  been through a design review.
+  gates, which open whenever the next slot is empty. They were open in every cycle of both runs'
+  power windows, and the intake slot gates in 97% of the workload's (finding T1 of the Nsanje-BIE
+  Design Review). Their share of the power has not been measured.
+- The changes of e2d8257, the `vic_addr` compare with the live tags among them, went through a
+  third design review. Its findings T1 (gates clocked without a write) and T2 (a port on the gate
+  enables, if T1 is fixed by gating on the write) are open.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
   accepted write, one cycle earlier than the RTL in both cases, so those two timings are not
   model-checked (`doc/spec.rst`, section 10.3).
