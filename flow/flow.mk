@@ -207,3 +207,32 @@ route-violations:
 	  $(call ORFS_RUN,route_dump,route_dump) > /dev/null
 	python3 scripts/route_violations.py $(FLOW_REPORTS)/route_dump.txt $(FLOW_REPORTS)/5_route_drc.rpt \
 	  --name $(FLOW_VARIANT) --out $(FLOW_REPORTS)/route_violations --window 62 100 97 195
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# One repair round (eco.tcl) on the routed database of ECO_BASE with the
+# parasitics of sign-off's last whole run, written as variant ECO_VARIANT and
+# taken through the final report and GDS. The variant's synthesized netlist
+# is the base's, copied so that sign-off finds it under the variant.
+ECO_BASE     ?= base
+ECO_VARIANT  ?= eco
+ECO_SPEF     ?= build/signoff/nsanje_bie/parasitics
+
+# Flow corner and sign-off corner, in pairs
+ECO_CORNERS   = slow SS fast FF
+ECO_BASE_DIR  = $(FLOW_WORK)/results/asap7/nsanje_bie/$(ECO_BASE)
+ECO_DIR       = $(FLOW_WORK)/results/asap7/nsanje_bie/$(ECO_VARIANT)
+ECO_ORFS      = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ROUTE_THREADS)
+
+.PHONY: eco
+eco:
+	rm -f $(ECO_DIR)/6_1_fill.odb
+	BIE_ECO_ODB=$(CURDIR)/$(ECO_BASE_DIR)/6_final.odb BIE_ECO_SPEF=$(abspath $(ECO_SPEF)) \
+	  BIE_ECO_CORNERS='$(ECO_CORNERS)' \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(ECO_DIR)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_BASE_DIR)/1_2_yosys.v $(ECO_DIR)/1_2_yosys.v
+	$(FLOW_MAKE) place-timing FLOW_STAGE=6_final FLOW_VARIANT=$(ECO_VARIANT)
