@@ -1168,6 +1168,9 @@ fewer than half of the rounds reach their planned stage contents.
 Sign-off measures the line and branch coverage of the RTL over all twelve runs, against a bar of
 90% for each. The one exclusion, given with its reason in the sign-off configuration, is the compare
 failure of the memory BIST, which only a faulty macro can cause and no port can reach.
+That failure is shown by a planted fault instead. The sign-off run patches a copy of the macro
+model so that bit 37 of row 21 in the macro of bank 4 reads as 1, and run test=regs_bist must then
+fail on a FAIL bit in BIST_RESULT while it passes on the unchanged model.
 
 10.2 Assertions
 ---------------

@@ -146,3 +146,14 @@ to     = ["scan_out"]
 modes  = ["func", "mbist"]
 reason = "the end of the chain through the register-port flops, read only in shift; unused in func and mbist"
 
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# A cell stuck at 1 in one register file must fail the March C- run, so that
+# a passing BIST_RESULT says the macros were tested.
+[[fault]]
+name  = "bist_stuck_bit"
+patch = "tests/cases/bist_stuck_bit.patch"
+fails = "bench:run/test=regs_bist"
