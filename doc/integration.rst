@@ -23,24 +23,33 @@ File                       View          Content
 =========================  ============  ===================================================================
 ``nsanje_bie.gds``         Layout        GDS of the final database, top cell ``nsanje_bie``.
 ``nsanje_bie.lef``         Abstract      Outline, signal pins, supply pins and obstructions.
-``nsanje_bie_slow.lib``    Timing, SS    Timing model of the mission mode at the slow corner.
-``nsanje_bie_fast.lib``    Timing, FF    Timing model of the mission mode at the fast corner.
+``nsanje_bie_ss.lib``      Timing, SS    Timing model of the mission mode at the slow corner.
+``nsanje_bie_tt.lib``      Timing, TT    Timing model of the mission mode at the typical corner.
+``nsanje_bie_ff.lib``      Timing, FF    Timing model of the mission mode at the fast corner.
 ``nsanje_bie.v``           Netlist       Final gate-level netlist, without fill, taps and supply ports.
-``nsanje_bie_slow.spef``   Parasitics    Extracted parasitics of the routed block, read at the slow corner.
-``nsanje_bie_fast.spef``   Parasitics    Extracted parasitics of the routed block, read at the fast corner.
-``nsanje_bie.sdc``         Constraints   Mission-mode constraints of the block, resolved for the layout.
+``nsanje_bie_ss.spef``     Parasitics    Extracted parasitics of the routed block, read at SS.
+``nsanje_bie_tt.spef``     Parasitics    Extracted parasitics of the routed block, read at TT.
+``nsanje_bie_ff.spef``     Parasitics    Extracted parasitics of the routed block, read at FF.
+``nsanje_bie_func.sdc``    Constraints   Mission-mode constraints, resolved for the layout.
+``nsanje_bie_shift.sdc``   Constraints   Scan shift constraints, resolved for the layout.
+``nsanje_bie_mbist.sdc``   Constraints   Memory BIST constraints, resolved for the layout.
 =========================  ============  ===================================================================
 
-The target of each view is ``view-gds``, ``view-lef``, ``view-liberty-slow``, ``view-liberty-fast``,
-``view-netlist``, ``view-spef-slow``, ``view-spef-fast`` and ``view-sdc``. The clock reports of
-section 3 are written to ``build/views/reports/``. ``make check-views`` checks an existing set
-again, and ``make check-views-bad`` shows the check failing on a faulty set.
+The target of each view is ``view-gds``, ``view-lef``, ``view-netlist``, ``view-liberty-CORNER``,
+``view-spef-CORNER`` and ``view-sdc-MODE``, with the corners ``ss``, ``tt`` and ``ff`` and the modes
+``func``, ``shift`` and ``mbist``. The clock reports of section 3 are written to
+``build/views/reports/``. ``make check-views`` checks an existing set again, and
+``make check-views-bad`` shows the check failing on a faulty set.
 
 The check fails when a view is missing, empty or unreadable, or when the views disagree. It holds
-the LEF pins, the Liberty pins, the SPEF ports and the ports named in the SDC to the netlist's
-ports, and requires the clock pin ``clk`` with its insertion delay in both timing models, a shorter
-clock-to-output at the fast corner than at the slow one, a single top design in the SPEF and the GDS,
-and supply pins only on M8 or M9 with no obstruction over them.
+the LEF pins, the Liberty pins, the SPEF ports and the ports named in each SDC to the netlist's
+ports, and requires the clock pin ``clk`` with its insertion delay in every timing model, a
+clock-to-output that falls from SS to TT to FF, a single top design in the SPEF and the GDS, signal
+pins on the block's edges, supply pins on M9 alone, obstructions on M1 to M8 and none on M9.
+
+``make check-liberty-ports`` compares the port arcs of the SS and FF models with the block's own
+port timing (section 1.5), and ``make check-liberty-ports-bad`` shows that check failing on faulty
+cases.
 
 Views can also be written from an earlier stage with ``FLOW_STAGE`` (for example
 ``make views FLOW_STAGE=4_1_cts``). Such views are for trials only. No SPEF is written before
@@ -53,16 +62,20 @@ The signal pins stand on M4 and M6 on the west and east edges and on M5 and M7 o
 as placed in the Nsanje-BIE Specification, section 8.3. M1 to M8 are obstructed over the whole
 block. The block's M8 straps are not pins, so the top must not run its own M8 across the block.
 M9 carries the supply pins and is otherwise free. OpenROAD's abstract obstructs every occupied
-layer in full, M9 included, so the M9 obstruction is removed when the view is written.
+layer in full, which would cover the M9 pins. The session that writes the abstract therefore finds
+the M9 straps and the V8 vias below them by query, requires each to lie inside a supply pin, and
+removes them from its own copy of the block before the abstract is written. A shape on M9 outside
+the pins stops the session, and a signal wire on M9 would obstruct the layer, which the check fails.
 
 1.2 Timing models
 -----------------
 
-Each model is written by OpenROAD in a session that holds its own corner alone. With both corners
-loaded, the fast model would carry the slow corner's clock-to-output delays, and hold misses at the
-top would be hidden. The models are written from a copy of the block's mission-mode constraints
-without the driving cell on the inputs, because the model would otherwise count that cell's delay
-into every arc. The top applies its own drivers. The area in the models is the sum of the block's cell
+Each model is written by OpenROAD in a session that holds its own corner alone. With several
+corners loaded, the fast model would carry the slow corner's clock-to-output delays, and hold misses
+at the top would be hidden. The models are written from a copy of the block's mission-mode
+constraints without the driving cell on the inputs, because the model would otherwise count that
+cell's delay into every arc. The top applies its own drivers. The models carry no clock uncertainty
+and no derate, which the top applies as well. The area in the models is the sum of the block's cell
 areas, not its outline, which the LEF gives. The models describe mission mode, in which ``scan_en``
 is held low, so ``scan_en`` has no arc. Register port bits that the logic never reads
 (``reg_wdata[31:2]``) or that read the same value in every register (11 bits of ``reg_rdata``) have
@@ -73,31 +86,50 @@ no arc either.
 
 The parasitics are extracted by OpenRCX with the platform's rules, one session for each corner.
 ASAP7 has one set of extraction rules with a single process corner and no temperature dependence,
-so the two SPEF files hold the same resistances and capacitances and differ only in their date
-line. Both are supplied so that a top can read one for each corner with ``read_spef -corner``.
+so the three SPEF files hold the same resistances and capacitances and differ only in their date
+line. All are supplied so that a top can read one for each corner with ``read_spef -corner``.
 Wire resistance at 100 C is therefore not raised at the slow corner.
 
 1.4 Constraints
 ---------------
 
-``nsanje_bie.sdc`` is the block's mission-mode constraint set as OpenSTA writes it after reading
-the layout, with the port budgets tied to the register whose clock arrival is nearest the mean. It
-is given in ps and fF. The scan shift and memory BIST modes are timed in the block's sign-off only.
+Each mode's constraint set is written as OpenSTA writes it after reading the layout with the SS
+parasitics, with the port budgets tied to the register whose clock arrival is nearest the mean.
+They are given in ps and fF. The memory BIST constraints time every mission path at the mission
+clock, so ``nsanje_bie_mbist.sdc`` equals ``nsanje_bie_func.sdc``.
+
+1.5 Port timing of the models
+-----------------------------
+
+The block's sign-off keeps no timing figure for each port. Its timing folder for each mode and
+corner holds the endpoint slacks, output ports among them against the port budgets, and the worst
+paths, but nothing for each input. The models are therefore compared with a session of the views'
+own (``build/views/reports/ports_ss.tsv`` and ``ports_ff.tsv``), on the same database, SPEF and
+constraints as the models, in which every port stands at the edge of its clock with no uncertainty
+and no derate. Each setup and hold constraint of an input and each clock-to-output of an output
+must lie within 5 ps of that session's figure. An output's table is read at the SDC's load plus the
+pin's own capacitance in the model, since the model's index is the whole capacitance of the net.
+
+A model gives each output one clock-to-output, which is the latest arrival. Outputs whose earliest
+arrival lies more than 5 ps ahead of the model's shorter edge are listed by the check, because the
+model is optimistic for hold at the top on those outputs.
 
 
 2. Corners
 ==========
 
-The two corners of the views are listed below.
+The three corners of the views are listed below.
 
 ======  =============  =======  ===========  ================================  =====================
 Corner  Cells          Voltage  Temperature  Register file macros              Parasitics
 ======  =============  =======  ===========  ================================  =====================
-slow    ASAP7 SS NLDM  0.63 V   100 C        Typical view, late derate 1.10    OpenRCX, one rule set
-fast    ASAP7 FF NLDM  0.77 V   0 C          Typical view, early derate 0.90   OpenRCX, one rule set
+ss      ASAP7 SS NLDM  0.63 V   100 C        Typical view                      OpenRCX, one rule set
+tt      ASAP7 TT NLDM  0.70 V   25 C         Typical view                      OpenRCX, one rule set
+ff      ASAP7 FF NLDM  0.77 V   0 C          Typical view                      OpenRCX, one rule set
 ======  =============  =======  ===========  ================================  =====================
 
-Setup is judged at the slow corner and hold at the fast corner, both with 5% OCV on cells and wires.
+Setup is judged at the slow corner and hold at the fast corner, both with 5% OCV on cells and wires
+and a derate of 1.10 and 0.90 on the register files, which have a typical view only.
 
 
 3. Clock
@@ -108,9 +140,9 @@ Setup is judged at the slow corner and hold at the fast corner, both with 5% OCV
 
 The insertion delay of ``clk`` is the latency from the ``clk`` pin to the clock pins of the block's
 registers. Each timing model gives its spread as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``, and ``build/views/reports/clock_slow.rpt`` and
-``clock_fast.rpt`` give the mean arrival, the latency range and the skew. The figures are listed
-below.
+``max_clock_tree_path`` arcs of ``clk``, and ``build/views/reports/clock_ss.rpt``,
+``clock_tt.rpt`` and ``clock_ff.rpt`` give the mean arrival, the latency range and the skew. The
+figures are listed below.
 
 ================================  ==============  =============  ============  ============
 Figure                            Target          Limit          Slow          Fast

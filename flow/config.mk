@@ -40,10 +40,13 @@ export ADDITIONAL_LEFS = $(MACRO_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
-# The macro has a typical view only, so both corners read it.
+# The macro has a typical view only, so every corner reads it. The flow
+# repairs at the slow and fast corners, and the typical list serves the
+# hand-off views.
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 
 # ------------------------------------------------------------------------------
 # Synthesis

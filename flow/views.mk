@@ -3,28 +3,37 @@
 # ==============================================================================
 
 # The views come from the final database. A stage named on the command line
-# (FLOW_STAGE=4_1_cts) gives views of that stage, which are not a hand-off.
+# (FLOW_STAGE=4_cts) gives views of that stage, which are not a hand-off.
 VIEWS_STAGE     = $(if $(filter command line,$(origin FLOW_STAGE)),$(FLOW_STAGE),6_final)
 VIEWS_ODB       = $(FLOW_RESULTS)/$(VIEWS_STAGE).odb
 VIEWS_OUT      ?= build/views
 VIEWS_WORK      = $(VIEWS_OUT)/work
-VIEWS_THREADS   = 4
+VIEWS_REPORTS   = $(VIEWS_OUT)/reports
+VIEWS_THREADS  ?= 4
 VIEWS_SCRIPT    = flow/scripts/views.tcl
-VIEWS_SDC       = constraints/func.sdc
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/func_model.sdc
+VIEWS_CORNERS   = ss tt ff
+VIEWS_MODES     = func shift mbist
 VIEW            = $(VIEWS_OUT)/nsanje_bie
 
-VIEWS_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW).sdc \
-              $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW)_slow.spef $(VIEW)_fast.spef
+# Port figures of the flat block, for the models at the outer corners
+VIEWS_PORT_CORNERS = ss ff
 
-# One OpenROAD session: timing or layout, the corner and the constraints
-VIEWS_RUN = BIE_VIEW=$(1) BIE_CORNER=$(2) BIE_ODB=$(CURDIR)/$(VIEWS_ODB) \
-            BIE_SDC=$(CURDIR)/$(3) BIE_OUT=$(CURDIR)/$(VIEWS_OUT) \
-            $(call ORFS_RUN,views,views_$(1)_$(2)) NUM_CORES=$(VIEWS_THREADS) > /dev/null
+VIEWS_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEW)_$(corner).lib $(VIEW)_$(corner).spef) \
+              $(foreach mode,$(VIEWS_MODES),$(VIEW)_$(mode).sdc)
 
-.PHONY: views view-gds view-lef view-netlist view-sdc \
-        view-liberty-slow view-liberty-fast view-spef-slow view-spef-fast \
-        check-views check-views-bad
+# One OpenROAD session: the view, the corner, the constraints and the mode.
+# The flow's settings export BIE_SDC, which would override a variable of that
+# name, so the constraints go by BIE_VIEWS_SDC.
+VIEWS_RUN = BIE_VIEW=$(1) BIE_CORNER=$(2) BIE_VIEWS_SDC=$(CURDIR)/$(3) BIE_MODE=$(4) \
+            BIE_ODB=$(CURDIR)/$(VIEWS_ODB) BIE_OUT=$(CURDIR)/$(VIEWS_OUT) \
+            $(call ORFS_RUN,views,views_$(1)_$(if $(4),$(4),$(2))) NUM_CORES=$(VIEWS_THREADS) > /dev/null
+
+.PHONY: views view-gds view-lef view-netlist \
+        $(foreach corner,$(VIEWS_CORNERS),view-liberty-$(corner) view-spef-$(corner)) \
+        $(foreach mode,$(VIEWS_MODES),view-sdc-$(mode)) \
+        check-views check-views-bad check-liberty-ports check-liberty-ports-bad
 
 # ------------------------------------------------------------------------------
 # Views
@@ -33,14 +42,12 @@ VIEWS_RUN = BIE_VIEW=$(1) BIE_CORNER=$(2) BIE_ODB=$(CURDIR)/$(VIEWS_ODB) \
 views: $(VIEWS_FILES)
 	python3 scripts/check_views.py $(VIEWS_OUT)
 
-view-gds:          $(VIEW).gds
-view-lef:          $(VIEW).lef
-view-netlist:      $(VIEW).v
-view-sdc:          $(VIEW).sdc
-view-liberty-slow: $(VIEW)_slow.lib
-view-liberty-fast: $(VIEW)_fast.lib
-view-spef-slow:    $(VIEW)_slow.spef
-view-spef-fast:    $(VIEW)_fast.spef
+view-gds:     $(VIEW).gds
+view-lef:     $(VIEW).lef
+view-netlist: $(VIEW).v
+$(foreach corner,$(VIEWS_CORNERS),view-liberty-$(corner)): view-liberty-%: $(VIEW)_%.lib
+$(foreach corner,$(VIEWS_CORNERS),view-spef-$(corner)):    view-spef-%:    $(VIEW)_%.spef
+$(foreach mode,$(VIEWS_MODES),view-sdc-$(mode)):           view-sdc-%:     $(VIEW)_%.sdc
 
 $(VIEW).gds: $(FLOW_RESULTS)/$(VIEWS_STAGE).gds
 	mkdir -p $(@D)
@@ -49,7 +56,7 @@ $(VIEW).gds: $(FLOW_RESULTS)/$(VIEWS_STAGE).gds
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the timing views are written from a copy of the constraints
 # without set_driving_cell. The top supplies its own drivers.
-$(VIEWS_MODEL_SDC): $(VIEWS_SDC)
+$(VIEWS_MODEL_SDC): constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@ still sets a driving cell"; exit 1; fi
@@ -59,10 +66,14 @@ $(VIEW)_%.lib $(VIEW)_%.spef: $(VIEWS_ODB) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPT)
 	mkdir -p $(@D)
 	$(call VIEWS_RUN,timing,$*,$(VIEWS_MODEL_SDC))
 
+$(VIEW).lef $(VIEW).v &: $(VIEWS_ODB) $(VIEWS_SCRIPT)
+	mkdir -p $(@D)
+	$(call VIEWS_RUN,layout,none,constraints/func.sdc)
+
 # The written constraints resolve the port budgets against the slow
-# corner's parasitics, so this session follows the slow one.
-$(VIEW).lef $(VIEW).v $(VIEW).sdc &: $(VIEWS_ODB) $(VIEWS_SDC) $(VIEWS_SCRIPT) $(VIEW)_slow.lib
-	$(call VIEWS_RUN,layout,slow,$(VIEWS_SDC))
+# corner's parasitics, so each mode's session follows the slow one.
+$(VIEW)_%.sdc: constraints/%.sdc constraints/func.sdc $(VIEWS_ODB) $(VIEWS_SCRIPT) $(VIEW)_ss.lib
+	$(call VIEWS_RUN,constraints,ss,$<,$*)
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -78,3 +89,34 @@ check-views-bad:
 	else \
 	  echo "check_views.py failed on tests/cases/views_bad, as it must"; \
 	fi
+
+# Sign-off keeps no figure for each port, so the reference is a session of
+# its own on the database, the SPEF and the constraints of the model.
+$(VIEWS_REPORTS)/ports_%.tsv: $(VIEW)_%.lib $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPT)
+	$(call VIEWS_RUN,ports,$*,$(VIEWS_MODEL_SDC))
+
+check-liberty-ports: $(foreach corner,$(VIEWS_PORT_CORNERS),$(VIEWS_REPORTS)/ports_$(corner).tsv)
+	python3 scripts/check_liberty_ports.py \
+	  $(foreach corner,$(VIEWS_PORT_CORNERS),--corner $(corner) $(VIEW)_$(corner).lib $(VIEWS_REPORTS)/ports_$(corner).tsv)
+
+# The check must pass the good case and fail each bad one: a setup figure
+# 8 ps off, a report cut short, a model without its output arc and a model
+# that is missing. The target fails if it does not.
+LIBERTY_PORTS_CASE = tests/cases/liberty_ports
+LIBERTY_PORTS_GOOD = $(LIBERTY_PORTS_CASE)/nsanje_bie.lib $(LIBERTY_PORTS_CASE)/ports.tsv
+LIBERTY_PORTS_BAD  = "nsanje_bie.lib ports_off.tsv" "nsanje_bie.lib ports_cut.tsv" \
+                     "nsanje_bie_no_arc.lib ports.tsv" "missing.lib ports.tsv"
+
+check-liberty-ports-bad:
+	@if ! python3 scripts/check_liberty_ports.py --corner ss $(LIBERTY_PORTS_GOOD) \
+	    --corner ff $(LIBERTY_PORTS_GOOD) > /dev/null; then \
+	  echo "check_liberty_ports.py failed the good case"; exit 1; \
+	fi
+	@for bad in $(LIBERTY_PORTS_BAD); do \
+	  set -- $$bad; \
+	  if python3 scripts/check_liberty_ports.py --corner ss $(LIBERTY_PORTS_CASE)/$$1 $(LIBERTY_PORTS_CASE)/$$2 \
+	      --corner ff $(LIBERTY_PORTS_GOOD) > /dev/null; then \
+	    echo "check_liberty_ports.py passed $$1 with $$2"; exit 1; \
+	  fi; \
+	  echo "check_liberty_ports.py failed on $$1 with $$2, as it must"; \
+	done

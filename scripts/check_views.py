@@ -11,9 +11,11 @@ import re
 import struct
 import sys
 
-CORNERS       = ("slow", "fast")
+CORNERS       = ("ss", "tt", "ff")
+MODES         = ("func", "shift", "mbist")
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
-SUPPLY_LAYERS = ["M8", "M9"]
+STRAP_LAYERS  = ["M8"]
+SUPPLY_LAYERS = ["M9"]
 CLOCK         = "clk"
 
 
@@ -94,7 +96,7 @@ def read_lef(path, top):
         elif words[0] == "SIZE":
             macro["size"] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
-            pin = {"direction": None, "use": "SIGNAL", "layers": set()}
+            pin = {"direction": None, "use": "SIGNAL", "layers": set(), "rects": []}
             macro["pins"][words[1]] = pin
         elif words[0] == "OBS":
             in_obstruction = True
@@ -106,6 +108,8 @@ def read_lef(path, top):
             macro["obstructions"].add(words[1])
         elif words[0] == "LAYER" and pin is not None:
             pin["layers"].add(words[1])
+        elif words[0] == "RECT" and pin is not None:
+            pin["rects"].append(tuple(float(w) for w in words[1:5]))
         elif words[0] == "END" and len(words) == 1 and in_obstruction:
             in_obstruction = False
         elif words[0] == "END" and pin is not None and len(words) > 1:
@@ -297,14 +301,19 @@ def check_lef(lef, ports, check):
     check.rule(not wrong, f"LEF pin directions match the netlist (differing: {wrong[:4]})")
     astray = [n for n, p in signal.items() if not p["layers"] or not p["layers"] <= set(SIGNAL_LAYERS)]
     check.rule(not astray, f"every signal pin on M1 to M7 (others: {astray[:4]})")
+    width, height = lef["size"] or (0.0, 0.0)
+    inland = [n for n, p in signal.items()
+              if not any(x0 <= 0 or y0 <= 0 or x1 >= width or y1 >= height for x0, y0, x1, y1 in p["rects"])]
+    check.rule(not inland, f"every signal pin on an edge of the block (inside: {inland[:4]})")
 
     uses = {pin["use"] for pin in supply.values()}
     layers = set().union(*[pin["layers"] for pin in supply.values()])
-    check.rule(uses == {"POWER", "GROUND"} and layers and layers <= set(SUPPLY_LAYERS),
+    check.rule(uses == {"POWER", "GROUND"} and layers == set(SUPPLY_LAYERS),
                f"supply pins {sorted(supply)} on {sorted(layers)}")
-    check.rule(set(SIGNAL_LAYERS) <= lef["obstructions"],
-               f"obstructions on M1 to M7 (found on {sorted(lef['obstructions'] & set(SIGNAL_LAYERS + SUPPLY_LAYERS))})")
-    check.rule(not lef["obstructions"] & layers, "no obstruction on a supply pin layer")
+    check.rule(set(SIGNAL_LAYERS + STRAP_LAYERS) <= lef["obstructions"],
+               f"obstructions on M1 to M8 (found on "
+               f"{sorted(lef['obstructions'] & set(SIGNAL_LAYERS + STRAP_LAYERS + SUPPLY_LAYERS))})")
+    check.rule(not lef["obstructions"] & set(SUPPLY_LAYERS), "no obstruction on M9, the supply pin layer")
     check.rule(lef["class"] == "BLOCK" and lef["size"] and min(lef["size"]) > 0,
                f"CLASS {lef['class']}, SIZE {lef['size']}")
 
@@ -338,6 +347,7 @@ def check_liberty(corner, library, top, ports, check):
     delays = [d for d in delays if d is not None]
     found = {
         "voltage": float(library.attributes.get("nom_voltage", "nan")),
+        "insertion": tree.get("max"),
         "clock_to_output": min(delays) if delays else None,
         "clocks": clocks,
         "untimed": untimed,
@@ -348,13 +358,17 @@ def check_liberty(corner, library, top, ports, check):
 
 
 def check_corners(timing, check):
-    slow, fast = timing["slow"], timing["fast"]
-    check.rule(slow["untimed"] == fast["untimed"], "the same ports are without an arc at both corners")
-    check.rule(slow["voltage"] < fast["voltage"], f"slow Liberty at {slow['voltage']} V, fast at {fast['voltage']} V")
-    check.rule(None not in (slow["clock_to_output"], fast["clock_to_output"])
-               and fast["clock_to_output"] < slow["clock_to_output"],
-               f"fast {CLOCK} to output {fast['clock_to_output']} ps below the slow "
-               f"{slow['clock_to_output']} ps (one corner a session)")
+    slow, typical, fast = (timing[corner] for corner in CORNERS)
+    check.rule(slow["untimed"] == typical["untimed"] == fast["untimed"],
+               "the same ports are without an arc at every corner")
+    check.rule(slow["voltage"] < typical["voltage"] < fast["voltage"],
+               f"Liberty at {slow['voltage']} V (ss), {typical['voltage']} V (tt), {fast['voltage']} V (ff)")
+    delays = [corner["clock_to_output"] for corner in (slow, typical, fast)]
+    check.rule(None not in delays and delays[2] < delays[1] < delays[0],
+               f"shortest {CLOCK} to output falls from ss to ff, {delays} ps (one corner a session)")
+    insertions = [corner["insertion"] for corner in (slow, typical, fast)]
+    check.rule(None not in insertions and insertions[2] < insertions[1] < insertions[0],
+               f"latest {CLOCK} insertion falls from ss to ff, {insertions} ps (each model its own corner's)")
 
 
 def check_spef(corner, spef, top, ports, check):
@@ -368,19 +382,20 @@ def check_spef(corner, spef, top, ports, check):
     return digest
 
 
-def check_sdc(sdc, top, ports, instances, clock_pins, check):
+def check_sdc(mode, sdc, top, ports, instances, clock_pins, check):
     design, sdc_ports, sdc_pins, clocks = sdc
-    check.rule(design == top, f"SDC current_design {design}")
+    check.rule(design == top, f"{mode} SDC current_design {design}")
     unknown = sorted(p for p in sdc_ports if not matches(p, ports))
-    check.rule(not unknown, f"SDC names {len(sdc_ports)} ports, all in the netlist (unknown: {unknown[:4]})")
+    check.rule(not unknown, f"{mode} SDC names {len(sdc_ports)} ports, all in the netlist (unknown: {unknown[:4]})")
     strays = sorted(p for p in sdc_pins if p.rsplit("/", 1)[0] not in instances)
-    check.rule(not strays, f"SDC names {len(sdc_pins)} pins, all on netlist instances (unknown: {strays[:4]})")
+    check.rule(not strays, f"{mode} SDC names {len(sdc_pins)} pins, all on netlist instances (unknown: {strays[:4]})")
     check.rule(CLOCK in clocks and clocks[CLOCK][1] == CLOCK,
-               f"SDC clocks {', '.join(f'{n} {p:g} on {s}' for n, (p, s) in sorted(clocks.items()))}")
+               f"{mode} SDC clocks {', '.join(f'{n} {p:g} on {s}' for n, (p, s) in sorted(clocks.items()))}")
     sources = {source for _, source in clocks.values()}
     if clock_pins is not None:
         check.rule(sources == clock_pins,
-                   f"SDC clock ports {sorted(sources)} are the Liberty clock pins {sorted(clock_pins)}")
+                   f"{mode} SDC clock ports {sorted(sources)} are the Liberty clock pins {sorted(clock_pins)}")
+    return {name: period for name, (period, _) in clocks.items()}
 
 
 def check_gds(cells, top, check):
@@ -394,10 +409,12 @@ def check_gds(cells, top, check):
 
 def check_views(folder, top, check):
     stem = os.path.join(folder, top)
-    files = {"gds": stem + ".gds", "lef": stem + ".lef", "netlist": stem + ".v", "sdc": stem + ".sdc"}
+    files = {"gds": stem + ".gds", "lef": stem + ".lef", "netlist": stem + ".v"}
     for corner in CORNERS:
         files["lib_" + corner] = f"{stem}_{corner}.lib"
         files["spef_" + corner] = f"{stem}_{corner}.spef"
+    for mode in MODES:
+        files["sdc_" + mode] = f"{stem}_{mode}.sdc"
     for view, path in files.items():
         size = os.path.getsize(path) if os.path.exists(path) else None
         check.rule(bool(size), f"{path}: " + ("missing" if size is None else f"{size} bytes"))
@@ -442,12 +459,19 @@ def check_views(folder, top, check):
             digests[corner] = check_spef(corner, spef, top, ports, check)
     if len(digests) == len(CORNERS):
         check.rule(len(set(digests.values())) == 1,
-                   "slow and fast SPEF equal below the header (one set of extraction rules)")
+                   "SPEF of every corner equal below the header (one set of extraction rules)")
 
-    sdc = read("sdc", read_sdc)
-    if sdc:
-        clock_pins = timing["slow"]["clocks"] if "slow" in timing else None
-        check_sdc(sdc, top, ports, instances, clock_pins, check)
+    periods = {}
+    for mode in MODES:
+        sdc = read("sdc_" + mode, read_sdc)
+        if sdc:
+            clock_pins = timing["ss"]["clocks"] if "ss" in timing else None
+            periods[mode] = check_sdc(mode, sdc, top, ports, instances, clock_pins, check)
+    if len(periods) == len(MODES):
+        check.rule(periods["func"].get(CLOCK) == periods["mbist"].get(CLOCK)
+                   and periods["shift"].get(CLOCK, 0) > periods["func"].get(CLOCK, 0),
+                   f"{CLOCK} period {periods['func'].get(CLOCK)} in func and mbist, "
+                   f"{periods['shift'].get(CLOCK)} in shift")
 
     cells = read("gds", gds_cells)
     if cells:

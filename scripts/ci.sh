@@ -40,8 +40,9 @@ step model python3 -m pytest -q tests
 # Floorplan check on a bad input
 step floorplan_bad make --no-print-directory check-floorplan-bad
 
-# View check and congestion report on bad inputs
+# View checks and congestion report on bad inputs
 step views_bad make --no-print-directory check-views-bad
+step liberty_ports_bad make --no-print-directory check-liberty-ports-bad
 step congestion_bad make --no-print-directory congestion-bad
 step own_bad make --no-print-directory check-own-bad
 

@@ -34,7 +34,7 @@ if [ ! -f build/flow/results/asap7/nsanje_bie/base/6_final.gds ]; then
 fi
 
 # Hand-off views of the final layout
-step views make --no-print-directory views check-views
+step views make --no-print-directory views check-liberty-ports
 
 # The command's verdict is the last line of its output; only PASS counts.
 # The whole run writes its figures to runs/signoff.csv, to be committed with

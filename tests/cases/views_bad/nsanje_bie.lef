@@ -1,5 +1,5 @@
 # ============================================================================
-# nsanje_bie.lef    Abstract without a[1], M9 obstructed over its pins
+# nsanje_bie.lef    Abstract without a[1], y inland, M9 obstructed
 # ============================================================================
 
 VERSION 5.8 ;
@@ -30,7 +30,7 @@ MACRO nsanje_bie
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT 9.916 5 10 5.024 ;
+        RECT 8.916 5 9 5.024 ;
     END
   END y
   PIN VDD

@@ -1,8 +1,8 @@
 /* ============================================================================
-   nsanje_bie_fast.lib    Fast model, clk not a clock, slow clock-to-output
+   nsanje_bie_ff.lib    FF model, clk not a clock, slow clock-to-output
    ============================================================================ */
 
-library (nsanje_bie_fast) {
+library (nsanje_bie_ff) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   nom_voltage : 0.77;

@@ -1,5 +1,5 @@
 # ============================================================================
-# nsanje_bie.sdc    Constraints naming a port that does not exist
+# nsanje_bie_func.sdc    Constraints naming a port that does not exist
 # ============================================================================
 
 current_design nsanje_bie

@@ -1,8 +1,8 @@
 /* ============================================================================
-   nsanje_bie_slow.lib    Slow model of the three-port netlist
+   nsanje_bie_ss.lib    SS model of the three-port netlist
    ============================================================================ */
 
-library (nsanje_bie_slow) {
+library (nsanje_bie_ss) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
   nom_voltage : 0.63;
