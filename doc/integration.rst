@@ -73,13 +73,13 @@ the pins stops the session, and a signal wire on M9 would obstruct the layer, wh
 Each model is written by OpenROAD in a session that holds its own corner alone. With several
 corners loaded, the fast model would carry the slow corner's clock-to-output delays, and hold misses
 at the top would be hidden. The models are written from a copy of the block's mission-mode
-constraints without the driving cell on the inputs, because the model would otherwise count that
-cell's delay into every arc. The top applies its own drivers. The models carry no clock uncertainty
-and no derate, which the top applies as well. The area in the models is the sum of the block's cell
-areas, not its outline, which the LEF gives. The models describe mission mode, in which ``scan_en``
-is held low, so ``scan_en`` has no arc. Register port bits that the logic never reads
-(``reg_wdata[31:2]``) or that read the same value in every register (11 bits of ``reg_rdata``) have
-no arc either.
+constraints without the driving cell on the inputs and without the loads on the outputs. The model
+would otherwise count the driving cell's delay into every arc. The top applies its own drivers and
+loads. The models carry no clock uncertainty and no derate, which the top applies as well. The
+area in the models is the sum of the block's cell areas, not its outline, which the LEF gives. The
+models describe mission mode, in which ``scan_en`` is held low, so ``scan_en`` has no arc. Register
+port bits that the logic never reads (``reg_wdata[31:2]``) or that read the same value in every
+register (11 bits of ``reg_rdata``) have no arc either.
 
 1.3 Parasitics
 --------------
@@ -104,11 +104,12 @@ clock, so ``nsanje_bie_mbist.sdc`` equals ``nsanje_bie_func.sdc``.
 The block's sign-off keeps no timing figure for each port. Its timing folder for each mode and
 corner holds the endpoint slacks, output ports among them against the port budgets, and the worst
 paths, but nothing for each input. The models are therefore compared with a session of the views'
-own (``build/views/reports/ports_ss.tsv`` and ``ports_ff.tsv``), on the same database, SPEF and
-constraints as the models, in which every port stands at the edge of its clock with no uncertainty
-and no derate. Each setup and hold constraint of an input and each clock-to-output of an output
-must lie within 5 ps of that session's figure. An output's table is read at the SDC's load plus the
-pin's own capacitance in the model, since the model's index is the whole capacitance of the net.
+own (``build/views/reports/ports_ss.tsv`` and ``ports_ff.tsv``), on the same database and SPEF,
+with the mission-mode constraints less the driving cells, in which every port stands at the edge of
+its clock with no uncertainty and no derate. Each setup and hold constraint of an input and each
+clock-to-output of an output must lie within 5 ps of that session's figure. An output's table is
+read at the load that the constraints set (4 fF, 8 fF on the east edge) plus the pin's own
+capacitance in the model.
 
 A model gives each output one clock-to-output, which is the latest arrival. Outputs whose earliest
 arrival lies more than 5 ps ahead of the model's shorter edge are listed by the check, because the
@@ -255,3 +256,10 @@ The block is not signed off. The items below are open.
 - The virus power and the static drop at virus power are not measured (section 4.2).
 - DRC, LVS and antennas of the final layout have not been run.
 - Memory BIST has passed on the RTL only, not on the final netlist.
+- The port arcs of the models have been compared only on trial views of the database after the
+  clock tree, with placement estimates of the wires. Setup and hold agreed with the block within
+  0.1 ps, but the clock-to-output of 125 outputs at SS and 151 at FF, nearly all on the east edge
+  (8 fF), was up to 15.4 ps and 20.8 ps shorter in the model than in the block, so
+  ``make check-liberty-ports`` fails. The cause has not been found.
+- Before the present views, every model was written from the full constraints, driving cells
+  included, because the flow's settings overrode the variable that named the model's copy.

@@ -12,6 +12,7 @@ VIEWS_REPORTS   = $(VIEWS_OUT)/reports
 VIEWS_THREADS  ?= 4
 VIEWS_SCRIPT    = flow/scripts/views.tcl
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/func_model.sdc
+VIEWS_PORTS_SDC = $(VIEWS_WORK)/func_ports.sdc
 VIEWS_CORNERS   = ss tt ff
 VIEWS_MODES     = func shift mbist
 VIEW            = $(VIEWS_OUT)/nsanje_bie
@@ -55,8 +56,14 @@ $(VIEW).gds: $(FLOW_RESULTS)/$(VIEWS_STAGE).gds
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the timing views are written from a copy of the constraints
-# without set_driving_cell. The top supplies its own drivers.
+# without set_driving_cell. The loads go as well, since the top supplies its
+# own drivers and loads. The reference of the port check keeps the loads.
 $(VIEWS_MODEL_SDC): constraints/func.sdc
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
+	@if grep -q -e 'set_driving_cell' -e 'set_load' $@; then echo "$@ still sets a driver or a load"; exit 1; fi
+
+$(VIEWS_PORTS_SDC): constraints/func.sdc
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@ still sets a driving cell"; exit 1; fi
@@ -91,9 +98,9 @@ check-views-bad:
 	fi
 
 # Sign-off keeps no figure for each port, so the reference is a session of
-# its own on the database, the SPEF and the constraints of the model.
-$(VIEWS_REPORTS)/ports_%.tsv: $(VIEW)_%.lib $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPT)
-	$(call VIEWS_RUN,ports,$*,$(VIEWS_MODEL_SDC))
+# its own on the database, the SPEF and the constraints without drivers.
+$(VIEWS_REPORTS)/ports_%.tsv: $(VIEW)_%.lib $(VIEWS_PORTS_SDC) $(VIEWS_SCRIPT)
+	$(call VIEWS_RUN,ports,$*,$(VIEWS_PORTS_SDC))
 
 check-liberty-ports: $(foreach corner,$(VIEWS_PORT_CORNERS),$(VIEWS_REPORTS)/ports_$(corner).tsv)
 	python3 scripts/check_liberty_ports.py \

@@ -145,13 +145,27 @@ if {$view in {timing constraints ports}} {
   read_sdc $::env(BIE_VIEWS_SDC)
 }
 
-# A driving cell would be counted into every arc of the model.
+# OpenSTA times a load that is set after the parasitics wrongly until they
+# are read again, and the reference keeps the loads of the constraints.
+if {$view eq "ports"} {
+  if {[file exists $spef]} {
+    read_spef -corner $corner $spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# A driving cell would be counted into every arc of the model, and the top
+# supplies the loads.
 if {$view in {timing ports}} {
   set file [open $::env(BIE_VIEWS_SDC)]
   set text [read $file]
   close $file
   if {[regexp -line {^\s*set_driving_cell} $text]} {
     utl::error FLW 975 "$::env(BIE_VIEWS_SDC) sets a driving cell."
+  }
+  if {$view eq "timing" && [regexp -line {^\s*set_load} $text]} {
+    utl::error FLW 976 "$::env(BIE_VIEWS_SDC) sets a load."
   }
 }
 

@@ -105,6 +105,10 @@ Open items are listed in `signoff/pending` and below.
 - The changes of e2d8257, the `vic_addr` compare with the live tags among them, went through a
   third design review. Its findings T1 (gates clocked without a write) and T2 (a port on the gate
   enables, if T1 is fixed by gating on the write) are open.
+- The hand-off views' timing models agree with the block's own port timing on setup and hold, but
+  on trial views after the clock tree the clock-to-output of 125 outputs at SS and 151 at FF (east
+  edge, 8 fF) was up to 15.4 ps and 20.8 ps shorter in the model, so `make check-liberty-ports`
+  fails (Nsanje-BIE Integration Notes, section 1.5). The cause has not been found.
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
   accepted write, one cycle earlier than the RTL in both cases, so those two timings are not
   model-checked (`doc/spec.rst`, section 10.3).
