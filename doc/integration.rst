@@ -260,6 +260,9 @@ The block is not signed off. The items below are open.
   clock tree, with placement estimates of the wires. Setup and hold agreed with the block within
   0.1 ps, but the clock-to-output of 125 outputs at SS and 151 at FF, nearly all on the east edge
   (8 fF), was up to 15.4 ps and 20.8 ps shorter in the model than in the block, so
-  ``make check-liberty-ports`` fails. The cause has not been found.
+  ``make check-liberty-ports`` fails. The model's output tables appear to grow with the load by the
+  output buffer's delay alone, without the wire from the buffer to the pin. At SS the block gave
+  608.9, 639.4 and 708.9 ps on ``mw_data[59]`` at 1.44, 8 and 23.04 fF, and the model 606.4, 624.0
+  and 662.5 ps. That output's buffer drives 87.7 ps of wire to its pin.
 - Before the present views, every model was written from the full constraints, driving cells
   included, because the flow's settings overrode the variable that named the model's copy.

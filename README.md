@@ -108,7 +108,9 @@ Open items are listed in `signoff/pending` and below.
 - The hand-off views' timing models agree with the block's own port timing on setup and hold, but
   on trial views after the clock tree the clock-to-output of 125 outputs at SS and 151 at FF (east
   edge, 8 fF) was up to 15.4 ps and 20.8 ps shorter in the model, so `make check-liberty-ports`
-  fails (Nsanje-BIE Integration Notes, section 1.5). The cause has not been found.
+  fails (Nsanje-BIE Integration Notes, section 1.5). The model's output tables appear to leave out
+  the wire from each output buffer to its pin, which is long on those outputs (87.7 ps on
+  `mw_data[59]` at SS).
 - The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
   accepted write, one cycle earlier than the RTL in both cases, so those two timings are not
   model-checked (`doc/spec.rst`, section 10.3).
