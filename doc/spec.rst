@@ -182,6 +182,11 @@ P start from registers. It loads the next slot when the head leaves, and the arr
 the buffer is empty or runs empty. The response keeps its slot until it leaves the head, so the head
 register adds neither a slot nor a credit.
 
+The one-hot entry is held in two copies. One drives the snoop issuer's row lookups and row gates,
+and the other only the collector's own logic, so the collector's reductions over all entries do not
+wait behind the issuer's loads. Each P-vector row takes the FILLPEND arm of a channel from that
+channel's head bit and its own entry's flags, without the reduction that forms the arm's valid.
+
 2.4 Snoop issue
 ---------------
 
@@ -1189,6 +1194,9 @@ Assertions in the RTL or the testbench hold in all runs:
   tag.
 - The gates of the P-vector rows and of the response data banks open for every change of their
   registers, an intake slot whose gates open is empty, and an allocation never names a live entry.
+- The FILLPEND arm that each P-vector row forms on its own equals the channel's arm valid masked by
+  its one-hot head entry, and the issuer's copy of that entry equals the collector's while the head
+  is valid.
 
 10.3 Protocol models
 --------------------
@@ -1326,9 +1334,9 @@ flow takes it from ``BIE_CORE_SIZE`` instead of computing it from the synthesize
 change to ``rtl/`` needs a reason from a run report, a design review or a failing test, and its
 commit names that reason.
 
-The reports of runs ``full1``, ``cts_sefix`` and ``route_sefix`` gave the reasons for the changes
-below, which were made after the freeze. None of them changes what is seen at the ports, and the
-pipelines of section 2 keep their cycles.
+The reports of runs ``full1``, ``cts_sefix``, ``route_sefix``, ``nim3`` and ``full5`` gave the
+reasons for the changes below, which were made after the freeze. None of them changes what is seen
+at the ports, and the pipelines of section 2 keep their cycles.
 
 +------------------------------------------------+--------------------------------------------------+
 | Path in the report                             | Change made                                      |
@@ -1362,4 +1370,12 @@ pipelines of section 2 keep their cycles.
 | ``rsp1_kind`` to the collector's bank-gate     | The data banks of a response slot open while the |
 | enables (-113.7 ps after the tree in           | slot is empty and takes the next response on its |
 | ``cts_sefix``)                                 | channel, from registers alone (section 8.5).     |
++------------------------------------------------+--------------------------------------------------+
+| The collector's one-hot head entry to the head | The one-hot head entry is held in a second copy  |
+| registers, the write counts and the P-vector   | for the snoop issuer, and each P-vector row      |
+| rows, through reductions over all entries      | takes its FILLPEND arms from its own entry's     |
+| behind a buffer of fanout 13 (-128.7 ps after  | flags (section 2.3).                             |
+| placement in ``nim3``, unpacked netlist; the   |                                                  |
+| same start to a P-vector row -193.2 ps in the  |                                                  |
+| sign-off of ``full5``)                         |                                                  |
 +------------------------------------------------+--------------------------------------------------+

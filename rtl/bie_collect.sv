@@ -44,6 +44,7 @@ module bie_collect
   output logic [2*ENTRY_W-1:0] fill_arm_entry,
   output logic [2*CORE_W-1:0]  fill_arm_core,
   output logic [2*ENTRIES-1:0] fill_arm_row,
+  output logic [2*ENTRIES-1:0] fill_arm_set,
   output logic [2*CORES-1:0]   fill_arm_column,
   input  logic [1:0]           fill_arm_count,
 
@@ -220,6 +221,7 @@ module bie_collect
   logic [1:0]         head_fill;
   logic [1:0]         head_clean;
   logic [ENTRIES-1:0] head_select [2];
+  logic [ENTRIES-1:0] arm_select  [2];
   logic [CORES-1:0]   head_column [2];
   logic [1:0]         head_open;
   logic [1:0]         head_final;
@@ -239,6 +241,11 @@ module bie_collect
   // from flops. It loads the next slot at a pop, or the arriving response
   // when the buffer runs empty. The slot stays occupied until the pop, so
   // the credits are unchanged. Kind 3 is reserved and taken as CLEAN.
+  // The one-hot entry is held twice to keep the reductions over all
+  // entries off the snoop issuer's buffer tree, where they missed setup by
+  // 128.7 ps after placement. arm_select drives the issuer's row lookups
+  // and gates, and head_select only the logic here. arm_select is cleared
+  // with the head, which keeps synthesis from merging the two.
   for (genvar k = 0; k < 2; k++) begin : g_head
     logic [SLOTS-1:0]   next_slot;
     logic               next_valid;
@@ -250,6 +257,7 @@ module bie_collect
     logic [ENTRY_W-1:0] load_entry;
     logic [CORE_W-1:0]  load_core;
     logic [1:0]         load_kind;
+    logic               load_valid;
     logic               kind_dirty;
     logic               kind_fill;
 
@@ -273,12 +281,13 @@ module bie_collect
     assign load_entry = from_port ? port_entry[k] : next_entry;
     assign load_core  = from_port ? port_core[k] : next_core;
     assign load_kind  = from_port ? port_kind[k] : next_kind;
+    assign load_valid = from_port ? port_valid[k] : 1'b1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid[k] <= 1'b0;
       end else if (load) begin
-        head_valid[k] <= from_port ? port_valid[k] : 1'b1;
+        head_valid[k] <= load_valid;
       end
     end
 
@@ -287,6 +296,7 @@ module bie_collect
         head_entry[k]  <= load_entry;
         head_core[k]   <= load_core;
         head_select[k] <= decode_entry(load_entry);
+        arm_select[k]  <= decode_entry(load_entry) & {ENTRIES{load_valid}};
         head_column[k] <= decode_core(load_core);
         kind_dirty     <= load_kind == KIND_DIRTY;
         kind_fill      <= load_kind == KIND_FILLPEND;
@@ -382,8 +392,19 @@ module bie_collect
   assign fill_arm_valid[1] = head_fill[1] && head_open[1] && !held_back[1] && !last_taken;
   assign fill_arm_entry    = {head_entry[1], head_entry[0]};
   assign fill_arm_core     = {head_core[1], head_core[0]};
-  assign fill_arm_row      = {head_select[1], head_select[0]};
+  assign fill_arm_row      = {arm_select[1], arm_select[0]};
   assign fill_arm_column   = {head_column[1], head_column[0]};
+
+  // FILLPEND arms by row for the P-vector rows, each from its own entry's
+  // flags, because the reduction that forms fill_arm_valid missed setup
+  // into the rows by 193.2 ps. A row equals fill_arm_valid masked by the
+  // one-hot head: an open entry never waits, and channel 1 yields to
+  // channel 0 on the same entry at N = 1.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_arm_set
+    assign fill_arm_set[e]           = head_fill[0] && head_select[0][e] && open_entry[e];
+    assign fill_arm_set[ENTRIES + e] = head_fill[1] && head_select[1][e] && open_entry[e]
+                                    && !(head_valid[0] && head_select[0][e] && now_one[e]);
+  end
 
   // ==========================================================================
   // Entry counts and flags
@@ -677,6 +698,10 @@ module bie_collect
         assert (!(live[e] && now_zero[e] && !write_needed[e] && outstanding[e] == 3'd0));
         assert (!(mw_done_valid && done_select[e] && outstanding[e] == 3'd0));
         assert (!(mr_grant && read_select[e] && dirty_event[e]));
+      end
+      for (int k = 0; k < 2; k++) begin
+        assert (fill_arm_set[ENTRIES*k +: ENTRIES] == (arm_select[k] & {ENTRIES{fill_arm_valid[k]}}));
+        assert (!head_valid[k] || arm_select[k] == head_select[k]);
       end
       assert (!(hit_event && dw_grant && dw_entry == hit_entry));
       assert (!(mr_request && !(|(read_select & write_needed))));

@@ -27,6 +27,7 @@ module bie_snoop
   input  logic [2*ENTRY_W-1:0]      fill_arm_entry,
   input  logic [2*CORE_W-1:0]       fill_arm_core,
   input  logic [2*ENTRIES-1:0]      fill_arm_row,
+  input  logic [2*ENTRIES-1:0]      fill_arm_set,
   input  logic [2*CORES-1:0]        fill_arm_column,
   output logic [1:0]                fill_arm_count,
 
@@ -101,15 +102,20 @@ module bie_snoop
   // ==========================================================================
 
   // Arm 0 is the HIT, arms 1 and 2 the FILLPEND responses of channels 0
-  // and 1. Rows and columns arrive as registered one-hot vectors.
+  // and 1. Rows and columns arrive as registered one-hot vectors, and
+  // arm_set gives each arm's row already qualified by its valid.
   logic [2:0]         arm_valid;
   logic [ENTRY_W-1:0] arm_entry   [3];
   logic [CORE_W-1:0]  arm_core    [3];
   logic [ENTRIES-1:0] arm_row     [3];
+  logic [ENTRIES-1:0] arm_set     [3];
   logic [CORES-1:0]   arm_column  [3];
   logic [2:0]         arm_new;
 
   assign arm_valid     = {fill_arm_valid, hit_arm_valid};
+  assign arm_set[0]    = hit_arm_row & {ENTRIES{hit_arm_valid}};
+  assign arm_set[1]    = fill_arm_set[0 +: ENTRIES];
+  assign arm_set[2]    = fill_arm_set[ENTRIES +: ENTRIES];
   assign arm_entry[0]  = hit_arm_entry;
   assign arm_core[0]   = hit_arm_core;
   assign arm_row[0]    = hit_arm_row;
@@ -187,7 +193,7 @@ module bie_snoop
       end
 
       assign held       = holds[1'(e % 2) ^ arm_core[a][0]];
-      assign setting[a] = arm_valid[a] && arm_row[a][e] && !held;
+      assign setting[a] = arm_set[a][e] && !held;
     end
 
     for (genvar c = 0; c < CORES; c++) begin : g_bit

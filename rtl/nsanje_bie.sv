@@ -135,6 +135,7 @@ module nsanje_bie
   logic [2*ENTRY_W-1:0]       fill_arm_entry;
   logic [2*CORE_W-1:0]        fill_arm_core;
   logic [2*ENTRIES-1:0]       fill_arm_row;
+  logic [2*ENTRIES-1:0]       fill_arm_set;
   logic [2*CORES-1:0]         fill_arm_column;
   logic [1:0]                 fill_arm_count;
 
@@ -271,6 +272,7 @@ module nsanje_bie
     .fill_arm_entry  (fill_arm_entry),
     .fill_arm_core   (fill_arm_core),
     .fill_arm_row    (fill_arm_row),
+    .fill_arm_set    (fill_arm_set),
     .fill_arm_column (fill_arm_column),
     .fill_arm_count  (fill_arm_count),
     .tags           (tags),
@@ -316,6 +318,7 @@ module nsanje_bie
     .fill_arm_entry  (fill_arm_entry),
     .fill_arm_core   (fill_arm_core),
     .fill_arm_row    (fill_arm_row),
+    .fill_arm_set    (fill_arm_set),
     .fill_arm_column (fill_arm_column),
     .fill_arm_count  (fill_arm_count),
     .resolve_match  (resolve_match),
