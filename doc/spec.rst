@@ -208,9 +208,11 @@ delays a new pending pair, so the first snoop of a victim written in cycle w is 
 w+3 at the earliest (section 2.2).
 
 An arm sets its bit of P only when its pair is not held in a stage, and that test reads the stage
-registers and the registered arm alone. A held pair that is picked in the cycle of its arm stays in
-its stage instead of leaving it, which is the bit of P staying set that section 3.3 gives. So the
-late pick never reaches the P vectors through an arm.
+registers and the registered arm alone. It compares the arm's entry with the entry of each stage and
+masks the stage bits into the arm's one-hot core, so the rows do not wait for a select by the core.
+A held pair that is picked in the cycle of its arm stays in its stage instead of leaving it, which
+is the bit of P staying set that section 3.3 gives. So the late pick never reaches the P vectors
+through an arm.
 
 At most one snoop leaves on each channel per cycle, and only against a credit. A pulse on
 ``snpK_credit`` in cycle c can pay for a snoop on the port in cycle c+2 at the earliest. How pending
@@ -1334,9 +1336,9 @@ flow takes it from ``BIE_CORE_SIZE`` instead of computing it from the synthesize
 change to ``rtl/`` needs a reason from a run report, a design review or a failing test, and its
 commit names that reason.
 
-The reports of runs ``full1``, ``cts_sefix``, ``route_sefix``, ``nim3`` and ``full5`` gave the
-reasons for the changes below, which were made after the freeze. None of them changes what is seen
-at the ports, and the pipelines of section 2 keep their cycles.
+The reports of runs ``full1``, ``cts_sefix``, ``route_sefix``, ``nim3`` and ``full5``, and the
+review of the arm change, gave the reasons for the changes below, which were made after the freeze.
+None of them changes what is seen at the ports, and the pipelines of section 2 keep their cycles.
 
 +------------------------------------------------+--------------------------------------------------+
 | Path in the report                             | Change made                                      |
@@ -1378,4 +1380,10 @@ at the ports, and the pipelines of section 2 keep their cycles.
 | placement in ``nim3``, unpacked netlist; the   |                                                  |
 | same start to a P-vector row -193.2 ps in the  |                                                  |
 | sign-off of ``full5``)                         |                                                  |
++------------------------------------------------+--------------------------------------------------+
+| ``next_bits`` of the entry stages to the       | The held test compares the arm's entry with each |
+| P-vector rows through the held test after the  | stage's entry and masks the stage bits into the  |
+| change above (-184.5 ps, a data path of        | arm's one-hot core, beside the row select        |
+| 0.959 ns against 0.944 ns, found when that     | instead of in front of it (section 2.4).         |
+| change was reviewed)                           |                                                  |
 +------------------------------------------------+--------------------------------------------------+

@@ -148,58 +148,56 @@ module bie_snoop
   logic [ENTRIES-1:0] take [2];
   logic [ENTRIES-1:0] may_take [2];
   logic [1:0]         next_valid;
+  logic [ENTRY_W-1:0] next_entry  [2];
   logic [ENTRIES-1:0] next_select [2];
   logic [HALF-1:0]    next_bits   [2];
   logic [1:0]         row_busy;
+  logic [ENTRY_W-1:0] row_entry   [2];
   logic [ENTRIES-1:0] row_select  [2];
   logic [HALF-1:0]    row_bits    [2];
 
   assign alloc_row    = decode_entry(alloc_entry);
   assign alloc_select = alloc_row & {ENTRIES{alloc_valid}};
 
-  // The bit of each arm's core in the next and current row of each channel
-  logic [1:0] next_has [3];
-  logic [1:0] row_has  [3];
+  // Held test of each arm, from registers only. The arm's entry is compared
+  // with each stage's entry and the stage bits are masked into the arm's
+  // one-hot column, beside the row select, because a select of the stage
+  // bits by the arm's core in front of the rows missed setup by 184.5 ps.
+  // A stage of channel k holds the cores of parity k ^ (entry parity).
+  logic [CORES-1:0] arm_free [3];
 
-  for (genvar a = 0; a < 3; a++) begin : g_has
+  for (genvar a = 0; a < 3; a++) begin : g_held
+    logic [1:0]       in_next;
+    logic [1:0]       in_row;
+    logic [CORES-1:0] held;
+
     for (genvar k = 0; k < 2; k++) begin : g_channel
-      assign next_has[a][k] = next_bits[k][arm_core[a][CORE_W-1:1]];
-      assign row_has[a][k]  = row_bits[k][arm_core[a][CORE_W-1:1]];
+      assign in_next[k] = next_valid[k] && next_entry[k] == arm_entry[a];
+      assign in_row[k]  = row_busy[k] && row_entry[k] == arm_entry[a];
     end
+
+    for (genvar c = 0; c < CORES; c++) begin : g_bit
+      logic channel;
+
+      assign channel = arm_entry[a][0] ^ 1'(c % 2);
+      assign held[c] = channel ? (in_next[1] && next_bits[1][c/2]) || (in_row[1] && row_bits[1][c/2])
+                               : (in_next[0] && next_bits[0][c/2]) || (in_row[0] && row_bits[0][c/2]);
+    end
+
+    assign arm_free[a] = arm_column[a] & ~held;
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_row
-    logic [1:0]       in_next;
-    logic [1:0]       in_row;
-    logic [2:0]       setting;
     logic [CORES-1:0] set;
     logic [CORES-1:0] keep;
     logic             touched;
     logic             row_clk;
     logic [CORES-1:0] row;
 
-    for (genvar k = 0; k < 2; k++) begin : g_stage
-      assign in_next[k] = next_valid[k] && next_select[k][e];
-      assign in_row[k]  = row_busy[k] && row_select[k][e];
-    end
-
-    // Held test of each arm, from registers only
-    for (genvar a = 0; a < 3; a++) begin : g_setting
-      logic [1:0] holds;
-      logic       held;
-
-      for (genvar k = 0; k < 2; k++) begin : g_channel
-        assign holds[k] = (in_next[k] && next_has[a][k]) || (in_row[k] && row_has[a][k]);
-      end
-
-      assign held       = holds[1'(e % 2) ^ arm_core[a][0]];
-      assign setting[a] = arm_set[a][e] && !held;
-    end
-
     for (genvar c = 0; c < CORES; c++) begin : g_bit
-      assign set[c]  = (setting[0] && arm_column[0][c])
-                    || (setting[1] && arm_column[1][c])
-                    || (setting[2] && arm_column[2][c]);
+      assign set[c]  = (arm_set[0][e] && arm_free[0][c])
+                    || (arm_set[1][e] && arm_free[1][c])
+                    || (arm_set[2][e] && arm_free[2][c]);
       assign keep[c] = !take[(e % 2) ^ (c % 2)][e];
     end
 
@@ -248,8 +246,6 @@ module bie_snoop
   logic [ENTRY_W-1:0] work_entry  [2];
   logic [HALF-1:0]    work_low    [2];
   logic [HALF-1:0]    work_armed  [2];
-  logic [ENTRY_W-1:0] next_entry  [2];
-  logic [ENTRY_W-1:0] row_entry   [2];
   logic [ADDR_W-1:0]  snoop_addr  [2];
   logic [CORE_W-1:0]  snoop_core  [2];
   logic [ENTRY_W-1:0] snoop_entry [2];
