@@ -57,6 +57,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``grid_drop3``   floorplan       ..        ..        ..           ..        ..         1.94% VDD, macros 5.5 mW
 ``rs_a``         clock tree      -68.8     ..        -40.2        ..        ..         18,431 hold buffers
 ``rs_b``         clock tree      -72.2     ..        +10.0        ..        ..         chains in leaf order, 10,278
+``rtlfix3``      placement       -54.5     -17.0     -0.6 (FF)    ..        ..         71,791 cells, arm RTL
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -119,3 +120,5 @@ designed tree and an uncapped hold repair, with the scan chains in placement ord
 clock-leaf order; their figures are the repair's own, with placement parasitics.
 ``drt_map.rst`` maps the detailed-route violations of ``full5`` and ``ck6`` by place and cause
 (``full5_violations.png``); it ran no flow stage.
+Run ``rtlfix3`` (``rtlfix3.rst``) placed the RTL of commits b434365 and f14aeb0 with the flow of
+run ``full7``; its timing uses placement parasitics with ideal clocks.

@@ -116,6 +116,10 @@ Open items are listed in `signoff/pending` and below.
   model-checked (`doc/spec.rst`, section 10.3).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
+- With the RTL of commit f14aeb0 the mutant draw gives 28 of 30. The new survivor reads channel 0's
+  next-row bits in place of channel 1's in the held test of the channel 0 FILLPEND arm. No bench run
+  reaches a state in which that swap matters, such as a FILLPEND response on channel 0 whose pair
+  waits in channel 1's next-row stage, so a bench case is needed.
 - The bench's stage-arm sweep steers the stages through the present issue order, which the
   specification leaves free, and the intake-guard phase breaks the LLC rule of interface section 8.1
   on purpose, since no legal sequence reaches the guard.
