@@ -97,16 +97,6 @@ export PLACE_DENSITY       = 0.60
 # One free site each side of a cell eases pin access on M2 and M3
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
-# Gates of four or more inputs get two free sites each side (pad_wide.tcl),
-# sourced before every legalisation: detailed placement here, and the tree
-# and global-route stages through their own hooks.
-export PRE_DETAIL_PLACE_TCL  = $(BIE_ROOT)/flow/scripts/pad_wide.tcl
-
-# The improver after legalisation reported no padding violation but left one
-# padded gate against its neighbour, and the placement check then stopped the
-# stage (DPL-0011, DPL-0033 on _069635_, run full7p), so it is not run.
-export ENABLE_DPO            = 0
-
 export POST_GLOBAL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_gp.tcl
 export POST_RESIZE_TCL       = $(BIE_ROOT)/flow/scripts/place.tcl
 export POST_DETAIL_PLACE_TCL = $(BIE_ROOT)/flow/scripts/place_repair.tcl

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(BIE_ROOT)/flow/scripts/setup.tcl
-source $::env(BIE_ROOT)/flow/scripts/pad_wide.tcl
 
 # Trunk and branches are routed on M5 and above, so the builder estimates
 # clock wires with M5's resistance instead of the platform's average.

@@ -2,8 +2,6 @@
 # route_pre.tcl    Routing layers and capacity for signals and clock
 # ============================================================================
 
-source $::env(BIE_ROOT)/flow/scripts/pad_wide.tcl
-
 # Clock branches above the leaves route on M5 to M7 only. Leaf nets reach
 # their flops on the signal layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
