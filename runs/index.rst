@@ -120,5 +120,5 @@ designed tree and an uncapped hold repair, with the scan chains in placement ord
 clock-leaf order; their figures are the repair's own, with placement parasitics.
 ``drt_map.rst`` maps the detailed-route violations of ``full5`` and ``ck6`` by place and cause
 (``full5_violations.png``); it ran no flow stage.
-Run ``rtlfix3`` (``rtlfix3.rst``) placed the RTL of commits b434365 and f14aeb0 with the flow of
+Run ``rtlfix3`` (``rtlfix3.rst``) placed the RTL of commits 3ef29f3 and d388a9a with the flow of
 run ``full7``; its timing uses placement parasitics with ideal clocks.

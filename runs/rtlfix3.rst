@@ -6,7 +6,7 @@
 Run rtlfix3: collector head select and snoop held test
 ======================================================
 
-Commits b434365 and f14aeb0 change the RTL for the paths that the placement of the unpacked netlist
+Commits 3ef29f3 and d388a9a change the RTL for the paths that the placement of the unpacked netlist
 (run ``nim3``) and the sign-off of run ``full5`` reported, and for the held test of the snoop arms
 (specification, section 11). Run ``rtlfix3`` synthesized that RTL without memory inference and
 placed it on four threads (``make synth floorplan place``). Detailed placement ran with the

@@ -116,7 +116,7 @@ Open items are listed in `signoff/pending` and below.
   model-checked (`doc/spec.rst`, section 10.3).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
-- With the RTL of commit f14aeb0 the mutant draw gives 28 of 30. The new survivor reads channel 0's
+- With the RTL of commit d388a9a the mutant draw gives 28 of 30. The new survivor reads channel 0's
   next-row bits in place of channel 1's in the held test of the channel 0 FILLPEND arm. No bench run
   reaches a state in which that swap matters, such as a FILLPEND response on channel 0 whose pair
   waits in channel 1's next-row stage, so a bench case is needed.
