@@ -58,6 +58,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``rs_a``         clock tree      -68.8     ..        -40.2        ..        ..         18,431 hold buffers
 ``rs_b``         clock tree      -72.2     ..        +10.0        ..        ..         chains in leaf order, 10,278
 ``rtlfix3``      placement       -54.5     -17.0     -0.6 (FF)    ..        ..         71,791 cells, arm RTL
+``full7``        global route    -155.0    -317.1    +10.0 (FF)   737       ..         10,614 hold buffers, stopped
+``full7p``       global route    -158.2    -319.6    +10.0 (FF)   ..        ..         padded wide gates, stopped
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -122,3 +124,7 @@ clock-leaf order; their figures are the repair's own, with placement parasitics.
 (``full5_violations.png``); it ran no flow stage.
 Run ``rtlfix3`` (``rtlfix3.rst``) placed the RTL of commits 3ef29f3 and d388a9a with the flow of
 run ``full7``; its timing uses placement parasitics with ideal clocks.
+Runs ``full7`` and ``full7p`` (``full7.rst``) are ``make signoff`` in a clean clone of 67ad3b9 and
+the same flow with padded gates of four or more inputs (commit 05ef37d), both stopped in their
+global-route stage; their WNS and TNS are those after the tree, with placement parasitics. The
+overflow of ``full7`` is the route's after 30 rounds, and ``full7p`` was stopped after 21.

@@ -9,9 +9,12 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/full5.png" width="240" alt="Routed layout, run full5">
+<img src="runs/full7_cts.png" width="240" alt="Placed layout with the clock tree, run full7">
 
-Routed layout of run `full5` (137.8 um by 207.4 um, nine macros in two facing columns west of the middle).
+Run `full7` after the clock tree (137.8 um by 207.4 um), drawn by `make picture`: cells coloured by
+unit, the nine macros in two facing columns west of the middle with the channel between them
+(dashed), and the clock trunk along the south edge with its branches. The routed layout of run
+`full5` is `runs/full5.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 and the findings of the plan's design reviews with their covering tests are in
@@ -19,26 +22,37 @@ and the findings of the plan's design reviews with their covering tests are in
 
 ## Status
 
-The block is **not signed off**. Run `full5` (`runs/full5.rst`) is `make signoff` in a clean clone
-of commit 83456be, moved to commit ac7ecd1 (shift constraints only) before its sign-off step:
-synthesis, floorplan, placement with the scan chains, the stock clock tree with the clock gates
-split at the macro columns, global route with repair on its wires, detailed route, fill and GDS in
-2 hours 2 minutes, then the hand-off views, the whole `signoff run` in every mode and corner (40
-minutes) and the project's own checks, 3 hours 9 minutes in all. Sign-off ended in SIGNOFF OPEN:
-every check that failed is on the pending list, and the misses are in the table below and in
-`signoff/pending`.
+The block is **not signed off**, and the flow of the present commit has not yet been routed. The
+newest routed run is `full5` (`runs/full5.rst`), `make signoff` in a clean clone of commit 83456be,
+moved to commit ac7ecd1 (shift constraints only) before its sign-off step. It ended in SIGNOFF OPEN
+after 3 hours 9 minutes, and its figures fill the first table below. They describe that commit's
+flow and RTL.
 
-The RTL is frozen as the specification's section 11 describes: at commit abad12d, with the die of
-137.808 um by 207.360 um that the first routed run used, and with the setup changes of commit
-e2d8257, made after the freeze for the report lines listed there. `full5` used that RTL.
+Since `full5` the flow synthesizes without memory inference, so that sign-off can match the
+netlist's registers to the RTL, builds the designed clock tree with a tree of its own for
+`reg_clk` (commit e3e7469), restitches the scan chains in clock-leaf order once the tree is built
+(commit edf18c1), repairs hold without a cap on new buffers, and lets the detailed route run to
+convergence. `make eco` is a scripted repair round on the routed database with sign-off's
+parasitics; it has been run on a small stand-in design only. The RTL changed after the freeze at
+commits 3ef29f3 and d388a9a for the setup paths of the collector's fill-arm logic and the snoop
+issuer's held test (specification section 11).
 
-The flow of the present commit is that of `full5`: the commits after it change the records, the
-figures in `runs/signoff.csv` and the grid-only drop target, and the designed-tree default of
-commit 7ff1bae was taken back.
+Run `full7` (`runs/full7.rst`), `make signoff` in a clean clone of commit 67ad3b9 (the present flow
+with the RTL before those two commits), stopped in its global route. Its hold repair met hold with
+10,614 buffers, most of them on the input paths at the west and east edges, because the port
+registers behind the bank clock gates are the latest of the tree. The route was left with 737
+overflows after 30 rounds (650 on M6 over the east column) and the stage stopped. Run `full7p`
+showed that two free sites beside gates of four or more inputs raise that overflow by half, and the
+padding was taken out. Run `full8` (commit 8632022, the present flow and RTL) placed at -29.2 ps (890 endpoints) and had
+not finished its tree and global route when these figures were written.
 
-Figures below come from run `full5` unless another run is named. Bench, coverage and mutant
-figures come from the same run's sign-off, on the bench of commit 4e42295. Runs are recorded in
-`runs/`, with the table in `runs/index.rst`.
+The RTL is frozen as the specification's section 11 describes, at commit abad12d with the die of
+137.808 um by 207.360 um (28,576 um2, height over width 1.505), with the changes listed there for
+their report lines.
+
+Runs are recorded in `runs/`, with the table in `runs/index.rst`. Figures in the first table come
+from run `full5` unless another run is named, and bench, coverage and mutant figures from that
+run's sign-off on the bench of commit 4e42295.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,7 +63,7 @@ figures come from the same run's sign-off, on the bench of commit 4e42295. Runs 
 | Global-route overflow | none | 0 after 11 of 30 rounds | `full5` |
 | DRC | no class beyond a stock block's | 10 rule classes fail (401 markers) | `full5` |
 | Slew | within the library limits | 262 pins over at SS (worst 427.5 ps) | `full5` |
-| Static IR drop | at most 3% at 1.25 times virus power | 3.16% on VDD, 2.53% on VSS against sign-off's 2.4% | `full5` |
+| Static IR drop | at most 3% at 1.25 times virus power | 3.16% on VDD, 2.53% on VSS against sign-off's 2.4%, with 9.5 mW a macro | `full5` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
@@ -66,54 +80,57 @@ figures come from the same run's sign-off, on the bench of commit 4e42295. Runs 
 | Scan shift through every chain | passes | passes, 16 chains (230 s) | `full5` |
 | No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `full5` |
 
+The present flow and RTL have these figures before routing. They use placement parasitics with
+the clock tree built, or ideal clocks after placement, and are not sign-off's.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at SS after placement | slack at least 0 | -54.5 ps (1,194 endpoints) with the RTL of d388a9a, against -128.7 ps before it | `rtlfix3`, `full7` |
+| Setup at SS after the tree | slack at least 0 | -155.0 ps (3,673 endpoints), worst at a macro read enable, RTL before 3ef29f3 | `full7` |
+| Hold at FF after the tree | slack at least 0 | met (+10.0 ps with the 10 ps margin), 10,614 hold buffers (11.6% of the cells) | `full7` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 374.7 ps and 71.2 ps at SS, 258.7 ps and 60.2 ps at FF, macro pins 337.7 to 362.0 ps at SS | `full7` |
+| Global-route overflow | none | 737 after 30 rounds (M6 650) | `full7` |
+| Static IR drop, grid only | at most 2.4% in sign-off | 1.94% on VDD, 1.64% on VSS at 5.5 mW a macro | `grid_drop3` |
+
 Open items are listed in `signoff/pending` and below.
 
-- Setup misses by 193.2 ps at SS (3,826 endpoints) and is met at TT and FF. The worst path, from
-  the collector's head select into the P-vector rows, is launched 65 ps after its capture, because
-  the tree puts three delay buffers at the root of the ungated register branch, and it loses about
-  300 ps on loaded buffers ahead of wide gates. The repair on global-route wires of commit d35a94e
-  took the miss from -404.2 ps (`full4`) to this figure, and 262 pins stay over the slew limit.
-- Hold misses by 109.6 ps at FF and 111.6 ps at SS (6,626 endpoints at FF), mostly scan shift paths
-  into registers whose leaf nets arrive late. The flow's hold repair stops at its cap of 5% new
-  buffers (4,447), and no ECO stage exists yet.
-- The clock tree misses its caps: 477.6 ps and 147.3 ps at SS, 317.4 ps and 120.0 ps at FF on the
-  extracted layout. The macro clock pins arrive last (382.6 ps to 477.6 ps at SS), the clock pins'
-  slew reaches 135.6 ps at TT against 60 ps, and 30 port registers sit more than 50 ps from the
-  mean arrival. The designed tree with a trim on global-route wires (commit 7ff1bae, run `ck6`)
-  reached 368.3 ps and 103.9 ps at SS and halved hold (-61.3 ps at FF) once routed, but it left
-  `reg_clk` without a tree, so the flow went back to the stock tree (commit 6f74f1b).
-- The detailed route stops after two passes with 9,265 violations, which leave 486 shorts in LVS and
-  10 DRC rule classes. The global route had no overflow after 11 of 30 rounds, with M3 at 86.1% in
-  the channel between the columns. The margins of 0.35 and 0.25 on M2 and M3 shorten the route (run
-  `wr4b`) but have not been through a detailed route.
-- The static drop is 3.16% on VDD and 2.53% on VSS at the macros of the west column, against
-  sign-off's 2.4%. Sign-off loads each macro with the 5.5 mW of its Liberty plus the 4 mW that the
-  limits add, 9.5 mW, where the requirements count 4 mW a macro, so the limit as the check applies
-  it misstates the requirement. At 4 mW a macro the grid-only run drops 9.2 mV (run `grid_drop2`).
-  A stronger trial grid meets 2.4% on the grid alone at the sign-off load, but took ten more
-  congestion rounds at global route (run `ir3`) and is not in the flow.
-- Sign-off's check of the netlist against the RTL fails, because synthesis packed register arrays
-  into memories under new names. Synthesis with `--no-implicit-memories` and a column split that
-  counts the cells placed in the channel passes the check on a global placement (run `nim2`), but
-  that netlist placed at -128.7 ps against -49.4 ps for the packed one (run `nim3`, the collector's
-  fill-arm logic), so neither change is in the flow.
-- The virus-to-workload ratio of standard-cell power is 1.25, against at least 1.3. It was
-  1.40 in `gds1`, before the RTL of e2d8257. The likely cause is that commit's response slot bank
-  gates, which open whenever the next slot is empty. They were open in every cycle of both runs'
-  power windows, and the intake slot gates in 97% of the workload's (finding T1 of the Nsanje-BIE
-  Design Review). Their share of the power has not been measured.
-- The changes of e2d8257, the `vic_addr` compare with the live tags among them, went through a
-  third design review. Its findings T1 (gates clocked without a write) and T2 (a port on the gate
-  enables, if T1 is fixed by gating on the write) are open.
+- Setup misses by 193.2 ps at SS in `full5` (3,826 endpoints) and is met at TT and FF. Its worst
+  path, from the collector's head select into the P-vector rows, is what the RTL change of commits
+  3ef29f3 and d388a9a answers: placed with ideal clocks, that RTL misses by 54.5 ps where the RTL
+  before it missed by 128.7 ps (run `rtlfix3`, from the fill-arm rows through the snoop's arm count
+  into `added` and `write_needed`). No tree or route has used the new RTL yet.
+- Hold misses by 109.6 ps at FF in `full5`, whose repair stopped at a cap of 5% new buffers. The
+  cap is gone. In `full7` the repair met hold on placement wires with 10,614 buffers, which sit on
+  the input paths into the bank-gated port registers and overflow the global route. The tree must
+  bring those registers to the mean arrival or ahead of it, which it does not yet do.
+- The clock tree misses its caps in `full5` (477.6 ps and 147.3 ps at SS, 317.4 ps and 120.0 ps at
+  FF, extracted), with clock-pin slew up to 135.6 ps at TT against 60 ps and 30 port registers more
+  than 50 ps from the mean arrival. The designed tree with its `reg_clk` tree is now the flow's
+  tree. On the tree database of `full7` it reaches 374.7 ps and 71.2 ps at SS (placement
+  parasitics), over the insertion cap, with the bank-gated port registers latest.
+- The detailed route of `full5` stopped after two passes with 9,265 violations, which left 486
+  shorts in LVS and 10 DRC rule classes. The flow now routes to convergence, but no run has reached
+  the detailed route since. `runs/drt_map.rst` traces the violations to the snoop issuer's wiring
+  demand, gates of four or more inputs and the via stacks under the M5 straps. Padding those gates
+  cost global-route capacity (`full7p`) and was taken out.
+- Sign-off loads each macro with its Liberty's 5.5 mW, and the limits add none. The grid alone drops
+  1.94% on VDD and 1.64% on VSS at that load (run `grid_drop3`), against 2.4%; the project's own bar
+  of 1.6% at the macro pins is missed on VDD. `full5`'s 3.16% was measured at 9.5 mW a macro, and no
+  sign-off drop run has used the present load.
+- Sign-off's check of the netlist against the RTL failed in `full5`, because synthesis packed
+  register arrays into memories. Synthesis without memory inference passed it on a global placement
+  (run `nim2`) and is now in the flow, but no routed netlist of it has been checked.
+- The virus-to-workload ratio of standard-cell power is 1.25 in `full5`, against at least 1.3 (1.40
+  in `gds1`, before commit e2d8257). The response slot bank gates are open in every cycle of both
+  power windows and the intake slot gates in 97% of the workload's (finding T1 of the Nsanje-BIE
+  Design Review). Gating them on a write needs the write a cycle ahead, which only the input ports
+  give, so the fix waits on the port exception of finding T2.
 - The hand-off views' timing models agree with the block's own port timing on setup and hold, but
   on trial views after the clock tree the clock-to-output of 125 outputs at SS and 151 at FF (east
   edge, 8 fF) was up to 15.4 ps and 20.8 ps shorter in the model, so `make check-liberty-ports`
   fails (Nsanje-BIE Integration Notes, section 1.5). The model's output tables appear to leave out
   the wire from each output buffer to its pin, which is long on those outputs (87.7 ps on
   `mw_data[59]` at SS).
-- The protocol models arm a HIT in the resolve cycle and free an entry in the cycle of its last
-  accepted write, one cycle earlier than the RTL in both cases, so those two timings are not
-  model-checked (`doc/spec.rst`, section 10.3).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
 - With the RTL of commit d388a9a the mutant draw gives 28 of 30. The new survivor reads channel 0's
@@ -123,12 +140,9 @@ Open items are listed in `signoff/pending` and below.
 - The bench's stage-arm sweep steers the stages through the present issue order, which the
   specification leaves free, and the intake-guard phase breaks the LLC rule of interface section 8.1
   on purpose, since no legal sequence reaches the guard.
-- The specification's insertion window of 250 ps to 350 ps at every corner cannot hold at FF as
-  written (FF delays are about 0.6 of SS), so it should apply at the slow corner. It is printed and
-  not judged.
-- `make signoff` takes 3 hours 9 minutes on this machine (run `full5`: 2 hours 2 minutes to GDS, 8
-  minutes of views, 40 minutes of sign-off and 18 minutes of own checks), and CI about 40 minutes
-  against an aim of 20.
+- `make signoff` took 3 hours 9 minutes in run `full5`. The present flow took 1 hour 30 minutes to
+  the end of its global route in `full7`, and its detailed route has not run. CI took about 40
+  minutes against an aim of 20.
 
 ## Tools
 
@@ -146,10 +160,12 @@ The project needs these installed tools:
 | `make bench` | `signoff run signoff/nsanje_bie.toml --only design,bench` |
 | `make model` | The Murphi message and pipeline models (about 5 minutes, outside CI) |
 | `make synth`, `make floorplan`, `make place` | The flow stages, with databases under `build/flow` |
-| `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns |
-| `make views` | The hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) under `build/views`, from the final database |
+| `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns, and `make route-violations` the detailed route's violations by place and cause |
+| `make picture` | The placed view of a stage (`PICTURE_STAGE`, default `4_cts`) at 240 and 480 px, with units coloured, macros, channel and clock trunk |
+| `make views` | The hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) under `build/views`, from the final database, with their check |
+| `make check-liberty-ports` | Compares the SS and FF timing models' port arcs with the block's own timing at the ports, within 5 ps |
 | `make layout` | Synthesis to GDS: the stages up to global route on four threads, detailed route and finish on twelve |
-| `make signoff` | `make layout`, the views, the whole `signoff run` with `--record` and the project's own checks (3 hours 9 minutes in run `full5`) |
+| `make signoff` | `make layout`, the views and their port check, the whole `signoff run` with `--record` and the project's own checks (3 hours 9 minutes in run `full5`) |
 | `make eco` | One repair round on the routed database of variant `ECO_BASE` (default `base`), timed with the parasitics that sign-off extracted in its last whole run (`ECO_SPEF`, default `build/signoff/nsanje_bie/parasitics`). The round stops if a corner's file is missing or older than the database. Slew, setup and hold are repaired with the flow's margins, cells that kept their master stay where they are, and only the nets whose pins changed or moved are routed again. The result is the database of its own variant `ECO_VARIANT` (default `eco`), taken through the final report and GDS. Its log (`6_eco.log`) gives the cells added and resized, the nets rerouted, the detailed-route violations and the slack before repair, after repair and on the new wires |
 
 `build/` holds every generated file. Nothing generated by the flow is committed.
