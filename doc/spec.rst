@@ -1020,13 +1020,15 @@ to the plan but are not yet part of the run.
 |                        | answered at each of eleven cycles from the HIT's | twice, each entry frees with N at 0, and at least  |
 |                        | request on, to cover its same-cycle form, and    | 50 FILLPEND responses are sent.                    |
 |                        | three arms of one entry in one cycle (a HIT and  |                                                    |
-|                        | a FILLPEND on each channel) at three alignments. |                                                    |
-|                        | Then two FILLPEND answers of one core to one     | The twin answers count once: a lookup after the    |
-|                        | entry in one cycle, one on each channel, from a  | fill answers MISS and the entry frees.             |
-|                        | core with two snoops outstanding.                |                                                    |
-|                        | Then 3,000 cycles of random traffic with fills   |                                                    |
-|                        | in flight, stale core-valid bits, lookups and    |                                                    |
-|                        | the reserved response kind.                      |                                                    |
+|                        | a FILLPEND on each channel) at three alignments. | The twin answers count once: a lookup after the    |
+|                        | Then two FILLPEND answers of one core to one     | fill answers MISS and the entry frees.             |
+|                        | entry in one cycle, one on each channel, from a  |                                                    |
+|                        | core with two snoops outstanding. Then the       | The held-FILLPEND rounds and the stage-arm sweep   |
+|                        | held-FILLPEND rounds and the stage-arm sweep     | must show what is described below the table.       |
+|                        | described below the table, and 3,000 cycles of   |                                                    |
+|                        | random traffic with fills in flight, stale       |                                                    |
+|                        | core-valid bits, lookups and the reserved        |                                                    |
+|                        | response kind.                                   |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=dirty_burst``  | A victim every two cycles, each with two to four | Both channels progress in each of four 1,000-cycle |
 |                        | core-valid bits and a modified core, so that     | rounds, the block takes no response beyond the     |
@@ -1117,14 +1119,17 @@ to the plan but are not yet part of the run.
 | ``+test=review``       | Directed sequences with answers and response     | The outcome given for each case in the Nsanje-BIE  |
 |                        | kinds from the reference model: lookups of two   | Interface, section 7, the answers and kinds of the |
 |                        | victims in every cycle around their handover     | reference model for the directed sequences, and    |
-|                        | (finding R4), the cases of findings R5, S1 and   | each stray counted in RSP_DROP.                    |
-|                        | S3, lookups resolving from one cycle before to   |                                                    |
-|                        | two cycles after the acceptance of an entry's    |                                                    |
+|                        | (finding R4), the cases of findings R5, S1 and   | each stray counted in RSP_DROP. A FILLPEND on      |
+|                        | S3, lookups resolving from one cycle before to   | channel 1 beside the last answer on channel 0 is a |
+|                        | two cycles after the acceptance of an entry's    | stray, so its core is never snooped (section 3.5). |
 |                        | only memory write, and strays (responses naming  |                                                    |
 |                        | a free entry, entry ENTRIES or 63, a live entry  |                                                    |
 |                        | with N at 0, and an entry in the cycles around   |                                                    |
 |                        | its free). Two responses to one entry with N at  |                                                    |
-|                        | 1 in one cycle follow, then 1,500 cycles of      |                                                    |
+|                        | 1 in one cycle follow, then three cases in which |                                                    |
+|                        | channel 1 carries a FILLPEND of another core     |                                                    |
+|                        | beside the entry's only answer on channel 0      |                                                    |
+|                        | (CLEAN, DIRTY or FILLPEND), then 1,500 cycles of |                                                    |
 |                        | random traffic with lookups.                     |                                                    |
 |                        |                                                  |                                                    |
 |                        | Not in the bench yet: a DIRTY response at a      |                                                    |
@@ -1164,6 +1169,18 @@ back. Four cases are the legal form, a handover in the cycle after a MISS. The l
 snoop must come at least 5 cycles and its first memory write at least 9 cycles after the older
 entry's last accepted write, lookups must answer STALL while it waits, and the victims behind it
 must wait too. These checks use the bench's own models, not the reference model.
+
+The held-FILLPEND rounds of test=fill_race land a FILLPEND arm on a pair that cannot leave. Each
+of 64 rounds starts from an empty block, so the victim takes entry 0. The victim names sixteen
+cores, and no snoop credit is returned until the round ends, so its snoops spend every credit of
+both channels. A core with a stale core-valid bit then looks the line up and gets a HIT, which arms
+its pair again, and the answer to its first snoop is released 0, 1, 3 or 8 cycles after the answer
+to the lookup, as FILLPEND. Because the pair is still pending, the two arms count once (sections
+2.4 and 3.3). When the credits return after the fill has reached the core, the core must be snooped
+exactly once more and answer CLEAN, two snoops in all. Every core takes that part once. Odd cores
+answer on response channel 0 and even cores on channel 1, so that with the present sharing of
+pairs between the snoop channels the pair waits in the entry stage of the other channel. The rounds
+fail when any of them leaves its plan (entry 0, one snoop of the core until the credits return).
 
 The stage-arm sweep of test=fill_race starves one snoop channel in each of 32 rounds, so that part
 of entry e's row waits in the issue stage and entry e+1 waits in the entry stage, and lands a HIT

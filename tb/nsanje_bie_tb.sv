@@ -2439,6 +2439,119 @@ module nsanje_bie_tb;
     if (twin_fillpend == seen) fail("fill_race: no cycle with FILLPEND answers of one pair on both response channels");
   endtask
 
+  // A FILLPEND answer onto a pair that waits for a credit. The block first
+  // spends every snoop credit of both channels on one line of sixteen cores,
+  // and no credit comes back until the end of the round. The seeker, a core
+  // with a stale bit, then gets a HIT, so its second pair is pending and
+  // cannot leave, and the answer to its first snoop is released onto that
+  // pair as FILLPEND. The two arms count once: the seeker must be snooped
+  // exactly twice, the second time after its fill has landed, so that it
+  // answers CLEAN. Every core is the seeker once, with its answer on the
+  // response channel whose number differs from the core's parity, so that
+  // under the present sharing its pair waits on the other snoop channel.
+  int held_fill_rounds      = 0;
+  int held_fill_as_planned  = 0;
+
+  task automatic held_fill_round(input int seeker, input int reply, input int delay, input string what);
+    int          line;
+    int          life;
+    int          owner;
+    int          slot;
+    int          start;
+    bit          ready;
+    bit          planned;
+    logic [63:0] cv;
+    holder_t     h;
+
+    drain_and_close({what, ": start"});
+    owner = (seeker + 1) % CORES;
+    line  = new_address(A_LLC);
+    cv    = '0;
+    for (int i = 0; i < 16; i++) begin
+      cv[(seeker + i) % CORES] = 1'b1;
+      set_core(line, (seeker + i) % CORES, CORE_SHR, 0);
+    end
+    set_core(line, owner, CORE_MOD, 0);
+    set_core(line, seeker, CORE_INV, 0);
+    slot = line * CORES + seeker;
+    hold_until[slot]    = 1 << 30;
+    reply_channel[slot] = reply;
+
+    // every credit in the block, then none returned
+    start = cyc;
+    while (!(dut_credits[0] == SNP_CREDITS && dut_credits[1] == SNP_CREDITS && owed[0] == 0 && owed[1] == 0
+             && credits_due(0) == 0 && credits_due(1) == 0) && cyc - start < 500) @(negedge clk);
+    credit_enable[0] = 0;
+    credit_enable[1] = 0;
+    make_victim(line, cv, clean_version());
+
+    // sixteen snoops out, every answer but the seeker's in
+    ready = 0;
+    start = cyc;
+    while (!ready && cyc - start < 400) begin
+      @(negedge clk);
+      life = a_life[line];
+      if (life >= 0 && dut_credits[0] == 0 && dut_credits[1] == 0 && mesh.size() == 1
+          && c_state[line * CORES + owner] == CORE_INV) ready = 1;
+    end
+    if (!ready) begin
+      fail($sformatf("%s: snoops of the line not sent or not answered", what));
+      credit_enable[0] = 1;
+      credit_enable[1] = 1;
+      return;
+    end
+    cycles(6);
+    planned = l_entry[life] == 0 && get_holder(life, seeker).snoops == 1;
+
+    // HIT of the seeker, then its held answer
+    lookup_by(line, seeker, HIT, what);
+    cycles(delay);
+    hold_until[slot] = cyc + 1;
+    start = cyc;
+    while (get_holder(life, seeker).resps == 0 && cyc - start < 100) @(negedge clk);
+    h = get_holder(life, seeker);
+    if (h.resps == 0 || h.recent_kind[0] != FILLPEND) fail($sformatf("%s: the seeker's first answer was not FILLPEND", what));
+
+    // credits back once the fill has landed
+    start = cyc;
+    while (c_state[slot] == CORE_FILL && cyc - start < 200) @(negedge clk);
+    cycles(4);
+    if (get_holder(life, seeker).snoops != 1) planned = 0;
+    credit_enable[0] = 1;
+    credit_enable[1] = 1;
+    wait_quiet(2000, what);
+
+    h = get_holder(life, seeker);
+    if (h.snoops != 2 || h.resps != 2 || h.recent_kind[0] != CLEAN)
+      fail($sformatf("%s: core %0d of line %0h snooped %0d times with %0d answers, last kind %0d; its HIT and FILLPEND arms on one waiting pair give exactly two snoops, the second answered CLEAN",
+                     what, seeker, a_addr[line], h.snoops, h.resps, h.recent_kind[0]));
+    held_fill_rounds++;
+    if (planned) held_fill_as_planned++;
+    hold_until.delete(slot);
+    reply_channel.delete(slot);
+  endtask
+
+  task automatic held_fill_phase();
+    int saved_fill_delay;
+    int delays [4] = '{0, 1, 3, 8};
+    stop_traffic();
+    saved_fill_delay = fill_delay;
+    fill_delay       = 30;
+    lat_min          = 3;
+    lat_max          = 3;
+    credit_delay_min = 3;
+    credit_delay_max = 3;
+    for (int seeker = 0; seeker < CORES; seeker++) begin
+      held_fill_round(seeker, 1 - seeker % 2, delays[(seeker / 2) % 4],
+                      $sformatf("held FILLPEND arm, core %0d, %0d cycles after the HIT", seeker, delays[(seeker / 2) % 4]));
+    end
+    drain_and_close("held FILLPEND arm: end");
+    fill_delay = saved_fill_delay;
+    $display("REPORT held FILLPEND arm: %0d rounds, %0d as planned (entry 0, first snoop only until the credits return)",
+             held_fill_rounds, held_fill_as_planned);
+    if (held_fill_as_planned < held_fill_rounds) fail("held FILLPEND arm: a round did not reach its planned state");
+  endtask
+
   // Arms on pairs that the snoop issuer holds in its stages. Each round hands
   // over two victims, of entries e and e + 1, while channel k gets no
   // credits. The eight lowest pairs of entry e on channel k (the burners)
@@ -2650,12 +2763,13 @@ module nsanje_bie_tb;
   endtask
 
   task automatic run_fill_race();
-    max_cycles = 24000;
+    max_cycles = 36000;
     start_run(104);
     ready_model_on = 1;
     run_script("tests/cases/seq_r6.hex");
     run_script("tests/cases/seq_three.hex");
     twin_fillpend_phase();
+    held_fill_phase();
     stage_arm_sweep();
     random_traffic_settings();
     vic_cv_max    = 5;
@@ -3760,6 +3874,50 @@ module nsanje_bie_tb;
     reply_channel.delete();
     hold_until.delete();
     check_counters("two responses to one entry in one cycle");
+
+    // Channel 1 yields at N at 1: a FILLPEND of another core on channel 1
+    // beside the only answer on channel 0 (CLEAN, DIRTY or FILLPEND) is a
+    // stray, so its core is never armed or snooped
+    for (int kind = 0; kind < 3; kind++) begin
+      int stray_at;
+      stray_at = NONE;
+      aidx = new_address(A_LLC);
+      slot = aidx * CORES + 13;
+      case (kind)
+        0:       set_core(aidx, 13, CORE_SHR, 0);
+        1:       set_core(aidx, 13, CORE_MOD, 0);
+        default: set_core(aidx, 13, CORE_FILL, cyc + 32);
+      endcase
+      reply_channel[slot] = 0;
+      hold_until[slot] = cyc + 30;
+      make_victim(aidx, 64'(1) << 13, clean_version());
+      cycles(20);
+      life = a_life[aidx];
+      e = l_entry[life];
+      if (e < 0) fail("review: no snoop seen for the channel 1 FILLPEND stray");
+      else begin
+        stray_t s;
+        s.at = hold_until[slot];
+        s.channel = 1'b1;
+        s.entry = 6'(e);
+        s.core = 6'd14;
+        s.kind = FILLPEND;
+        strays.push_back(s);
+        stray_at = s.at;
+        expect_drop++;
+      end
+      cycles(20);
+      hold_until.delete(slot);
+      wait_quiet(2000, "channel 1 FILLPEND stray at N at 1");
+      if (life >= 0 && (get_holder(life, 13).resps > 3
+                        || int'(get_holder(life, 13).recent_r[get_holder(life, 13).resps - 1]) != stray_at))
+        fail($sformatf("review: the first answer of core 13 for line %0h did not share the cycle of the channel 1 stray", a_addr[aidx]));
+      if (life >= 0 && get_holder(life, 14).snoops != 0)
+        fail($sformatf("review: core 14 of line %0h snooped after a FILLPEND stray on channel 1 beside the last answer (kind %0d) on channel 0",
+                       a_addr[aidx], kind));
+      reply_channel.delete(slot);
+    end
+    check_counters("FILLPEND strays on channel 1 at N at 1");
 
     intake_guard_phase();
     check_counters("intake guard");

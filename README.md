@@ -133,10 +133,17 @@ Open items are listed in `signoff/pending` and below.
   `mw_data[59]` at SS).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
-- With the RTL of commit d388a9a the mutant draw gives 28 of 30. The new survivor reads channel 0's
-  next-row bits in place of channel 1's in the held test of the channel 0 FILLPEND arm. No bench run
-  reaches a state in which that swap matters, such as a FILLPEND response on channel 0 whose pair
-  waits in channel 1's next-row stage, so a bench case is needed.
+- With the RTL of commit d388a9a the mutant draw gave 28 of 30. The survivor reads channel 0's
+  next-row bits in place of channel 1's in the held test of the channel 0 FILLPEND arm, for one core
+  (45). The held-FILLPEND rounds of run `test=fill_race` (specification, section 10.1) answer a HIT's
+  pending pair with a FILLPEND while no snoop credit is left, once for every core, and the draw now
+  gives 29 of 30 and 20 of 20 (`signoff run --only design,bench,mutants`). The same rounds with two
+  cores only (9 and 7) left the mutant alive. The rounds steer the pair into a stage through the
+  present sharing of pairs between the snoop channels, which the specification leaves free.
+- An RTL variant without channel 1's yield to channel 0 at N = 1 in the FILLPEND arms of the P-vector
+  rows passed all twelve runs. Run `test=review` now sends a FILLPEND stray of another core on
+  channel 1 beside the last answer on channel 0 (CLEAN, DIRTY and FILLPEND), and the variant fails
+  all three cases on a snoop of that core.
 - The bench's stage-arm sweep steers the stages through the present issue order, which the
   specification leaves free, and the intake-guard phase breaks the LLC rule of interface section 8.1
   on purpose, since no legal sequence reaches the guard.
