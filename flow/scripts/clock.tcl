@@ -275,12 +275,24 @@ repair_timing -setup -repair_tns 5 -max_iterations 100 -verbose
 # (run cts_r1), so its buffer share stays a setting. What it leaves is reported.
 if {$::env(BIE_HOLD_REPAIR)} {
   set before [llength [[ord::get_db_block] getInsts]]
+
+  # The data inputs' hold budget counts from the mean arrival, so every port
+  # register needs 30 to 60 ps of delay at FF. Built from buffers that took
+  # 10,614 cells at the edges and overflowed the route (run full7). The
+  # platform bars the HB delay cells with the rest of its *xp* cells, and they
+  # are freed for this repair alone.
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  if {[llength $hold_cells] == 0} {
+    utl::error FLW 954 "No HB delay cell in the libraries."
+  }
+  unset_dont_use $hold_cells
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
                 -max_buffer_percent $::env(BIE_HOLD_BUFFER_PERCENT) -verbose} message]} {
     utl::warn FLW 947 "Hold repair stopped: $message"
   }
   set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
   utl::info FLW 948 "Hold repair added $added cells, [format %.1f [expr {100.0 * $added / $before}]]% of $before."
+  set_dont_use $hold_cells
 }
 
 set_placement_padding -global \
