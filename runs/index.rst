@@ -60,6 +60,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``rtlfix3``      placement       -54.5     -17.0     -0.6 (FF)    ..        ..         71,791 cells, arm RTL
 ``full7``        global route    -155.0    -317.1    +10.0 (FF)   737       ..         10,614 hold buffers, stopped
 ``full7p``       global route    -158.2    -319.6    +10.0 (FF)   ..        ..         padded wide gates, stopped
+``pt_a``         clock tree      -153.3    -163.5    ..           ..        ..         port roots, 10,229 hold buf.
+``pt_b``         clock tree      -153.3    -161.9    ..           ..        ..         45 ps lead, skew 115.8 ps
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -128,3 +130,7 @@ Runs ``full7`` and ``full7p`` (``full7.rst``) are ``make signoff`` in a clean cl
 the same flow with padded gates of four or more inputs (commit 05ef37d), both stopped in their
 global-route stage; their WNS and TNS are those after the tree, with placement parasitics. The
 overflow of ``full7`` is the route's after 30 rounds, and ``full7p`` was stopped after 21.
+Runs ``pt_a`` and ``pt_b`` (``porttree.rst``) took the placement of ``full7`` through the designed
+tree with the port gates on roots of their own and the port branches balanced 25 ps and 45 ps ahead
+of the others, in a working copy of the flow that was not kept; their figures use placement
+parasitics.
