@@ -60,8 +60,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``rtlfix3``      placement       -54.5     -17.0     -0.6 (FF)    ..        ..         71,791 cells, arm RTL
 ``full7``        global route    -155.0    -317.1    +10.0 (FF)   737       ..         10,614 hold buffers, stopped
 ``full7p``       global route    -158.2    -319.6    +10.0 (FF)   ..        ..         padded wide gates, stopped
-``pt_a``         clock tree      -153.3    -163.5    ..           ..        ..         port roots, 10,229 hold buf.
-``pt_b``         clock tree      -153.3    -161.9    ..           ..        ..         45 ps lead, skew 115.8 ps
+``pt_a``         clock tree      -153.3    ..        ..           ..        ..         port roots, 10,229 hold buf.
+``pt_b``         clock tree      -153.3    ..        ..           ..        ..         45 ps lead, skew 115.8 ps
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
