@@ -16,7 +16,14 @@ set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYE
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
+set_global_routing_layer_adjustment M5 0.10
+set_global_routing_layer_adjustment M7 0.10
+
+# Over the macros M6 is the only horizontal layer, and the buses between the
+# east half and the channel cross the east column there. With a tenth held
+# back, 478 of the 600 overflows left after 30 rounds were on M6 over the
+# columns (run hb1), so M6 keeps nothing back.
+set_global_routing_layer_adjustment M6 0.0
 
 # The router disables a clock net's double-spacing rule one net at a time when
 # overflow is left, and starts another 30 congestion iterations after each: after
