@@ -62,6 +62,9 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``full7p``       global route    -158.2    -319.6    +10.0 (FF)   ..        ..         padded wide gates, stopped
 ``pt_a``         clock tree      -153.3    ..        ..           ..        ..         port roots, 10,229 hold buf.
 ``pt_b``         clock tree      -153.3    ..        ..           ..        ..         45 ps lead, skew 115.8 ps
+``full8``        global route    -56.3     -67.7     +10.0 (FF)   860       ..         new RTL, stopped
+``hb1``          global route    -56.3     -67.7     +10.0 (FF)   600       ..         4,314 HB cells, stopped
+``hb2``          global route    ..        ..        ..           415       ..         no M6 held back, stopped
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -134,3 +137,7 @@ Runs ``pt_a`` and ``pt_b`` (``porttree.rst``) took the placement of ``full7`` th
 tree with the port gates on roots of their own and the port branches balanced 25 ps and 45 ps ahead
 of the others, in a working copy of the flow that was not kept; their figures use placement
 parasitics.
+Runs ``full8`` and ``hb1`` (``full8.rst``) took the RTL of commits 3ef29f3 and d388a9a through
+global route, ``hb1`` from the placement of ``full8`` with the HB delay cells in the hold repair;
+their WNS and TNS are those after the tree, with placement parasitics, and their overflow the
+route's after 30 rounds. ``hb2`` repeated the route of ``hb1`` with no M6 capacity held back.

@@ -37,14 +37,21 @@ parasitics; it has been run on a small stand-in design only. The RTL changed aft
 commits 3ef29f3 and d388a9a for the setup paths of the collector's fill-arm logic and the snoop
 issuer's held test (specification section 11).
 
-Run `full7` (`runs/full7.rst`), `make signoff` in a clean clone of commit 67ad3b9 (the present flow
-with the RTL before those two commits), stopped in its global route. Its hold repair met hold with
-10,614 buffers, most of them on the input paths at the west and east edges, because the port
-registers behind the bank clock gates are the latest of the tree. The route was left with 737
-overflows after 30 rounds (650 on M6 over the east column) and the stage stopped. Run `full7p`
-showed that two free sites beside gates of four or more inputs raise that overflow by half, and the
-padding was taken out. Run `full8` (commit 8632022, the present flow and RTL) placed at -29.2 ps (890 endpoints) and had
-not finished its tree and global route when these figures were written.
+Run `full7` (`runs/full7.rst`), `make signoff` in a clean clone of commit 67ad3b9 (the flow
+without the later changes below, and the RTL before those two commits), stopped in its global
+route. Its hold repair met hold with 10,614 buffers, most of them on the input paths at the west
+and east edges, since every port register needs 30 to 60 ps of hold delay at FF against input
+budgets that count from the mean arrival (`runs/porttree.rst`). The route was left with 737
+overflows after 30 rounds (650 on M6 over the east column), and the stage stopped without a
+database. Run `full7p` showed that two free sites beside gates of four or more inputs raise that
+overflow by half, and the padding was taken out. Run `full8` (`runs/full8.rst`, commit 8632022,
+the new RTL) missed setup by 56.3 ps after the tree and met both clock caps on placement
+parasitics, but its route left more overflow (860), because the new arm wires cross from the
+collector to the snoop issuer over the east column. Run `hb1` took its placement through the tree
+with the HB delay cells freed for the hold repair (commit 8e2a8d0): 4,314 hold cells against
+10,135, and 600 overflows after 30 rounds (478 on M6). Run `hb2` repeated that route with no M6
+capacity held back (commit 8fa652c, the present flow) and left 415 (348 on M6), most of it over
+the east column. No run of the present flow has a routed database.
 
 The RTL is frozen as the specification's section 11 describes, at commit abad12d with the die of
 137.808 um by 207.360 um (28,576 um2, height over width 1.505), with the changes listed there for
@@ -85,34 +92,39 @@ the clock tree built, or ideal clocks after placement, and are not sign-off's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement | slack at least 0 | -54.5 ps (1,194 endpoints) with the RTL of d388a9a, against -128.7 ps before it | `rtlfix3`, `full7` |
-| Setup at SS after the tree | slack at least 0 | -155.0 ps (3,673 endpoints), worst at a macro read enable, RTL before 3ef29f3 | `full7` |
-| Hold at FF after the tree | slack at least 0 | met (+10.0 ps with the 10 ps margin), 10,614 hold buffers (11.6% of the cells) | `full7` |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 374.7 ps and 71.2 ps at SS, 258.7 ps and 60.2 ps at FF, macro pins 337.7 to 362.0 ps at SS | `full7` |
-| Global-route overflow | none | 737 after 30 rounds (M6 650) | `full7` |
+| Setup at SS after placement | slack at least 0 | -29.2 ps (890 endpoints) with the RTL of d388a9a, against -106.4 ps before it | `full8`, `full7` |
+| Setup at SS after the tree | slack at least 0 | -56.3 ps (2,821 endpoints), worst at a macro's write data | `full8` |
+| Hold at FF after the tree | slack at least 0 | met (+10.0 ps with the 10 ps margin), 4,314 HB delay cells (4.8% of the cells) | `hb1` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 336.4 ps and 64.2 ps at SS, 229.7 ps and 54.3 ps at FF, macro pins 296.3 to 324.6 ps at SS | `full8` |
+| Global-route overflow | none | 415 after 30 rounds (M6 348), most of it over the east column | `hb2` |
 | Static IR drop, grid only | at most 2.4% in sign-off | 1.94% on VDD, 1.64% on VSS at 5.5 mW a macro | `grid_drop3` |
 
 Open items are listed in `signoff/pending` and below.
 
 - Setup misses by 193.2 ps at SS in `full5` (3,826 endpoints) and is met at TT and FF. Its worst
   path, from the collector's head select into the P-vector rows, is what the RTL change of commits
-  3ef29f3 and d388a9a answers: placed with ideal clocks, that RTL misses by 54.5 ps where the RTL
-  before it missed by 128.7 ps (run `rtlfix3`, from the fill-arm rows through the snoop's arm count
-  into `added` and `write_needed`). No tree or route has used the new RTL yet.
+  3ef29f3 and d388a9a answers: with it the miss after the tree is 56.3 ps on placement wires,
+  against 155.0 ps before it (runs `full8` and `full7`), and the worst endpoint is a macro's write
+  data. No route has used the new RTL yet.
 - Hold misses by 109.6 ps at FF in `full5`, whose repair stopped at a cap of 5% new buffers. The
-  cap is gone. In `full7` the repair met hold on placement wires with 10,614 buffers, which sit on
-  the input paths into the bank-gated port registers and overflow the global route. The tree must
-  bring those registers to the mean arrival or ahead of it, which it does not yet do.
+  cap is gone. Every port register needs 30 to 60 ps of hold delay at FF, because the input budgets
+  count from the mean arrival, and clocking those registers ahead of the mean cannot supply it
+  within the skew cap (runs `pt_a` and `pt_b`). With the HB delay cells freed for the repair, it
+  meets hold on placement wires with 4,314 cells, against 10,614 buffers before (runs `hb1` and
+  `full7`).
 - The clock tree misses its caps in `full5` (477.6 ps and 147.3 ps at SS, 317.4 ps and 120.0 ps at
   FF, extracted), with clock-pin slew up to 135.6 ps at TT against 60 ps and 30 port registers more
   than 50 ps from the mean arrival. The designed tree with its `reg_clk` tree is now the flow's
-  tree. On the tree database of `full7` it reaches 374.7 ps and 71.2 ps at SS (placement
-  parasitics), over the insertion cap, with the bank-gated port registers latest.
+  tree. On the tree database of `full8` it reaches 336.4 ps and 64.2 ps at SS and 229.7 ps and 54.3
+  ps at FF on placement parasitics, within the caps, and has not been routed or extracted.
 - The detailed route of `full5` stopped after two passes with 9,265 violations, which left 486
   shorts in LVS and 10 DRC rule classes. The flow now routes to convergence, but no run has reached
   the detailed route since. `runs/drt_map.rst` traces the violations to the snoop issuer's wiring
   demand, gates of four or more inputs and the via stacks under the M5 straps. Padding those gates
-  cost global-route capacity (`full7p`) and was taken out.
+  cost global-route capacity (`full7p`) and was taken out. The global route of the present flow
+  does not clear its overflow: 415 after 30 rounds in run `hb2`, 348 of them on M6 over the east
+  column, where M6 is the only horizontal layer and the buses cross (review finding R9). With
+  overflow left, the route stage stops after its antenna check (EST-0005) and writes no database.
 - Sign-off loads each macro with its Liberty's 5.5 mW, and the limits add none. The grid alone drops
   1.94% on VDD and 1.64% on VSS at that load (run `grid_drop3`), against 2.4%; the project's own bar
   of 1.6% at the macro pins is missed on VDD. `full5`'s 3.16% was measured at 9.5 mW a macro, and no
@@ -148,8 +160,8 @@ Open items are listed in `signoff/pending` and below.
   specification leaves free, and the intake-guard phase breaks the LLC rule of interface section 8.1
   on purpose, since no legal sequence reaches the guard.
 - `make signoff` took 3 hours 9 minutes in run `full5`. The present flow took 1 hour 30 minutes to
-  the end of its global route in `full7`, and its detailed route has not run. CI took about 40
-  minutes against an aim of 20.
+  the end of its global route in `full7`, and its detailed route has not run. CI took 24 minutes in
+  a clean clone of commit 1276d35, against an aim of 20.
 
 ## Tools
 
