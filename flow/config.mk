@@ -73,8 +73,14 @@ export BIE_CORE_SIZE       = 133.488 203.040
 export BIE_UTILIZATION     = 0.52
 export BIE_ASPECT          = 1.5
 export BIE_CHANNEL_WIDTH   = 20.0
-export BIE_MACRO_GAP       = 4.0
 export BIE_CORE_MARGIN     = 2.16
+
+# Over a macro only M6 runs across a column. With 4 um gaps about 2,900 nets
+# crossed the east column against about 2,700 tracks there, and global route
+# did not converge (run hb2). Gaps of 10 um, kept free of cells, add about
+# 1,100 tracks on M2, M4 and M6.
+
+export BIE_MACRO_GAP      ?= 10.0
 
 # ABC's buffers are dropped at floorplan and rebuilt by repair_design on the
 # placed netlist; sizing them against wire-load models took longer than placement.
@@ -206,8 +212,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # The detailed route runs to convergence, with the router's own pass limit.
 
+# The kit has no antenna diode cell, so repair inserts none. With overflow
+# left, the repair after global route dropped the routes and the stage
+# stopped on EST-0005 without a database (run hb2). check_antennas still
+# reports after the detailed route.
+export SKIP_ANTENNA_REPAIR = 1
+
 # Each antenna repair after the detailed route reruns it over the whole layout.
-# Global route repairs antennas, and check_antennas still reports.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ------------------------------------------------------------------------------

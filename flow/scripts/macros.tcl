@@ -92,4 +92,19 @@ dict for {index inst} $macros {
     [$inst getOrient] [bie::um [$box xMin]] [bie::um [$box yMin]]]
 }
 
+# The gaps between the macros of a column stay free of cells. Over a macro
+# only M6 runs across, so the gaps are the only other way over a column, on
+# M2 and M4.
+foreach column [list $bie::west_column $bie::east_column] {
+  set boxes {}
+  foreach index $column {
+    lappend boxes [[dict get $macros $index] getBBox]
+  }
+  set boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes]
+  foreach lower [lrange $boxes 0 end-1] upper [lrange $boxes 1 end] {
+    odb::dbBlockage_create [ord::get_db_block] [expr {[$lower xMin] - $margin}] [$lower yMax] \
+      [expr {[$lower xMax] + $margin}] [$upper yMin]
+  }
+}
+
 source $::env(BIE_ROOT)/flow/scripts/pins.tcl
