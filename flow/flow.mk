@@ -201,6 +201,13 @@ picture:
 
 # Detailed-route violations mapped by place and cause, on the global route's
 # cells, nets and grid
+# Nets crossing each macro column, by height, on the placed pins
+.PHONY: column-crossings
+column-crossings:
+	BIE_ODB=$(FLOW_ODB) BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/column_crossings_$(FLOW_STAGE).rpt \
+	  $(call ORFS_RUN,column_crossings,column_crossings) > /dev/null
+	cat $(FLOW_REPORTS)/column_crossings_$(FLOW_STAGE).rpt
+
 .PHONY: route-violations
 route-violations:
 	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/5_1_grt.odb BIE_OUT=$(CURDIR)/$(FLOW_REPORTS)/route_dump.txt \
