@@ -92,7 +92,11 @@ export PDN_TCL             = $(BIE_ROOT)/flow/scripts/pdn.tcl
 
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
-export MACRO_ROWS_HALO_Y   = 2
+
+# Rows end more than half a gap from a macro's end, so that the gaps hold no
+# row and no tap cell. With rows left in them, taps stood inside the gaps'
+# keep-outs and detailed placement failed its check (DPL-0033).
+export MACRO_ROWS_HALO_Y   = 5.2
 
 # ------------------------------------------------------------------------------
 # Placement
