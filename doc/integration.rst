@@ -192,16 +192,19 @@ rest of the period.
 4.1 Supply pins
 ---------------
 
-The block has one supply, fed from bumps straight onto its M9 straps. The supply pins are listed
-below.
+The block has one supply, fed from bumps straight onto its M9 straps. The straps run north to south
+over the height of the core, 1.6 um wide with 1.0 um between neighbours. The first is a VSS strap
+centred 1.0 um inside the west edge of the core, and VDD and VSS then alternate every 2.6 um, so
+each rail repeats every 5.2 um (the Nsanje-BIE Specification, section 8.4). The next VDD strap,
+centred at 135.760 um, would cross the east edge of the core at 135.648 um, so VDD has one strap
+fewer than VSS. The supply pins are listed below, with x counted from the west edge of the die.
 
-====  ======  =====  ================================================================
-Pin   Use     Layer  Shapes
-====  ======  =====  ================================================================
-VDD   power   M9     14 straps 1.6 um wide running north to south, one every 10 um
-VSS   ground  M9     15 straps 1.6 um wide running north to south, one every 10 um,
-                     5 um east of the VDD straps
-====  ======  =====  ================================================================
+====  ======  =====  ======  =====================================================
+Pin   Use     Layer  Straps  Centres in x
+====  ======  =====  ======  =====================================================
+VDD   power   M9     25      5.760 um to 130.560 um, one every 5.2 um
+VSS   ground  M9     26      3.160 um to 133.160 um, one every 5.2 um
+====  ======  =====  ======  =====================================================
 
 4.2 Bumps
 ---------
@@ -225,7 +228,325 @@ Static drop at virus power, each rail  2.4% (3% at 1.25 times)              not 
 =====================================  ===================================  ============  ==================================
 
 
-5. Estimates
+5. Outline and placement
+========================
+
+5.1 Outline
+-----------
+
+The outline has stood since the RTL freeze (the Nsanje-BIE Specification, section 11). The flow
+takes the core size from its settings and adds the same margin on every side, which gives the
+figures below. Coordinates in these notes count from the lower-left corner of the die, which is the
+origin of the views.
+
+=====================  ================================================================
+Figure                 Value
+=====================  ================================================================
+Die                    137.808 um by 207.360 um
+Core                   133.488 um by 203.040 um, from (2.160, 2.160) um to
+                       (135.648, 205.200) um
+Margin, die to core    2.16 um on each side
+Signal routing layers  M1 to M7
+Supply straps          M8 and M9, with the supply pins on M9
+=====================  ================================================================
+
+5.2 Orientation
+---------------
+
+The views describe the block at R0, with the pins of the LLC pipeline on the west edge, those of
+the mesh stop on the east edge, and the clocks, resets, register port and scan on the south edge.
+The Nsanje-BIE Interface, section 8.4, has the west edge abut the LLC pipeline and the east edge
+face the mesh stop across the slice. The sources set no other rule on orientation, and the
+abstract declares no SYMMETRY. A turn by 90 degrees would set the edge pins and the supply straps
+across the preferred directions of their layers, and is not considered. The effect of the four
+other orientations on the pins is listed below.
+
+===========  ==========================================================================
+Orientation  Pins
+===========  ==========================================================================
+R0           As built (section 6).
+MY           The west and east edges trade places, with the word bands in the same
+             order from south to north. The south edge is reversed, with ``scan_out``,
+             the register port and the resets west of ``clk`` and ``scan_en`` and
+             ``scan_in`` east of it.
+MX           The pins of the south edge move to the north edge. The west and east edges
+             keep their sides, with the bands in reverse order (word 7 at the south end)
+             and the bits of each band reversed.
+R180         Both of the above.
+===========  ==========================================================================
+
+A copy in MY or R180 therefore keeps the facing of the Interface only where the slice around it is
+mirrored as well, with its LLC pipeline east of the block. The timing models and the parasitics do
+not depend on the orientation. The bump grid of section 4.2 is symmetric about the centre of the
+core, which is also the centre of the die, so a mirrored copy meets its bumps as the mirror image of
+the R0 copy that the drop analysis covers.
+
+5.3 Layers over the block
+-------------------------
+
+The block uses every layer up to M9, as listed below.
+
+=====  ==================================================  ====================================
+Layer  In the block                                        For the top over the block
+=====  ==================================================  ====================================
+M1     Cell pins and supply rails                          Obstructed in the LEF
+M2     Signal wires and supply rails                       Obstructed in the LEF
+M3     Signal wires                                        Obstructed in the LEF
+M4     Signal wires and the west and east pins             Obstructed in the LEF
+M5     Signal wires, supply straps and south pins          Obstructed in the LEF
+M6     Signal wires, supply straps and west and east pins  Obstructed in the LEF
+M7     Signal wires, supply straps and south pins          Obstructed in the LEF
+M8     Supply straps east to west, 1.6 um wide, each rail  Obstructed in the LEF
+       every 5.2 um, not pins
+M9     Supply straps north to south (section 4.1), the     Bump connections only
+       supply pins
+=====  ==================================================  ====================================
+
+M7 is the block's top signal layer, and M8 and M9 carry its supply alone. The top routes nothing
+over the block. M9 is not obstructed, but its straps stand 1.0 um apart, which is the spacing that
+ASAP7 requires beside a strap 1.6 um wide along a parallel run of 1.8 um or more, so no wire of the
+top fits between them over the core. Signals of the top go around the block and reach it at its
+edge pins.
+
+
+6. Pins
+=======
+
+6.1 Edges
+---------
+
+Every signal pin stands at the die boundary, on every second routing track of the two pin layers of
+its edge. The tracks of both layers are merged by position, so the pins of a group fall on either
+layer as the tracks come. The north edge has no pins. The pins of each edge are listed below,
+counted from the port widths of the RTL top, which do not depend on ``ENTRIES``.
+
+======  =================================  =====  ======  ====================================
+Edge    Faces                              Pins   Layers  Span of the pin groups
+======  =================================  =====  ======  ====================================
+West    LLC pipeline                       1,246  M4, M6  y from 13.632 um to 193.696 um
+East    Mesh stop, across the slice        1,846  M4, M6  y from 13.632 um to 193.696 um
+South   Register master, scan, clocks and  112    M5, M7  x from 38.904 um to 108.904 um
+        resets
+North   None                               0
+Total                                      3,204
+======  =================================  =====  ======  ====================================
+
+6.2 Pin groups
+--------------
+
+The pins of the 576-bit and 512-bit buses are ordered by word along their edge, level with the
+macro of that word (the Nsanje-BIE Specification, section 8.3). The pins of a word interleave its
+buses bit by bit, with bit 64k of each bus at the south end of the band of macro k, and the check
+bits (bits 512 to 575) lie in the band of macro 8. The control pins sit in the band of macro 8, at
+the middle of the west and east edges, and ``clk`` enters at the middle of the south edge. The
+groups are listed below, from south to north on the west and east edges and from west to east on
+the south edge. Bit b of a port is written port[b].
+
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| Group                                      | Edge  | Layers | Pins  | Place and order                        |
++============================================+=======+========+=======+========================================+
+| ``vic_line``, ``hit_data`` [64k+63:64k]    | West  | M4, M6 | 1,024 | Band of macro k for k from 0 to 7,     |
+|                                            |       |        |       | ``vic_line[b]`` then ``hit_data[b]``   |
+|                                            |       |        |       | for each bit b from the south.         |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``vic_valid``, ``vic_ready``,              | West  | M4, M6 | 106   | Lowest 10 um of the band of macro 8,   |
+| ``vic_addr``, ``vic_cv``                   |       |        |       | in this order.                         |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``vic_line`` [575:512]                     | West  | M4, M6 | 64    | Band of macro 8, north of the intake   |
+|                                            |       |        |       | control.                               |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``lkp_valid``, ``lkp_addr``, ``lkp_core``, | West  | M4, M6 | 52    | Band of macro 8, north of the check    |
+| ``lkp_ready``, ``lkp_ans_valid``,          |       |        |       | bits, in this order.                   |
+| ``lkp_ans``, ``hit_valid``                 |       |        |       |                                        |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``rsp0_data``, ``rsp1_data``, ``mw_data``  | East  | M4, M6 | 1,536 | Band of macro k for k from 0 to 7,     |
+| [64k+63:64k]                               |       |        |       | ``rsp0_data[b]``, ``rsp1_data[b]``     |
+|                                            |       |        |       | then ``mw_data[b]`` for each bit b     |
+|                                            |       |        |       | from the south.                        |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| Channel 0 control: ``snp0_valid``,         | East  | M4, M6 | 70    | Lowest 8 um of the band of macro 8, in |
+| ``snp0_addr``, ``snp0_core``,              |       |        |       | this order.                            |
+| ``snp0_entry``, ``snp0_credit``,           |       |        |       |                                        |
+| ``rsp0_valid``, ``rsp0_entry``,            |       |        |       |                                        |
+| ``rsp0_core``, ``rsp0_kind``,              |       |        |       |                                        |
+| ``rsp0_credit``                            |       |        |       |                                        |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``rsp0_data``, ``rsp1_data`` [575:512]     | East  | M4, M6 | 128   | Band of macro 8, north of channel 0,   |
+|                                            |       |        |       | interleaved as the words.              |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``mw_valid``, ``mw_ready``, ``mw_addr``    | East  | M4, M6 | 42    | North of the check bits, in this       |
+|                                            |       |        |       | order.                                 |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| Channel 1 control, as channel 0            | East  | M4, M6 | 70    | Highest 8 um of the band of macro 8.   |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``scan_in``, ``scan_en``                   | South | M5, M7 | 17    | From 30 um to 1 um west of the middle  |
+|                                            |       |        |       | of the edge, ``scan_in[0]`` to         |
+|                                            |       |        |       | ``scan_in[15]`` then ``scan_en``.      |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``clk``                                    | South | M7     | 1     | Middle of the edge, at x = 68.880 um,  |
+|                                            |       |        |       | the slot nearest to 68.904 um.         |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+| ``rst_n``, ``reg_clk``, ``reg_rst_n``,     | South | M5, M7 | 94    | From 1 um to 40 um east of the middle, |
+| ``reg_req``, ``reg_wr``, ``reg_ack``,      |       |        |       | in this order.                         |
+| ``reg_addr``, ``reg_wdata``,               |       |        |       |                                        |
+| ``reg_rdata``, ``scan_out``                |       |        |       |                                        |
++--------------------------------------------+-------+--------+-------+----------------------------------------+
+
+6.3 Word bands
+--------------
+
+Each macro owns the part of the west and east edges between the midpoints to the centres of its
+neighbours, and the outer bands end at the outer edges of the lowest and the highest macro. The
+macro centres step by 19.008 um, half the macro pitch of 38.016 um in each column (the Nsanje-BIE
+Specification, section 8.1). The bands are listed below from south to north.
+
+=====  ===================================  ==============================
+Macro  Pins                                 Band in y
+=====  ===================================  ==============================
+0      Word 0                               13.632 um to 37.136 um
+1      Word 1                               37.136 um to 56.144 um
+2      Word 2                               56.144 um to 75.152 um
+3      Word 3                               75.152 um to 94.160 um
+8      Check bits and control               94.160 um to 113.168 um
+4      Word 4                               113.168 um to 132.176 um
+5      Word 5                               132.176 um to 151.184 um
+6      Word 6                               151.184 um to 170.192 um
+7      Word 7                               170.192 um to 193.696 um
+=====  ===================================  ==============================
+
+Each group spreads its pins evenly over its interval, and each pin then takes the nearest free slot
+that keeps the order. On the east edge the check bits and the memory-write control, 170 pins, are
+spread over the 3.008 um between the two groups of channel control, which hold far fewer slots. They
+take the next free slots to the north, and the control of channel 1 and the lowest pins of word 4
+follow north of their intervals. The order along every edge holds. The LEF gives the position of
+each pin.
+
+
+7. Resets
+=========
+
+7.1 Reset ports
+---------------
+
+Both resets are synchronous and active low, each behind a two-flop synchronizer in its own clock
+domain, because the ASAP7 scan flip-flops have no asynchronous reset. Each clock must therefore run
+while its reset is low. The mission-mode constraints time both reset ports as inputs of their
+clocks. The reset ports are listed below.
+
+=============  ===========  ===========  ===================  =================================
+Port           Clock        Input delay  Synchronizer         Driven by
+=============  ===========  ===========  ===================  =================================
+``rst_n``      ``clk``      500 ps       Two flip-flops at    The slice's core reset, shared
+                                         the top level        with the LLC pipeline and the
+                                                              mesh stop
+``reg_rst_n``  ``reg_clk``  4 ns         Two flip-flops in    The register master's reset, which
+                                         the register port    may be asserted alone
+=============  ===========  ===========  ===================  =================================
+
+7.2 Release of the core reset
+-----------------------------
+
+If ``rst_n`` is first sampled high at the edge that ends cycle r, the core logic runs from cycle
+R = r+2, which is the block's release. ``lkp_ready`` is high from cycle R+1, and ``vic_ready`` from
+R+1 at the earliest. The block grants its four response credits on each channel in cycles R+16 to
+R+19, and no snoop leaves before the mesh stop has granted snoop credits (the Nsanje-BIE Interface,
+section 6.1).
+
+The releases of the LLC pipeline and the mesh stop, each counted after its own synchronizer, must
+differ from the block's by less than ``CREDIT_START_DELAY`` = 16 cycles of ``clk``, before or after
+it, so by 15 cycles at most (the Nsanje-BIE Interface, section 8.3, and the Nsanje-BIE
+Specification, section 6.2). The sources set no order within that window.
+
+The window comes from the credited channels on the east edge. Each receiver starts granting its
+depth, one pulse a cycle, 16 cycles after its own release, each sender starts with no credit, and
+after the first grant a credit returns only for a transfer taken (the Nsanje-BIE Interface, section
+4.3). When the block is released first, the mesh stop must run by cycle R+16 to count the block's
+first response credit. When the mesh stop is released first, its snoop credits arrive from 16
+cycles after its release, and the block must run by then. A pulse that reaches a side still in reset
+is lost and never granted again, so a wider window leaves the channel with fewer credits than its
+depth until the next core reset. With the whole grant of both snoop channels or of both response
+channels lost, no snoop leaves or no response returns, and an entry with a core to snoop never
+frees.
+
+The west edge carries no credits. ``vic_ready`` and ``lkp_ready`` stay low until the core logic
+runs, so an LLC pipeline released first waits for them. The Interface holds the LLC pipeline to the
+same window all the same.
+
+7.3 Core reset while the register port runs
+-------------------------------------------
+
+A low level of ``rst_n`` sampled at one edge resets the core logic. If it is first sampled low at
+the edge that ends cycle a, the core logic is in reset from cycle a+2, its valid, ready and credit
+outputs are low from cycle a+3, and transfers in cycles a to a+2 are lost with everything else in
+flight (the Nsanje-BIE Interface, section 6.1). The register port keeps running and sees the core
+reset through STATUS.CORE_UP, which can miss a core reset shorter than three ``reg_clk`` cycles. A
+BIST request then survives the reset and starts a new run once the core logic runs (the Nsanje-BIE
+Interface, section 5). To end every BIST request with a core reset, the slice must hold ``rst_n``
+low for at least three ``reg_clk`` cycles (30 ns).
+
+``reg_rst_n`` may be asserted alone. The register master is reset with it, or it starts again any
+access that it had under way (the Nsanje-BIE Interface, section 8.3).
+
+
+8. Rules on the slice
+=====================
+
+Each copy serves one slice. Its west edge connects to the LLC pipeline of that slice, its east edge
+to the mesh stop of that slice, and its ``rst_n`` to the core reset of that slice. The block relies
+on the rules below, which the slice must keep.
+
+8.1 LLC pipeline
+----------------
+
+The rules on the LLC pipeline are listed below with their sections of the Nsanje-BIE Interface.
+
+===========  ===============================================================================
+Section      Rule
+===========  ===============================================================================
+4.2, 8.1     The LLC raises ``lkp_valid`` only while ``lkp_ready`` is high, for one lookup a
+             cycle at most. A lookup raised while ``lkp_ready`` is low is ignored.
+3, 8.1       The LLC installs a line only after a lookup of its address has answered MISS,
+             never after HIT or STALL. It therefore never hands over a victim whose address
+             is live or queued in the block.
+8.1          The LLC hands a line over only while none of its lookups of that address is in
+             flight (accepted and not yet answered). A MISS that arrives after the line is
+             installed joins that install and does not install the line again.
+3, 8.1       After a STALL the LLC retries the lookup later. The block keeps no record of
+             stalled lookups.
+3, 8.1       ``hit_data`` is forwarded to the requesting core alone.
+===========  ===============================================================================
+
+A victim whose address is live in the block is held at the head of the intake queue until the
+entry frees, and lookups of the address answer STALL meanwhile (the Nsanje-BIE Interface, section
+7). The LLC never causes this case, so the hold is a guard only.
+
+8.2 Mesh stop and cores
+-----------------------
+
+The rules on the mesh stop and the cores are listed below with their sections of the Nsanje-BIE
+Interface.
+
+===========  ===============================================================================
+Section      Rule
+===========  ===============================================================================
+8.2          A core answers each snoop once, on either response channel, with ``snpK_entry``
+             and ``snpK_core`` echoed in ``rspK_entry`` and ``rspK_core``.
+8.2          A core answers FILLPEND only while a fill of the line is committed to it and on
+             its way, from the cycle in which ``lkp_ans`` carries HIT for its request, or
+             from a MISS that the LLC serves to it, until the data has arrived. A request
+             that got STALL has no fill in flight.
+8.2          A core with a committed fill answers FILLPEND, also when the snoop arrives
+             before the hit data.
+4.3          The mesh stop sends a response as one cycle of ``rspK_valid``, and only against
+             a response credit.
+8.2          The mesh stop orders an accepted memory write before any later read of the same
+             address, and keeps the memory writes to one address in the order of acceptance.
+8.2          For the sustained rate the mesh stop returns the credit of a snoop within 8
+             cycles of the snoop on the port. A slower return costs throughput alone.
+===========  ===============================================================================
+
+
+9. Estimates
 ============
 
 The nine ``fakeregfile_64x64`` register files have a typical Liberty view only, no characterized
@@ -245,8 +566,8 @@ Layout of the macros                      The GDS holds each macro as an empty c
 ========================================  ===================================================================
 
 
-6. Status
-=========
+10. Status
+==========
 
 The block is not signed off. The items below are open.
 
