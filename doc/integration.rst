@@ -364,8 +364,8 @@ the south edge. Bit b of a port is written port[b].
 |                                            |       |        |       | then ``mw_data[b]`` for each bit b     |
 |                                            |       |        |       | from the south.                        |
 +--------------------------------------------+-------+--------+-------+----------------------------------------+
-| Channel 0 control: ``snp0_valid``,         | East  | M4, M6 | 70    | Lowest 8 um of the band of macro 8, in |
-| ``snp0_addr``, ``snp0_core``,              |       |        |       | this order.                            |
+| Channel 0 control: ``snp0_valid``,         | East  | M4, M6 | 70    | Lowest 4.292 um of the band of macro   |
+| ``snp0_addr``, ``snp0_core``,              |       |        |       | 8, in this order.                      |
 | ``snp0_entry``, ``snp0_credit``,           |       |        |       |                                        |
 | ``rsp0_valid``, ``rsp0_entry``,            |       |        |       |                                        |
 | ``rsp0_core``, ``rsp0_kind``,              |       |        |       |                                        |
@@ -377,7 +377,8 @@ the south edge. Bit b of a port is written port[b].
 | ``mw_valid``, ``mw_ready``, ``mw_addr``    | East  | M4, M6 | 42    | North of the check bits, in this       |
 |                                            |       |        |       | order.                                 |
 +--------------------------------------------+-------+--------+-------+----------------------------------------+
-| Channel 1 control, as channel 0            | East  | M4, M6 | 70    | Highest 8 um of the band of macro 8.   |
+| Channel 1 control, as channel 0            | East  | M4, M6 | 70    | Highest 4.292 um of the band of macro  |
+|                                            |       |        |       | 8.                                     |
 +--------------------------------------------+-------+--------+-------+----------------------------------------+
 | ``scan_in``, ``scan_en``                   | South | M5, M7 | 17    | From 30 um to 1 um west of the middle  |
 |                                            |       |        |       | of the edge, ``scan_in[0]`` to         |
@@ -415,11 +416,9 @@ Macro  Pins                                 Band in y
 =====  ===================================  ==============================
 
 Each group spreads its pins evenly over its interval, and each pin then takes the nearest free slot
-that keeps the order. On the east edge the check bits and the memory-write control, 170 pins, are
-spread over the 3.008 um between the two groups of channel control, which hold far fewer slots. They
-take the next free slots to the north, and the control of channel 1 and the lowest pins of word 4
-follow north of their intervals. The order along every edge holds. The LEF gives the position of
-each pin.
+that keeps the order. On the east edge the band of macro 8 is shared by pin count: 4.292 um for
+the control of each channel (70 pins) and 10.424 um for the check bits and the memory-write control
+(170 pins) between them. The LEF gives the position of each pin.
 
 
 7. Resets

@@ -509,13 +509,15 @@ the table says so.
 8.4 Physical integration
 ------------------------
 
-- The ``clk`` tree of the block is balanced to the slice. Its insertion delay lies within 250 ps to
-  350 ps, and its ports are timed against slice registers clocked at an insertion of 350 ps
-  (Nsanje-BIE Specification, section 8.5).
+- The slice's tree drives the block's ``clk`` pin ahead of the slice's arrays by the block's own
+  insertion delay at each corner, which the timing models give. That insertion has a cap of 350 ps
+  and no floor, and the port budgets count from the block's mean clock arrival (Nsanje-BIE
+  Specification, section 8.5).
 - The slice's side of each port on ``clk`` and ``reg_clk`` meets the port budgets of the Nsanje-BIE
   Specification, section 9.1. The west edge abuts the LLC pipeline, and the east edge faces the mesh
   stop across the slice.
 - The drop figures hold for the bump alignment of the Nsanje-BIE Specification, section 8.4, with a
   VSS bump at the centre of the core. A placement of the block at another offset from the bump grid
-  is not covered by its drop analysis.
+  is not covered by its drop analysis, so every copy must stand at that offset (its origin at the
+  same position modulo 50 um in x and y).
 - M8 and M9 over the block carry its power straps. Signals of the block stay on M1 to M7.

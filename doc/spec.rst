@@ -680,7 +680,12 @@ level with a gap of the east column. The macro centres then step by 19 um in the
 8, 4, 5, 6, 7 from south to north. The columns sit west of the middle of the core, because the east
 side holds about twice the flip-flops of the west side (P vectors, response buffers, memory-write
 queue). At the first estimate (48 entries) the west column starts about 29 um from the west edge and
-the east region is about 57 um wide. The split is set again from the synthesized area.
+the east region is about 57 um wide. The split is set again from the synthesized area. On the
+frozen core it puts the channel's centre at x = 45.792 um, the west column at x = 27.432 um and
+the east column at x = 55.792 um, with the east column's base at y = 13.632 um (run ``full9``). The
+base is snapped to the 0.048 um grid of the M4 tracks, so every macro pin lies on a track. The
+``clk`` pin at the middle of the south edge then lies east of the east column, below the east
+region.
 
 8.2 Regions
 -----------
@@ -726,7 +731,7 @@ tracks on M2, M4 and M6.
 The grid has M1 and M2 rails along the cell rows, M5 and M6 straps, M7 straps, and wide M8 and M9
 straps for power alone. Each macro is fed from M6 straps in the gaps at both of its ends and from
 two M5 straps about 1.5 um wide per rail across it, which reach its M4 supply pins. Two M7 straps
-1.0 um wide per rail over each macro join those straps and the ring to M8. M6 over the macros then
+0.544 um wide per rail over each macro join those straps and the ring to M8. M6 over the macros then
 stays free for signals. M8 and M9 straps are 1.6 um wide and each rail repeats every 5.2 um, since
 straps every 10 um dropped 22.5 mV at macro 4 from the macros alone (run ``grid_drop``).
 
@@ -813,8 +818,12 @@ Edge   Clock        Input delay  Output delay  Left for an input  Left for an ou
 =====  ===========  ===========  ============  =================  ==================
 West   ``clk``      400 ps       450 ps        570 ps             520 ps
 East   ``clk``      500 ps       550 ps        470 ps             420 ps
+South  ``clk``      500 ps       500 ps        470 ps             470 ps
 South  ``reg_clk``  4 ns         4 ns          5.97 ns            5.97 ns
 =====  ===========  ===========  ============  =================  ==================
+
+On the south edge ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are timed on ``clk`` and the
+register port and ``reg_rst_n`` on ``reg_clk``.
 
 Because each port has a register beside it, the west and east budgets hold at any placement of the
 logic behind them. The head registers of the response channels are placed with the response buffers
