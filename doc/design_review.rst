@@ -359,3 +359,46 @@ The cases below were worked through the changed design as well, and each held.
 |      | in every cycle in which their slot is empty, no entry is live, and the victim  |                                               |             |
 |      | is written without waiting.                                                    |                                               |             |
 +------+--------------------------------------------------------------------------------+-----------------------------------------------+-------------+
+
+
+4. Cases of the fourth review
+=============================
+
+The floorplan change that widened the gaps between the macros of a column from about 4 um to about
+10 um and kept them free of cells went to a fourth review, with only the requirements and the
+Nsanje-BIE Specification. It found the four cases below and no failing case for the fill of the
+regions, the south band under the columns, the pin bands, the crossing tracks, the macro feed at
+the virus power or the macro clock pins.
+
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
++======+==========================================+===========+========================================+==================================+=============+
+| G1   | The drop runs place a VSS bump at the    | moderate  | Every copy stands at the analysed      | No run. The drop at the worst    | open        |
+|      | centre of the core, which gives VSS 15   |           | offset, its origin at the same         | alignment of each rail (8 bumps) |             |
+|      | bumps, 6 of them 1.52 um inside the      |           | position modulo 50 um in x and y       | has not been run.                |             |
+|      | south and north edges. A copy placed 1.6 |           | (Nsanje-BIE Interface, section 8.4,    |                                  |             |
+|      | um further in y keeps 12 VSS bumps, and  |           | and the integration notes, section     |                                  |             |
+|      | one shifted by 25 um keeps 8. Nothing    |           | 4.2).                                  |                                  |             |
+|      | fixed where the 32 copies sit on the     |           |                                        |                                  |             |
+|      | die's 50 um bump grid.                   |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| G2   | With M8 and M9 straps of each rail every | minor     | Each bump's pad is 16 um square and    | The bump sources of the sign-off | held        |
+|      | 5.2 um, bump columns 50 um apart fall    |           | covers at least three straps of its    | drop check, written from the     |             |
+|      | 3.2 um and 1.2 um off a strap's centre,  |           | rail, which the drop runs feed every 2 | straps under each pad.           |             |
+|      | so the sentence that puts a strap of its |           | um along their length. The             |                                  |             |
+|      | own rail under each bump cannot hold for |           | specification now gives the pad size.  |                                  |             |
+|      | a point contact.                         |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| G3   | A column centred in the core puts its    | minor     | The base is snapped to the 0.048 um    | The floorplan check of macro     | held        |
+|      | base 11.488 um up, a third of an M4      |           | grid (13.632 um on the frozen core),   | level and pin bands, run         |             |
+|      | pitch off the 0.048 um track grid, and   |           | which the specification now states.    | ``full9``.                       |             |
+|      | every macro pin would then lie off its   |           |                                        |                                  |             |
+|      | track.                                   |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| G4   | Section 8 gave no column positions for   | minor     | The specification now gives the        | The clock tree check of the      | held        |
+|      | the frozen core. On the first estimate's |           | positions on the frozen core. The      | sign-off run.                    |             |
+|      | split the middle of the core falls on    |           | channel's centre is at 45.792 um, so   |                                  |             |
+|      | the east column, with ``clk`` below      |           | ``clk`` at 68.880 um lies east of the  |                                  |             |
+|      | macro 0 and no repeater site along a     |           | east column, and the trunk runs along  |                                  |             |
+|      | trunk over the cell-free gaps.           |           | the south edge below the columns.      |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+

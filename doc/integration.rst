@@ -212,7 +212,8 @@ VSS   ground  M9     26      3.160 um to 133.160 um, one every 5.2 um
 Each rail is fed from its own 50 um square grid of bumps, with the VSS grid offset from the VDD
 grid by 25 um in x and in y and a VSS bump at the centre of the block's core (the Nsanje-BIE
 Specification, section 8.4). The drop figures of the block hold for that alignment alone. A
-placement of the block at another offset from the bump grid is not covered by its drop analysis.
+placement of the block at another offset from the bump grid is not covered by its drop analysis, so
+every copy must stand with its origin at the same position modulo 50 um in x and in y.
 The block takes the whole drop limit of 3% at 1.25 times the virus power, because it is fed straight
 from the bumps. A chip grid between the bumps and the block's M9 straps would add its own drop, which
 that limit does not allow for.

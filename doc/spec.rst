@@ -740,8 +740,8 @@ from the VDD grid by 25 um in x and in y. The drop runs place a VSS bump at the 
 and every 50 um from it, and a VDD bump 25 um away from each VSS grid point in both x and y, keeping
 the bumps that fall inside the core. At the 123 um by 184 um of the first estimate that gives 9 VSS
 and 8 VDD bumps, and on the core of 133.5 um by 203.0 um that synthesis gave, 15 VSS and 8 VDD
-bumps. Each bump feeds an M9 strap of its own rail beneath it, so the M9 straps of each
-rail are spaced to put one under each bump of that rail, and the M8 straps likewise. The drop budget
+bumps. Each bump's pad is 16 um square and feeds the M9 straps of its own rail beneath it, at least
+three of them at the 5.2 um pitch of each rail, and the M8 straps below them. The drop budget
 by layer is derived in section 9.7, and a grid-only drop run with the macros at 36 mW checks the
 grid before placement.
 
