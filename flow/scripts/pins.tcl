@@ -183,12 +183,9 @@ foreach {index names} [bie::word_groups $centres {rsp0_data rsp1_data mw_data} \
                          {rsp0_data rsp1_data}] {
   if {$index == 8} {
     lassign [dict get $band $index] low high
-    set middle [concat $names $write_control]
-    set share [expr {($high - $low) * [llength [bie::channel_control 0]] \
-                     / ([llength $middle] + 2 * [llength [bie::channel_control 0]])}]
-    lappend groups [list $low [expr {$low + $share}]] [bie::channel_control 0]
-    lappend groups [list [expr {$low + $share}] [expr {$high - $share}]] $middle
-    lappend groups [list [expr {$high - $share}] $high] [bie::channel_control 1]
+    lappend groups [list $low [expr {$low + 8.0}]] [bie::channel_control 0]
+    lappend groups [list [expr {$low + 8.0}] [expr {$high - 8.0}]] [concat $names $write_control]
+    lappend groups [list [expr {$high - 8.0}] $high] [bie::channel_control 1]
   } else {
     lappend groups [dict get $band $index] $names
   }
