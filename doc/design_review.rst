@@ -368,7 +368,9 @@ The floorplan change that widened the gaps between the macros of a column from a
 10 um and kept them free of cells went to a fourth review, with only the requirements and the
 Nsanje-BIE Specification. It found the four cases below and no failing case for the fill of the
 regions, the south band under the columns, the pin bands, the crossing tracks, the macro feed at
-the virus power or the macro clock pins.
+the virus power or the macro clock pins. The flow then took gaps of 8 um, whose global route
+converged (run ``gap8``), and the cases hold for them too. The figures of G3 are those of the
+10 um gaps that were reviewed; with 8 um gaps the east column's base is at 17.664 um.
 
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
@@ -391,7 +393,7 @@ the virus power or the macro clock pins.
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | G3   | A column centred in the core puts its    | minor     | The base is snapped to the 0.048 um    | The floorplan check of macro     | held        |
 |      | base 11.488 um up, a third of an M4      |           | grid (13.632 um on the frozen core),   | level and pin bands, run         |             |
-|      | pitch off the 0.048 um track grid, and   |           | which the specification now states.    | ``full9``.                       |             |
+|      | pitch off the 0.048 um track grid, and   |           | which the specification now states.    | ``gap8``.                        |             |
 |      | every macro pin would then lie off its   |           |                                        |                                  |             |
 |      | track.                                   |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+

@@ -324,8 +324,8 @@ counted from the port widths of the RTL top, which do not depend on ``ENTRIES``.
 ======  =================================  =====  ======  ====================================
 Edge    Faces                              Pins   Layers  Span of the pin groups
 ======  =================================  =====  ======  ====================================
-West    LLC pipeline                       1,246  M4, M6  y from 13.632 um to 193.696 um
-East    Mesh stop, across the slice        1,846  M4, M6  y from 13.632 um to 193.696 um
+West    LLC pipeline                       1,246  M4, M6  y from 17.772 um to 189.584 um
+East    Mesh stop, across the slice        1,846  M4, M6  y from 17.680 um to 189.612 um
 South   Register master, scan, clocks and  112    M5, M7  x from 38.904 um to 108.904 um
         resets
 North   None                               0
@@ -365,8 +365,8 @@ the south edge. Bit b of a port is written port[b].
 |                                            |       |        |       | then ``mw_data[b]`` for each bit b     |
 |                                            |       |        |       | from the south.                        |
 +--------------------------------------------+-------+--------+-------+----------------------------------------+
-| Channel 0 control: ``snp0_valid``,         | East  | M4, M6 | 70    | Lowest 4.292 um of the band of macro   |
-| ``snp0_addr``, ``snp0_core``,              |       |        |       | 8, in this order.                      |
+| Channel 0 control: ``snp0_valid``,         | East  | M4, M6 | 70    | Lowest 8 um of the band of macro 8, in |
+| ``snp0_addr``, ``snp0_core``,              |       |        |       | this order.                            |
 | ``snp0_entry``, ``snp0_credit``,           |       |        |       |                                        |
 | ``rsp0_valid``, ``rsp0_entry``,            |       |        |       |                                        |
 | ``rsp0_core``, ``rsp0_kind``,              |       |        |       |                                        |
@@ -378,8 +378,8 @@ the south edge. Bit b of a port is written port[b].
 | ``mw_valid``, ``mw_ready``, ``mw_addr``    | East  | M4, M6 | 42    | North of the check bits, in this       |
 |                                            |       |        |       | order.                                 |
 +--------------------------------------------+-------+--------+-------+----------------------------------------+
-| Channel 1 control, as channel 0            | East  | M4, M6 | 70    | Highest 4.292 um of the band of macro  |
-|                                            |       |        |       | 8.                                     |
+| Channel 1 control, as channel 0            | East  | M4, M6 | 70    | Highest 8 um of the band of macro 8,   |
+|                                            |       |        |       | moved north by the check bits.         |
 +--------------------------------------------+-------+--------+-------+----------------------------------------+
 | ``scan_in``, ``scan_en``                   | South | M5, M7 | 17    | From 30 um to 1 um west of the middle  |
 |                                            |       |        |       | of the edge, ``scan_in[0]`` to         |
@@ -399,27 +399,29 @@ the south edge. Bit b of a port is written port[b].
 
 Each macro owns the part of the west and east edges between the midpoints to the centres of its
 neighbours, and the outer bands end at the outer edges of the lowest and the highest macro. The
-macro centres step by 19.008 um, half the macro pitch of 38.016 um in each column (the Nsanje-BIE
+macro centres step by 18 um, half the macro pitch of 36 um in each column (the Nsanje-BIE
 Specification, section 8.1). The bands are listed below from south to north.
 
 =====  ===================================  ==============================
 Macro  Pins                                 Band in y
 =====  ===================================  ==============================
-0      Word 0                               13.632 um to 37.136 um
-1      Word 1                               37.136 um to 56.144 um
-2      Word 2                               56.144 um to 75.152 um
-3      Word 3                               75.152 um to 94.160 um
-8      Check bits and control               94.160 um to 113.168 um
-4      Word 4                               113.168 um to 132.176 um
-5      Word 5                               132.176 um to 151.184 um
-6      Word 6                               151.184 um to 170.192 um
-7      Word 7                               170.192 um to 193.696 um
+0      Word 0                               17.664 um to 40.664 um
+1      Word 1                               40.664 um to 58.664 um
+2      Word 2                               58.664 um to 76.664 um
+3      Word 3                               76.664 um to 94.664 um
+8      Check bits and control               94.664 um to 112.664 um
+4      Word 4                               112.664 um to 130.664 um
+5      Word 5                               130.664 um to 148.664 um
+6      Word 6                               148.664 um to 166.664 um
+7      Word 7                               166.664 um to 189.664 um
 =====  ===================================  ==============================
 
 Each group spreads its pins evenly over its interval, and each pin then takes the nearest free slot
-that keeps the order. On the east edge the band of macro 8 is shared by pin count: 4.292 um for
-the control of each channel (70 pins) and 10.424 um for the check bits and the memory-write control
-(170 pins) between them. The LEF gives the position of each pin.
+that keeps the order. On the east edge the control of each channel has 8 um of the 18 um band of
+macro 8, which leaves 2 um for the 170 check-bit and memory-write pins between them. Those take the
+next free slots to the north, up to y = 111.948 um, and the control of channel 1 (112.016 um to
+115.788 um) and the lowest pins of word 4 follow about 3.2 um north of their intervals. The order
+along every edge holds. The LEF gives the position of each pin.
 
 
 7. Resets

@@ -663,26 +663,26 @@ utilization (cells, taps and macros over the core area). The first estimate (sec
 48 entries, gives a core of about 123 um by 184 um, which the synthesized area replaces.
 
 The macros stand in two columns on either side of a central datapath channel about 20 um wide, with
-their pins facing the channel. Macros in a column are 38.016 um apart (28 um macros and gaps of
-about 10 um, a pitch that keeps their pins on the M4 tracks). The gaps hold no cells, because they
+their pins facing the channel. Macros in a column are 36.0 um apart (28 um macros and gaps of
+8 um, a pitch that keeps their pins on the M4 tracks). The gaps hold no cells, because they
 are the only way across a column on M2 and M4 (section 8.3). The columns hold the macros below.
 
 ======  ===========  ======================  ====================================
 Column  Orientation  Macros, south to north  Height
 ======  ===========  ======================  ====================================
-West    MY           1, 3, 4, 6              142.0 um (three pitches and a macro)
-East    R0           0, 2, 8, 5, 7           180.1 um (four pitches and a macro)
+West    MY           1, 3, 4, 6              136.0 um (three pitches and a macro)
+East    R0           0, 2, 8, 5, 7           172.0 um (four pitches and a macro)
 ======  ===========  ======================  ====================================
 
 The east column is centred in height, with macro 8 in its middle so that the check bytes sit near
 the middle of the channel. The west column sits half a pitch higher, so that each west macro is
-level with a gap of the east column. The macro centres then step by 19 um in the order 0, 1, 2, 3,
+level with a gap of the east column. The macro centres then step by 18 um in the order 0, 1, 2, 3,
 8, 4, 5, 6, 7 from south to north. The columns sit west of the middle of the core, because the east
 side holds about twice the flip-flops of the west side (P vectors, response buffers, memory-write
 queue). At the first estimate (48 entries) the west column starts about 29 um from the west edge and
 the east region is about 57 um wide. The split is set again from the synthesized area. On the
 frozen core it puts the channel's centre at x = 45.792 um, the west column at x = 27.432 um and
-the east column at x = 55.792 um, with the east column's base at y = 13.632 um (run ``full9``). The
+the east column at x = 55.792 um, with the east column's base at y = 17.664 um (run ``gap8``). The
 base is snapped to the 0.048 um grid of the M4 tracks, so every macro pin lies on a track. The
 ``clk`` pin at the middle of the south edge then lies east of the east column, below the east
 region.
@@ -722,8 +722,8 @@ the placement's vertical wire fell by 18% and its setup slack rose from -76.0 ps
 Only M5 to M7 cross a macro, and M6 is the only horizontal layer among them, so M6 over the macros
 is kept for signals. The buses cross the columns on M6 and through the gaps between macros. With
 gaps of 4 um, about 2,900 nets of the placement crossed the east column against about 2,700 tracks
-there, and global route did not converge (run ``hb2``). Gaps of 10 um without cells add about 1,100
-tracks on M2, M4 and M6.
+there, and global route did not converge (run ``hb2``). Gaps of 8 um without cells add about 740
+tracks on M2, M4 and M6, and the route converged (run ``gap8``).
 
 8.4 Power grid and bumps
 ------------------------

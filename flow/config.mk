@@ -77,10 +77,10 @@ export BIE_CORE_MARGIN     = 2.16
 
 # Over a macro only M6 runs across a column. With 4 um gaps about 2,900 nets
 # crossed the east column against about 2,700 tracks there, and global route
-# did not converge (run hb2). Gaps of 10 um, kept free of cells, add about
-# 1,100 tracks on M2, M4 and M6.
+# did not converge (run hb2). Gaps of 8 um, kept free of cells, add about 740
+# tracks on M2, M4 and M6, and the route converged (run gap8).
 
-export BIE_MACRO_GAP      ?= 10.0
+export BIE_MACRO_GAP      ?= 8.0
 
 # ABC's buffers are dropped at floorplan and rebuilt by repair_design on the
 # placed netlist; sizing them against wire-load models took longer than placement.
@@ -96,7 +96,7 @@ export MACRO_ROWS_HALO_X   = 2
 # Rows end more than half a gap from a macro's end, so that the gaps hold no
 # row and no tap cell. With rows left in them, taps stood inside the gaps'
 # keep-outs and detailed placement failed its check (DPL-0033).
-export MACRO_ROWS_HALO_Y   = 5.2
+export MACRO_ROWS_HALO_Y   = 4.2
 
 # ------------------------------------------------------------------------------
 # Placement
