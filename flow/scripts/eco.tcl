@@ -282,7 +282,27 @@ utl::info FLW 969 "Detailed-route violations: $violations, antenna violations: $
 
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# global_connect skips an instance marked do-not-touch (ODB-0383), so those
+# with a supply pin on no net are released for it and held again.
+set held {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+      break
+    }
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 979 "Supply pins joined on [llength $held] do-not-touch instances."
 
 write_db  $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -44,6 +44,12 @@ foreach step {late early} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# Pads join the supplies before they are held, since global_connect skips an
+# instance marked do-not-touch (ODB-0383). Run gap8 left 177 pads with
+# their supply pins on no net.
+global_connect
+
 foreach name $kept {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
