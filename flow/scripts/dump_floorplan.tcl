@@ -125,15 +125,15 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # A chain is followed from each scan_in port through SI pins to scan_out,
-# across the buffers of repair and the lock-up latch. Repair can split a
-# flop's loads over several buffers, so every net of the buffer tree below
-# a scan output is searched for the next SI pin.
+# across the buffers and HB delay cells of repair and the lock-up latch.
+# Repair can split a flop's loads over several buffers, so every net of the
+# buffer tree below a scan output is searched for the next SI pin.
 proc bie_buffer_tree {net} {
   set nets [list $net]
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach iterm [[lindex $nets $index] getITerms] {
       set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [regexp {^BUF} $master]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
         set output [[[$iterm getInst] findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
