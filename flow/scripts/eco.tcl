@@ -239,9 +239,11 @@ append_env_var route_args OR_K -or_k 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the round did not touch. That net's wire is destroyed too and the
-# route runs again. Where the messages name no net, every signal wire is
-# destroyed and the guides are kept.
+# net that the round did not touch. The wires of the nets on that pin's
+# instance are destroyed too and the route runs again. Where the messages
+# name neither a net nor a pin, every signal wire is destroyed and the
+# guides are kept. In run gap8 the message named a pin alone, and the
+# whole block was routed again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -254,14 +256,27 @@ for {set attempt 1} {1} {incr attempt} {
   }
 
   set stuck {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $output] {
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$output"] {
     foreach {match name} [regexp -all -inline {net (\S+)} $line] {
       set net [$block findNet [string trimright $name .]]
       if {$net ne "NULL" && ![$net isSpecial]} {
         lappend stuck $net
       }
     }
+    foreach {match name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not} $line] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
+          lappend stuck $net
+        }
+      }
+    }
   }
+  set stuck [lsort -unique $stuck]
   if {[llength $stuck] == 0} {
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
