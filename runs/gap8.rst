@@ -28,6 +28,9 @@ threads.
   halo given on make's command line. Commit 08d5cd9 makes those values the flow's own, so the flow
   of ``gap8`` is that of 08d5cd9.
 
+.. image:: gap8_units_480.png
+   :width: 300
+
 Results
 =======
 
@@ -45,7 +48,8 @@ Setup WNS, endpoints after the tree     -56.3 ps, 2,821     -151.7 ps, 2,377    
 Insertion max, mean, skew at SS         336.4, 300.9, 64.2  344.3, 308.1, 71.8  341.8, 305.6, 68.4
 Insertion max, mean, skew at FF         229.7, 195.2, 54.3  242.6, 202.3, 68.0  240.2, 199.5, 62.9
 Hold cells, share of instances          4,314, 4.8%         4,445, 4.8%         4,236, 4.7%
-Overflow after 5, 10, 15, 20 rounds     586, 186, 61, 130   1,016, 310, 88, 131 266, 42, 10, 0
+Overflow after 5 and 10 rounds          586, 186            1,016, 310          266, 42
+Overflow after 15 and 20 rounds         61, 130             88, 131             10, 0
 Overflow at the end of the route        415 after 30        stopped             0
 Wirelength of the global route          1,610,167 um        ..                  1,611,816 um
 ======================================  ==================  ==================  ==================
@@ -99,8 +103,70 @@ and 780 east; and the P-vector rows are spread over the west side (354), the cha
 east side (984). Paths between those units cross a column both ways, and the wire that they add
 is the next cause to remove, by regions for the units.
 
+Detailed route and sign-off
+===========================
+
+The detailed route of ``gap8`` ran without a pass limit on twelve threads and converged to no
+violation in 16 iterations and 74 minutes, with a peak of 40.3 GB::
+
+    violations after each iteration: 62318 19457 19256 1500 395 135 79 17 12 11 11 1 1 1 1 0
+    Total wire length = 1425254 um.
+    Total number of vias = 1472595.
+
+Sign-off, the views and the own checks ran in a clean clone of commit 45a1330 (the flow of
+08d5cd9) with the build folder of ``gap8`` moved in, by the commands of ``scripts/signoff.sh``
+after its layout step. The sign-off took 47 minutes and ended in SIGNOFF FAIL::
+
+    SIGNOFF FAIL nsanje_bie (not signed off): 18 passed; failed: rtl, grid, routing, power, drc,
+    lvs; open: ir, slack, clocks, electrical
+
+Routing, DRC, LVS and the netlist against the RTL failed only because their pending rows had nothing
+left to hold, which is the first time that all four pass. The other results are listed below.
+
+===============================  ==========================================================
+Check                            Result of ``gap8``
+===============================  ==========================================================
+Setup, SS, TT, FF                -392.6 ps (4,174 endpoints), -210.6 ps (203), -128.6 ps (2)
+Hold, SS, TT, FF                 -4.4 ps (3), -19.2 ps (11), -41.5 ps (62)
+Output setup                     -241.3 ps on 8 ``mw_data`` outputs
+Clock                            mean arrival 345.9 ps at SS, skew 118.5 ps, port registers
+                                 up to 51.9 ps from the mean (12 over 50 ps), clock-pin slew
+                                 160.7 ps at TT (311 pins over 60 ps)
+Slew and capacitance             1,590 pins over at SS (worst 1.728 ns), 4 over capacitance
+Grid                             354 supply pins of the 177 clock-trim pads on no net
+Power and drop                   not run: the command rejects the locked macro power of 0.0
+Gate-level bench                 24 of 24 runs, ``+test=regs_bist`` among them
+Coverage, mutants                100% and 100%, 29 of 30 and 20 of 20
+Planted BIST fault               caught
+Cells, area, utilization         91,114 placed, 14,510 um2, 61.8%
+===============================  ==========================================================
+
+The own checks gave an SLVT share of 14.9%, a passing shift through all 16 chains (983 and 984
+flops) and a four-state check with no unknown control output. The clock check on the extracted
+layout gave 429.9 ps of insertion and 140.9 ps of skew at SS, 288.6 ps and 101.0 ps at FF, with
+P-vector row registers at both ends, and the power ratio 1.23 (47.175 mW over 38.310 mW). The
+floorplan check failed on utilization (61.8% against at most 60%) and, before commit 30735c8, on
+the scan chains, whose tracer did not follow the HB delay cells of the hold repair. The views were
+built and checked in 20 minutes; the port check of the models failed, with clock-to-output up to
+25.6 ps (SS) and 30.7 ps (FF) short on 45 and 55 outputs.
+
+The memory BIST ran on the final netlist in four draws (three random starts and all ones) of
+``+test=regs_bist``, each of which requires ``BIST_RESULT`` to read 0001_0000 (DONE and no FAIL
+bit) after an idle run and after a run under traffic::
+
+    REPORT BIST idle: DONE seen 538 cycles after the START write (register polling resolution)
+    REPORT BIST under traffic: DONE seen 540 cycles after the START write (register polling resolution)
+    BENCH PASS
+
+The grid miss comes from ``global_connect``, which skips instances marked do-not-touch
+(ODB-0383). The repair after global route now connects the pads before holding them (commit
+350a181).
+
 Not checked
 ===========
 
 The crossing counts place each net at one height and do not route it. Whether the 10 um gaps
-alone would converge with the earlier pin order was not run.
+alone would converge with the earlier pin order was not run. The flow of ``gap8`` did not run from a
+clean checkout: its synthesized netlist was copied from ``hb2`` and its gap and row halo were given
+on make's command line, with the values that commit 08d5cd9 then made the flow's own. The drop at
+the virus power and sign-off's power were not measured.

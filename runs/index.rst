@@ -65,6 +65,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``full8``        global route    -56.3     -67.7     +10.0 (FF)   860       ..         new RTL, stopped
 ``hb1``          global route    -56.3     -67.7     +10.0 (FF)   600       ..         4,314 HB cells, stopped
 ``hb2``          global route    ..        ..        ..           415       ..         no M6 held back, stopped
+``full9``        global route    -151.7    -61.8     +5.4 (FF)    131       ..         10 um gaps, stopped
+``gap8``         sign-off        -392.6    -571.6    -41.5 (FF)   0         0          91,114 cells, util. 61.8%
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -141,3 +143,7 @@ Runs ``full8`` and ``hb1`` (``full8.rst``) took the RTL of commits 3ef29f3 and d
 global route, ``hb1`` from the placement of ``full8`` with the HB delay cells in the hold repair;
 their WNS and TNS are those after the tree, with placement parasitics, and their overflow the
 route's after 30 rounds. ``hb2`` repeated the route of ``hb1`` with no M6 capacity held back.
+Runs ``full9`` and ``gap8`` (``gap8.rst``) widened the gaps between the macros to 10 um and 8 um
+and kept them free of cells; ``full9``'s figures are those after the tree, with placement
+parasitics, and its overflow the route's after 20 rounds, when it was stopped. ``gap8`` is the
+first run whose detailed route converged; its timing is sign-off's and its DRC count the router's.
