@@ -148,16 +148,17 @@ figures are listed below.
 ================================  ==============  =============  ============  ============
 Figure                            Target          Limit          Slow          Fast
 ================================  ==============  =============  ============  ============
-Mean arrival at the registers                                    not measured  not measured
-Latest clock pin                  300 ps or less  350 ps         not measured  not measured
-Skew                              60 ps or less   80 ps          not measured  not measured
+Mean arrival at the registers                                    334.0 ps      220.6 ps
+Latest clock pin                  300 ps or less  350 ps         437.5 ps      296.0 ps
+Skew                              60 ps or less   80 ps          172.9 ps      123.0 ps
 ================================  ==============  =============  ============  ============
 
-The figures come from ``make views`` on the final database, and the limits are judged by the
-block's sign-off run. Before routing, on placement estimates of the wires, run cts_tree measured a
-mean arrival of 329.6 ps and a skew of 168.7 ps at SS, with the macro clock pins latest (447.8 ps).
-That tree misses the insertion and skew caps. Figures from a database before routing must not be
-used to balance the top, because routing changes the latency of the tree.
+The figures come from ``make views`` on the final database of run gap8, with the rising edge and
+no driver on the ``clk`` port (261.2 ps of mean arrival at TT). The skew is the latest clock pin
+less the earliest, both of them P-vector row registers. The tree misses its insertion and skew
+caps on that database, so it is not a hand-off figure. Figures from a database before routing must
+not be used to balance the top, because routing changes the latency of the tree: the same tree
+had 341.8 ps of insertion and 68.4 ps of skew at SS on placement estimates.
 
 3.2 Balancing with the slice
 ----------------------------
@@ -223,9 +224,10 @@ The power figures are listed below.
 =====================================  ===================================  ============  ==================================
 Figure                                 Limit                                Measured      Run that gives it
 =====================================  ===================================  ============  ==================================
-Virus power                            at least 1.3 times the workload's    not measured  bench run test=virus, then power
-                                       cell power
-Static drop at virus power, each rail  2.4% (3% at 1.25 times)              not measured  sign-off run, drop check
+Virus power                            at least 1.3 times the workload's    1.23 times    run gap8, own power-ratio check
+                                       cell power                                         (47.175 mW over 38.310 mW at TT)
+Static drop at virus power, each rail  2.4% (3% at 1.25 times)              not measured  sign-off's drop check, which does
+                                                                                          not run with the present limits
 =====================================  ===================================  ============  ==================================
 
 
@@ -573,19 +575,19 @@ Layout of the macros                      The GDS holds each macro as an empty c
 
 The block is not signed off. The items below are open.
 
-- Setup at SS, hold at FF, port budgets and skew have not been judged on extracted parasitics by a
-  sign-off run of the final database.
+- The newest routed database (run gap8) misses setup by 392.6 ps at SS and hold by 41.5 ps at FF
+  in its sign-off, on extracted parasitics.
 - The insertion delay and skew of ``clk`` miss their caps on the routed tree (section 3.1).
-- The virus power and the static drop at virus power are not measured (section 4.2).
-- DRC, LVS and antennas of the final layout have not been run.
-- Memory BIST has passed on the RTL only, not on the final netlist.
-- The port arcs of the models have been compared only on trial views of the database after the
-  clock tree, with placement estimates of the wires. Setup and hold agreed with the block within
-  0.1 ps, but the clock-to-output of 125 outputs at SS and 151 at FF, nearly all on the east edge
-  (8 fF), was up to 15.4 ps and 20.8 ps shorter in the model than in the block, so
-  ``make check-liberty-ports`` fails. The model's output tables appear to grow with the load by the
-  output buffer's delay alone, without the wire from the buffer to the pin. At SS the block gave
-  608.9, 639.4 and 708.9 ps on ``mw_data[59]`` at 1.44, 8 and 23.04 fF, and the model 606.4, 624.0
-  and 662.5 ps. That output's buffer drives 87.7 ps of wire to its pin.
+- The static drop at virus power is not measured, because sign-off's power and drop checks do not
+  run with the present limits. The virus power is 1.23 times the workload's standard-cell power
+  (section 4.2).
+- DRC, LVS (connectivity) and the routing checks pass on run gap8. ASAP7 has no antenna rules.
+- Memory BIST passes on the final netlist of run gap8 (four draws of ``+test=regs_bist``).
+- The port arcs of the models of run gap8 agree with the block within 0.1 ps for setup and hold,
+  but the clock-to-output of 45 outputs at SS and 55 at FF is up to 25.6 ps and 30.7 ps shorter in
+  the model than in the block, so ``make check-liberty-ports`` fails. On the trial views of a tree
+  database the model's output tables appeared to grow with the load by the output buffer's delay
+  alone, without the wire from the buffer to the pin (``mw_data[59]`` at SS: 608.9, 639.4 and
+  708.9 ps in the block at 1.44, 8 and 23.04 fF, 606.4, 624.0 and 662.5 ps in the model).
 - Before the present views, every model was written from the full constraints, driving cells
   included, because the flow's settings overrode the variable that named the model's copy.
