@@ -103,12 +103,14 @@ The review of the plan gave the thirteen findings below.
 |      |                                          |           |                                        | run is active only with no live  |             |
 |      |                                          |           |                                        | entry.                           |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R9   | M6 over the east column carries about    | serious   | One 576-bit select merges the two      | First global route congestion    | run, misses |
-|      | 1,900 crossing wires (two response       |           | response buffers beside them, so a     | map over the columns, kept with  |             |
-|      | buses, memory-write data, control)       |           | single response bus crosses. The       | the run record.                  |             |
-|      | against 1,640 usable tracks, 116% before |           | macros have 4 um gaps. The fallback is |                                  |             |
-|      | any strap.                               |           | a band of facing macro pairs along the |                                  |             |
-|      |                                          |           | north edge.                            |                                  |             |
+| R9   | M6 over the east column carries about    | serious   | One 576-bit select merges the two      | Global route of run gap8 (no     | run, passes |
+|      | 1,900 crossing wires (two response       |           | response buffers beside them, so a     | overflow after 20 rounds) and    |             |
+|      | buses, memory-write data, control)       |           | single response bus crosses. The gaps  | its detailed route (no           |             |
+|      | against 1,640 usable tracks, 116% before |           | between the macros are 8 um wide and   | violation), with the crossing    |             |
+|      | any strap.                               |           | hold no cells, so M2 and M4 cross      | counts of make column-crossings. |             |
+|      |                                          |           | there too. With 4 um gaps, 2,950 nets  |                                  |             |
+|      |                                          |           | crossed the east column and global     |                                  |             |
+|      |                                          |           | route did not converge (run hb2).      |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | R10  | Columns in the middle of the core leave  | moderate  | The columns sit west of the middle so  | Placement utilization by region  | run, passes |
 |      | about 71% of the east side's area in     |           | that both sides come near 52%, and the | check at the first placement.    |             |
