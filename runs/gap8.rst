@@ -162,6 +162,32 @@ The grid miss comes from ``global_connect``, which skips instances marked do-not
 (ODB-0383). The repair after global route now connects the pads before holding them (commit
 350a181).
 
+ECO round
+=========
+
+``make eco`` ran once on the final database of ``gap8`` with sign-off's SS and FF parasitics, the
+first round on the block itself (run ``gap8e``). Its repair, timed on those parasitics before any
+reroute, gave::
+
+    [INFO FLW-0965] signoff   slow  setup WNS   -392.6 ps  TNS  -572322.7 ps   hold WNS     -4.4 ps
+    [INFO FLW-0965] signoff   fast  setup WNS   -128.6 ps  TNS     -179.1 ps   hold WNS    -41.5 ps
+    [INFO FLW-0965] repaired  slow  setup WNS   -187.1 ps  TNS  -348567.4 ps   hold WNS     18.9 ps
+    [INFO FLW-0965] repaired  fast  setup WNS    112.0 ps  TNS        0.0 ps   hold WNS     10.0 ps
+    [INFO FLW-0966] Cells added 1217, resized 1630, moved 0, reconnected 1554, removed 0.
+    [INFO FLW-0967] Nets rerouted: 5608
+
+The cells added are 653 buffers of the slew and capacitance repair, 51 of the setup repair and 509
+hold buffers. The first try stopped in its detailed route on DRT-1231 (no access point on the D pin
+of ``u_match.g_tag[20].address[19]``), whose message names a pin and no net, so the round destroyed
+every signal wire and began to route the whole block again. It was stopped, and commit c747d19 frees
+the nets of that pin's instance instead. The second try destroyed 5 nets after the same message and
+went on routing. The router took up every net of the block again rather than the 5,608 touched
+ones: its first pass left 87,000 violations and its second 33,321, against 62,318 and 19,457 in the
+route of ``gap8`` itself, at about 15 minutes and 41 GB a pass on eight threads. The round was
+stopped after those two passes, before it converged, so it has no database, no GDS and no slack on
+its new wires. A round that keeps the untouched wires (the held-net method of 'signoff help
+closing', or a pass limit with an ECO of its own) is still to be written.
+
 Not checked
 ===========
 
@@ -169,4 +195,5 @@ The crossing counts place each net at one height and do not route it. Whether th
 alone would converge with the earlier pin order was not run. The flow of ``gap8`` did not run from a
 clean checkout: its synthesized netlist was copied from ``hb2`` and its gap and row halo were given
 on make's command line, with the values that commit 08d5cd9 then made the flow's own. The drop at
-the virus power and sign-off's power were not measured.
+the virus power and sign-off's power were not measured. The ECO round's database was not finished,
+so none of its repairs has been judged by sign-off.

@@ -67,6 +67,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``hb2``          global route    ..        ..        ..           415       ..         no M6 held back, stopped
 ``full9``        global route    -151.7    -61.8     +5.4 (FF)    131       ..         10 um gaps, stopped
 ``gap8``         sign-off        -392.6    -571.6    -41.5 (FF)   0         0          91,114 cells, util. 61.8%
+``gap8e``        ECO route       -187.1    -348.6    +10.0 (FF)   ..        33,321     stopped in its second pass
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -147,3 +148,6 @@ Runs ``full9`` and ``gap8`` (``gap8.rst``) widened the gaps between the macros t
 and kept them free of cells; ``full9``'s figures are those after the tree, with placement
 parasitics, and its overflow the route's after 20 rounds, when it was stopped. ``gap8`` is the
 first run whose detailed route converged; its timing is sign-off's and its DRC count the router's.
+``gap8e`` is the ``make eco`` round on ``gap8``; its WNS, TNS and hold are the repair's on sign-off's
+parasitics before any reroute, and its DRC count the router's after the second pass, when it was
+stopped.

@@ -72,7 +72,9 @@ Open items are listed in `signoff/pending` and below.
   about half of the worst paths. Fence regions for the registers alone stopped global placement
   (GPL-0301), because the other cells had no room; every cell needs its region, or the regions must
   guide global placement alone. One `make eco` round on the sign-off parasitics of `gap8` took setup
-  to -187.1 ps and met hold before its reroute (`runs/gap8.rst`).
+  to -187.1 ps and met hold before its reroute, but its detailed route took up every net of the
+  block again (87,000 and 33,321 violations after two passes) and was stopped, so the round has no
+  database (`runs/gap8.rst`, run `gap8e`).
 - The clock tree meets its caps on placement parasitics (341.8 ps and 68.4 ps at SS) but not on the
   extracted layout (429.9 ps and 140.9 ps), with the spread P-vector rows at both ends. Clock-pin
   slew at TT reaches 160.7 ps.
