@@ -24,7 +24,7 @@ their covering tests are in `doc/design_review.rst`. The protocol model results 
 ## Status
 
 The block is **not signed off**. The newest routed run is `gap8` (`runs/gap8.rst`): the flow of
-commit 08d5cd9 from synthesis to GDS, run in a copy of the checkout with the synthesized netlist of
+commit 08d5cd9 from floorplan to GDS, run in a copy of the checkout with the synthesized netlist of
 run `hb2` (the same RTL and settings) and the macro gap and row halo of that commit given on make's
 command line. Its sign-off, the views and the project's own checks ran in a clean clone of commit
 45a1330, whose flow is that of 08d5cd9, with the run's build folder moved in. No `make signoff` of
