@@ -38,6 +38,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``clocktree_d``  global route    -200.8    ..        ..           0         ..         designed tree, no repair
 ``full3``        global route    -483.1    -493.1    -299.8 (FF)  0         ..         71,372 cells, stopped
 ``ck4``          global route    -414.2    ..        -125.3 (FF)  0         ..         designed tree, split gates
+``fence1``       placement       ..        ..        ..           ..        ..         GPL-0305 in the row fence
 ``ck4b``         global route    -530.4    ..        -168.2 (FF)  0         ..         and a trunk for each side
 ``ck4c``         clock tree      ..        ..        ..           ..        ..         stock tree, split gates
 ``wr4b``         global route    -266.8    -208.7    -90.4 (FF)   0         ..         M2, M3 at 0.35, 0.25
@@ -151,3 +152,5 @@ first run whose detailed route converged; its timing is sign-off's and its DRC c
 ``gap8e`` is the ``make eco`` round on ``gap8``; its WNS, TNS and hold are the repair's on sign-off's
 parasitics before any reroute, and its DRC count the router's after the second pass, when it was
 stopped.
+Run ``fence1`` (``fence1.rst``) held the P-vector rows in a fence for global placement, from the
+synthesis of ``gap8``; the placer stopped before any figure.
