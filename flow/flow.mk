@@ -226,6 +226,9 @@ route-violations:
 ECO_BASE     ?= base
 ECO_VARIANT  ?= eco
 ECO_SPEF     ?= build/signoff/nsanje_bie/parasitics
+# Nets routed again: "all" (every signal wire destroyed, the route starts
+# from the guides) or "touched" (only the nets that the repair changed)
+ECO_REROUTE  ?= all
 
 # Flow corner and sign-off corner, in pairs
 ECO_CORNERS   = slow SS fast FF
@@ -235,10 +238,13 @@ ECO_ORFS      = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ROUTE_THREA
 
 .PHONY: eco
 eco:
-	rm -f $(ECO_DIR)/6_1_fill.odb
+	rm -f $(ECO_DIR)/6_1_fill.odb $(ECO_DIR)/6_eco_repaired.odb
 	BIE_ECO_ODB=$(CURDIR)/$(ECO_BASE_DIR)/6_final.odb BIE_ECO_SPEF=$(abspath $(ECO_SPEF)) \
 	  BIE_ECO_CORNERS='$(ECO_CORNERS)' \
+	  BIE_ECO_REROUTE=$(ECO_REROUTE) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	BIE_ECO_CORNERS='$(ECO_CORNERS)' \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_DIR)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_BASE_DIR)/1_2_yosys.v $(ECO_DIR)/1_2_yosys.v

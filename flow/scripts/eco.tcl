@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(BIE_ROOT)/flow/scripts/eco_common.tcl
 
 set routed_odb $::env(BIE_ECO_ODB)
 read_db $routed_odb
@@ -57,36 +58,8 @@ if {$unmatched > 0 || $partial > 0} {
     $unmatched names unmatched, $partial drivers partly annotated."
 }
 
-# The port budgets count from the mean clock arrival on the wires that are
-# read, so the constraints follow the parasitics. The flow keeps scan_en
-# free, so that shift paths keep their hold repair.
-proc bie_eco_constraints {} {
-  set ::clock_tree_built 1
-  read_sdc $::env(BIE_SDC)
-  set_propagated_clock [all_clocks]
-  if {[llength [get_ports -quiet scan_en]] > 0} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -setup -from [get_ports scan_en]
-  }
-}
-
 bie_eco_constraints
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Worst slack and failing endpoints at every corner
-proc bie_eco_slack {when} {
-  foreach {corner signoff_corner} $::env(BIE_ECO_CORNERS) {
-    set scene [sta::find_scene $corner]
-    set row "%-9s %-5s setup WNS %8.1f ps  TNS %10.1f ps   hold WNS %8.1f ps  TNS %10.1f ps"
-    utl::info FLW 965 [format $row $when $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  utl::info FLW 965 [format "%-9s failing endpoints: setup %d, hold %d" $when \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-}
 
 # Master, location and signal nets of every instance
 proc bie_eco_cells {} {
@@ -228,110 +201,29 @@ foreach name [dict keys $touched] {
 utl::info FLW 967 "Nets rerouted: $rerouted"
 
 # ----------------------------------------------------------------------------
-# Route
+# Guides
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# net that the round did not touch. The wires of the nets on that pin's
-# instance are destroyed too and the route runs again. Where the messages
-# name neither a net nor a pin, every signal wire is destroyed and the
-# guides are kept. In run gap8 the message named a pin alone, and the
-# whole block was routed again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {![string match *DRT-1231* "$message $output"] || $attempt == 3} {
-    utl::error FLW 975 "Detailed route failed: $message"
-  }
-
-  set stuck {}
-  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} "$message\n$output"] {
-    foreach {match name} [regexp -all -inline {net (\S+)} $line] {
-      set net [$block findNet [string trimright $name .]]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend stuck $net
-      }
-    }
-    foreach {match name} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not} $line] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
-          lappend stuck $net
-        }
-      }
-    }
-  }
-  set stuck [lsort -unique $stuck]
-  if {[llength $stuck] == 0} {
-    foreach net [$block getNets] {
-      if {![$net isSpecial]} {
-        lappend stuck $net
-      }
-    }
-  }
-  foreach net $stuck {
-    if {[$net getWire] ne "NULL"} {
+# With the wires of the untouched nets kept, the router stopped on a pin
+# without an access point (DRT-1231) in its first pass and again in its
+# third (runs gap8e and gap8e2), and each stop starts the route over. Its
+# first pass routes the whole block in either case, so every signal wire
+# is destroyed here and the route starts from the guides, as the flow's own
+# route does.
+if {$::env(BIE_ECO_REROUTE) eq "all"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  utl::info FLW 968 "DRT-1231 on attempt $attempt: wires of [llength $stuck] more nets destroyed."
+  utl::info FLW 981 "Wires of all $destroyed routed nets destroyed."
 }
-set violations [drt::detailed_route_num_drvs]
-set antennas   [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
-utl::info FLW 969 "Detailed-route violations: $violations, antenna violations: $antennas"
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-
-# global_connect skips an instance marked do-not-touch (ODB-0383), so those
-# with a supply pin on no net are released for it and held again.
-set held {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-      break
-    }
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-utl::info FLW 979 "Supply pins joined on [llength $held] do-not-touch instances."
-
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# ----------------------------------------------------------------------------
-# Slack on the new wires
-# ----------------------------------------------------------------------------
-
-# Extraction drops the router's patches, so it follows the database write.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-foreach {corner signoff_corner} $::env(BIE_ECO_CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_fill.spef
-}
-bie_eco_constraints
-bie_eco_slack routed
+# The route runs in a session of its own, without the parasitics of this
+# one, whose 4 GB took the router past the machine's memory (run gap8e2).
+write_db  $::env(RESULTS_DIR)/6_eco_repaired.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_eco_repaired.sdc
