@@ -69,6 +69,9 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``full9``        global route    -151.7    -61.8     +5.4 (FF)    131       ..         10 um gaps, stopped
 ``gap8``         sign-off        -392.6    -571.6    -41.5 (FF)   0         0          91,114 cells, util. 61.8%
 ``gap8e``        ECO route       -187.1    -348.6    +10.0 (FF)   ..        33,321     stopped in its second pass
+``gap8e2``       ECO route       -292.5    -474.5    +5.7 (FF)    ..        0          all wires routed again
+``grid_drop4``   floorplan       ..        ..        ..           ..        ..         1.64% VSS at 8 VSS bumps
+``c11``          global route    ..        ..        ..           ..        ..         EST-0104 after the trim
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -154,3 +157,8 @@ parasitics before any reroute, and its DRC count the router's after the second p
 stopped.
 Run ``fence1`` (``fence1.rst``) held the P-vector rows in a fence for global placement, from the
 synthesis of ``gap8``; the placer stopped before any figure.
+Run ``gap8e2`` (``gap8e2.rst``) is the ``make eco`` round on ``gap8`` with the route in a session of
+its own from the guides; its WNS, TNS and hold are the round's own extraction on the new wires.
+Run ``grid_drop4`` (``grid_drop4.rst``) is the grid-only drop run with 8 VSS bumps over the block.
+Run ``c11`` (``c11.rst``) is ``make signoff`` in a clean clone of 4227ad5; it stopped in its
+global-route stage before any figure.
