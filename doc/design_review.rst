@@ -377,12 +377,12 @@ converged (run ``gap8``), and the cases hold for them too. The figures of G3 are
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
 +======+==========================================+===========+========================================+==================================+=============+
-| G1   | The drop runs place a VSS bump at the    | moderate  | Every copy stands at the analysed      | No run. The drop at the worst    | open        |
-|      | centre of the core, which gives VSS 15   |           | offset, its origin at the same         | alignment of each rail (8 bumps) |             |
-|      | bumps, 6 of them 1.52 um inside the      |           | position modulo 50 um in x and y       | has not been run.                |             |
-|      | south and north edges. A copy placed 1.6 |           | (Nsanje-BIE Interface, section 8.4,    |                                  |             |
-|      | um further in y keeps 12 VSS bumps, and  |           | and the integration notes, section     |                                  |             |
-|      | one shifted by 25 um keeps 8. Nothing    |           | 4.2).                                  |                                  |             |
+| G1   | The drop runs place a VSS bump at the    | moderate  | Every copy stands at the analysed      | Grid-only drop runs grid_drop3   | held        |
+|      | centre of the core, which gives VSS 15   |           | offset, its origin at the same         | and grid_drop4 with 8 bumps of   |             |
+|      | bumps, 6 of them 1.52 um inside the      |           | position modulo 50 um in x and y       | each rail: 1.94% on VDD and      |             |
+|      | south and north edges. A copy placed 1.6 |           | (Nsanje-BIE Interface, section 8.4,    | 1.64% on VSS, under 2.4%. The    |             |
+|      | um further in y keeps 12 VSS bumps, and  |           | and the integration notes, section     | own 1.6% bar at the macro pins   |             |
+|      | one shifted by 25 um keeps 8. Nothing    |           | 4.2).                                  | is missed.                       |             |
 |      | fixed where the 32 copies sit on the     |           |                                        |                                  |             |
 |      | die's 50 um bump grid.                   |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+

@@ -27,8 +27,10 @@ The block is **not signed off**. The newest routed run is `gap8` (`runs/gap8.rst
 commit 08d5cd9 from floorplan to GDS, run in a copy of the checkout with the synthesized netlist of
 run `hb2` (the same RTL and settings) and the macro gap and row halo of that commit given on make's
 command line. Its sign-off, the views and the project's own checks ran in a clean clone of commit
-45a1330, whose flow is that of 08d5cd9, with the run's build folder moved in. No `make signoff` of
-the present commit has run from a clean checkout. The sign-off ended in SIGNOFF FAIL: four checks
+45a1330, whose flow is that of 08d5cd9, with the run's build folder moved in. `make signoff` from a clean clone of commit 4227ad5 (run `c11`)
+reproduced the global route of `gap8` and then stopped in the clock trim on EST-0104 with the
+openroad of the present machine, so no `make signoff` of the present commit has reached GDS
+(`runs/c11.rst`). The sign-off ended in SIGNOFF FAIL: four checks
 failed only because their pending rows had nothing left to hold (routing, DRC, LVS shorts and the
 netlist against the RTL all pass now), and those rows are gone; `grid` failed on the supply pins of
 the clock trim's pads (fixed in the flow since); `power` and `ir` cannot run, because the command
@@ -72,9 +74,10 @@ Open items are listed in `signoff/pending` and below.
   about half of the worst paths. Fence regions for the registers alone stopped global placement
   (GPL-0301), because the other cells had no room; every cell needs its region, or the regions must
   guide global placement alone. One `make eco` round on the sign-off parasitics of `gap8` took setup
-  to -187.1 ps and met hold before its reroute, but its detailed route took up every net of the
-  block again (87,000 and 33,321 violations after two passes) and was stopped, so the round has no
-  database (`runs/gap8.rst`, run `gap8e`).
+  to -187.1 ps and met hold before its reroute (run `gap8e`). Routed again from the guides in a
+  session of its own (run `gap8e2`, flow of commit 4227ad5), it converged to 0 router violations in
+  62 minutes, and its own extraction gives -292.5 ps at SS and +5.7 ps of hold at FF. Its sign-off
+  was not collected (`runs/gap8e2.rst`).
 - The clock tree meets its caps on placement parasitics (341.8 ps and 68.4 ps at SS) but not on the
   extracted layout (429.9 ps and 140.9 ps), with the spread P-vector rows at both ends. Clock-pin
   slew at TT reaches 160.7 ps.
@@ -96,8 +99,9 @@ Open items are listed in `signoff/pending` and below.
 - The timing models' clock-to-output is up to 25.6 ps (SS) and 30.7 ps (FF) shorter than the
   block's own timing on 45 and 55 outputs, so `make check-liberty-ports` fails (Nsanje-BIE
   Integration Notes, section 1.5).
-- Drop at the worst alignment of the bump grid has not been run (finding G1 of the fourth review);
-  the integration notes require every copy at the analysed offset.
+- At the worst alignment of the bump grid (8 bumps of a rail over the block) the grid-only drop is
+  1.94% on VDD (`grid_drop3`) and 1.64% on VSS (`grid_drop4`), under 2.4%, but over the own bar of
+  1.6% at the macro pins (finding G1 of the fourth review).
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
 - The bench's stage-arm sweep and held-FILLPEND rounds steer through the present issue order and
