@@ -24,14 +24,18 @@ failure, 20 of them in the global-route stage (4.6 GB).
 Cause
 =====
 
-The same trim, on the same netlist and placement, ran through in ``gap8``, whose hook differed
-only after the trim. The openroad on this machine was installed anew, so the cause lies in how the
-present build keeps the parasitics state when ``insert_buffer`` pads the early branches inside an
-incremental global route. The late branch step, which only removes buffers, passed.
+Three copies of the stage ran from the tree database of ``c11`` with markers around each command of
+the trim: one as committed, one with a placement estimate ahead of the pads, and one with the pads
+inserted outside the incremental route. In all three the trim ran through, the incremental route
+ended and the estimate after it passed, and each stopped on the same EST-0104 after the loop. The
+next command is the ``global_connect`` that commit 350a181 put there so that the trim's 177 pads
+join the supplies before they are held. No whole run had taken that line before, and the stage of
+``gap8`` ran through without it. Connecting the pads while the repair's parasitics are still to be
+used leaves the estimator's state inconsistent.
 
-Not checked
-===========
+Fix
+===
 
-The command that raises the error and a fix are being tried on copies of the stage (see below,
-where a result exists). No figure of this run after the tree was reported, because ``make layout``
-runs no timing report of its own.
+The pads now join the supplies at the end of the stage, at the ``global_connect`` that was already
+there, with every held cell released for it and held again after it. A copy of the stage with the
+fix (``est_d``) was started from the same tree database; its result is given below where it exists.

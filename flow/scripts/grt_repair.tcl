@@ -45,11 +45,6 @@ foreach step {late early} {
   estimate_parasitics -global_routing
 }
 
-# Pads join the supplies before they are held, since global_connect skips an
-# instance marked do-not-touch (ODB-0383). Run gap8 left 177 pads with
-# their supply pins on no net.
-global_connect
-
 foreach name $kept {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
@@ -82,7 +77,22 @@ detailed_placement
 global_route -end_incremental
 
 check_placement -verbose
+
+# Held cells are released for the supply connection, since global_connect
+# skips an instance marked do-not-touch (ODB-0383): run gap8 left 177 clock
+# pads with their supply pins on no net. Connecting them straight after the
+# trim, with the repair still to come, stopped the stage on EST-0104 (run c11).
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 estimate_parasitics -global_routing
 
 # The stage wrote its guides before this hook.
