@@ -39,3 +39,9 @@ Fix
 The pads now join the supplies at the end of the stage, at the ``global_connect`` that was already
 there, with every held cell released for it and held again after it. A copy of the stage with the
 fix (``est_d``) was started from the same tree database; its result is given below where it exists.
+
+Not checked
+===========
+
+No figure of ``c11`` after the tree was reported, because ``make layout`` runs no timing report of
+its own. The fix has not yet run through a whole ``make signoff``.
