@@ -38,10 +38,14 @@ Fix
 
 The pads now join the supplies at the end of the stage, at the ``global_connect`` that was already
 there, with every held cell released for it and held again after it. A copy of the stage with the
-fix (``est_d``) was started from the same tree database; its result is given below where it exists.
+fix (``est_d``) ran from the same tree database and wrote ``5_1_grt.odb`` in 33.8 minutes (4.7 GB).
+All 986 ``clkpad_*`` cells of that database have their supply pins on a net. Its bounded repair
+ended on the global-route parasitics at::
+
+    final |  2 |  513 |  52 |  1 |  33 | +0.0% | -293.465 | -195480.9 | -298504.6 | 3948 | u_snoop.g_row\[1\]...
 
 Not checked
 ===========
 
 No figure of ``c11`` after the tree was reported, because ``make layout`` runs no timing report of
-its own. The fix has not yet run through a whole ``make signoff``.
+its own. The fix ran through the global-route stage only, not through a whole ``make signoff``.
