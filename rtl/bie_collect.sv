@@ -37,7 +37,7 @@ module bie_collect
   input  logic [ENTRY_W-1:0]   resolve_entry,
 
   // Arms
-  input  logic                 hit_arm_valid,
+  input  logic [ENTRIES-1:0]   hit_arm_set,
   input  logic [ENTRIES-1:0]   hit_arm_row,
   input  logic                 hit_arm_count,
   output logic [1:0]           fill_arm_valid,
@@ -67,7 +67,7 @@ module bie_collect
   output logic [ENTRIES-1:0]   entry_final,
   output logic [ENTRIES-1:0]   entry_freeing,
   output logic                 all_free,
-  input  logic                 bist_active,
+  input  logic                 bist_idle,
   output logic [1:0]           rsp_drop
 );
 
@@ -233,7 +233,8 @@ module bie_collect
   logic [ENTRIES-1:0] now_zero;
   logic [ENTRIES-1:0] now_one;
   logic [ENTRIES-1:0] open_entry;
-  logic [ENTRIES-1:0] wait_entry;
+  logic [ENTRIES-1:0] open_live;
+  logic [ENTRIES-1:0] wait_live;
   logic [ENTRIES-1:0] hit_now;
 
   // The head of each buffer is held decoded in its own register, with the
@@ -258,8 +259,6 @@ module bie_collect
     logic [CORE_W-1:0]  load_core;
     logic [1:0]         load_kind;
     logic               load_valid;
-    logic               kind_dirty;
-    logic               kind_fill;
 
     assign next_slot  = {read_slot[k][SLOTS-2:0], read_slot[k][SLOTS-1]};
     assign next_valid = |(slot_valid[k] & next_slot);
@@ -283,11 +282,19 @@ module bie_collect
     assign load_kind  = from_port ? port_kind[k] : next_kind;
     assign load_valid = from_port ? port_valid[k] : 1'b1;
 
+    // The kind is held qualified by the valid bit, so the flags reach the
+    // per-entry counts straight from flops.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid[k] <= 1'b0;
+        head_dirty[k] <= 1'b0;
+        head_fill[k]  <= 1'b0;
+        head_clean[k] <= 1'b0;
       end else if (load) begin
         head_valid[k] <= load_valid;
+        head_dirty[k] <= load_valid && load_kind == KIND_DIRTY;
+        head_fill[k]  <= load_valid && load_kind == KIND_FILLPEND;
+        head_clean[k] <= load_valid && load_kind != KIND_DIRTY && load_kind != KIND_FILLPEND;
       end
     end
 
@@ -298,17 +305,14 @@ module bie_collect
         head_select[k] <= decode_entry(load_entry);
         arm_select[k]  <= decode_entry(load_entry) & {ENTRIES{load_valid}};
         head_column[k] <= decode_core(load_core);
-        kind_dirty     <= load_kind == KIND_DIRTY;
-        kind_fill      <= load_kind == KIND_FILLPEND;
       end
     end
 
-    assign head_dirty[k] = head_valid[k] && kind_dirty;
-    assign head_fill[k]  = head_valid[k] && kind_fill;
-    assign head_clean[k] = head_valid[k] && !kind_dirty && !kind_fill;
-    assign head_open[k]  = |(head_select[k] & open_entry);
+    // bist_idle joins after the reductions, which then do not wait for
+    // its buffer tree.
+    assign head_open[k]  = bist_idle && |(head_select[k] & open_live);
     assign head_final[k] = |(head_select[k] & dirty & ~hit_now);
-    assign head_wait[k]  = head_valid[k] && |(head_select[k] & wait_entry);
+    assign head_wait[k]  = bist_idle && head_valid[k] && |(head_select[k] & wait_live);
   end
 
   assign second_one = |(head_select[1] & now_one);
@@ -429,7 +433,7 @@ module bie_collect
   logic [ENTRIES-1:0] dirty_event;
 
   assign alloc_select = decode_entry(alloc_entry) & {ENTRIES{alloc_valid}};
-  assign hit_now      = hit_arm_row & {ENTRIES{hit_arm_valid}};
+  assign hit_now      = hit_arm_set;
   assign read_select  = decode_entry(mr_entry);
   assign done_select  = decode_entry(mw_done_entry);
 
@@ -483,10 +487,11 @@ module bie_collect
     // and two answers to an entry at one take a single count. The flags and
     // the count are formed both without and with the DIRTY write of this
     // cycle, and dw_grant, which settles late, only selects between them.
-    assign open_entry[e]  = live[e] && !now_zero[e] && !bist_active;
-    assign wait_entry[e]  = live[e] && now_zero[e] && hit_pending && !bist_active;
-    assign base_take[0]   = open_entry[e] && head_valid[0] && head_select[0][e] && !head_dirty[0];
-    assign base_take[1]   = open_entry[e] && head_valid[1] && head_select[1][e] && !head_dirty[1];
+    assign open_live[e]   = live[e] && !now_zero[e];
+    assign wait_live[e]   = live[e] && now_zero[e] && hit_pending;
+    assign open_entry[e]  = open_live[e] && bist_idle;
+    assign base_take[0]   = open_entry[e] && (head_clean[0] || head_fill[0]) && head_select[0][e];
+    assign base_take[1]   = open_entry[e] && (head_clean[1] || head_fill[1]) && head_select[1][e];
     assign dirty_here[0]  = open_entry[e] && head_dirty[0] && head_select[0][e] && !select_one;
     assign dirty_here[1]  = open_entry[e] && head_dirty[1] && head_select[1][e] && select_one;
     assign with_take      = base_take | dirty_here;

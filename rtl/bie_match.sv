@@ -48,6 +48,7 @@ module bie_match
   output logic [ENTRY_W-1:0]        hit_arm_entry,
   output logic [CORE_W-1:0]         hit_arm_core,
   output logic [ENTRIES-1:0]        hit_arm_row,
+  output logic [ENTRIES-1:0]        hit_arm_set,
   output logic [CORES-1:0]          hit_arm_column,
 
   // Tags
@@ -272,12 +273,17 @@ module bie_match
 
   // The arm of a HIT is applied one cycle after the resolve, from registers,
   // to keep the resolve out of the count and P updates. The collector holds
-  // the entry not final and not freeing in that cycle.
+  // the entry not final and not freeing in that cycle. hit_arm_set is the
+  // row qualified by the HIT in a register of its own, for that hold alone.
+  // Formed from hit_arm_valid, whose fanout spans the issuer and the read
+  // pipeline, the hold missed setup into the macro read enables by 43.2 ps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_arm_valid <= 1'b0;
+      hit_arm_set   <= '0;
     end else begin
       hit_arm_valid <= hit_event;
+      hit_arm_set   <= match_2 & {ENTRIES{hit_event}};
     end
   end
 

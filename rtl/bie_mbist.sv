@@ -19,6 +19,7 @@ module bie_mbist
   input  logic                 all_free,
   output logic                 intake_hold,
   output logic                 bist_active,
+  output logic                 bist_idle,
 
   // Macro ports
   output logic                 bist_write,
@@ -86,11 +87,16 @@ module bie_mbist
   assign last_row      = element_down(element) ? row == 6'd0 : row == 6'(ROWS - 1);
   assign element_write = state == STATE_RUN && !bubble && element == 3'd0;
 
+  // bist_idle is an inverted copy of bist_active for the collector alone.
+  // Behind the buffer tree of the run flag, which also selects the 576 bits
+  // of the macro write data, the collector's dirty write request missed
+  // setup into the macro read enables by 310.9 ps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state            <= STATE_IDLE;
       intake_hold      <= 1'b0;
       bist_active      <= 1'b0;
+      bist_idle        <= 1'b1;
       bist_acknowledge <= 1'b0;
       settled          <= 1'b0;
       start_seen       <= 1'b0;
@@ -105,6 +111,7 @@ module bie_mbist
           end else if (start_seen && start_ready) begin
             state       <= STATE_RUN;
             bist_active <= 1'b1;
+            bist_idle   <= 1'b0;
           end
         end
 
@@ -113,6 +120,7 @@ module bie_mbist
             state       <= STATE_IDLE;
             intake_hold <= 1'b0;
             bist_active <= 1'b0;
+            bist_idle   <= 1'b1;
           end else if (!bubble && last_row && element == 3'(LAST_ELEMENT)) begin
             state <= STATE_DRAIN;
           end
@@ -123,9 +131,11 @@ module bie_mbist
             state       <= STATE_IDLE;
             intake_hold <= 1'b0;
             bist_active <= 1'b0;
+            bist_idle   <= 1'b1;
           end else if (!bist_read && !bist_write && !check_1 && !check_2) begin
             state            <= STATE_DONE;
             bist_active      <= 1'b0;
+            bist_idle        <= 1'b1;
             bist_acknowledge <= 1'b1;
           end
         end

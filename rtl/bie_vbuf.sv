@@ -13,6 +13,7 @@ module bie_vbuf
 
   // Intake write
   input  logic                 iw_request,
+  input  logic                 head_conflict,
   input  logic [ENTRY_W-1:0]   iw_entry,
   input  logic [LINE_W-1:0]    iw_line,
   output logic                 iw_grant,
@@ -57,41 +58,49 @@ module bie_vbuf
   // Write arbiter
   // ==========================================================================
 
+  // The mission sources are selected by dw_request, and BIST takes the port
+  // at the last mux level, so the run flag does not wait in front of it.
+  // Row and line take the DIRTY response unless the intake head requests
+  // the port, which head_conflict rules out. That differs from dw_request
+  // only in cycles without a write, and keeps the 576 selects off
+  // dw_request, which missed setup into the read enables by 38.9 ps behind
+  // their buffer tree.
+  logic              function_write;
+  logic              dirty_source;
+  logic [5:0]        function_row;
+  logic [LINE_W-1:0] function_line;
   logic              write_enable;
   logic [5:0]        write_row;
   logic [LINE_W-1:0] write_line;
 
   assign dw_grant = dw_request && !bist_active;
-  assign iw_grant = iw_request && !dw_grant && !bist_active;
+  assign iw_grant = iw_request && !dw_request && !bist_active;
 
-  always_comb begin
-    if (bist_active) begin
-      write_enable = bist_write;
-      write_row    = bist_write_row;
-      write_line   = {MACROS{bist_write_data}};
-    end else if (dw_grant) begin
-      write_enable = 1'b1;
-      write_row    = dw_entry;
-      write_line   = dw_data;
-    end else begin
-      write_enable = iw_grant;
-      write_row    = iw_entry;
-      write_line   = iw_line;
-    end
-  end
+  assign function_write = dw_request || iw_request;
+  assign dirty_source   = dw_request || head_conflict;
+  assign function_row   = dirty_source ? dw_entry : iw_entry;
+  assign function_line  = dirty_source ? dw_data : iw_line;
+
+  assign write_enable = bist_active ? bist_write : function_write;
+  assign write_row    = bist_active ? bist_write_row : function_row;
+  assign write_line   = bist_active ? {MACROS{bist_write_data}} : function_line;
 
   // ==========================================================================
   // Read arbiter
   // ==========================================================================
 
-  logic       function_write;
+  // A memory-write read waits for a write of its entry in the same cycle.
+  // Both compares are formed ahead of dw_request, which picks one of them.
+  logic       dw_same;
+  logic       iw_same;
   logic       write_conflict;
   logic       mr_eligible;
   logic       read_enable;
   logic [5:0] read_row;
 
-  assign function_write = dw_grant || iw_grant;
-  assign write_conflict = function_write && write_row == mr_entry;
+  assign dw_same        = dw_entry == mr_entry;
+  assign iw_same        = iw_request && iw_entry == mr_entry;
+  assign write_conflict = dw_request ? dw_same : iw_same;
   assign mr_eligible    = mr_request && mw_slot_ok && !write_conflict && !bist_active;
   assign mr_grant       = mr_eligible && !hit_event;
 
@@ -121,7 +130,7 @@ module bie_vbuf
   // Read pipeline control
   // ==========================================================================
 
-  logic               read_any_1;
+  logic               read_bist_1;
   logic               read_hit_1;
   logic               read_hit_2;
   logic               read_hit_3;
@@ -134,21 +143,21 @@ module bie_vbuf
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_any_1 <= 1'b0;
-      read_hit_1 <= 1'b0;
-      read_hit_2 <= 1'b0;
-      read_hit_3 <= 1'b0;
-      read_mw_1  <= 1'b0;
-      read_mw_2  <= 1'b0;
-      read_mw_3  <= 1'b0;
+      read_hit_1  <= 1'b0;
+      read_hit_2  <= 1'b0;
+      read_hit_3  <= 1'b0;
+      read_mw_1   <= 1'b0;
+      read_mw_2   <= 1'b0;
+      read_mw_3   <= 1'b0;
+      read_bist_1 <= 1'b0;
     end else begin
-      read_any_1 <= read_enable;
-      read_hit_1 <= hit_event;
-      read_hit_2 <= read_hit_1;
-      read_hit_3 <= read_hit_2;
-      read_mw_1  <= mr_grant;
-      read_mw_2  <= read_mw_1;
-      read_mw_3  <= read_mw_2;
+      read_hit_1  <= hit_event;
+      read_hit_2  <= read_hit_1;
+      read_hit_3  <= read_hit_2;
+      read_mw_1   <= mr_grant;
+      read_mw_2   <= read_mw_1;
+      read_mw_3   <= read_mw_2;
+      read_bist_1 <= bist_active && bist_read;
     end
   end
 
@@ -162,7 +171,13 @@ module bie_vbuf
   // Raw read register
   // ==========================================================================
 
+  // The raw registers load after every read. The sources are registered
+  // one by one, because a register of read_enable itself sat behind the
+  // load of the nine read enable pins and missed setup by 5.3 ps.
   logic [LINE_W-1:0] raw_line;
+  logic              raw_load;
+
+  assign raw_load = read_hit_1 || read_mw_1 || read_bist_1;
 
   for (genvar k = 0; k < MACROS; k++) begin : g_raw
     logic        raw_clk;
@@ -170,7 +185,7 @@ module bie_vbuf
 
     bie_clock_gate u_raw_gate (
       .clk         (clk),
-      .enable      (read_any_1),
+      .enable      (raw_load),
       .test_enable (test_enable),
       .gated_clk   (raw_clk)
     );

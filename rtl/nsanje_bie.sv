@@ -129,6 +129,7 @@ module nsanje_bie
   logic [ENTRY_W-1:0]         hit_arm_entry;
   logic [CORE_W-1:0]          hit_arm_core;
   logic [ENTRIES-1:0]         hit_arm_row;
+  logic [ENTRIES-1:0]         hit_arm_set;
   logic [CORES-1:0]           hit_arm_column;
   logic                       hit_arm_count;
   logic [1:0]                 fill_arm_valid;
@@ -172,6 +173,7 @@ module nsanje_bie
   logic [MACROS-1:0]          bist_fail;
   logic                       intake_hold;
   logic                       bist_active;
+  logic                       bist_idle;
   logic                       bist_write;
   logic [5:0]                 bist_write_row;
   logic [63:0]                bist_write_data;
@@ -249,6 +251,7 @@ module nsanje_bie
     .hit_arm_entry  (hit_arm_entry),
     .hit_arm_core   (hit_arm_core),
     .hit_arm_row    (hit_arm_row),
+    .hit_arm_set    (hit_arm_set),
     .hit_arm_column (hit_arm_column),
     .tags           (tags)
   );
@@ -311,7 +314,7 @@ module nsanje_bie
     .alloc_count    (alloc_count),
     .hit_event       (hit_event),
     .hit_entry       (hit_entry),
-    .hit_arm_valid   (hit_arm_valid),
+    .hit_arm_set     (hit_arm_set),
     .hit_arm_row     (hit_arm_row),
     .hit_arm_count   (hit_arm_count),
     .fill_arm_valid  (fill_arm_valid),
@@ -337,7 +340,7 @@ module nsanje_bie
     .entry_final    (entry_final),
     .entry_freeing  (entry_freeing),
     .all_free       (all_free),
-    .bist_active    (bist_active),
+    .bist_idle      (bist_idle),
     .rsp_drop       (rsp_drop)
   );
 
@@ -348,6 +351,7 @@ module nsanje_bie
     .rst_n              (core_rst_n),
     .test_enable        (scan_en),
     .iw_request         (iw_request),
+    .head_conflict      (head_conflict),
     .iw_entry           (iw_entry),
     .iw_line            (iw_line),
     .iw_grant           (iw_grant),
@@ -409,6 +413,7 @@ module nsanje_bie
     .all_free         (all_free),
     .intake_hold      (intake_hold),
     .bist_active      (bist_active),
+    .bist_idle        (bist_idle),
     .bist_write       (bist_write),
     .bist_write_row   (bist_write_row),
     .bist_write_data  (bist_write_data),
