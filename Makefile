@@ -38,6 +38,30 @@ lock:
 	signoff lock
 
 # ------------------------------------------------------------------------------
+# Equivalence with the frozen RTL
+# ------------------------------------------------------------------------------
+
+# Sequential equivalence of rtl/ with the RTL of commit RTL_REFERENCE, the
+# last one before the restructuring for setup at SS. Only a decided proof
+# passes.
+RTL_REFERENCE ?= 99da787
+
+.PHONY: rtl-equivalence rtl-equivalence-bad
+rtl-equivalence:
+	bash scripts/rtl_equivalence.sh $(RTL_REFERENCE) build/equivalence
+
+# The proof must fail on the RTL with a reserved response kind no longer
+# taken as CLEAN; the target fails if it does not.
+rtl-equivalence-bad:
+	@bash scripts/rtl_equivalence.sh $(RTL_REFERENCE) build/equivalence_bad \
+	    tests/cases/equivalence_reserved_kind.patch | tee build/equivalence_bad.log || true
+	@if grep -q "^equivalence of the RTL with .*: FAIL" build/equivalence_bad.log; then \
+	  echo "the equivalence failed on tests/cases/equivalence_reserved_kind.patch, as it must"; \
+	else \
+	  echo "the equivalence did not fail on a changed RTL"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

@@ -37,6 +37,9 @@ signoff_step() {
 signoff_step function signoff run signoff/nsanje_bie.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 step model python3 -m pytest -q tests
 
+# RTL equivalence on a changed RTL
+step equivalence_bad make --no-print-directory rtl-equivalence-bad
+
 # Floorplan check on a bad input
 step floorplan_bad make --no-print-directory check-floorplan-bad
 
