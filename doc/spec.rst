@@ -149,7 +149,8 @@ The write port takes one write a cycle, covering all nine macros. It serves, in 
 3. The intake head, when a free entry exists and no live entry holds its address (section 3.2).
 
 A read and a write of one entry are never issued in one cycle, because the macro's result is then
-undefined.
+undefined. In a cycle without a write, the row and data at the macros are those of the DIRTY response
+at the head unless the intake head requests the port, and the macros ignore them.
 
 2.3 Responses
 -------------
@@ -1356,6 +1357,39 @@ clock tree check in every sign-off run (section 11 and the run records).
 |                                          | over the registers and the 18 macro clock pins at each corner.               |
 +------------------------------------------+------------------------------------------------------------------------------+
 
+10.5 Equivalence of RTL changes
+-------------------------------
+
+``make rtl-equivalence`` proves that the present RTL and the RTL of commit 99da787, the last one
+before the changes of the zero-wire runs ``synth_zw0`` to ``synth_zw6``, behave alike in every cycle
+from every state in which they agree. Both copies take the same inputs, and every output must be
+equal in every cycle. The macros are cut out. Both copies read the same free data from each macro,
+and the enables of each macro must be equal, its row and data whenever it writes and its row
+whenever it reads. Clock gates are modelled as enables of their registers (ENA or SE) on the
+ungated clock, and ``clk`` and ``reg_clk`` step together, so the crossings are not covered by this
+proof. The RTL's own assertions are not used.
+
+Registers of one name and width in both copies are merged, and their next states must be equal. The
+registers that the changes added or removed are tied by the relations below, which must hold in the
+first state and are then proved in every cycle.
+
+===========================================  ===================================================
+Register of the present RTL                  Relation
+===========================================  ===================================================
+``u_mbist.bist_idle``                        Equals the inverse of ``bist_active``.
+``u_collect.head_dirty``, ``head_fill``,     Equal the frozen RTL's head valid bit ANDed with
+``head_clean``                               its kind flags, which are never both set.
+``u_match.hit_arm_set``                      Equals ``hit_arm_row`` masked by ``hit_arm_valid``.
+``u_vbuf.read_bist_1``                       With ``read_hit_1`` and ``read_mw_1``, ORs to the
+                                             frozen RTL's ``read_any_1``.
+===========================================  ===================================================
+
+The proof is unbounded (PDR of sby's ABC engine) and takes about three minutes. Only a proof that
+ends in PASS passes. ``make rtl-equivalence-bad`` applies the one-line change of
+``tests/cases/equivalence_reserved_kind.patch`` (the reserved kind 3 no longer taken as CLEAN) and
+must see the proof fail.
+
+
 11. RTL freeze
 ==============
 
@@ -1366,9 +1400,11 @@ flow takes it from ``BIE_CORE_SIZE`` instead of computing it from the synthesize
 change to ``rtl/`` needs a reason from a run report, a design review or a failing test, and its
 commit names that reason.
 
-The reports of runs ``full1``, ``cts_sefix``, ``route_sefix``, ``nim3`` and ``full5``, and the
-review of the arm change, gave the reasons for the changes below, which were made after the freeze.
+The reports of runs ``full1``, ``cts_sefix``, ``route_sefix``, ``nim3`` and ``full5``, the
+review of the arm change and the zero-wire timing of the synthesis runs ``synth_zw0`` to
+``synth_zw6``, gave the reasons for the changes below, which were made after the freeze.
 None of them changes what is seen at the ports, and the pipelines of section 2 keep their cycles.
+The last five rows are proved equivalent to the RTL before them (section 10.5).
 
 +------------------------------------------------+--------------------------------------------------+
 | Path in the report                             | Change made                                      |
@@ -1416,4 +1452,31 @@ None of them changes what is seen at the ports, and the pipelines of section 2 k
 | change above (-184.5 ps, a data path of        | arm's one-hot core, beside the row select        |
 | 0.959 ns against 0.944 ns, found when that     | instead of in front of it (section 2.4).         |
 | change was reviewed)                           |                                                  |
++------------------------------------------------+--------------------------------------------------+
+| ``bist_active`` to the macro read enables,     | The collector takes an inverted copy of the run  |
+| through the collector's open entries, the      | flag (``bist_idle``) and applies it after its    |
+| DIRTY write request and the arbiters' BIST     | reductions over all entries. The arbiters select |
+| selects (-310.9 ps at zero wire load at SS in  | the mission sources by the DIRTY write request   |
+| ``synth_zw0``; to the write counts -59.8 ps;   | and give BIST the ports at the last mux level    |
+| from the copy through the reductions -22.2 ps  | (section 2.2).                                   |
+| in ``synth_zw6``)                              |                                                  |
++------------------------------------------------+--------------------------------------------------+
+| A response head's valid bit and kind to the    | The head's kind is held as DIRTY, FILLPEND and   |
+| macro read enables, through the finality of    | CLEAN flags qualified by its valid bit (section  |
+| every entry (-21.7 ps in ``synth_zw1``)        | 2.3).                                            |
++------------------------------------------------+--------------------------------------------------+
+| The HIT arm's valid bit to the macro read      | The HIT row qualified by the HIT is held in a    |
+| enables, through the finality of every entry,  | register of its own for the collector's hold of  |
+| where synthesis merged it with the read        | the HIT entry (section 3.4).                     |
+| pipeline's HIT flag (-43.2 ps in               |                                                  |
+| ``synth_zw2``)                                 |                                                  |
++------------------------------------------------+--------------------------------------------------+
+| The entry counts to the macro read enables,    | The macros' row and data take the DIRTY response |
+| through the DIRTY write request and the buffer | unless the intake head requests the port, which  |
+| tree of its 576 write-data selects (-38.9 ps   | differs from the grant only in cycles without a  |
+| in ``synth_zw3``)                              | write (section 2.2).                             |
++------------------------------------------------+--------------------------------------------------+
+| The entry counts to the register of the read   | The raw read registers load from the registered  |
+| enable, behind the load of the nine read       | HIT, memory-write and BIST reads.                |
+| enable pins (-5.3 ps in ``synth_zw5``)         |                                                  |
 +------------------------------------------------+--------------------------------------------------+

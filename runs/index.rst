@@ -72,6 +72,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``gap8e2``       ECO route       -292.5    -474.5    +5.7 (FF)    ..        0          all wires routed again
 ``grid_drop4``   floorplan       ..        ..        ..           ..        ..         1.64% VSS at 8 VSS bumps
 ``c11``          global route    ..        ..        ..           ..        ..         EST-0104 after the trim
+``synth_zw0``    synthesis       -310.9    -6.08     ..           ..        ..         71,782 cells, no wires
+``synth_zw7``    synthesis       -26.5     -0.24     ..           ..        ..         71,401 cells, no wires
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -162,3 +164,6 @@ its own from the guides; its WNS, TNS and hold are the round's own extraction on
 Run ``grid_drop4`` (``grid_drop4.rst``) is the grid-only drop run with 8 VSS bumps over the block.
 Run ``c11`` (``c11.rst``) is ``make signoff`` in a clean clone of 4227ad5; it stopped in its
 global-route stage before any figure.
+Runs ``synth_zw0`` to ``synth_zw7`` (``synth_zw.rst``) are ``make synth`` and ``make
+synth-timing`` of the RTL of commit 99da787 and of the steps to commit 2fbea65, timed at SS
+without wires; the intermediate runs are listed in the record.

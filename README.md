@@ -124,9 +124,11 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, bench, coverage and mutants through sign-off, the reference model tests, the floorplan, view and congestion checks on bad inputs, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: lock, bench, coverage and mutants through sign-off, the reference model tests, the RTL equivalence on a bad input, the floorplan, view and congestion checks on bad inputs, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/nsanje_bie.toml --only design,bench` |
 | `make model` | The Murphi message and pipeline models (about 5 minutes, outside CI) |
+| `make rtl-equivalence` | Unbounded proof that `rtl/` behaves as the RTL of commit 99da787 at every port and at the macros (about 3 minutes); `make rtl-equivalence-bad` must see it fail on a changed RTL, in CI |
+| `make synth-timing` | Setup at SS without wires on the netlist of `make synth` (`FLOW_VARIANT`), with its worst paths |
 | `make synth`, `make floorplan`, `make place` | The flow stages, with databases under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns, and `make route-violations` the detailed route's violations by place and cause |
 | `make column-crossings` | Nets crossing each macro column by height, on the placed pins of a stage (`FLOW_STAGE`) |
