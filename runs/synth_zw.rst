@@ -75,6 +75,11 @@ read row select::
       -26.5   946.5  13   3     9  u_match.live[*] -> u_vbuf.g_macro[*].u_sram.u_macro
       176.7   784.8  18   5     4  u_match.live[*] -> u_collect.count[*]
 
+Run ``synth_zw8`` tried a one-bit copy of the HIT arm's valid bit for the collector's hold in
+place of the 32-bit qualified row. It was proved equivalent, and the read enables then missed by
+15.7 ps, but on 90 endpoints with a TNS of -748.2 ps, behind a chain of five buffers on the copy.
+It was not kept.
+
 The runs also show that the mapping moves these figures by about 20 ps and the cell count by about
 2,000 between RTL steps that change a few gates: ``synth_zw5`` missed by 5.3 ps, and ``synth_zw6``,
 which added only the registered raw-register load, by 22.2 ps. The buffer trees that synthesis
