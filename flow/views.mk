@@ -34,7 +34,8 @@ VIEWS_RUN = BIE_VIEW=$(1) BIE_CORNER=$(2) BIE_VIEWS_SDC=$(CURDIR)/$(3) BIE_MODE=
 .PHONY: views view-gds view-lef view-netlist \
         $(foreach corner,$(VIEWS_CORNERS),view-liberty-$(corner) view-spef-$(corner)) \
         $(foreach mode,$(VIEWS_MODES),view-sdc-$(mode)) \
-        check-views check-views-bad check-liberty-ports check-liberty-ports-bad
+        check-views check-views-bad check-liberty-ports check-liberty-ports-bad \
+        check-liberty-outputs-bad
 
 # ------------------------------------------------------------------------------
 # Views
@@ -68,10 +69,14 @@ $(VIEWS_PORTS_SDC): constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	@if grep -q 'set_driving_cell' $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
-# Each corner in a session of its own, extraction included
-$(VIEW)_%.lib $(VIEW)_%.spef: $(VIEWS_ODB) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPT)
+# Each corner in a session of its own, extraction included. The session
+# writes the model and its outputs timed at each load, and the view is the
+# model with those output tables.
+$(VIEW)_%.lib $(VIEW)_%.spef: $(VIEWS_ODB) $(VIEWS_MODEL_SDC) $(VIEWS_SCRIPT) scripts/liberty_outputs.py
 	mkdir -p $(@D)
+	rm -f $(VIEW)_$*.lib
 	$(call VIEWS_RUN,timing,$*,$(VIEWS_MODEL_SDC))
+	python3 scripts/liberty_outputs.py $(VIEWS_WORK)/nsanje_bie_$*.lib $(VIEWS_REPORTS)/outputs_$*.tsv $(VIEW)_$*.lib
 
 $(VIEW).lef $(VIEW).v &: $(VIEWS_ODB) $(VIEWS_SCRIPT)
 	mkdir -p $(@D)

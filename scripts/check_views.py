@@ -128,6 +128,7 @@ class Group:
         self.kind = kind
         self.name = name
         self.attributes = {}
+        self.spans = {}
         self.children = []
 
     def find(self, kind):
@@ -155,17 +156,22 @@ def read_liberty(path):
             stack.pop()
         elif key:
             stack[-1].attributes[key] = value.strip('"')
+            stack[-1].spans[key] = found.span(5)
         elif opener == "{":
             group = Group(kind, arguments.strip().strip('"'))
             stack[-1].children.append(group)
             stack.append(group)
         else:
             stack[-1].attributes[kind] = arguments.strip()
+            stack[-1].spans[kind] = found.span(2)
     if len(stack) != 1:
         raise ValueError("unbalanced braces")
     libraries = root.find("library")
     if len(libraries) != 1:
         raise ValueError(f"{len(libraries)} library groups")
+
+    # Spans index this text, comments removed, for writers that edit values in place
+    libraries[0].text = text
     return libraries[0]
 
 

@@ -183,8 +183,72 @@ if {$view eq "timing"} {
   report_clock_latency -digits 1 >> $report
   report_clock_skew -digits 1 >> $report
 
+  # The model goes to the work folder, and liberty_outputs.py writes the
+  # view from it and the table below.
+  file mkdir $out/work
+  set model $out/work/$::env(DESIGN_NAME)_$corner.lib
   write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
-    -cell_name $::env(DESIGN_NAME) ${stem}_$corner.lib
+    -cell_name $::env(DESIGN_NAME) $model
+}
+
+# ----------------------------------------------------------------------------
+# Outputs at each load of the model
+# ----------------------------------------------------------------------------
+
+# write_timing_model times each output at no load and adds only the output
+# buffer's own table for the load, so the wire from the buffer to the pin
+# is left out. Every output is timed again at no load and at each load
+# index of the written tables, without derates, as the model is written.
+if {$view eq "timing"} {
+  set file [open $model]
+  set text [read $file]
+  close $file
+  set loads {0}
+  foreach {match axis} [regexp -all -inline \
+      {lu_table_template\s*\([^)]*\)\s*\{\s*variable_1\s*:\s*total_output_net_capacitance\s*;\s*index_1\s*\(\s*"([^"]*)"} $text] {
+    lappend loads {*}[string map {, " "} $axis]
+  }
+  set loads [lsort -real -unique $loads]
+  if {[llength $loads] < 2} {
+    utl::error FLW 982 "$model has no table over the output load."
+  }
+
+  unset_timing_derate
+  set outputs [all_outputs]
+  set table $out/reports/outputs_$corner.tsv
+  set file [open $table w]
+  puts $file "# $stage at $corner, parasitics from [expr {[file exists $spef] ? [file tail $spef] : {placement estimates}}], no derate"
+  puts $file "# port\tload (fF)\trise (ps)\tfall (ps)\trise transition (ps)\tfall transition (ps)"
+  foreach load $loads {
+    # OpenSTA times a load that is set after the parasitics wrongly until
+    # they are read again.
+    set_load $load $outputs
+    if {[file exists $spef]} {
+      read_spef -corner $corner $spef
+    } else {
+      estimate_parasitics -placement
+    }
+
+    foreach port $outputs {
+      set pin    [sta::get_port_pin_error port $port]
+      set row    [list [get_name $port] [format %.5f $load]]
+      set timed  1
+      foreach property {arrival_max_rise arrival_max_fall slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {![string is double -strict $value] || abs($value) > 1e20} {
+          set timed 0
+        }
+        lappend row $value
+      }
+      if {!$timed} {
+        set row [list {*}[lrange $row 0 1] none none none none]
+      }
+      puts $file [join $row "\t"]
+    }
+    utl::info FLW 983 "[llength $outputs] outputs timed at $load fF"
+  }
+  puts $file "# end"
+  close $file
 }
 
 # ----------------------------------------------------------------------------
