@@ -132,3 +132,39 @@ check-liberty-ports-bad:
 	  fi; \
 	  echo "check_liberty_ports.py failed on $$1 with $$2, as it must"; \
 	done
+
+# The rewrite must pass the good case and refuse each bad one: a delay at no
+# load 3.4 ps off the model's, a table cut short, a load index missing, an
+# output missing, a table that falls with the load and a model whose output
+# arc holds a power table, each for its own reason (the word after the
+# table). The target fails if it does not.
+LIBERTY_OUTPUTS_CASE = tests/cases/liberty_outputs
+LIBERTY_OUTPUTS_OUT  = build/liberty_outputs
+LIBERTY_OUTPUTS_BAD  = "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_off.tsv differ" \
+                       "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_cut.tsv short" \
+                       "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_gap.tsv index" \
+                       "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_missing.tsv row" \
+                       "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_stale.tsv stale" \
+                       "$(LIBERTY_OUTPUTS_CASE)/nsanje_bie_power.lib outputs.tsv unparsed"
+
+check-liberty-outputs-bad:
+	@mkdir -p $(LIBERTY_OUTPUTS_OUT)
+	@if ! python3 scripts/liberty_outputs.py $(LIBERTY_PORTS_CASE)/nsanje_bie.lib \
+	    $(LIBERTY_OUTPUTS_CASE)/outputs.tsv $(LIBERTY_OUTPUTS_OUT)/good.lib > /dev/null; then \
+	  echo "liberty_outputs.py refused the good case"; exit 1; \
+	fi
+	@for bad in $(LIBERTY_OUTPUTS_BAD); do \
+	  set -- $$bad; \
+	  rm -f $(LIBERTY_OUTPUTS_OUT)/bad.lib; \
+	  if python3 scripts/liberty_outputs.py $$1 $(LIBERTY_OUTPUTS_CASE)/$$2 $(LIBERTY_OUTPUTS_OUT)/bad.lib \
+	      > $(LIBERTY_OUTPUTS_OUT)/bad.log; then \
+	    echo "liberty_outputs.py passed $$1 with $$2"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL .*$$3" $(LIBERTY_OUTPUTS_OUT)/bad.log; then \
+	    echo "liberty_outputs.py refused $$1 with $$2, but not for a reason naming '$$3'"; exit 1; \
+	  fi; \
+	  if [ -e $(LIBERTY_OUTPUTS_OUT)/bad.lib ]; then \
+	    echo "liberty_outputs.py wrote a model from $$1 with $$2"; exit 1; \
+	  fi; \
+	  echo "liberty_outputs.py refused $$1 with $$2, as it must"; \
+	done

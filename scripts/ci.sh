@@ -46,6 +46,7 @@ step floorplan_bad make --no-print-directory check-floorplan-bad
 # View checks and congestion report on bad inputs
 step views_bad make --no-print-directory check-views-bad
 step liberty_ports_bad make --no-print-directory check-liberty-ports-bad
+step liberty_outputs_bad make --no-print-directory check-liberty-outputs-bad
 step congestion_bad make --no-print-directory congestion-bad
 step own_bad make --no-print-directory check-own-bad
 
