@@ -81,6 +81,25 @@ models describe mission mode, in which ``scan_en`` is held low, so ``scan_en`` h
 port bits that the logic never reads (``reg_wdata[31:2]``) or that read the same value in every
 register (11 bits of ``reg_rdata``) have no arc either.
 
+OpenROAD's ``write_timing_model`` times each output at no load and adds only the output buffer's own
+delay and transition tables for the load, so the wire from the buffer to the pin is left out, and
+with it the delay of that wire's resistance into the load at the pin. The output tables of the
+models are therefore timed again in the same session. Every output is timed at no load and at each
+load index of the written tables, with ``set_load`` on every output and the parasitics read again
+for each load, because OpenSTA times a load that is set after the parasitics wrongly until they are
+read again. The latest arrival of each edge and the transition at the pin, without derates, then
+replace the output's ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition``
+tables (``scripts/liberty_outputs.py``). The figures are kept in
+``build/views/reports/outputs_CORNER.tsv``.
+
+The arrival at no load must lie within 1 ps of the written table extrapolated to no load, which
+shows that both time the same arc. The rewrite stops, and no model is written, on a larger
+difference, on a group or timing attribute that it does not read, on an output missing from the
+model or from the figures, and on a table that falls as the load rises.
+``make check-liberty-outputs-bad`` shows it refusing such cases. The clock-to-output of the models
+is the latest arrival at every corner, as ``write_timing_model`` writes it, so the fast model is
+still optimistic for hold at the top on the outputs listed in section 1.5.
+
 1.3 Parasitics
 --------------
 

@@ -59,7 +59,10 @@ def read_table(path):
         if any(value is None for value in values) and any(value is not None for value in values):
             raise Refused(f"{path} line {number}: {fields[0]} timed for one edge only")
         row = None if values[0] is None else dict(zip(("rise", "fall", "rise_transition", "fall_transition"), values))
-        ports.setdefault(fields[0], []).append((load, row))
+        rows = ports.setdefault(fields[0], [])
+        if at_load(rows, load)[1]:
+            raise Refused(f"{path} line {number}: {fields[0]} timed twice at {load:g} fF")
+        rows.append((load, row))
     if not ended:
         raise Refused(f"{path} has no '# end' line, so it is cut short")
     if not ports:
