@@ -602,11 +602,17 @@ The block is not signed off. The items below are open.
   (section 4.2).
 - DRC, LVS (connectivity) and the routing checks pass on run gap8. ASAP7 has no antenna rules.
 - Memory BIST passes on the final netlist of run gap8 (four draws of ``+test=regs_bist``).
-- The port arcs of the models of run gap8 agree with the block within 0.1 ps for setup and hold,
-  but the clock-to-output of 45 outputs at SS and 55 at FF is up to 25.6 ps and 30.7 ps shorter in
-  the model than in the block, so ``make check-liberty-ports`` fails. On the trial views of a tree
-  database the model's output tables appeared to grow with the load by the output buffer's delay
-  alone, without the wire from the buffer to the pin (``mw_data[59]`` at SS: 608.9, 639.4 and
-  708.9 ps in the block at 1.44, 8 and 23.04 fF, 606.4, 624.0 and 662.5 ps in the model).
+- The models of run gap8 were written before their output tables were timed again (section 1.2).
+  Their setup and hold agree with the block within 0.1 ps, but the clock-to-output of 45 outputs at
+  SS and 55 at FF is up to 25.6 ps and 30.7 ps shorter than in the block, so
+  ``make check-liberty-ports`` fails on them. On the trial views of a tree database the model's
+  output tables grew with the load by the output buffer's delay alone (``mw_data[59]`` at SS:
+  608.9, 639.4 and 708.9 ps in the block at 1.44, 8 and 23.04 fF, 606.4, 624.0 and 662.5 ps in the
+  model).
+- With the output tables timed again, the port check passes on trial views of the tree database of
+  run c12 (placement estimates of the wires). The clock-to-output agrees within 0.2 ps at SS and
+  0.1 ps at FF, where the models as written were up to 9.6 ps short on 34 outputs at SS and 13.9 ps
+  on 68 at FF. Every delay at no load agrees with the written model within 0.001 ps. No model of a
+  routed database has been written with the new tables.
 - Before the present views, every model was written from the full constraints, driving cells
   included, because the flow's settings overrode the variable that named the model's copy.
