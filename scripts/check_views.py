@@ -170,7 +170,7 @@ def read_liberty(path):
     if len(libraries) != 1:
         raise ValueError(f"{len(libraries)} library groups")
 
-    # Spans index this text, comments removed, for writers that edit values in place
+    # Spans count in this text, which has no comments, for edits in place
     libraries[0].text = text
     return libraries[0]
 

@@ -180,8 +180,8 @@ def rewrite(model_path, table_path, out_path, top):
                 written = lookup(table, templates, 0.0)
             except ValueError as error:
                 raise Refused(f"{name} {table.kind}: {error}")
-            offsets.append((abs(zero[key] - written), f"{name} {table.kind} model {written:.2f} ps, "
-                                                      f"re-timed {zero[key]:.2f} ps"))
+            offsets.append((zero[key] - written, f"{name} {table.kind} model {written:.2f} ps, "
+                                                f"re-timed {zero[key]:.2f} ps"))
         values = []
         for load in axis:
             row, found = at_load(rows, load)
@@ -195,15 +195,20 @@ def rewrite(model_path, table_path, out_path, top):
             largest[table.kind] = (change, name)
         edits.append((table, values))
 
-    offsets.sort(reverse=True)
-    beyond = [text for offset, text in offsets if offset > NO_LOAD_TOLERANCE_PS]
-    if beyond:
-        raise Refused(f"{len(beyond)} delays at no load differ from the model by more than "
-                      f"{NO_LOAD_TOLERANCE_PS:g} ps, so the table does not time the model's arcs: {beyond[:3]}")
+    # The model leaves out the wire to the pin at no load as well, so the
+    # re-timed delay may only be later. One earlier than the model's has lost
+    # part of the model's arc.
+    offsets.sort()
+    early = [text for offset, text in offsets if offset < -NO_LOAD_TOLERANCE_PS]
+    if early:
+        raise Refused(f"{len(early)} delays at no load are more than {NO_LOAD_TOLERANCE_PS:g} ps earlier than "
+                      f"the model's, so the table does not time the model's arcs: {early[:3]}")
     if rising:
         raise Refused(f"{len(rising)} re-timed tables fall as the load rises, so a load was timed stale: {rising[:3]}")
-    print(f"{len(offsets)} delays at no load within {NO_LOAD_TOLERANCE_PS:g} ps of the model "
-          f"(largest {offsets[0][0]:.3f} ps: {offsets[0][1]})")
+    within = sum(1 for offset, _ in offsets if abs(offset) <= NO_LOAD_TOLERANCE_PS)
+    print(f"{len(offsets)} delays at no load, none more than {NO_LOAD_TOLERANCE_PS:g} ps earlier than the model's "
+          f"and {within} within {NO_LOAD_TOLERANCE_PS:g} ps of it (earliest {offsets[0][0]:+.3f} ps: {offsets[0][1]}; "
+          f"latest {offsets[-1][0]:+.3f} ps: {offsets[-1][1]})")
 
     # Values replaced in place, last first so that earlier spans hold
     text = library.text
