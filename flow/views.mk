@@ -134,13 +134,13 @@ check-liberty-ports-bad:
 	done
 
 # The rewrite must pass the good case and refuse each bad one: a delay at no
-# load 3.4 ps earlier than the model's, a table cut short, a load index missing, an
+# load 3.4 ps off the model's, a table cut short, a load index missing, an
 # output missing, a table that falls with the load and a model whose output
 # arc holds a power table, each for its own reason (the word after the
 # table). The target fails if it does not.
 LIBERTY_OUTPUTS_CASE = tests/cases/liberty_outputs
 LIBERTY_OUTPUTS_OUT  = build/liberty_outputs
-LIBERTY_OUTPUTS_BAD  = "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_off.tsv earlier" \
+LIBERTY_OUTPUTS_BAD  = "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_off.tsv differ" \
                        "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_cut.tsv short" \
                        "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_gap.tsv index" \
                        "$(LIBERTY_PORTS_CASE)/nsanje_bie.lib outputs_missing.tsv row" \

@@ -124,6 +124,9 @@ def output_tables(library, top):
         others = [child.kind for child in pin.children if child.kind != "timing"]
         if others:
             raise Refused(f"{name}: groups {others} unparsed")
+        loads = sorted(set(pin.attributes) & {"rise_capacitance", "fall_capacitance", "capacitance_range"})
+        if related and loads:
+            raise Refused(f"{name}: {loads} not rewritten")
     if not tables:
         raise Refused("no output arc in the model")
     return tables
@@ -176,8 +179,9 @@ def rewrite(model_path, table_path, out_path, top):
             zero, found = at_load(rows, 0.0)
             if not found or zero is None:
                 raise Refused(f"{name}: no re-timed figure at no load")
+            # Nothing on the pin is the model's own pin capacitance as load
             try:
-                written = lookup(table, templates, 0.0)
+                written = lookup(table, templates, float(pins[name].attributes.get("capacitance", "0")))
             except ValueError as error:
                 raise Refused(f"{name} {table.kind}: {error}")
             offsets.append((zero[key] - written, f"{name} {table.kind} model {written:.2f} ps, "
@@ -195,26 +199,30 @@ def rewrite(model_path, table_path, out_path, top):
             largest[table.kind] = (change, name)
         edits.append((table, values))
 
-    # The model leaves out the wire to the pin at no load as well, so the
-    # re-timed delay may only be later. One earlier than the model's has lost
-    # part of the model's arc.
-    offsets.sort()
-    early = [text for offset, text in offsets if offset < -NO_LOAD_TOLERANCE_PS]
-    if early:
-        raise Refused(f"{len(early)} delays at no load are more than {NO_LOAD_TOLERANCE_PS:g} ps earlier than "
-                      f"the model's, so the table does not time the model's arcs: {early[:3]}")
+    offsets.sort(key=lambda offset: -abs(offset[0]))
+    beyond = [text for offset, text in offsets if abs(offset) > NO_LOAD_TOLERANCE_PS]
+    if beyond:
+        raise Refused(f"{len(beyond)} delays at no load differ from the model's by more than "
+                      f"{NO_LOAD_TOLERANCE_PS:g} ps, so the table does not time the model's arcs: {beyond[:3]}")
     if rising:
         raise Refused(f"{len(rising)} re-timed tables fall as the load rises, so a load was timed stale: {rising[:3]}")
-    within = sum(1 for offset, _ in offsets if abs(offset) <= NO_LOAD_TOLERANCE_PS)
-    print(f"{len(offsets)} delays at no load, none more than {NO_LOAD_TOLERANCE_PS:g} ps earlier than the model's "
-          f"and {within} within {NO_LOAD_TOLERANCE_PS:g} ps of it (earliest {offsets[0][0]:+.3f} ps: {offsets[0][1]}; "
-          f"latest {offsets[-1][0]:+.3f} ps: {offsets[-1][1]})")
+    print(f"{len(offsets)} delays at no load within {NO_LOAD_TOLERANCE_PS:g} ps of the model's "
+          f"(largest {offsets[0][0]:+.3f} ps: {offsets[0][1]})")
 
-    # Values replaced in place, last first so that earlier spans hold
+    # Values replaced in place, last first so that earlier spans hold. The
+    # model gives each output its own net's capacitance as pin capacitance,
+    # which a reader adds to the load, and the re-timed figures hold that net
+    # already, so it is set to zero.
+    replacements = [(table.spans["values"], '"' + ",".join(f"{value:.5f}" for value in values) + '"')
+                    for table, values in edits]
+    removed = []
+    for name in sorted(model_pins):
+        if "capacitance" in pins[name].spans:
+            replacements.append((pins[name].spans["capacitance"], "0.0000"))
+            removed.append((float(pins[name].attributes["capacitance"]), name))
     text = library.text
-    for table, values in sorted(edits, key=lambda edit: -edit[0].spans["values"][0]):
-        start, end = table.spans["values"]
-        text = text[:start] + '"' + ",".join(f"{value:.5f}" for value in values) + '"' + text[end:]
+    for (start, end), value in sorted(replacements, reverse=True):
+        text = text[:start] + value + text[end:]
     if "comment" in library.spans:
         start, end = library.spans["comment"]
         text = text[:start] + '"Output tables re-timed at each load on the block\'s parasitics"' + text[end:]
@@ -236,11 +244,17 @@ def rewrite(model_path, table_path, out_path, top):
                 any(abs(a - b) > 1e-4 for a, b in zip(numbers(table.attributes["values"]), values)):
             os.remove(partial)
             raise Refused(f"{name} {table.kind} reads back differently from what was written")
+    _, reread_pins = liberty_pins(read_liberty(partial), top)
+    if any(float(reread_pins[name].attributes.get("capacitance", "0")) != 0.0 for name in model_pins):
+        os.remove(partial)
+        raise Refused("an output of the rewritten model keeps its pin capacitance")
     os.replace(partial, out_path)
 
     for kind, (change, name) in largest.items():
         if name:
             print(f"largest change of {kind} at the last load: {change:+.1f} ps ({name})")
+    if removed:
+        print(f"pin capacitance set to zero on {len(removed)} outputs (largest {max(removed)[0]:.2f} fF, {max(removed)[1]})")
     print(f"{len(model_pins)} outputs, {len(edits)} tables rewritten into {out_path}")
 
 
