@@ -81,24 +81,31 @@ models describe mission mode, in which ``scan_en`` is held low, so ``scan_en`` h
 port bits that the logic never reads (``reg_wdata[31:2]``) or that read the same value in every
 register (11 bits of ``reg_rdata``) have no arc either.
 
-OpenROAD's ``write_timing_model`` times each output at no load and adds only the output buffer's own
-delay and transition tables for the load, so the wire from the buffer to the pin is left out, and
-with it the delay of that wire's resistance into the load at the pin. The output tables of the
-models are therefore timed again in the same session. Every output is timed at no load and at each
-load index of the written tables, with ``set_load`` on every output and the parasitics read again
-for each load, because OpenSTA times a load that is set after the parasitics wrongly until they are
-read again. The latest arrival of each edge and the transition at the pin, without derates, then
-replace the output's ``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition``
-tables (``scripts/liberty_outputs.py``). The figures are kept in
-``build/views/reports/outputs_CORNER.tsv``.
+OpenROAD's ``write_timing_model`` gives each output pin the capacitance of its own net and times
+the output as the output buffer driving that capacitance and the load at the pin as one lumped
+load. The resistance of the wire from the buffer to the pin is left out, and with it the wire's
+delay and the slower transition at the pin. The output tables of the models are therefore timed
+again in the same session. Every output is timed at no load and at each load index of the written
+tables, with ``set_load`` on every output and the parasitics read again for each load, because
+OpenSTA times a load that is set after the parasitics wrongly until they are read again. The latest
+arrival of each edge and the transition at the pin, without derates, then replace the output's
+``cell_rise``, ``cell_fall``, ``rise_transition`` and ``fall_transition`` tables
+(``scripts/liberty_outputs.py``), and the output's pin capacitance is set to zero, since the
+figures already hold its net. The figures are kept in ``build/views/reports/outputs_CORNER.tsv``.
 
-The arrival at no load must lie within 1 ps of the written table extrapolated to no load, which
-shows that both time the same arc. The rewrite stops, and no model is written, on a larger
-difference, on a group or timing attribute that it does not read, on an output missing from the
-model or from the figures, and on a table that falls as the load rises.
-``make check-liberty-outputs-bad`` shows it refusing such cases. The clock-to-output of the models
-is the latest arrival at every corner, as ``write_timing_model`` writes it, so the fast model is
-still optimistic for hold at the top on the outputs listed in section 1.5.
+With nothing on the pin, the written model is read at its own pin capacitance, and each delay
+there must lie within 1 ps of the re-timed delay at no load, which shows that both time the same
+arc. The rewrite stops, and no model is written, on a larger difference, on a group or timing
+attribute that it does not read, on an output missing from the model or from the figures, and on a
+table that falls as the load rises. ``make check-liberty-outputs-bad`` shows it refusing such
+cases. The clock-to-output of the models is the latest arrival at every corner, as
+``write_timing_model`` writes it, so the fast model is still optimistic for hold at the top on the
+outputs listed in section 1.5.
+
+Each load reads the SPEF again in full, and OpenSTA keeps the memory of every read. On the final
+database of run c12 the eight loads took the SS session from 2.8 GB to 7.8 GB and added 7.5 minutes
+to it.
+
 
 1.3 Parasitics
 --------------
@@ -609,10 +616,23 @@ The block is not signed off. The items below are open.
   output tables grew with the load by the output buffer's delay alone (``mw_data[59]`` at SS:
   608.9, 639.4 and 708.9 ps in the block at 1.44, 8 and 23.04 fF, 606.4, 624.0 and 662.5 ps in the
   model).
-- With the output tables timed again, the port check passes on trial views of the tree database of
-  run c12 (placement estimates of the wires). The clock-to-output agrees within 0.2 ps at SS and
-  0.1 ps at FF, where the models as written were up to 9.6 ps short on 34 outputs at SS and 13.9 ps
-  on 68 at FF. Every delay at no load agrees with the written model within 0.001 ps. No model of a
-  routed database has been written with the new tables.
+- Run c12 (``make signoff`` from a clean checkout) wrote its models as ``write_timing_model`` writes
+  them, and its port check failed on clock-to-output alone, as on run gap8. The SS and FF models
+  written again from the final database of run c12 with the output tables timed again pass the
+  port check. The figures are listed below.
+
+  ======================================  ======================  ======================
+  Clock-to-output against the block       SS                      FF
+  ======================================  ======================  ======================
+  Models of run c12 as written            -25.1 ps, 45 outputs    -30.2 ps, 55 outputs
+                                          beyond 5 ps             beyond 5 ps
+  Outputs timed again (section 1.2)       -0.3 ps, none beyond    -0.2 ps, none beyond
+  ======================================  ======================  ======================
+
+  Setup and hold agree within 0.1 ps in both. The worst output is ``snp1_addr[8]`` (785.5 ps at SS
+  in the block, 760.3 ps in the model as written), whose net carries 44.56 fF and reaches the pin
+  with a transition of 467 ps at no load. Read at its own pin capacitance, every delay of the
+  models as written equals the re-timed delay at no load within 0.001 ps. The TT model, the other
+  views and ``make check-views`` were not run again on that database.
 - Before the present views, every model was written from the full constraints, driving cells
   included, because the flow's settings overrode the variable that named the model's copy.
