@@ -195,9 +195,9 @@ if {$view eq "timing"} {
 # Outputs at each load of the model
 # ----------------------------------------------------------------------------
 
-# write_timing_model times each output at no load and adds only the output
-# buffer's own table for the load, so the wire from the buffer to the pin
-# is left out. Every output is timed again at no load and at each load
+# write_timing_model times each output as its buffer driving the net's
+# capacitance and the load as one lump, so the resistance of the wire to the
+# pin is left out. Every output is timed again at no load and at each load
 # index of the written tables, without derates, as the model is written.
 if {$view eq "timing"} {
   set file [open $model]
