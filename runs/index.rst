@@ -72,6 +72,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``gap8e2``       ECO route       -292.5    -474.5    +5.7 (FF)    ..        0          all wires routed again
 ``grid_drop4``   floorplan       ..        ..        ..           ..        ..         1.64% VSS at 8 VSS bumps
 ``c11``          global route    ..        ..        ..           ..        ..         EST-0104 after the trim
+``c12``          sign-off        -392.5    -571      -42.9 (FF)   0         0          clean checkout, 4 h 27 min
 ``synth_zw0``    synthesis       -310.9    -6.08     ..           ..        ..         71,782 cells, no wires
 ``synth_zw7``    synthesis       -26.5     -0.24     ..           ..        ..         71,401 cells, no wires
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
@@ -167,3 +168,6 @@ global-route stage before any figure.
 Runs ``synth_zw0`` to ``synth_zw7`` (``synth_zw.rst``) are ``make synth`` and ``make
 synth-timing`` of the RTL of commit 99da787 and of the steps to commit 2fbea65, timed at SS
 without wires; the intermediate runs are listed in the record.
+Run ``c12`` (``c12.rst``) is ``make signoff`` in a clean clone of 99da787, the first whole run
+with the clock pads of the trim on the supplies; its timing is sign-off's and its DRC count the
+router's.

@@ -9,10 +9,10 @@ nsanje_bie,die_area_um2,28575.9
 nsanje_bie,die_aspect,1.5047
 nsanje_bie,excepted_endpoints,9868
 nsanje_bie,exceptions,7
-nsanje_bie,hold_slack_ns,-0.041452
+nsanje_bie,hold_slack_ns,-0.042907
 nsanje_bie,max_delays_ns,1
 nsanje_bie,period_ns,1
-nsanje_bie,setup_slack_ns,-0.392626
+nsanje_bie,setup_slack_ns,-0.392452
 nsanje_bie,synth_cells,71782
 nsanje_bie,timed_endpoints,101106
-nsanje_bie,wire_length_um,1.42525e+06
+nsanje_bie,wire_length_um,1.42527e+06
