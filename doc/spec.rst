@@ -149,8 +149,9 @@ The write port takes one write a cycle, covering all nine macros. It serves, in 
 3. The intake head, when a free entry exists and no live entry holds its address (section 3.2).
 
 A read and a write of one entry are never issued in one cycle, because the macro's result is then
-undefined. In a cycle without a write, the row and data at the macros are those of the DIRTY response
-at the head unless the intake head requests the port, and the macros ignore them.
+undefined. In a cycle without a write, the row and data at the macros are those of the intake head
+unless a DIRTY response requests the port or ``head_conflict`` holds the head, and the macros ignore
+them.
 
 2.3 Responses
 -------------
@@ -1471,10 +1472,11 @@ The last five rows are proved equivalent to the RTL before them (section 10.5).
 | pipeline's HIT flag (-43.2 ps in               |                                                  |
 | ``synth_zw2``)                                 |                                                  |
 +------------------------------------------------+--------------------------------------------------+
-| The entry counts to the macro read enables,    | The macros' row and data take the DIRTY response |
-| through the DIRTY write request and the buffer | unless the intake head requests the port, which  |
-| tree of its 576 write-data selects (-38.9 ps   | differs from the grant only in cycles without a  |
-| in ``synth_zw3``)                              | write (section 2.2).                             |
+| The entry counts to the macro read enables,    | The macros' row and data are the intake head's   |
+| through the DIRTY write request and the buffer | unless a DIRTY response requests the port or     |
+| tree of its 576 write-data selects (-38.9 ps   | ``head_conflict`` holds the head, which differs  |
+| in ``synth_zw3``)                              | from the grant only in cycles without a write    |
+|                                                | (section 2.2).                                   |
 +------------------------------------------------+--------------------------------------------------+
 | The entry counts to the register of the read   | The raw read registers load from the registered  |
 | enable, behind the load of the nine read       | HIT, memory-write and BIST reads.                |

@@ -60,11 +60,9 @@ module bie_vbuf
 
   // The mission sources are selected by dw_request, and BIST takes the port
   // at the last mux level, so the run flag does not wait in front of it.
-  // Row and line take the DIRTY response unless the intake head requests
-  // the port, which head_conflict rules out. That differs from dw_request
-  // only in cycles without a write, and keeps the 576 selects off
-  // dw_request, which missed setup into the read enables by 38.9 ps behind
-  // their buffer tree.
+  // Row and line are the intake head's unless a DIRTY response requests
+  // the port or head_conflict holds the head, which differs from the grant
+  // only in cycles without a write.
   logic              function_write;
   logic              dirty_source;
   logic [5:0]        function_row;
@@ -90,7 +88,9 @@ module bie_vbuf
   // ==========================================================================
 
   // A memory-write read waits for a write of its entry in the same cycle.
-  // Both compares are formed ahead of dw_request, which picks one of them.
+  // Both compares are formed ahead of dw_request, which picks one of them,
+  // so the read enables do not wait behind the buffer tree of the 576
+  // write selects (38.9 ps short of setup without wires).
   logic       dw_same;
   logic       iw_same;
   logic       write_conflict;
