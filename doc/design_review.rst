@@ -406,3 +406,48 @@ converged (run ``gap8``), and the cases hold for them too. The figures of G3 are
 |      | macro 0 and no repeater site along a     |           | east column, and the trunk runs along  |                                  |             |
 |      | trunk over the cell-free gaps.           |           | the south edge below the columns.      |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+
+5. Cases of the fifth review
+============================
+
+The RTL change for setup at SS (commit 2fbea65, the Nsanje-BIE Specification, section 11) and its
+equivalence proof (section 10.5) went to a fifth review, with the requirements, the specification
+and the RTL. It worked BIST starts and aborts amid traffic, a DIRTY and an intake write in one
+cycle, ``head_conflict``, a HIT in the cycle an entry frees, the raw register's load after a BIST
+read, the reset values of the new registers and every clock-gate enable through the new RTL, and
+found no difference at the ports. It ran the proof again (PASS in 152 s) and two planted changes,
+one to the macro write row and one to the reset value of ``bist_idle``, both of which the proof
+caught in its first frame. It gave the four cases below.
+
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
++======+==========================================+===========+========================================+==================================+=============+
+| E1   | In a cycle with no write (intake queue   | minor     | Nothing changes at the ports, because  | The equivalence proof, which     | held        |
+|      | empty, no response at either head, BIST  |           | the write enable is low and the macros | compares row and data whenever a |             |
+|      | idle), dw_request, iw_request and        |           | ignore row and data then. The three    | macro writes.                    |             |
+|      | head_conflict are all low, so the macros |           | texts now say that row and data are    |                                  |             |
+|      | get the intake head's row and data.      |           | the intake head's unless a DIRTY       |                                  |             |
+|      | Section 2.2, the row of section 11 and   |           | response requests the port or          |                                  |             |
+|      | the comment in the write arbiter said    |           | head_conflict holds the head.          |                                  |             |
+|      | they get the DIRTY response.             |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| E2   | The equivalence proof runs at ENTRIES 32 | minor     | None yet. The changes are vectors of   | None.                            | open        |
+|      | only, while the specification allows 32  |           | one bit an entry with no width-        |                                  |             |
+|      | to 64. A run at 64 ran out of memory     |           | dependent logic, so the proof at 32    |                                  |             |
+|      | while its model was built, so it is      |           | carries their form but not the sizes.  |                                  |             |
+|      | undecided.                               |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| E3   | Only the bad case of the proof ran in    | minor     | make rtl-equivalence now runs in CI    | CI.                              | held        |
+|      | CI, so a change to rtl/ that broke the   |           | beside its bad case.                   |                                  |             |
+|      | equivalence would not have failed CI.    |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
+| E4   | After a scan load with no core reset, a  | minor     | The integration notes, section 7.3,    | None.                            | held        |
+|      | state that mission mode never reaches    |           | now require rst_n low after every scan |                                  |             |
+|      | (bist_idle low with bist_active low in   |           | test and before mission traffic.       |                                  |             |
+|      | the idle state) drops every response     |           |                                        |                                  |             |
+|      | until the next reset. The frozen RTL     |           |                                        |                                  |             |
+|      | could lock the same way (bist_active     |           |                                        |                                  |             |
+|      | high in the idle state), so the change   |           |                                        |                                  |             |
+|      | adds no new risk, but no document asked  |           |                                        |                                  |             |
+|      | for a core reset after scan test.        |           |                                        |                                  |             |
++------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+

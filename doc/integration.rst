@@ -517,6 +517,11 @@ low for at least three ``reg_clk`` cycles (30 ns).
 ``reg_rst_n`` may be asserted alone. The register master is reset with it, or it starts again any
 access that it had under way (the Nsanje-BIE Interface, section 8.3).
 
+A scan load leaves the registers in any state, including states that mission mode never reaches,
+such as a BIST run flag set in the idle state. The core logic may then drop every response until
+its next reset, so ``rst_n`` must be held low, as above, after every scan test and before mission
+traffic starts.
+
 
 8. Rules on the slice
 =====================

@@ -37,7 +37,8 @@ signoff_step() {
 signoff_step function signoff run signoff/nsanje_bie.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_function
 step model python3 -m pytest -q tests
 
-# RTL equivalence on a changed RTL
+# RTL equivalence with the frozen RTL, and on a changed RTL
+step equivalence make --no-print-directory rtl-equivalence
 step equivalence_bad make --no-print-directory rtl-equivalence-bad
 
 # Floorplan check on a bad input
