@@ -2,9 +2,9 @@
 .. c12.rst    Run c12, make signoff from a clean clone of 99da787
 .. ============================================================================
 
-=====================================================
+=======================================================
 Run c12: make signoff from a clean checkout reaches GDS
-=====================================================
+=======================================================
 
 Run ``c12`` is ``make signoff`` in a clean clone of commit 99da787, on a machine whose build
 folders started empty. It is the first whole run of the flow with the clock pads joined to the

@@ -73,6 +73,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``grid_drop4``   floorplan       ..        ..        ..           ..        ..         1.64% VSS at 8 VSS bumps
 ``c11``          global route    ..        ..        ..           ..        ..         EST-0104 after the trim
 ``c12``          sign-off        -392.5    -571      -42.9 (FF)   0         0          clean checkout, 4 h 27 min
+``r1``           global route    -121.1    -100.5    -56.5 (FF)   0         ..         RTL of 2fbea65, stopped
 ``synth_zw0``    synthesis       -310.9    -6.08     ..           ..        ..         71,782 cells, no wires
 ``synth_zw7``    synthesis       -26.5     -0.24     ..           ..        ..         71,401 cells, no wires
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
@@ -171,3 +172,5 @@ without wires; the intermediate runs are listed in the record.
 Run ``c12`` (``c12.rst``) is ``make signoff`` in a clean clone of 99da787, the first whole run
 with the clock pads of the trim on the supplies; its timing is sign-off's and its DRC count the
 router's.
+Run ``r1`` (``r1.rst``) is ``make grt`` in a clean clone of 09cd0e8, the RTL of commit 2fbea65;
+its WNS, TNS and hold are the stage's timing report on global-route parasitics.
