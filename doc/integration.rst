@@ -606,14 +606,17 @@ Layout of the macros                      The GDS holds each macro as an empty c
 
 The block is not signed off. The items below are open.
 
-- The newest routed database (run gap8) misses setup by 392.6 ps at SS and hold by 41.5 ps at FF
-  in its sign-off, on extracted parasitics.
+- The newest routed database (run c12) misses setup by 392.5 ps at SS and hold by 42.9 ps at FF
+  in its sign-off, on extracted parasitics. The RTL changed for setup after that run, and no routed
+  database of the new RTL exists yet.
 - The insertion delay and skew of ``clk`` miss their caps on the routed tree (section 3.1).
 - The static drop at virus power is not measured, because sign-off's power and drop checks do not
   run with the present limits. The virus power is 1.23 times the workload's standard-cell power
   (section 4.2).
-- DRC, LVS (connectivity) and the routing checks pass on run gap8. ASAP7 has no antenna rules.
-- Memory BIST passes on the final netlist of run gap8 (four draws of ``+test=regs_bist``).
+- DRC, LVS (connectivity), the routing checks and the supply grid pass on run c12. ASAP7 has no
+  antenna rules.
+- Memory BIST passes on the final netlists of runs gap8 and c12 (four draws of
+  ``+test=regs_bist``, among the bench runs of sign-off).
 - The models of run gap8 were written before their output tables were timed again (section 1.2).
   Their setup and hold agree with the block within 0.1 ps, but the clock-to-output of 45 outputs at
   SS and 55 at FF is up to 25.6 ps and 30.7 ps shorter than in the block, so
