@@ -121,8 +121,8 @@ Open items are listed in `signoff/pending` and below.
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
 - Run `c12` took 38 minutes for its global route and repair and 84 minutes for its detailed route
   (12 threads, 40.2 GB peak); its sign-off took 63 minutes, the views 20 and the own checks 18. CI
-  took 23 minutes in a clean clone of commit 2a9e274 with an empty HOME, while a global route ran
-  beside it, against an aim of 20.
+  (12 steps, the equivalence proof among them) took 24 minutes in a clean clone of commit 937fd2c
+  with an empty HOME, while a global route ran beside it, against an aim of 20.
 
 ## Tools
 
