@@ -581,8 +581,94 @@ Section      Rule
 ===========  ===============================================================================
 
 
-9. Estimates
+9. Scan test
 ============
+
+9.1 Chains
+----------
+
+Every flip-flop of the block is a scan flip-flop (ASAP7 ``SDFHx*``), and every clock gate is opened
+by ``scan_en``. The flip-flops are stitched after placement into 16 chains by location, so the order
+of each chain is that of the final netlist and no separate chain description is delivered. Run
+``c12`` stitched 15,743 flip-flops into chains of 983 and 984. The chain ports are listed below.
+
+===================  =====  =====  =======================================================
+Port                 Dir    Width  Use
+===================  =====  =====  =======================================================
+``scan_en``          in     1      High for shift. Each scan flip-flop then loads SI.
+``scan_in[k]``       in     16     Input of chain k, on the south edge.
+``scan_out[k]``      out    16     Output of chain k, driven by the last flip-flop of the
+                                   chain through a buffer.
+===================  =====  =====  =======================================================
+
+The ASAP7 scan flip-flop has only an inverted output, so each link runs from one flip-flop's QN to
+the next one's SI and the data inverts at every stage. The pattern tool must take the inversions
+from the netlist. ``make check-scan-shift`` shifts a pattern through every chain of a netlist in
+Icarus and checks it at ``scan_out``.
+
+The 57 flip-flops of the register port run on ``reg_clk``. They form the tail of one chain (chain 4
+in run ``c12``), behind a lock-up latch (``DLLx1``, instance ``scan_lockup_K``) clocked with the
+last ``clk`` flip-flop ahead of it, and that chain's ``scan_out`` is timed from ``reg_clk``. No
+chain ends on the first stage of a synchronizer.
+
+9.2 Shift
+---------
+
+Shift runs at 100 MHz on both clocks, which the tester drives from one source, so ``clk`` and
+``reg_clk`` must be pulsed together during shift. ``nsanje_bie_shift.sdc`` gives the shift timing
+with ``scan_en`` held at 1 by case analysis. The scan inputs and ``scan_en`` keep the 500 ps input
+budget of the south edge against ``clk``. Capture uses the mission constraints of
+``nsanje_bie_func.sdc`` with ``scan_en`` low. The macros are not scanned, and the memory BIST of
+section 10 tests them.
+
+After a scan test, ``rst_n`` must be held low as section 7.3 gives before mission traffic starts.
+
+
+10. Memory BIST
+===============
+
+The memory BIST runs March C- over all 64 rows of all nine macros at the speed of ``clk`` and is
+started and read through the register port (the Nsanje-BIE Interface, section 5). The core logic
+must be running (STATUS.CORE_UP at 1), and the block drains its entries before the run starts, so
+the LLC may keep sending lookups and the mesh stop its responses. The procedure is listed below.
+
+1. Read STATUS at 0x08 and wait for CORE_UP (bit 0) at 1.
+2. Write 1 to BIST_CTRL at 0x0C. This clears BIST_RESULT and raises the request, and intake closes
+   within a cycle of the request reaching ``clk``.
+3. Read BIST_RESULT at 0x10 until DONE (bit 16) is 1. In the bench a run ends about 540 ``clk``
+   cycles after the write to START when no victim is held (run ``c12``, ``+test=regs_bist``).
+4. The run has passed when FAIL (bits 8 to 0) is 0. Bit k at 1 names macro k.
+
+START returns to 0 by itself once the run is over, and intake reopens when the request and its
+acknowledge have fallen. A write of 0 to START aborts a run. While a run is active, lookups answer
+MISS and responses are dropped and counted in RSP_DROP, so a run belongs in a quiet period of the
+slice or in a test step.
+
+The macros of this block are ``fakeregfile_64x64`` register files with a typical Liberty view only.
+The result of BIST on the final netlist, and with a stuck bit planted in one macro's model, is given
+in section 13.
+
+
+11. Known limitations
+=====================
+
+The limitations that a user of the block must plan for are listed below.
+
+- An uncorrectable word of a line leaves unchanged on ``hit_data`` and ``mw_data`` with no error
+  flag. It shows only in the ECC_UE count (the Nsanje-BIE Specification, section 4.2), so software
+  must read ECC_UE to learn of it.
+- A core reset shorter than three ``reg_clk`` cycles may not be seen by the register port, so a
+  BIST request can survive it (section 7.3).
+- The timing models carry only the latest arrival of each output, so hold at the top is
+  optimistic on outputs whose early and late paths differ (section 1.2).
+- The drop figures hold only for a copy placed at the analysed offset from the bump grid
+  (section 4.2).
+- The macros have a typical Liberty view only and no layout. Timing through them, their power and
+  their layout are estimates (section 12).
+
+
+12. Estimates
+=============
 
 The nine ``fakeregfile_64x64`` register files have a typical Liberty view only, no characterized
 power and no layout. The figures that rest on them are estimates, as listed below.
@@ -601,7 +687,7 @@ Layout of the macros                      The GDS holds each macro as an empty c
 ========================================  ===================================================================
 
 
-10. Status
+13. Status
 ==========
 
 The block is not signed off. The items below are open.

@@ -72,7 +72,7 @@ and the power ratio (1.23) failed, and the floorplan check failed on utilization
 against at most 60%). ``make check-liberty-ports`` failed on the clock-to-output of 45 outputs at
 SS (-25.1 ps) and 55 at FF (-30.2 ps), as in ``gap8``; the views re-time their outputs since
 commit cfb5b51, and trial views of this run's database with that code agree within 0.3 ps at SS
-and 0.2 ps at FF (Nsanje-BIE Integration Notes, section 10).
+and 0.2 ps at FF (Nsanje-BIE Integration Notes, section 13).
 
 Time
 ====

@@ -105,7 +105,7 @@ Open items are listed in `signoff/pending` and below.
   final database with that code agree within 0.3 ps at SS and 0.2 ps at FF, but they take about
   20 minutes more and up to 7.8 GB a corner, and the timing model still carries only the latest
   arrival of each output, so hold at the top is optimistic (Nsanje-BIE Integration Notes, sections
-  1.2 and 10).
+  1.2 and 13).
 - The equivalence proof of `make rtl-equivalence` steps both clocks together, models the clock
   gates as register enables and the macros as free read data, leaves out the RTL's assertions, and
   assumes the relations between the changed registers in its first state (the Nsanje-BIE
