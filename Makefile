@@ -46,16 +46,22 @@ lock:
 # passes.
 RTL_REFERENCE ?= 99da787
 
+# Entries of both copies. CI proves the built size of 32; the specification
+# allows up to 64, which takes about 8 minutes and 9 GB.
+EQUIVALENCE_ENTRIES ?= 32
+
 .PHONY: rtl-equivalence rtl-equivalence-bad
 rtl-equivalence:
-	bash scripts/rtl_equivalence.sh $(RTL_REFERENCE) build/equivalence
+	EQUIVALENCE_ENTRIES=$(EQUIVALENCE_ENTRIES) \
+	  bash scripts/rtl_equivalence.sh $(RTL_REFERENCE) build/equivalence_$(EQUIVALENCE_ENTRIES)
 
 # The proof must fail on the RTL with a reserved response kind no longer
 # taken as CLEAN; the target fails if it does not.
 rtl-equivalence-bad:
-	@bash scripts/rtl_equivalence.sh $(RTL_REFERENCE) build/equivalence_bad \
-	    tests/cases/equivalence_reserved_kind.patch | tee build/equivalence_bad.log || true
-	@if grep -q "^equivalence of the RTL with .*: FAIL" build/equivalence_bad.log; then \
+	@EQUIVALENCE_ENTRIES=$(EQUIVALENCE_ENTRIES) \
+	  bash scripts/rtl_equivalence.sh $(RTL_REFERENCE) build/equivalence_bad_$(EQUIVALENCE_ENTRIES) \
+	    tests/cases/equivalence_reserved_kind.patch | tee build/equivalence_bad_$(EQUIVALENCE_ENTRIES).log || true
+	@if grep -q "^equivalence of the RTL with .*: FAIL" build/equivalence_bad_$(EQUIVALENCE_ENTRIES).log; then \
 	  echo "the equivalence failed on tests/cases/equivalence_reserved_kind.patch, as it must"; \
 	else \
 	  echo "the equivalence did not fail on a changed RTL"; exit 1; \

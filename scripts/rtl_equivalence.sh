@@ -3,6 +3,7 @@
 # rtl_equivalence.sh    Present RTL against a frozen revision, by induction
 # ==============================================================================
 # Usage: rtl_equivalence.sh REVISION OUT [PATCH]
+# EQUIVALENCE_ENTRIES sets the entries of both copies (default 32).
 # PATCH, if given, is applied to a copy of the present RTL first.
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -10,6 +11,7 @@ cd "$(dirname "$0")/.."
 revision=$1
 out=$2
 patch=${3:-}
+entries=${EQUIVALENCE_ENTRIES:-32}
 export TMPDIR=/tmp
 
 rm -rf "${out}"
@@ -39,7 +41,7 @@ done
 
 # Miter: both copies, the design's own assertions removed
 cat > "${out}/miter.ys" <<EOF
-read_slang --no-implicit-memories ${gold} ${gate} tb/equivalence_cells.sv tb/nsanje_bie_miter.sv --top nsanje_bie_miter
+read_slang --no-implicit-memories ${gold} ${gate} tb/equivalence_cells.sv tb/nsanje_bie_miter.sv --top nsanje_bie_miter -G ENTRIES=${entries}
 hierarchy -top nsanje_bie_miter
 proc
 flatten
@@ -72,5 +74,5 @@ tail -n 5 "${out}/proof.log"
 
 # Only a decided proof passes
 status=$(cat "${out}/proof/status" 2>/dev/null || echo "NO STATUS")
-echo "equivalence of the RTL with ${revision}: ${status}"
+echo "equivalence of the RTL with ${revision} at ${entries} entries: ${status}"
 [[ "${status}" == PASS* ]]

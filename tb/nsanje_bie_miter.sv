@@ -97,7 +97,7 @@ module nsanje_bie_miter
   logic [31:0] gate_reg_rdata;
   logic [15:0] gate_scan_out;
 
-  gold_nsanje_bie gold (
+  gold_nsanje_bie #(.ENTRIES(ENTRIES)) gold (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),
@@ -152,7 +152,7 @@ module nsanje_bie_miter
     .scan_out      (gold_scan_out)
   );
 
-  nsanje_bie gate (
+  nsanje_bie #(.ENTRIES(ENTRIES)) gate (
     .clk           (clk),
     .rst_n         (rst_n),
     .reg_clk       (reg_clk),
