@@ -47,7 +47,7 @@ lock:
 RTL_REFERENCE ?= 99da787
 
 # Entries of both copies. CI proves the built size of 32; the specification
-# allows up to 64, which takes about 8 minutes and 9 GB.
+# allows up to 64, which takes about 10 minutes.
 EQUIVALENCE_ENTRIES ?= 32
 
 .PHONY: rtl-equivalence rtl-equivalence-bad

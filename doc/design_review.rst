@@ -431,11 +431,11 @@ caught in its first frame. It gave the four cases below.
 |      | the comment in the write arbiter said    |           | head_conflict holds the head.          |                                  |             |
 |      | they get the DIRTY response.             |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| E2   | The equivalence proof runs at ENTRIES 32 | minor     | None yet. The changes are vectors of   | None.                            | open        |
-|      | only, while the specification allows 32  |           | one bit an entry with no width-        |                                  |             |
-|      | to 64. A run at 64 ran out of memory     |           | dependent logic, so the proof at 32    |                                  |             |
-|      | while its model was built, so it is      |           | carries their form but not the sizes.  |                                  |             |
-|      | undecided.                               |           |                                        |                                  |             |
+| E2   | The equivalence proof runs at ENTRIES 32 | minor     | The miter passes ENTRIES to both       | make rtl-equivalence             | held        |
+|      | only, while the specification allows 32  |           | copies, and make rtl-equivalence       | EQUIVALENCE_ENTRIES=64 passes in |             |
+|      | to 64. A run at 64 ran out of memory     |           | EQUIVALENCE_ENTRIES=64 proves the      | 10.5 minutes, and its bad case   |             |
+|      | while its model was built, so it is      |           | largest size. CI proves the built size | fails.                           |             |
+|      | undecided.                               |           | of 32.                                 |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | E3   | Only the bad case of the proof ran in    | minor     | make rtl-equivalence now runs in CI    | CI.                              | held        |
 |      | CI, so a change to rtl/ that broke the   |           | beside its bad case.                   |                                  |             |

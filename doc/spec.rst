@@ -1385,8 +1385,9 @@ Register of the present RTL                  Relation
                                              frozen RTL's ``read_any_1``.
 ===========================================  ===================================================
 
-The proof is unbounded (PDR of sby's ABC engine) and takes about three minutes. Only a proof that
-ends in PASS passes. ``make rtl-equivalence-bad`` applies the one-line change of
+The proof is unbounded (PDR of sby's ABC engine) and takes about three minutes at the built size of
+32 entries. ``make rtl-equivalence EQUIVALENCE_ENTRIES=64`` proves both copies at 64 entries, the
+largest size that section 1 allows, in about ten minutes. Only a proof that ends in PASS passes. ``make rtl-equivalence-bad`` applies the one-line change of
 ``tests/cases/equivalence_reserved_kind.patch`` (the reserved kind 3 no longer taken as CLEAN) and
 must see the proof fail.
 

@@ -109,8 +109,9 @@ Open items are listed in `signoff/pending` and below.
 - The equivalence proof of `make rtl-equivalence` steps both clocks together, models the clock
   gates as register enables and the macros as free read data, leaves out the RTL's assertions, and
   assumes the relations between the changed registers in its first state (the Nsanje-BIE
-  Specification, section 10.5). It runs at `ENTRIES` 32 only; at 64 it ran out of memory while its
-  model was built (finding E2 of the fifth review).
+  Specification, section 10.5). CI proves the built size of 32 entries, and
+  `make rtl-equivalence EQUIVALENCE_ENTRIES=64` proves the largest legal size in 10.5 minutes
+  (finding E2 of the fifth review, now held).
 - At the worst alignment of the bump grid (8 bumps of a rail over the block) the grid-only drop is
   1.94% on VDD (`grid_drop3`) and 1.64% on VSS (`grid_drop4`), under 2.4%, but over the own bar of
   1.6% at the macro pins (finding G1 of the fourth review).
