@@ -76,6 +76,11 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``r1``           global route    -121.1    -100.5    -56.5 (FF)   0         ..         RTL of 2fbea65, stopped
 ``synth_zw0``    synthesis       -310.9    -6.08     ..           ..        ..         71,782 cells, no wires
 ``synth_zw7``    synthesis       -26.5     -0.24     ..           ..        ..         71,401 cells, no wires
+``clk_b``        global route    ..        ..        ..           0         ..         r1's tree, skew 105.3 ps
+``clk_n``        global route    ..        ..        ..           0         ..         trunk rule, 360.0 ps
+``clk_t``        global route    ..        ..        ..           0         ..         trim alone, 364.3 ps
+``clk1n``        global route    ..        ..        ..           555       ..         leaf level, slew 81.9 ps
+``clk1t``        global route    ..        ..        ..           555       ..         and trim, 337.1, 121.9 ps
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -174,3 +179,6 @@ with the clock pads of the trim on the supplies; its timing is sign-off's and it
 router's.
 Run ``r1`` (``r1.rst``) is ``make grt`` in a clean clone of 09cd0e8, the RTL of commit 2fbea65;
 its WNS, TNS and hold are the stage's timing report on global-route parasitics.
+Runs ``clk_b`` to ``clk1t`` (``clk1.rst``) are global routes of the tree databases of ``r1`` and
+``clk1`` in sessions of their own, without the stage's repair; their figures are the clock check's
+at SS.
