@@ -17,13 +17,16 @@ CHECK_CLOCK_TREE  = python3 scripts/check_clock_tree.py --odb $(CHECKS_ODB) --sd
 CHECK_POWER_RATIO = python3 scripts/check_power_ratio.py --netlist $(CHECKS_NETLIST) --odb $(CHECKS_ODB) \
                       --sdc $(CHECKS_SDC) --spef $(CHECKS_SPEF) --jobs $(CHECKS_THREADS) \
                       --out $(CHECKS_OUT)/power_ratio
+POWER_BREAKDOWN   = python3 scripts/power_breakdown.py --odb $(CHECKS_ODB) --sdc $(CHECKS_SDC) \
+                      --spef $(CHECKS_SPEF) --activity $(CHECKS_OUT)/power_ratio \
+                      --out $(CHECKS_OUT)/power_breakdown
 CHECK_XPROP       = python3 scripts/check_xprop.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_OUT)/xprop
 CHECK_SCAN_SHIFT  = python3 scripts/check_scan_shift.py --netlist $(CHECKS_NETLIST) --out $(CHECKS_OUT)/scan_shift
 CHECK_SHIFT_EXCEPTIONS = python3 scripts/check_shift_exceptions.py --netlist $(CHECKS_NETLIST) \
                            --sdc $(CHECKS_SHIFT_SDC)
 
 .PHONY: check-own check-slvt check-clock-tree check-power-ratio check-xprop check-scan-shift \
-        check-shift-exceptions check-own-bad
+        check-shift-exceptions check-own-bad power-breakdown
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -40,6 +43,12 @@ check-power-ratio:
 
 check-xprop:
 	$(CHECK_XPROP)
+
+# Standard-cell power of both windows by unit and clock gate, from the
+# activity that check-power-ratio left
+power-breakdown:
+	mkdir -p $(CHECKS_OUT)
+	set -o pipefail; $(POWER_BREAKDOWN) | tee $(CHECKS_OUT)/power_breakdown.txt
 
 check-scan-shift:
 	$(CHECK_SCAN_SHIFT)
