@@ -174,14 +174,16 @@ figures are listed below.
 ================================  ==============  =============  ============  ============
 Figure                            Target          Limit          Slow          Fast
 ================================  ==============  =============  ============  ============
-Mean arrival at the registers                                    334.0 ps      220.6 ps
-Latest clock pin                  300 ps or less  350 ps         437.5 ps      296.0 ps
-Skew                              60 ps or less   80 ps          172.9 ps      123.0 ps
+Mean arrival at the registers                                    349.6 ps      237.1 ps
+Latest clock pin                  300 ps or less  350 ps         444.7 ps      320.1 ps
+Skew                              60 ps or less   80 ps          195.8 ps      160.9 ps
 ================================  ==============  =============  ============  ============
 
-The figures come from ``make views`` on the final database of run gap8, with the rising edge and
-no driver on the ``clk`` port (261.2 ps of mean arrival at TT). The skew is the latest clock pin
-less the earliest, both of them P-vector row registers. The tree misses its insertion and skew
+The figures come from ``make views`` on the final database of run n1, with the rising edge and
+no driver on the ``clk`` port (277.5 ps of mean arrival at TT). The skew is the latest clock pin
+less the earliest, with the early and late derates of the constraints. The earliest is a P-vector
+row register at both corners, and the latest a P-vector row register at SS and a memory-write
+output register at FF. The tree misses its insertion and skew
 caps on that database, so it is not a hand-off figure. Figures from a database before routing must
 not be used to balance the top, because routing changes the latency of the tree: the same tree
 had 341.8 ps of insertion and 68.4 ps of skew at SS on placement estimates.
@@ -250,8 +252,8 @@ The power figures are listed below.
 =====================================  ===================================  ============  ==================================
 Figure                                 Limit                                Measured      Run that gives it
 =====================================  ===================================  ============  ==================================
-Virus power                            at least 1.3 times the workload's    1.23 times    run gap8, own power-ratio check
-                                       cell power                                         (47.175 mW over 38.310 mW at TT)
+Virus power                            at least 1.3 times the workload's    1.24 times    run n1, own power-ratio check
+                                       cell power                                         (45.675 mW over 36.765 mW at TT)
 Static drop at virus power, each rail  2.4% (3% at 1.25 times)              not measured  sign-off's drop check, which does
                                                                                           not run with the present limits
 =====================================  ===================================  ============  ==================================
@@ -590,7 +592,7 @@ Section      Rule
 Every flip-flop of the block is a scan flip-flop (ASAP7 ``SDFHx*``), and every clock gate is opened
 by ``scan_en``. The flip-flops are stitched after placement into 16 chains by location, so the order
 of each chain is that of the final netlist and no separate chain description is delivered. Run
-``c12`` stitched 15,743 flip-flops into chains of 983 and 984. The chain ports are listed below.
+``n1`` stitched 15,778 flip-flops into chains of 986 and 987. The chain ports are listed below.
 
 ===================  =====  =====  =======================================================
 Port                 Dir    Width  Use
@@ -607,7 +609,7 @@ from the netlist. ``make check-scan-shift`` shifts a pattern through every chain
 Icarus and checks it at ``scan_out``.
 
 The 57 flip-flops of the register port run on ``reg_clk``. They form the tail of one chain (chain 4
-in run ``c12``), behind a lock-up latch (``DLLx1``, instance ``scan_lockup_K``) clocked with the
+in run ``n1``), behind a lock-up latch (``DLLx1``, instance ``scan_lockup_K``) clocked with the
 last ``clk`` flip-flop ahead of it, and that chain's ``scan_out`` is timed from ``reg_clk``. No
 chain ends on the first stage of a synchronizer.
 
@@ -636,7 +638,7 @@ the LLC may keep sending lookups and the mesh stop its responses. The procedure 
 2. Write 1 to BIST_CTRL at 0x0C. This clears BIST_RESULT and raises the request, and intake closes
    within a cycle of the request reaching ``clk``.
 3. Read BIST_RESULT at 0x10 until DONE (bit 16) is 1. In the bench a run ends about 540 ``clk``
-   cycles after the write to START when no victim is held (run ``c12``, ``+test=regs_bist``).
+   cycles after the write to START when no victim is held (run ``n1``, ``+test=regs_bist``).
 4. The run has passed when FAIL (bits 8 to 0) is 0. Bit k at 1 names macro k.
 
 START returns to 0 by itself once the run is over, and intake reopens when the request and its
@@ -690,43 +692,26 @@ Layout of the macros                      The GDS holds each macro as an empty c
 13. Status
 ==========
 
-The block is not signed off. The items below are open.
+The block is not signed off. The figures below come from run n1, ``make signoff`` in a clean
+checkout, whose views are those that section 1 describes.
 
-- The newest routed database (run c12) misses setup by 392.5 ps at SS and hold by 42.9 ps at FF
-  in its sign-off, on extracted parasitics. The RTL changed for setup after that run, and no routed
-  database of the new RTL exists yet.
+- Setup misses by 216.2 ps at SS on 3,329 endpoints and holds at TT and FF, and seven ``mw_data``
+  outputs miss their budget by up to 111.2 ps at SS. Hold misses by 70.2 ps at FF on 901
+  endpoints. All of these are inside the block. The models and the block agree at the ports.
 - The insertion delay and skew of ``clk`` miss their caps on the routed tree (section 3.1).
 - The static drop at virus power is not measured, because sign-off's power and drop checks do not
-  run with the present limits. The virus power is 1.23 times the workload's standard-cell power
+  run with the present limits. The virus power is 1.24 times the workload's standard-cell power
   (section 4.2).
-- DRC, LVS (connectivity), the routing checks and the supply grid pass on run c12. ASAP7 has no
-  antenna rules.
-- Memory BIST passes on the final netlists of runs gap8 and c12 (four draws of
-  ``+test=regs_bist``, among the bench runs of sign-off).
-- The models of run gap8 were written before their output tables were timed again (section 1.2).
-  Their setup and hold agree with the block within 0.1 ps, but the clock-to-output of 45 outputs at
-  SS and 55 at FF is up to 25.6 ps and 30.7 ps shorter than in the block, so
-  ``make check-liberty-ports`` fails on them. On the trial views of a tree database the model's
-  output tables grew with the load by the output buffer's delay alone (``mw_data[59]`` at SS:
-  608.9, 639.4 and 708.9 ps in the block at 1.44, 8 and 23.04 fF, 606.4, 624.0 and 662.5 ps in the
-  model).
-- Run c12 (``make signoff`` from a clean checkout) wrote its models as ``write_timing_model`` writes
-  them, and its port check failed on clock-to-output alone, as on run gap8. The SS and FF models
-  written again from the final database of run c12 with the output tables timed again pass the
-  port check. The figures are listed below.
-
-  ======================================  ======================  ======================
-  Clock-to-output against the block       SS                      FF
-  ======================================  ======================  ======================
-  Models of run c12 as written            -25.1 ps, 45 outputs    -30.2 ps, 55 outputs
-                                          beyond 5 ps             beyond 5 ps
-  Outputs timed again (section 1.2)       -0.3 ps, none beyond    -0.2 ps, none beyond
-  ======================================  ======================  ======================
-
-  Setup and hold agree within 0.1 ps in both. The worst output is ``snp1_addr[8]`` (785.5 ps at SS
-  in the block, 760.3 ps in the model as written), whose net carries 44.56 fF and reaches the pin
-  with a transition of 467 ps at no load. Read at its own pin capacitance, every delay of the
-  models as written equals the re-timed delay at no load within 0.001 ps. The TT model, the other
-  views and ``make check-views`` were not run again on that database.
-- Before the present views, every model was written from the full constraints, driving cells
-  included, because the flow's settings overrode the variable that named the model's copy.
+- LVS (connectivity), the routing checks and the supply grid pass. DRC finds one via-spacing marker
+  (V1.S.2) at the east edge of the core, which an ECO reroute must clear. ASAP7 has no antenna
+  rules.
+- Memory BIST passes on the final netlist (four draws of ``+test=regs_bist``, among the 24 bench
+  runs of sign-off on that netlist).
+  The planted stuck bit of the sign-off's fault check turned the same BIST run to fail in run c12;
+  on run n1 that check had not reported when these notes were written.
+- ``make check-liberty-ports`` passes. Against the block's own timing at the ports, the largest
+  differences are -0.3 ps of clock-to-output at SS and -0.2 ps at FF, with setup and hold within
+  0.1 ps, over 1,943 setup, 1,943 hold and 1,217 clock-to-output figures at each corner.
+  ``make check-views`` passes on the whole set.
+- The models carry only the latest arrival of each output (section 1.2), so hold at the top is
+  optimistic where an output's early and late paths differ.

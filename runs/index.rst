@@ -81,6 +81,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``clk_t``        global route    ..        ..        ..           0         ..         trim alone, 364.3 ps
 ``clk1n``        global route    ..        ..        ..           555       ..         leaf level, slew 81.9 ps
 ``clk1t``        global route    ..        ..        ..           555       ..         and trim, 337.1, 121.9 ps
+``n1``           sign-off        -216.2    -235      -70.2 (FF)   0         1          clean checkout, 3 h 52 to GDS
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -182,3 +183,6 @@ its WNS, TNS and hold are the stage's timing report on global-route parasitics.
 Runs ``clk_b`` to ``clk1t`` (``clk1.rst``) are global routes of the tree databases of ``r1`` and
 ``clk1`` in sessions of their own, without the stage's repair; their figures are the clock check's
 at SS.
+Run ``n1`` (``n1.rst``) is ``make signoff`` in a clean clone of 13a773c, the first routed run of
+the RTL of commit 2fbea65; its timing is sign-off's and its DRC count the router's. The power by
+unit of runs ``c12`` and ``n1`` is in ``c12_power.rst``.

@@ -9,12 +9,12 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/gap8_units.png" width="240" alt="Routed block with its units coloured, run gap8">
+<img src="runs/n1_units.png" width="240" alt="Routed block with its units coloured, run n1">
 
-The final database of run `gap8` (137.8 um by 207.4 um), drawn by `make picture`: cells coloured by
+The final database of run `n1` (137.8 um by 207.4 um), drawn by `make picture`: cells coloured by
 unit, the nine macros in two facing columns west of the middle with 8 um gaps between them and the
 channel between the columns (dashed), and the clock trunk along the south edge with its branches.
-The routed layout of run `c12` with its supply straps is `runs/c12.png`.
+The routed layout with its supply straps is `runs/n1.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 the integration notes are in `doc/integration.rst`, and the findings of the design reviews with
@@ -23,89 +23,88 @@ their covering tests are in `doc/design_review.rst`. The protocol model results 
 
 ## Status
 
-The block is **not signed off**. The newest routed run is `c12` (`runs/c12.rst`): `make signoff`
-in a clean clone of commit 99da787, from synthesis to GDS, the views, the whole `signoff run` and
-the own checks in 4 hours 27 minutes. Its RTL is that of run `gap8`, and its figures are within a
-few picoseconds of that run's. The sign-off ended in SIGNOFF FAIL only because the `grid` check
-passed under a pending row that had nothing left to hold (the clock trim's pads are now on the
-supplies), and that row is gone. `power` and `ir` cannot run, because the command rejects the locked
-macro power of 0.0, and slack, clocks and electrical stay open.
+The block is **not signed off**. The newest routed run is `n1` (`runs/n1.rst`): `make signoff` in
+a clean clone of commit 13a773c, from synthesis to GDS, the views, the whole `signoff run` and the
+own checks. It is the first routed run of the RTL of commit 2fbea65, which was changed for setup
+at SS (the Nsanje-BIE Specification, section 11). Its sign-off fails on one DRC marker (V1.S.2 at the east edge, on a clock-trim net), which the router did not report, and leaves power, ir, slack and electrical open. The sign-off's clock, constraint and fault checks had not reported when these figures were recorded. The commits after 13a773c change
+documents and run records, add `make power-breakdown` and let `make rtl-equivalence` prove 64
+entries. None of them changes a file that the layout, the views or the sign-off read.
 
-Since that run the RTL has changed for setup (commit 2fbea65, the Nsanje-BIE Specification, section
-11). Without wires, setup at SS goes from -310.9 ps on 123 endpoints to -26.5 ps on 9 (runs
-`synth_zw0` and `synth_zw7`), and `make rtl-equivalence` proves the new RTL equal to that of commit
-99da787 at every port and at the macros. Placed with the flow of the present commit (run `r1`),
-the repair on global-route wires starts at -205.2 ps and ends at -115.8 ps, against -694.7 ps and
--293.5 ps in `c12` (`runs/r1.rst`).
-No routed run of the new RTL exists yet. The timing views now time each output again at the loads
-of its tables (commit cfb5b51), which no `make signoff` has run yet.
+Against run `c12` (the RTL of commit 99da787), setup at SS went from -392.5 ps on 4,156 endpoints
+to -216.2 ps on 3,329, and setup now holds at TT and FF. Hold at FF got worse, from -42.9 ps on 61
+endpoints to -70.2 ps on 901. The clock tree still misses both caps after routing, with the
+P-vector rows at both ends. The timing views pass their port check (within 0.3 ps at SS and 0.2 ps
+at FF).
 
-The figures below come from run `c12` unless another run is named. Bench, coverage and mutant
-figures are that sign-off's, on the bench of commit 99da787.
+The figures below come from run `n1` unless another run is named. Bench, coverage and mutant
+figures are that sign-off's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -392.5 ps (sign-off, extracted), 4,156 endpoints, TNS -571 ns; -210.5 ps at TT, -128.4 ps at FF | `c12` |
-| Hold at FF | slack at least 0 | -42.9 ps, 61 endpoints (scan shift into the memory-write address); -4.3 ps at SS | `c12` |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 431.2 ps and 142.2 ps at SS, 289.6 ps and 102.0 ps at FF (own check, extracted) | `c12` |
-| Clock-pin slew at TT, port registers | at most 60 ps, within 50 ps of the mean | 160.7 ps (311 pins over), 13 port registers up to 53.4 ps from the mean at SS | `c12` |
-| Global-route overflow | none | 0 | `c12` |
-| Detailed route | no violation, no open or short | 0 router violations after 17 iterations, no open or short, LVS clean | `c12` |
-| DRC | no class beyond a stock block's | none beyond a stock block's (59 windows) | `c12` |
-| Netlist against the RTL | proved equal | passes | `c12` |
-| Supply grid | every supply pin on its net | passes | `c12` |
-| Slew and capacitance | within the library limits | 1,590 pins over the slew limit at SS (worst 1.728 ns), 4 over capacitance | `c12` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -216.2 ps (sign-off, extracted), 3,329 endpoints, TNS -235 ns; +1.6 ps at TT, +94.3 ps at FF; output setup -111.2 ps on 7 `mw_data` outputs | `n1` |
+| Hold at FF | slack at least 0 | -70.2 ps, 901 endpoints (memory-write slot words into the output stage); -40.7 ps at TT, -18.4 ps at SS | `n1` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 436.8 ps and 164.2 ps at SS, 311.5 ps and 138.4 ps at FF (own check, extracted) | `n1` |
+| Clock-pin slew at TT, port registers | at most 60 ps, within 50 ps of the mean | 160.7 ps (311 pins over), 13 port registers up to 53.4 ps from the mean at SS; not yet reported for `n1` | `c12` |
+| Global-route overflow | none | 0 | `n1` |
+| Detailed route | no violation, no open or short | 0 router violations after 20 iterations, no open or short, LVS clean | `n1` |
+| DRC | no class beyond a stock block's | one marker beyond a stock block's: V1.S.2 (via corner spacing) at (127.01, 84.95) um, in 59 windows | `n1` |
+| Netlist against the RTL | proved equal | passes | `n1` |
+| RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`) | commit 740d6c0 |
+| Supply grid | every supply pin on its net | passes | `n1` |
+| Slew and capacitance | within the library limits | 1,242 pins over the slew limit at SS (worst 765.2 ps), 3 over capacitance | `n1` |
 | Static IR drop | at most 3% at 1.25 times virus power | not run by sign-off (locked macro power rejected); grid only 1.94% on VDD, 1.64% on VSS against 2.4% | `grid_drop3` |
-| Virus to workload standard-cell power | at least 1.3 | 1.23 (47.175 mW over 38.310 mW at TT, extracted) | `c12` |
+| Virus to workload standard-cell power | at least 1.3 | 1.24 (45.675 mW over 36.765 mW at TT, extracted) | `n1` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 71,782 (sign-off's count); 71,401 with the RTL of commit 2fbea65 (`synth_zw7`) | `c12` |
-| Outline | 28,000 to 28,600 um2, height over width 1.45 to 1.55 | 28,576 um2 (137.8 um by 207.4 um), 1.505, frozen with the RTL | `c12` |
-| Utilization | 52% at floorplan, at most 60% after placement | 61.8% on the final database (14,510 um2 of cells) | `c12` |
-| SLVT share | at most 25% of cells | 14.9% (own check) | `c12` |
-| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `c12` |
-| Scan | full scan, 16 chains within one flop | 16 chains of 983 and 984 flops (15,743), one lock-up latch; shift passes through all 16 | `c12` |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | `c12` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `c12` |
-| Bench on the netlist | passes | 24 of 24 runs on the final netlist, the memory BIST among them | `c12` |
-| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `c12` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 71,410 | `n1` |
+| Outline | 28,000 to 28,600 um2, height over width 1.45 to 1.55 | 28,576 um2 (137.8 um by 207.4 um), 1.505, frozen with the RTL | `n1` |
+| Utilization | 52% at floorplan, at most 60% after placement | 61.6% on the final database | `n1` |
+| SLVT share | at most 25% of cells | 13.4% (own check) | `n1` |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `n1` |
+| Scan | full scan, 16 chains within one flop | 16 chains of 986 and 987 flops (15,778), one lock-up latch; shift passes through all 16 | `n1` |
+| Coverage | 90% of lines and branches | passes (2 of 487 points left out, with their reason) | `n1` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `n1` |
+| Bench on the netlist | passes | 24 of 24 runs on the final netlist, the memory BIST among them | `n1` |
+| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `n1` |
+| Timing views against the block | within 5 ps at SS and FF | within 0.3 ps at SS and 0.2 ps at FF (`make check-liberty-ports`) | `n1` |
 
 Open items are listed in `signoff/pending` and below.
 
-- Setup misses by 392.5 ps at SS in `c12`. The units do not keep to the plan's regions: the tags
-  lie east of the columns instead of west, the memory-write queue is split between the sides, and
-  the P-vector rows spread over the west side, the channel and the east side (`runs/gap8.rst`).
-  Wire makes up about half of the worst paths. The RTL of commit 2fbea65 takes the paths that
-  failed without wires out of the block's logic (`runs/synth_zw.rst`), and its nine macro read
-  enables still miss by 26.5 ps without wires. Fence regions for the registers alone stopped global
-  placement (GPL-0301). One `make eco` round on `gap8` reached -292.5 ps on its own extraction
-  (run `gap8e2`); no round has run on `c12`.
-- The clock tree meets its caps on placement parasitics (341.8 ps and 68.4 ps at SS in `gap8`) but
-  not on the extracted layout (431.2 ps and 142.2 ps), with the spread P-vector rows at both ends.
-  Clock-pin slew at TT reaches 160.7 ps.
-- Hold misses by 42.9 ps at FF after routing, on 61 scan shift paths. Every port register needs 30
-  to 60 ps of hold delay at FF, and a delay cell put ahead of an input's buffer for one late
-  register also delays its early neighbours, which then miss setup (`runs/gap8.rst`).
-- 1,590 pins miss the slew limit at SS, most of them on scan and data nets that the detailed route
-  left long.
+- Setup misses by 216.2 ps at SS. The worst path runs from the HIT entry register to the write data
+  of macro 3, launched from an east register leaf at 427.6 ps while the macro's clock arrives at
+  327.7 ps, so 100 ps of clock skew stand against it, with 1,043 ps of data path through a 57-load
+  buffer. The units do not keep to the plan's regions: the P-vector rows of the snoop issuer spread
+  over the west side, the channel and the east side (`runs/n1_units.png`). Fence regions for the
+  registers alone stopped global placement (GPL-0301). No `make eco` round has run on `n1`; one on
+  `gap8` reached -292.5 ps from -392.6 ps on its own extraction (run `gap8e2`). Further RTL for the
+  groups of run `r1` takes setup without wires to +31.3 ps, but ended the tree's repair at about the
+  same figure as `r1` on its one placement, so it is not in the RTL.
+- The clock tree meets its caps on placement parasitics but not on the extracted layout (436.8 ps
+  and 164.2 ps at SS). The departure is already in the global route: the east trunk, 38 bent gate
+  nets and long channel leaves on M2 and M3 (run `clk1`). A double-width rule on the trunk and root
+  nets took `r1`'s tree at global route from 385.3/105.3 ps to 360.0/99.7 ps but has not been
+  routed, so it is not in the flow.
+- Hold misses by 70.2 ps at FF after routing, on 901 endpoints. Every port register needs 30 to 60
+  ps of hold delay at FF, and a delay cell put ahead of an input's buffer for one late register
+  also delays its early neighbours, which then miss setup (`runs/gap8.rst`). No ECO hold round has
+  run on `n1`.
+- 1,242 pins miss the slew limit at SS, most of them scan and data inputs on nets that the detailed
+  route left long.
 - Sign-off's `power` and `ir` checks stop on the locked limit `macro_mw.fakeregfile_64x64 = 0.0`
-  ("must be a macro of the layout, with a power above zero", in `gap8` and again in `c12`). The
-  limit holds the macros at their Liberty power of 5.5 mW, which the requirements' 4 mW estimate
-  does not exceed, but the command does not accept it. The grid-only drop run stands in (1.94% and
-  1.64% against 2.4%), and no IR map of sign-off exists.
-- The virus-to-workload ratio of standard-cell power is 1.23 against at least 1.3. The response slot
+  ("must be a macro of the layout, with a power above zero", in `gap8`, `c12` and again in `n1`
+  with signoff 1.6d). The limit holds the macros at their Liberty power of 5.5 mW, which the
+  requirements' 4 mW estimate does not exceed, but the command does not accept it. The grid-only
+  drop run stands in (1.94% and 1.64% against 2.4%), and no IR map of sign-off exists.
+- The virus-to-workload ratio of standard-cell power is 1.24 against at least 1.3. The response slot
   bank gates are open in every cycle of both power windows (finding T1 of the Nsanje-BIE Design
-  Review). Gating them on a write needs the write a cycle ahead, which only the input ports give, so
-  the fix waits on the port exception of finding T2.
-- Utilization is 61.8% on the final database, against at most 60%.
-- `make check-liberty-ports` fails on the views of `c12`: the models' clock-to-output is up to
-  25.1 ps (SS) and 30.2 ps (FF) shorter than the block's own timing on 45 and 55 outputs. The views
-  of the present commit time each output again at the loads of its tables. Trial views of `c12`'s
-  final database with that code agree within 0.3 ps at SS and 0.2 ps at FF, but they take about
-  20 minutes more and up to 7.8 GB a corner, and the timing model still carries only the latest
-  arrival of each output, so hold at the top is optimistic (Nsanje-BIE Integration Notes, sections
-  1.2 and 13).
+  Review). `make power-breakdown` puts gating them and the intake slots on transfers from the ports
+  at about 1.30, but that needs input ports on the gate enables, which finding T2 and section 8.5 of
+  the specification forbid; the best change found within the rule gives about 1.24
+  (`runs/c12_power.rst`). The fix waits on a decision on that port exception.
+- Utilization is 61.6% on the final database, against at most 60%.
+- The timing model carries only the latest arrival of each output, so hold at the top is optimistic
+  (Nsanje-BIE Integration Notes, sections 1.2 and 11).
 - The equivalence proof of `make rtl-equivalence` steps both clocks together, models the clock
   gates as register enables and the macros as free read data, leaves out the RTL's assertions, and
   assumes the relations between the changed registers in its first state (the Nsanje-BIE
@@ -120,10 +119,10 @@ Open items are listed in `signoff/pending` and below.
 - The bench's stage-arm sweep and held-FILLPEND rounds steer through the present issue order and
   pair sharing, which the specification leaves free, and the intake-guard phase breaks the LLC rule
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
-- Run `c12` took 38 minutes for its global route and repair and 84 minutes for its detailed route
-  (12 threads, 40.2 GB peak); its sign-off took 63 minutes, the views 20 and the own checks 18. CI
-  (12 steps, the equivalence proof among them) took 24 minutes in a clean clone of commit 937fd2c
-  with an empty HOME, while a global route ran beside it, against an aim of 20.
+- Run `n1` took 3 hours 52 minutes to GDS with other work on the machine (tree 38 minutes, global
+  route and repair 56, detailed route 107 at 39.7 GB on 12 threads), 36 minutes for the views and
+  more than 70 for its sign-off. CI (12 steps, the equivalence proof among them) took 25 minutes in
+  a clean clone of commit a7eef3a with an empty HOME, against an aim of 20.
 
 ## Tools
 
@@ -140,16 +139,17 @@ The project needs these installed tools:
 | `make ci` | The test command: lock, bench, coverage and mutants through sign-off, the reference model tests, the RTL equivalence with the frozen RTL and on a bad input, the floorplan, view and congestion checks on bad inputs, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/nsanje_bie.toml --only design,bench` |
 | `make model` | The Murphi message and pipeline models (about 5 minutes, outside CI) |
-| `make rtl-equivalence` | Unbounded proof that `rtl/` behaves as the RTL of commit 99da787 at every port and at the macros (about 3 minutes); `make rtl-equivalence-bad` must see it fail on a changed RTL, in CI |
+| `make rtl-equivalence` | Unbounded proof that `rtl/` behaves as the RTL of commit 99da787 at every port and at the macros, at `EQUIVALENCE_ENTRIES` entries (32, about 3 minutes; 64 takes about 10); `make rtl-equivalence-bad` must see it fail on a changed RTL, in CI at 32 |
 | `make synth-timing` | Setup at SS without wires on the netlist of `make synth` (`FLOW_VARIANT`), with its worst paths |
 | `make synth`, `make floorplan`, `make place` | The flow stages, with databases under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns, and `make route-violations` the detailed route's violations by place and cause |
 | `make column-crossings` | Nets crossing each macro column by height, on the placed pins of a stage (`FLOW_STAGE`) |
 | `make picture` | The placed view of a stage (`PICTURE_STAGE`, default `4_cts`) at 240 and 480 px, with units coloured, macros, channel and clock trunk |
 | `make views` | The hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) under `build/views`, from the final database, with their check |
+| `make power-breakdown` | Standard-cell power of both power windows by unit and clock gate, from the final database and the activity that `make check-power-ratio` left (`CHECKS_OUT`) |
 | `make check-liberty-ports` | Compares the SS and FF timing models' port arcs with the block's own timing at the ports, within 5 ps |
 | `make layout` | Synthesis to GDS: the stages up to global route on four threads, detailed route and finish on twelve |
-| `make signoff` | `make layout`, the views and their port check, the whole `signoff run` with `--record` and the project's own checks (run `c12` took 4 hours 27 minutes in all: 2 hours 45 minutes to GDS, 20 minutes of views, 63 of sign-off and 18 of own checks) |
+| `make signoff` | `make layout`, the views and their port check, the whole `signoff run` with `--record` and the project's own checks (run `n1` took 3 hours 52 minutes to GDS, 36 minutes of views and more than 70 of sign-off, with other work on the machine) |
 | `make eco` | One repair round on the routed database of variant `ECO_BASE` (default `base`), timed with the parasitics that sign-off extracted in its last whole run (`ECO_SPEF`, default `build/signoff/nsanje_bie/parasitics`). The round stops if a corner's file is missing or older than the database. Slew, setup and hold are repaired with the flow's margins and cells that kept their master stay where they are. The detailed route then runs in a session of its own from the repaired database's guides, over every signal net (`ECO_REROUTE = all`, the default) or only over the nets whose pins changed or moved (`touched`). The result is the database of its own variant `ECO_VARIANT` (default `eco`), taken through the final report and GDS. Its logs (`6_eco.log`, `6_eco_route.log`) give the cells added and resized, the nets rerouted, the detailed-route violations and the slack before repair, after repair and on the new wires |
 
 `build/` holds every generated file. Nothing generated by the flow is committed.
