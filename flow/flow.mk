@@ -226,9 +226,13 @@ route-violations:
 ECO_BASE     ?= base
 ECO_VARIANT  ?= eco
 ECO_SPEF     ?= build/signoff/nsanje_bie/parasitics
-# Nets routed again: "all" (every signal wire destroyed, the route starts
-# from the guides) or "touched" (only the nets that the repair changed)
-ECO_REROUTE  ?= all
+# Nets routed again: "touched" (only the nets that the repair changed) or
+# "all" (every signal wire destroyed, the route starts from the guides)
+ECO_REROUTE  ?= touched
+# Rules of sign-off's DRC markers whose nets are routed again, and the file
+# of markers
+ECO_DRC_RULES ?=
+ECO_DRC       ?= $(ECO_SPEF)/../drc/violations.txt
 
 # Flow corner and sign-off corner, in pairs
 ECO_CORNERS   = slow SS fast FF
@@ -242,6 +246,7 @@ eco:
 	BIE_ECO_ODB=$(CURDIR)/$(ECO_BASE_DIR)/6_final.odb BIE_ECO_SPEF=$(abspath $(ECO_SPEF)) \
 	  BIE_ECO_CORNERS='$(ECO_CORNERS)' \
 	  BIE_ECO_REROUTE=$(ECO_REROUTE) \
+	  BIE_ECO_DRC=$(abspath $(ECO_DRC)) BIE_ECO_DRC_RULES='$(ECO_DRC_RULES)' \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	BIE_ECO_CORNERS='$(ECO_CORNERS)' \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route

@@ -201,17 +201,102 @@ foreach name [dict keys $touched] {
 utl::info FLW 967 "Nets rerouted: $rerouted"
 
 # ----------------------------------------------------------------------------
+# Nets at sign-off's DRC markers
+# ----------------------------------------------------------------------------
+
+# The router can end with no violation while sign-off's deck still marks a
+# cut or wire (run n1: one V1 corner spacing on a clock-trim net). Every
+# net with a shape on the rule's layer within 50 nm of a marker of the
+# listed rules is routed again. A listed rule without a marker, or a marker
+# without a net, stops the round.
+proc bie_eco_shape_on_layer {shape layer} {
+  if {![$shape isVia]} {
+    return [expr {[[$shape getTechLayer] getName] eq $layer}]
+  }
+  foreach box [[$shape getTechVia] getBoxes] {
+    if {[[$box getTechLayer] getName] eq $layer} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set drc_rules [expr {[info exists ::env(BIE_ECO_DRC_RULES)] ? $::env(BIE_ECO_DRC_RULES) : ""}]
+if {[llength $drc_rules] > 0} {
+  set drc_file $::env(BIE_ECO_DRC)
+  if {![file exists $drc_file]} {
+    utl::error FLW 982 "No DRC markers: $drc_file is missing."
+  }
+  set dbu     [$block getDefUnits]
+  set margin  [expr {round(0.05 * $dbu)}]
+  set markers {}
+  set stream [open $drc_file]
+  while {[gets $stream line] >= 0} {
+    lassign $line rule x0 y0 x1 y1
+    if {$rule ni $drc_rules} {
+      continue
+    }
+    lappend markers [list $rule [lindex [split $rule .] 0] \
+      [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+  }
+  close $stream
+  foreach rule $drc_rules {
+    if {[lsearch -index 0 $markers $rule] < 0} {
+      utl::error FLW 983 "No marker of rule $rule in $drc_file."
+    }
+  }
+
+  set marked [dict create]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $pshape]} {
+        set shape [$pshape cget -shape]
+        set box   [$shape getBox]
+        foreach marker $markers {
+          lassign $marker rule layer x0 y0 x1 y1
+          if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+          }
+          if {[bie_eco_shape_on_layer $shape $layer]} {
+            dict lappend marked $marker [$net getName]
+          }
+        }
+      }
+    }
+  }
+  foreach marker $markers {
+    if {![dict exists $marked $marker]} {
+      utl::error FLW 984 "No net at the [lindex $marker 0] marker at\
+        ([expr {([lindex $marker 2] + $margin) / double($dbu)}],\
+        [expr {([lindex $marker 3] + $margin) / double($dbu)}]) um."
+    }
+    foreach name [lsort -unique [dict get $marked $marker]] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::info FLW 985 "Net $name routed again for [lindex $marker 0]."
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Guides
 # ----------------------------------------------------------------------------
 
 global_route -end_incremental
 
-# With the wires of the untouched nets kept, the router stopped on a pin
-# without an access point (DRT-1231) in its first pass and again in its
-# third (runs gap8e and gap8e2), and each stop starts the route over. Its
-# first pass routes the whole block in either case, so every signal wire
-# is destroyed here and the route starts from the guides, as the flow's own
-# route does.
+# With "all", every signal wire is destroyed and the route starts from the
+# guides, as the flow's own route does.
 if {$::env(BIE_ECO_REROUTE) eq "all"} {
   set destroyed 0
   foreach net [$block getNets] {

@@ -24,8 +24,8 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop with DRT-1231 (a pin without an access point) on a
 # net that the round did not touch. The wires of the nets on that pin's
 # instance are destroyed too and the route runs again. Where the messages
-# name neither a net nor a pin, every signal wire is destroyed and the
-# guides are kept.
+# name neither a net nor a pin, or after a third stop, every signal wire is
+# destroyed and the guides are kept.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -33,7 +33,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {![string match *DRT-1231* "$message $output"] || $attempt == 3} {
+  if {![string match *DRT-1231* "$message $output"] || $attempt == 4} {
     utl::error FLW 975 "Detailed route failed: $message"
   }
 
@@ -59,7 +59,8 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   set stuck [lsort -unique $stuck]
-  if {[llength $stuck] == 0} {
+  if {[llength $stuck] == 0 || $attempt == 3} {
+    set stuck {}
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
         lappend stuck $net
