@@ -30,10 +30,10 @@ It left 1,365,154 um of routed wire, against 1,425,271 um in ``c12``.
 Sign-off
 ========
 
-The sign-off had not ended when this record was written: the clock check, the constraint audits
-(``sdc``, ``constrained``, ``exceptions``), the fault check and the goals were still running after
-70 minutes (they took 61 minutes in ``c12``), so ``runs/signoff.csv`` still holds the figures of
-``c12``. Of the checks that reported, ``drc`` failed on one marker that is not on the pending list,
+The sign-off never ended: the clock check, the constraint audits (``sdc``, ``constrained``,
+``exceptions``), the fault check and the goals were still running after 100 minutes (they took 61
+minutes in ``c12``) when the machine stopped every run, so none of them reported and
+``runs/signoff.csv`` was not written by this run. Of the checks that reported, ``drc`` failed on one marker that is not on the pending list,
 so the verdict cannot be a pass. ``power``, ``ir``, ``slack`` and ``electrical`` are open, and every
 other check passed. The lines below are from the sign-off's log::
 
@@ -101,11 +101,12 @@ Time
 The layout took 3 hours 52 minutes (synthesis 3 minutes, placement 13, tree 38, global route and
 repair 56, detailed route 107 at a peak of 39.7 GB on 12 threads, final report 6). Other work
 shared the machine throughout, and the tree and the detailed route took 25 and 23 minutes longer
-than in ``c12``. The views took 36 minutes, and the sign-off more than 70.
+than in ``c12``. The views took 36 minutes. The sign-off ran for more than 100 minutes and did not end.
 
 Not checked
 ===========
 
-No ``make eco`` round ran on this database. The sign-off's clock, constraint and fault checks had
-not reported at the time of this record, and its whole-run figures were not yet written. The own
-checks of ``make signoff`` itself ran after its sign-off, on the same database as the ones above.
+The sign-off's clock, constraint and fault checks and the goals never reported, since the run was
+stopped first, and its whole-run figures were not written. For the same reason the own checks of
+``make signoff`` itself did not run after its sign-off. The own checks above ran beside it, on the
+same database.

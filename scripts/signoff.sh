@@ -33,18 +33,55 @@ if [ ! -f build/flow/results/asap7/nsanje_bie/base/6_final.gds ]; then
   exit 1
 fi
 
+# Repair round on the routed layout
+# The round reads sign-off's own extraction and DRC markers of the routed
+# layout, so those two checks run first on the base variant. Its database,
+# variant eco, is the one that is signed off. SIGNOFF_ECO=0 signs off the
+# base variant instead.
+variant=base
+results=build/flow/results/asap7/nsanje_bie
+eco_inputs() {
+  sha256sum ${results}/base/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+    flow/scripts/eco_common.tcl flow/config.mk | sha256sum
+}
+if [ "${SIGNOFF_ECO:-1}" = 1 ] && [ -f ${results}/eco/6_final.gds ] \
+   && [ "$(cat ${results}/eco/inputs.sha256 2>/dev/null)" = "$(eco_inputs)" ]; then
+  echo "signoff: the repair round is up to date"
+  variant=eco
+elif [ "${SIGNOFF_ECO:-1}" = 1 ]; then
+  rm -f ${results}/eco/inputs.sha256 ${results}/eco/6_final.odb ${results}/eco/6_final.gds
+  step base_checks bash -c "signoff run signoff/nsanje_bie.toml -D variant=base --only parasitics,drc \
+    -j ${cores} --out build/signoff_base; test -s build/signoff_base/parasitics/SS.spef \
+    && test -s build/signoff_base/parasitics/FF.spef"
+  if rules=$(python3 scripts/drc_rules.py build/signoff_base/report.json); then
+    step eco make --no-print-directory eco ECO_BASE=base ECO_VARIANT=eco \
+      ECO_SPEF=build/signoff_base/parasitics ECO_DRC=build/signoff_base/drc/violations.txt \
+      ECO_DRC_RULES="${rules}"
+  else
+    failed=$((failed + 1))
+    failures+=("eco")
+  fi
+  if [ ! -f ${results}/eco/6_final.gds ]; then
+    echo "signoff: the repair round wrote no GDS, so no sign-off run"
+    exit 1
+  fi
+  eco_inputs > ${results}/eco/inputs.sha256
+  variant=eco
+fi
+
 # Hand-off views of the final layout
-step views make --no-print-directory views check-liberty-ports
+step views make --no-print-directory views check-liberty-ports FLOW_VARIANT=${variant}
 
 # The command's verdict is the last line of its output; only PASS counts.
 # The whole run writes its figures to runs/signoff.csv, to be committed with
 # the run's record.
-step signoff bash -c "set -o pipefail; signoff run signoff/nsanje_bie.toml --record -j ${cores} 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
+step signoff bash -c "set -o pipefail; signoff run signoff/nsanje_bie.toml -D variant=${variant} --record \
+  -j ${cores} 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 tail -n 1 build/signoff_steps/signoff.log
 
 # Own checks on the final layout
-step floorplan make --no-print-directory check-floorplan FLOW_STAGE=6_final
-step own make --no-print-directory check-own
+step floorplan make --no-print-directory check-floorplan FLOW_STAGE=6_final FLOW_VARIANT=${variant}
+step own make --no-print-directory check-own FLOW_VARIANT=${variant}
 
 echo "signoff: ${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
