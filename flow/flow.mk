@@ -226,9 +226,11 @@ route-violations:
 ECO_BASE     ?= base
 ECO_VARIANT  ?= eco
 ECO_SPEF     ?= build/signoff/nsanje_bie/parasitics
-# Nets routed again: "touched" (only the nets that the repair changed) or
-# "all" (every signal wire destroyed, the route starts from the guides)
-ECO_REROUTE  ?= touched
+# Nets routed again: "all" (every signal wire destroyed, the route starts
+# from the guides) or "touched" (only the nets that the repair changed).
+# With the other wires kept, the route of run n1e stopped falling at 9,258
+# violations after 30 passes, so "all" is the default.
+ECO_REROUTE  ?= all
 # Rules of sign-off's DRC markers whose nets are routed again, and the file
 # of markers
 ECO_DRC_RULES ?=
