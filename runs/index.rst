@@ -82,6 +82,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``clk1n``        global route    ..        ..        ..           555       ..         leaf level, slew 81.9 ps
 ``clk1t``        global route    ..        ..        ..           555       ..         and trim, 337.1, 121.9 ps
 ``n1``           sign-off        -216.2    -235      -70.2 (FF)   0         1          clean checkout, 3 h 52 to GDS
+``n1e_t``        ECO route       -115.2    -140.4    -23.5 (FF)   ..        9,258      kept wires, stopped
+``n1e``          sign-off        -219.7    -212.1    -18.8 (FF)   ..        1          make eco on n1, from guides
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -186,3 +188,6 @@ at SS.
 Run ``n1`` (``n1.rst``) is ``make signoff`` in a clean clone of 13a773c, the first routed run of
 the RTL of commit 2fbea65; its timing is sign-off's and its DRC count the router's. The power by
 unit of runs ``c12`` and ``n1`` is in ``c12_power.rst``.
+Runs ``n1e_t`` and ``n1e`` (``n1e.rst``) are the ``make eco`` round on ``n1``: ``n1e_t``'s timing is
+the repair's on sign-off's parasitics of ``n1`` and its DRC count the router's when it was stopped;
+``n1e`` is the same repaired database routed from the guides, with sign-off's timing and DRC.

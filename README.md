@@ -26,9 +26,18 @@ their covering tests are in `doc/design_review.rst`. The protocol model results 
 The block is **not signed off**. The newest routed run is `n1` (`runs/n1.rst`): `make signoff` in
 a clean clone of commit 13a773c, from synthesis to GDS, the views, the whole `signoff run` and the
 own checks. It is the first routed run of the RTL of commit 2fbea65, which was changed for setup
-at SS (the Nsanje-BIE Specification, section 11). Its sign-off fails on one DRC marker (V1.S.2 at the east edge, on a clock-trim net), which the router did not report, and leaves power, ir, slack and electrical open. The sign-off's clock, constraint and fault checks had not reported when these figures were recorded. The commits after 13a773c change
-documents and run records, add `make power-breakdown` and let `make rtl-equivalence` prove 64
-entries. None of them changes a file that the layout, the views or the sign-off read.
+at SS (the Nsanje-BIE Specification, section 11). Its sign-off fails on one DRC marker (V1.S.2 at the east edge, on a clock-trim net), which the router did not report, and leaves power, ir, slack and electrical open. Its sign-off was stopped before the clock, constraint and fault checks reported.
+
+Run `n1e` (`runs/n1e.rst`) is one `make eco` round on `n1`'s layout with sign-off's parasitics and
+DRC markers of `n1`, routed again from the guides and signed off as variant `eco`. It took hold at FF
+from -70.2 ps on 901 endpoints to -18.8 ps on 15, slew pins at SS from 1,242 to 119, capacitance
+pins from 3 to none and met output setup, but setup at SS stayed at -219.7 ps, because the repair's
+gain (-115.2 ps on `n1`'s wires) was lost when every net was routed again, and the V1.S.2 marker
+came back at the same place. Its sign-off's clock, constraint and fault checks had not reported when
+these figures were recorded. Since commit aed624d `make signoff` runs that round itself after the
+layout and signs off its variant; that whole sequence has not yet run from a clean checkout. The
+other commits after 13a773c change documents and run records, add `make power-breakdown` and let
+`make rtl-equivalence` prove 64 entries.
 
 Against run `c12` (the RTL of commit 99da787), setup at SS went from -392.5 ps on 4,156 endpoints
 to -216.2 ps on 3,329, and setup now holds at TT and FF. Hold at FF got worse, from -42.9 ps on 61
@@ -41,17 +50,17 @@ figures are that sign-off's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -216.2 ps (sign-off, extracted), 3,329 endpoints, TNS -235 ns; +1.6 ps at TT, +94.3 ps at FF; output setup -111.2 ps on 7 `mw_data` outputs | `n1` |
-| Hold at FF | slack at least 0 | -70.2 ps, 901 endpoints (memory-write slot words into the output stage); -40.7 ps at TT, -18.4 ps at SS | `n1` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -219.7 ps (sign-off, extracted), 3,286 endpoints, TNS -212 ns; -2.5 ps at TT on one endpoint; output setup met (-216.2 ps and -111.2 ps on 7 `mw_data` outputs in `n1`) | `n1e` |
+| Hold at FF | slack at least 0 | -18.8 ps, 15 endpoints (memory-write slot words into the output stage), -8.4 ps on 2 in shift; met at TT and SS (-70.2 ps on 901 in `n1`) | `n1e` |
 | Clock insertion and skew | at most 350 ps and 80 ps at every corner | 436.8 ps and 164.2 ps at SS, 311.5 ps and 138.4 ps at FF (own check, extracted) | `n1` |
 | Clock-pin slew at TT, port registers | at most 60 ps, within 50 ps of the mean | 160.7 ps (311 pins over), 13 port registers up to 53.4 ps from the mean at SS; not yet reported for `n1` | `c12` |
 | Global-route overflow | none | 0 | `n1` |
 | Detailed route | no violation, no open or short | 0 router violations after 20 iterations, no open or short, LVS clean | `n1` |
-| DRC | no class beyond a stock block's | one marker beyond a stock block's: V1.S.2 (via corner spacing) at (127.01, 84.95) um, in 59 windows | `n1` |
+| DRC | no class beyond a stock block's | one marker beyond a stock block's: V1.S.2 (via corner spacing) at (127.01, 84.95) um, in 59 windows, in `n1` and again after the round | `n1e` |
 | Netlist against the RTL | proved equal | passes | `n1` |
 | RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`) | commit 740d6c0 |
 | Supply grid | every supply pin on its net | passes | `n1` |
-| Slew and capacitance | within the library limits | 1,242 pins over the slew limit at SS (worst 765.2 ps), 3 over capacitance | `n1` |
+| Slew and capacitance | within the library limits | 119 pins over the slew limit at SS (worst 364.4 ps), 26 at TT, 32 at FF, none over capacitance (1,242 and 3 in `n1`) | `n1e` |
 | Static IR drop | at most 3% at 1.25 times virus power | not run by sign-off (locked macro power rejected); grid only 1.94% on VDD, 1.64% on VSS against 2.4% | `grid_drop3` |
 | Virus to workload standard-cell power | at least 1.3 | 1.24 (45.675 mW over 36.765 mW at TT, extracted) | `n1` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
@@ -76,8 +85,9 @@ Open items are listed in `signoff/pending` and below.
   327.7 ps, so 100 ps of clock skew stand against it, with 1,043 ps of data path through a 57-load
   buffer. The units do not keep to the plan's regions: the P-vector rows of the snoop issuer spread
   over the west side, the channel and the east side (`runs/n1_units.png`). Fence regions for the
-  registers alone stopped global placement (GPL-0301). No `make eco` round has run on `n1`; one on
-  `gap8` reached -292.5 ps from -392.6 ps on its own extraction (run `gap8e2`). Further RTL for the
+  registers alone stopped global placement (GPL-0301). The `make eco` round of `n1e` repaired setup
+  to -115.2 ps on `n1`'s wires, but the route from the guides gave it back (-219.7 ps), as in `gap8e2`;
+  a route that keeps the untouched wires stopped at 9,258 violations. Further RTL for the
   groups of run `r1` takes setup without wires to +31.3 ps, but ended the tree's repair at about the
   same figure as `r1` on its one placement, so it is not in the RTL.
 - The clock tree meets its caps on placement parasitics but not on the extracted layout (436.8 ps
@@ -85,12 +95,14 @@ Open items are listed in `signoff/pending` and below.
   nets and long channel leaves on M2 and M3 (run `clk1`). A double-width rule on the trunk and root
   nets took `r1`'s tree at global route from 385.3/105.3 ps to 360.0/99.7 ps but has not been
   routed, so it is not in the flow.
-- Hold misses by 70.2 ps at FF after routing, on 901 endpoints. Every port register needs 30 to 60
+- Hold missed by 70.2 ps at FF after routing in `n1`, on 901 endpoints. Every port register needs 30 to 60
   ps of hold delay at FF, and a delay cell put ahead of an input's buffer for one late register
-  also delays its early neighbours, which then miss setup (`runs/gap8.rst`). No ECO hold round has
-  run on `n1`.
-- 1,242 pins miss the slew limit at SS, most of them scan and data inputs on nets that the detailed
-  route left long.
+  also delays its early neighbours, which then miss setup (`runs/gap8.rst`). After the round of
+  `n1e`, 15 endpoints at FF still miss by up to 18.8 ps, where a delay cell would break setup at SS.
+- 119 pins miss the slew limit at SS after the round of `n1e` (1,242 in `n1`), most of them scan and
+  data inputs on nets that the route from the guides laid long again.
+- The V1.S.2 marker at (127.01, 84.95) um came back after every net was routed again in `n1e`, so it
+  needs a placement change at the clock-trim pad there.
 - Sign-off's `power` and `ir` checks stop on the locked limit `macro_mw.fakeregfile_64x64 = 0.0`
   ("must be a macro of the layout, with a power above zero", in `gap8`, `c12` and again in `n1`
   with signoff 1.6d). The limit holds the macros at their Liberty power of 5.5 mW, which the
