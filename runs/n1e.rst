@@ -72,9 +72,13 @@ macro 3 write data), as in run ``gap8e2``. The V1.S.2 marker came back at the sa
 ``clknet_pad_805`` and every other net were routed again, so it follows from the pad's placement or
 the pin's access, not from one route, and rerouting does not clear it.
 
+The views of the variant were built and ``make check-liberty-ports`` passed (within 0.3 ps at SS
+and 0.2 ps at FF). The floorplan check failed only on utilization, 62.8% against 60% (61.6% in
+``n1``), with 94,173 cells, SLVT 14.2% and 16 chains of 986 and 987 scan flops.
+
 Not checked
 ===========
 
 The sign-off's clock, constraint, fault and goal checks had not reported when this record was
-written, and its whole-run figures are not in ``runs/signoff.csv``. The views, floorplan check and
-own checks of the variant had not ended either.
+written, and its whole-run figures are not in ``runs/signoff.csv``. The own checks of the variant
+(clock tree, power ratio, four-state, scan shift) had not ended either.

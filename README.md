@@ -68,7 +68,7 @@ figures are that sign-off's.
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
 | Synthesized cells | about 50,000 planned, at most 100,000 | 71,410 | `n1` |
 | Outline | 28,000 to 28,600 um2, height over width 1.45 to 1.55 | 28,576 um2 (137.8 um by 207.4 um), 1.505, frozen with the RTL | `n1` |
-| Utilization | 52% at floorplan, at most 60% after placement | 61.6% on the final database | `n1` |
+| Utilization | 52% at floorplan, at most 60% after placement | 62.8% on the final database after the round (61.6% in `n1`) | `n1e` |
 | SLVT share | at most 25% of cells | 13.4% (own check) | `n1` |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `n1` |
 | Scan | full scan, 16 chains within one flop | 16 chains of 986 and 987 flops (15,778), one lock-up latch; shift passes through all 16 | `n1` |
@@ -114,7 +114,7 @@ Open items are listed in `signoff/pending` and below.
   at about 1.30, but that needs input ports on the gate enables, which finding T2 and section 8.5 of
   the specification forbid; the best change found within the rule gives about 1.24
   (`runs/c12_power.rst`). The fix waits on a decision on that port exception.
-- Utilization is 61.6% on the final database, against at most 60%.
+- Utilization is 62.8% on the final database of `n1e` (61.6% before the round), against at most 60%.
 - The timing model carries only the latest arrival of each output, so hold at the top is optimistic
   (Nsanje-BIE Integration Notes, sections 1.2 and 11).
 - The equivalence proof of `make rtl-equivalence` steps both clocks together, models the clock
@@ -133,8 +133,8 @@ Open items are listed in `signoff/pending` and below.
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
 - Run `n1` took 3 hours 52 minutes to GDS with other work on the machine (tree 38 minutes, global
   route and repair 56, detailed route 107 at 39.7 GB on 12 threads), 36 minutes for the views and
-  more than 70 for its sign-off. CI (12 steps, the equivalence proof among them) took 25 minutes in
-  a clean clone of commit a7eef3a with an empty HOME, against an aim of 20.
+  more than 100 for its sign-off, which did not end. CI (12 steps, the equivalence proof among them) took 26 minutes in
+  a clean clone of commit 53bd8d0 with an empty HOME, against an aim of 20.
 
 ## Tools
 
