@@ -84,6 +84,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``n1``           sign-off        -216.2    -235      -70.2 (FF)   0         1          clean checkout, 3 h 52 to GDS
 ``n1e_t``        ECO route       -115.2    -140.4    -23.5 (FF)   ..        9,258      kept wires, stopped
 ``n1e``          sign-off        -219.7    -212.1    -18.8 (FF)   ..        1          make eco on n1, from guides
+``clk2``         global route    -144.6    -49.8     -70.9 (SS)   1         ..         rule, late trim, 416.0 ps
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -191,3 +192,5 @@ unit of runs ``c12`` and ``n1`` is in ``c12_power.rst``.
 Runs ``n1e_t`` and ``n1e`` (``n1e.rst``) are the ``make eco`` round on ``n1``: ``n1e_t``'s timing is
 the repair's on sign-off's parasitics of ``n1`` and its DRC count the router's when it was stopped;
 ``n1e`` is the same repaired database routed from the guides, with sign-off's timing and DRC.
+Run ``clk2`` (``clk2.rst``) is the global-route stage with the trunk rule and the trim after the
+repair, on ``n1``'s tree database; its timing is the stage report on global-route parasitics.
