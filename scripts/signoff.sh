@@ -44,15 +44,28 @@ eco_inputs() {
   sha256sum ${results}/base/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
     flow/scripts/eco_common.tcl flow/config.mk | sha256sum
 }
+base_inputs() {
+  sha256sum ${results}/base/6_final.odb ${results}/base/6_final.gds signoff/nsanje_bie.toml \
+    signoff/nsanje_bie.limits.toml | sha256sum
+}
 if [ "${SIGNOFF_ECO:-1}" = 1 ] && [ -f ${results}/eco/6_final.gds ] \
    && [ "$(cat ${results}/eco/inputs.sha256 2>/dev/null)" = "$(eco_inputs)" ]; then
   echo "signoff: the repair round is up to date"
   variant=eco
 elif [ "${SIGNOFF_ECO:-1}" = 1 ]; then
   rm -f ${results}/eco/inputs.sha256 ${results}/eco/6_final.odb ${results}/eco/6_final.gds
-  step base_checks bash -c "signoff run signoff/nsanje_bie.toml -D variant=base --only parasitics,drc \
-    -j ${cores} --out build/signoff_base; test -s build/signoff_base/parasitics/SS.spef \
-    && test -s build/signoff_base/parasitics/FF.spef"
+  # A run that stopped inside the round keeps the base checks of its layout.
+  if [ "$(cat build/signoff_base/inputs.sha256 2>/dev/null)" = "$(base_inputs)" ]; then
+    echo "signoff: the base variant's extraction and DRC are up to date"
+  else
+    step base_checks bash -c "signoff run signoff/nsanje_bie.toml -D variant=base --only parasitics,drc \
+      -j ${cores} --out build/signoff_base; test -s build/signoff_base/parasitics/SS.spef \
+      && test -s build/signoff_base/parasitics/FF.spef"
+    if [ -s build/signoff_base/parasitics/SS.spef ] && [ -s build/signoff_base/parasitics/FF.spef ] \
+       && [ -f build/signoff_base/report.json ]; then
+      base_inputs > build/signoff_base/inputs.sha256
+    fi
+  fi
   if rules=$(python3 scripts/drc_rules.py build/signoff_base/report.json); then
     step eco make --no-print-directory eco ECO_BASE=base ECO_VARIANT=eco \
       ECO_SPEF=build/signoff_base/parasitics ECO_DRC=build/signoff_base/drc/violations.txt \
