@@ -93,8 +93,10 @@ Open items are listed in `signoff/pending` and below.
 - The clock tree meets its caps on placement parasitics but not on the extracted layout (436.8 ps
   and 164.2 ps at SS). The departure is already in the global route: the east trunk, 38 bent gate
   nets and long channel leaves on M2 and M3 (run `clk1`). A double-width rule on the trunk and root
-  nets took `r1`'s tree at global route from 385.3/105.3 ps to 360.0/99.7 ps but has not been
-  routed, so it is not in the flow.
+  nets took `r1`'s tree at global route from 385.3/105.3 ps to 360.0/99.7 ps on its own, but the
+  whole global-route stage with that rule and the trim after the repair (run `clk2`) went only from
+  435.3/172.1 ps to 416.0/160.2 ps, with setup at SS 23.5 ps worse and one overflowed gcell, so
+  neither change is in the flow.
 - Hold missed by 70.2 ps at FF after routing in `n1`, on 901 endpoints. Every port register needs 30 to 60
   ps of hold delay at FF, and a delay cell put ahead of an input's buffer for one late register
   also delays its early neighbours, which then miss setup (`runs/gap8.rst`). After the round of
