@@ -4,9 +4,10 @@
 # ==============================================================================
 """Print the rules of the failed items of the drc check in a sign-off report.
 
-The ECO round routes again the nets at the markers of these rules. A report
-without a drc check that passed or failed is an error, so that a round never
-starts as if the layout were clean when the deck did not run.
+The ECO round routes again the nets at the markers of these rules. A check
+that is open has failed rules that a pending row covers, and they count as
+failed. A report without a drc check whose deck ran is an error, so that a
+round never starts as if the layout were clean when the deck did not run.
 """
 
 import argparse
@@ -19,8 +20,12 @@ def failed_rules(report):
     if "drc" not in checks:
         raise ValueError("the report holds no drc check")
     drc = checks["drc"]
-    if drc.get("status") not in ("pass", "fail"):
-        raise ValueError(f"the drc check did not run to a verdict ({drc.get('status')})")
+    status = drc.get("status")
+    if status not in ("pass", "fail", "open"):
+        raise ValueError(f"the drc check did not run to a verdict ({status})")
+    decks = [item for item in drc.get("items", []) if item.get("name") == "deck"]
+    if not decks or decks[0].get("status") != "pass":
+        raise ValueError("the drc check has no deck item that ran")
     rules = []
     for item in drc.get("items", []):
         name = item.get("name", "")
@@ -29,8 +34,8 @@ def failed_rules(report):
         if not name.startswith("rule/"):
             raise ValueError(f"drc item {name} failed, and it names no rule")
         rules.append(name[len("rule/"):])
-    if drc["status"] == "fail" and not rules:
-        raise ValueError("the drc check failed with no failed rule")
+    if status in ("fail", "open") and not rules:
+        raise ValueError(f"the drc check is {status} with no failed rule")
     return rules
 
 
