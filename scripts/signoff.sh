@@ -44,9 +44,11 @@ eco_inputs() {
   sha256sum ${results}/base/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
     flow/scripts/eco_common.tcl flow/config.mk | sha256sum
 }
+# The GDS is left out: the flow's merge step writes it again on a resume,
+# with a new time stamp, from the same database.
 base_inputs() {
-  sha256sum ${results}/base/6_final.odb ${results}/base/6_final.gds signoff/nsanje_bie.toml \
-    signoff/nsanje_bie.limits.toml | sha256sum
+  sha256sum ${results}/base/6_final.odb signoff/nsanje_bie.toml signoff/nsanje_bie.limits.toml \
+    | sha256sum
 }
 if [ "${SIGNOFF_ECO:-1}" = 1 ] && [ -f ${results}/eco/6_final.gds ] \
    && [ "$(cat ${results}/eco/inputs.sha256 2>/dev/null)" = "$(eco_inputs)" ]; then
