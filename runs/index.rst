@@ -85,6 +85,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``n1e_t``        ECO route       -115.2    -140.4    -23.5 (FF)   ..        9,258      kept wires, stopped
 ``n1e``          sign-off        -219.7    -212.1    -18.8 (FF)   ..        1          make eco on n1, from guides
 ``clk2``         global route    -144.6    -49.8     -70.9 (SS)   1         ..         rule, late trim, 416.0 ps
+``rel1``         detailed route  ..        ..        ..           0         0          clean clone, 3 h 22 to GDS
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -194,3 +195,5 @@ the repair's on sign-off's parasitics of ``n1`` and its DRC count the router's w
 ``n1e`` is the same repaired database routed from the guides, with sign-off's timing and DRC.
 Run ``clk2`` (``clk2.rst``) is the global-route stage with the trunk rule and the trim after the
 repair, on ``n1``'s tree database; its timing is the stage report on global-route parasitics.
+Run ``rel1`` (``rel1.rst``) is ``make signoff`` in a clean clone of 1c01e93, resumed at 9f1e2f1; its
+layout equals ``n1``'s, and its later steps had not ended when the record was written.

@@ -1,0 +1,56 @@
+.. ============================================================================
+.. rel1.rst    Run rel1, make signoff in a clean clone (in progress)
+.. ============================================================================
+
+=================================================
+Run rel1: make signoff in a clean clone
+=================================================
+
+Run ``rel1`` is ``make signoff`` (``SIGNOFF_CORES=8``) in a clean clone of commit 1c01e93, the
+whole sequence since commit aed624d: layout to GDS, sign-off's extraction and DRC of the routed
+layout, one ``make eco`` round on them, views, the whole sign-off of variant ``eco`` and the own
+checks. It is the candidate for the release record and had not ended when this record was written.
+
+1. Layout
+=========
+
+The layout reached GDS in 3 hours 22 minutes with another global route beside it for the first
+hour. Every stage reproduced run ``n1`` (commit 13a773c), whose layout inputs are the same: the
+same trim (sinks from 313.2 to 404.7 ps, 210 pads up to 377.5 ps), 1,219 resized cells in the
+global-route repair, 1,563,722 um of global-route wire with no overflow, and a detailed route from
+60,881 violations after the first pass to none after 20 passes.
+
+The table below gives the stage times.
+
+==========================  ===========  ================
+Stage                       Time         Peak memory
+==========================  ===========  ================
+Global placement            5.1 min      ..
+Detailed placement          5.4 min      ..
+Clock tree                  27.5 min     ..
+Global route and repair     51.5 min     7.2 GB
+Detailed route (12 threads) 96.8 min     38.9 GB
+Final report                5.2 min      5.0 GB
+==========================  ===========  ================
+
+2. Sign-off's extraction and DRC of the routed layout
+=====================================================
+
+Sign-off's ``parasitics`` check passed (no net without parasitics at SS, TT or FF). Its ``drc``
+check found the V1.S.2 marker at (127.01, 84.95) um again, on the clock-trim net
+``clknet_pad_805`` beside the bank clock gate ``u_collect.g_channel[0].g_slot[2].g_bank[3]``,
+which is the third run with the marker at the same place. Since the pending row covers that rule,
+the check's status was open, and ``scripts/drc_rules.py`` read an open check as one that had not
+run, so the sequence stopped before the repair round. The script now reads the failed rules of an
+open check and requires the deck to have run (commit 9f1e2f1, with good and bad reports in the
+tests). The sequence was started again in the same clone at commit 9f1e2f1, whose changes after
+1c01e93 touch no input of the layout or of the round, so the layout stages stood. The flow's
+GDS merge ran again, though, and wrote a GDS with a new time stamp, so the base checks, whose
+input hash then included the GDS, ran again as well (commit 6660e43 leaves the GDS out of that
+hash).
+
+3. Not yet done
+===============
+
+The repair round, views, sign-off and own checks of ``rel1`` had not ended when this record was
+written. Their figures go here and into the README when the run ends.
