@@ -39,6 +39,13 @@ layout and signs off its variant; that whole sequence has not yet run from a cle
 other commits after 13a773c change documents and run records, add `make power-breakdown` and let
 `make rtl-equivalence` prove 64 entries.
 
+Run `rel1` (`runs/rel1.rst`) is `make signoff` in a clean clone of commit 1c01e93, the first run of
+the whole sequence with the round. Its layout reproduced `n1` exactly in 3 hours 22 minutes, and
+sign-off's DRC found the V1.S.2 marker at the same place for the third time. The sequence then
+stopped before the round, because `scripts/drc_rules.py` read the open drc check (its failed rule
+is under a pending row) as one that had not run; that is fixed in commit 9f1e2f1, and the run was
+resumed there. Its round, views and sign-off had not ended when these figures were recorded.
+
 Against run `c12` (the RTL of commit 99da787), setup at SS went from -392.5 ps on 4,156 endpoints
 to -216.2 ps on 3,329, and setup now holds at TT and FF. Hold at FF got worse, from -42.9 ps on 61
 endpoints to -70.2 ps on 901. The clock tree still misses both caps after routing, with the
