@@ -235,6 +235,8 @@ ECO_REROUTE  ?= all
 # of markers
 ECO_DRC_RULES ?=
 ECO_DRC       ?= $(ECO_SPEF)/../drc/violations.txt
+# Of those rules, the ones whose markers move the cell under them
+ECO_DRC_MOVE_RULES ?= V1.S.2
 
 # Flow corner and sign-off corner, in pairs
 ECO_CORNERS   = slow SS fast FF
@@ -249,6 +251,7 @@ eco:
 	  BIE_ECO_CORNERS='$(ECO_CORNERS)' \
 	  BIE_ECO_REROUTE=$(ECO_REROUTE) \
 	  BIE_ECO_DRC=$(abspath $(ECO_DRC)) BIE_ECO_DRC_RULES='$(ECO_DRC_RULES)' \
+	  BIE_ECO_DRC_MOVE_RULES='$(ECO_DRC_MOVE_RULES)' \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	BIE_ECO_CORNERS='$(ECO_CORNERS)' \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route

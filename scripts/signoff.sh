@@ -42,7 +42,7 @@ variant=base
 results=build/flow/results/asap7/nsanje_bie
 eco_inputs() {
   sha256sum ${results}/base/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-    flow/scripts/eco_common.tcl flow/config.mk | sha256sum
+    flow/scripts/eco_common.tcl flow/config.mk flow/flow.mk | sha256sum
 }
 # The GDS is left out: the flow's merge step writes it again on a resume,
 # with a new time stamp, from the same database.

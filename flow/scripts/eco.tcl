@@ -101,6 +101,104 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
 bie_eco_slack repaired
 
 # ----------------------------------------------------------------------------
+# Cells at via markers that a new route does not clear
+# ----------------------------------------------------------------------------
+
+# The V1.S.2 marker of runs n1, n1e and rel1 came back at the same place
+# after every net was routed again: the clock pin of a bank clock gate sits
+# one site off the same pin of the gate in the next row. The cell whose pin
+# lies under such a marker is shifted along its row by the first free
+# offset of two to six sites, and its nets are then routed again.
+set move_rules {}
+if {[info exists ::env(BIE_ECO_DRC_MOVE_RULES)] && [info exists ::env(BIE_ECO_DRC_RULES)]} {
+  foreach rule $::env(BIE_ECO_DRC_MOVE_RULES) {
+    if {$rule in $::env(BIE_ECO_DRC_RULES)} {
+      lappend move_rules $rule
+    }
+  }
+}
+if {[llength $move_rules] > 0} {
+  set dbu    [$block getDefUnits]
+  set margin [expr {round(0.05 * $dbu)}]
+  set site   [[lindex [$block getRows] 0] getSite]
+  set step   [$site getWidth]
+  set core   [$block getCoreArea]
+  set stream [open $::env(BIE_ECO_DRC)]
+  set movers {}
+  while {[gets $stream line] >= 0} {
+    lassign $line rule x0 y0 x1 y1
+    if {$rule ni $move_rules} {
+      continue
+    }
+    set mx0 [expr {round($x0 * $dbu) - $margin}]
+    set my0 [expr {round($y0 * $dbu) - $margin}]
+    set mx1 [expr {round($x1 * $dbu) + $margin}]
+    set my1 [expr {round($y1 * $dbu) + $margin}]
+    set found {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] < $mx0 || [$box xMin] > $mx1 || [$box yMax] < $my0 || [$box yMin] > $my1} {
+        continue
+      }
+      if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach geometry [$iterm getGeometries] {
+          set pin_box [lindex $geometry 1]
+          if {[$pin_box xMax] >= $mx0 && [$pin_box xMin] <= $mx1
+              && [$pin_box yMax] >= $my0 && [$pin_box yMin] <= $my1} {
+            lappend found [$inst getName]
+          }
+        }
+      }
+    }
+    set found [lsort -unique $found]
+    if {[llength $found] == 0} {
+      utl::error FLW 986 "No cell pin under the $rule marker at ($x0, $y0) um."
+    }
+    lappend movers [lindex $found 0]
+  }
+  close $stream
+
+  foreach name [lsort -unique $movers] {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set placed 0
+    foreach offset {-2 2 -3 3 -4 4 -5 5 -6 6} {
+      set nx [expr {$x + $offset * $step}]
+      set lo [expr {[$box xMin] + $offset * $step}]
+      set hi [expr {[$box xMax] + $offset * $step}]
+      if {$lo < [$core xMin] || $hi > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {$other ne $inst && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]
+            && [$obox xMin] < $hi && [$obox xMax] > $lo} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setLocation $nx $y
+        utl::info FLW 987 "Cell $name moved by $offset sites for a via marker."
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 988 "No free place within six sites for $name."
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Placement of new and resized cells
 # ----------------------------------------------------------------------------
 
