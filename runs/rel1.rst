@@ -47,9 +47,25 @@ tests). The sequence was started again in the same clone at commit 9f1e2f1, whos
 1c01e93 touch no input of the layout or of the round, so the layout stages stood. The flow's
 GDS merge ran again, though, and wrote a GDS with a new time stamp, so the base checks, whose
 input hash then included the GDS, ran again as well (commit 6660e43 leaves the GDS out of that
-hash).
+hash). The base checks gave the same result, and the marker had not moved.
 
-3. Not yet done
+The sequence was stopped once more as the round began and resumed at commit f8afa3b, whose round
+moves the cell under a V1.S.2 marker two to six sites along its row before the route (section 3).
+The base checks' input hash was written for the new format by hand from the same database and
+sign-off files, so they were not run a third time.
+
+3. Move at the via marker
+=========================
+
+The marker lies on the clock pin of the bank clock gate
+``u_collect.g_channel[0].g_slot[2].g_bank[3].u_bank_gate.u_icg``, which sits one site off the same
+pin of the gate in the next row. The placement padding of the flow left the gate where it was, since
+its row neighbours were already far enough away. An explicit shift by two sites to the west,
+checked on ``rel1``'s final database in a session of its own, left a legal placement
+(``check_placement`` clean). Whether the marker clears can be seen only after the round's route
+and sign-off's DRC.
+
+4. Not yet done
 ===============
 
 The repair round, views, sign-off and own checks of ``rel1`` had not ended when this record was
