@@ -109,7 +109,8 @@ bie_eco_slack repaired
 # one site off the same pin of the gate in the next row. The cell whose pin
 # lies under such a marker is shifted along its row by the first free
 # offset of two to six sites, and its nets are then routed again.
-set move_rules {}
+set move_rules    {}
+set moved_markers {}
 if {[info exists ::env(BIE_ECO_DRC_MOVE_RULES)] && [info exists ::env(BIE_ECO_DRC_RULES)]} {
   foreach rule $::env(BIE_ECO_DRC_MOVE_RULES) {
     if {$rule in $::env(BIE_ECO_DRC_RULES)} {
@@ -161,6 +162,7 @@ if {[llength $move_rules] > 0} {
       utl::error FLW 986 "No cell pin under the $rule marker at ($x0, $y0) um."
     }
     lappend movers [lindex $found 0]
+    lappend moved_markers [list $rule $x0 $y0 $x1 $y1]
   }
   close $stream
 
@@ -328,10 +330,17 @@ if {[llength $drc_rules] > 0} {
   set dbu     [$block getDefUnits]
   set margin  [expr {round(0.05 * $dbu)}]
   set markers {}
+  set seen    {}
   set stream [open $drc_file]
   while {[gets $stream line] >= 0} {
     lassign $line rule x0 y0 x1 y1
     if {$rule ni $drc_rules} {
+      continue
+    }
+    lappend seen $rule
+
+    # A moved cell's nets are already routed again, so its marker has no wire.
+    if {[list $rule $x0 $y0 $x1 $y1] in $moved_markers} {
       continue
     }
     lappend markers [list $rule [lindex [split $rule .] 0] \
@@ -340,7 +349,7 @@ if {[llength $drc_rules] > 0} {
   }
   close $stream
   foreach rule $drc_rules {
-    if {[lsearch -index 0 $markers $rule] < 0} {
+    if {$rule ni $seen} {
       utl::error FLW 983 "No marker of rule $rule in $drc_file."
     }
   }
