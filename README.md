@@ -110,8 +110,10 @@ Open items are listed in `signoff/pending` and below.
   `n1e`, 15 endpoints at FF still miss by up to 18.8 ps, where a delay cell would break setup at SS.
 - 119 pins miss the slew limit at SS after the round of `n1e` (1,242 in `n1`), most of them scan and
   data inputs on nets that the route from the guides laid long again.
-- The V1.S.2 marker at (127.01, 84.95) um came back after every net was routed again in `n1e`, so it
-  needs a placement change at the clock-trim pad there.
+- The V1.S.2 marker at (127.01, 84.95) um came back after every net was routed again in `n1e`, and
+  again in `rel1`, on the clock pin of a bank clock gate one site off the same pin of the gate in
+  the next row. Since commit f8afa3b `make eco` moves the cell under such a marker two to six sites
+  along its row before its route; no routed round has judged that yet.
 - Sign-off's `power` and `ir` checks stop on the locked limit `macro_mw.fakeregfile_64x64 = 0.0`
   ("must be a macro of the layout, with a power above zero", in `gap8`, `c12` and again in `n1`
   with signoff 1.6d). The limit holds the macros at their Liberty power of 5.5 mW, which the
