@@ -195,5 +195,5 @@ the repair's on sign-off's parasitics of ``n1`` and its DRC count the router's w
 ``n1e`` is the same repaired database routed from the guides, with sign-off's timing and DRC.
 Run ``clk2`` (``clk2.rst``) is the global-route stage with the trunk rule and the trim after the
 repair, on ``n1``'s tree database; its timing is the stage report on global-route parasitics.
-Run ``rel1`` (``rel1.rst``) is ``make signoff`` in a clean clone of 1c01e93, resumed at f8afa3b; its
+Run ``rel1`` (``rel1.rst``) is ``make signoff`` in a clean clone of 1c01e93, resumed at f872069; its
 layout equals ``n1``'s, and its later steps had not ended when the record was written.

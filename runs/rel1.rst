@@ -65,6 +65,14 @@ checked on ``rel1``'s final database in a session of its own, left a legal place
 (``check_placement`` clean). Whether the marker clears can be seen only after the round's route
 and sign-off's DRC.
 
+In the round of ``rel1`` the repair matched ``n1e`` line for line (setup at SS -216.2 to -115.2 ps
+and hold at FF -70.2 to -23.5 ps on sign-off's parasitics, 522 slew buffers, 1,320 resized cells),
+and the gate moved by two sites (FLW-0987, 9,200 nets to route again). The round then stopped on
+FLW-0984, because the marker's nets had already lost their wires with the moved cell's, so no wire
+was left at the marker. Commit f872069 lets a marker whose cell was moved pass without a wire, and
+the sequence was resumed there. A session that ran only the move and the marker steps on ``rel1``'s
+final database passed with that change.
+
 4. Not yet done
 ===============
 

@@ -43,8 +43,10 @@ Run `rel1` (`runs/rel1.rst`) is `make signoff` in a clean clone of commit 1c01e9
 the whole sequence with the round. Its layout reproduced `n1` exactly in 3 hours 22 minutes, and
 sign-off's DRC found the V1.S.2 marker at the same place for the third time. The sequence then
 stopped before the round, because `scripts/drc_rules.py` read the open drc check (its failed rule
-is under a pending row) as one that had not run; that is fixed in commit 9f1e2f1, and the run was
-resumed there. Its round, views and sign-off had not ended when these figures were recorded.
+is under a pending row) as one that had not run; that is fixed in commit 9f1e2f1. Resumed with the move of
+the cell under the marker (f8afa3b), its round repaired as in `n1e` and then stopped on the marker
+check, fixed in f872069, where it was resumed again. Its round, views and sign-off had not ended
+when these figures were recorded.
 
 Against run `c12` (the RTL of commit 99da787), setup at SS went from -392.5 ps on 4,156 endpoints
 to -216.2 ps on 3,329, and setup now holds at TT and FF. Hold at FF got worse, from -42.9 ps on 61
