@@ -71,7 +71,9 @@ and the gate moved by two sites (FLW-0987, 9,200 nets to route again). The round
 FLW-0984, because the marker's nets had already lost their wires with the moved cell's, so no wire
 was left at the marker. Commit f872069 lets a marker whose cell was moved pass without a wire, and
 the sequence was resumed there. A session that ran only the move and the marker steps on ``rel1``'s
-final database passed with that change.
+final database passed with that change, and the resumed round passed the marker step too (the
+gate moved by two sites again, then every signal wire was destroyed for the route from the
+guides).
 
 4. Not yet done
 ===============

@@ -146,8 +146,9 @@ Open items are listed in `signoff/pending` and below.
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
 - Run `n1` took 3 hours 52 minutes to GDS with other work on the machine (tree 38 minutes, global
   route and repair 56, detailed route 107 at 39.7 GB on 12 threads), 36 minutes for the views and
-  more than 100 for its sign-off, which did not end. CI (12 steps, the equivalence proof among them) took 26 minutes in
-  a clean clone of commit 53bd8d0 with an empty HOME, against an aim of 20.
+  more than 100 for its sign-off, which did not end. CI (12 steps, the equivalence proof among them) passed in 38 minutes
+  in a clean clone of commit f872069 with an empty HOME, with run `rel1`'s repair round on the
+  machine beside it (26 minutes alone on 53bd8d0), against an aim of 20.
 
 ## Tools
 
