@@ -351,12 +351,14 @@ module bie_collect
   for (genvar k = 0; k < 2; k++) begin : g_stray
     assign base_stray[k]      = !head_open[k] && !head_wait[k];
     assign head_held[k]       = resolve_match && resolve_entry == head_entry[k] && head_final[k];
-    assign dirty_candidate[k] = head_dirty[k] && !head_held[k] && !held_back[k];
+    assign dirty_candidate[k] = head_dirty[k] && head_open[k] && !head_held[k] && !held_back[k];
   end
 
   // Dirty write select, round robin between the channels. A DIRTY response
   // waits while the lookup in resolve matches its entry with D set, which
-  // makes that lookup a HIT that reads the row.
+  // makes that lookup a HIT that reads the row. A stray DIRTY response, at
+  // a head whose entry is not open, is no candidate, so it does not request
+  // the write port or take its turn from the other channel.
   assign select_one = dirty_candidate[1] && (!dirty_candidate[0] || dirty_turn);
 
   assign dw_request = select_one ? head_open[1] && !(same_entry && second_one && clean_apply)

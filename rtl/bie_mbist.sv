@@ -11,7 +11,6 @@ module bie_mbist
   // Request from the register port
   input  logic                 bist_request,
   output logic                 bist_acknowledge,
-  output logic                 bist_done,
   output logic [MACROS-1:0]    bist_fail,
 
   // Start conditions
@@ -91,8 +90,17 @@ module bie_mbist
   // Behind the buffer tree of the run flag, which also selects the 576 bits
   // of the macro write data, the collector's dirty write request missed
   // setup into the macro read enables by 310.9 ps.
+  // A finished run stays in STATE_DONE over a core reset while its request
+  // is up, so that the acknowledge and bist_fail, which the register side
+  // takes once it sees the acknowledge, do not change under a core reset of
+  // any length. The request falls once the register side has taken the
+  // result or has seen the core domain in reset.
+  logic keep_done;
+
+  assign keep_done = state == STATE_DONE && bist_request;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !keep_done) begin
       state            <= STATE_IDLE;
       intake_hold      <= 1'b0;
       bist_active      <= 1'b0;
@@ -160,8 +168,6 @@ module bie_mbist
       endcase
     end
   end
-
-  assign bist_done = bist_acknowledge;
 
   // ==========================================================================
   // Address sequence
@@ -272,6 +278,33 @@ module bie_mbist
     if (rst_n && reset_past && reset_seen) begin
       assert (!(bist_read && bist_write && bist_read_row == bist_write_row));
     end
+  end
+
+  // From a cycle after the first reset in which the request is low, the
+  // acknowledge falls only after the request has fallen, and bist_fail does
+  // not change while it is up, also over a core reset of any length, so the
+  // register side takes a stable result once it sees the acknowledge.
+  logic              request_seen_low;
+  logic              check_ready;
+  logic              ack_last;
+  logic              request_last;
+  logic [MACROS-1:0] fail_last;
+
+  initial begin
+    request_seen_low = 1'b0;
+    check_ready      = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (check_ready) begin
+      assert (!(ack_last && request_last && !bist_acknowledge));
+      assert (!(ack_last && bist_fail != fail_last));
+    end
+    request_seen_low <= request_seen_low || (reset_seen && !bist_request);
+    check_ready      <= request_seen_low;
+    ack_last         <= bist_acknowledge;
+    request_last     <= bist_request;
+    fail_last        <= bist_fail;
   end
 
 endmodule

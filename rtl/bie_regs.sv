@@ -22,7 +22,6 @@ module bie_regs
   output logic              cfg_correct_enable,
   output logic              bist_request,
   input  logic              bist_acknowledge,
-  input  logic              bist_done,
   input  logic [MACROS-1:0] bist_fail,
   input  logic              ecc_correctable,
   input  logic              ecc_uncorrectable,
@@ -221,11 +220,14 @@ module bie_regs
       // The request rises only once the previous acknowledge has fallen.
       bist_request_reg <= bist_start && !bist_seen && (bist_request_reg || !bist_ack_sync);
 
+      // bist_seen is taken from the synchronized acknowledge, so DONE needs
+      // no sample of the core domain. FAIL is held there while the
+      // acknowledge is up, also over a core reset.
       if (bist_set) begin
         result_done <= 1'b0;
         result_fail <= '0;
       end else if (bist_seen) begin
-        result_done <= bist_done;
+        result_done <= 1'b1;
         result_fail <= bist_fail;
       end
 
@@ -322,18 +324,25 @@ module bie_regs
   // ==========================================================================
 
   // The select and clear are held while the request is up, and captured one
-  // cycle before use. The data is held while the acknowledge is up.
+  // cycle before use. The data is held while the acknowledge is up. The
+  // acknowledge has no core reset: it rises with the load of counter_data
+  // and falls only when the request falls, which the register reset
+  // ensures. A request from before a core reset that is still up is
+  // therefore not taken again, and counter_data does not change while the
+  // register side may take it, whatever the length of the core reset.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       counter_taken <= 1'b0;
-      counter_ack   <= 1'b0;
     end else begin
       counter_taken <= counter_request_sync && !counter_taken && !counter_ack;
-      if (counter_taken) begin
-        counter_ack <= 1'b1;
-      end else if (!counter_request_sync) begin
-        counter_ack <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (counter_taken) begin
+      counter_ack <= 1'b1;
+    end else if (!counter_request_sync) begin
+      counter_ack <= 1'b0;
     end
   end
 
@@ -352,6 +361,38 @@ module bie_regs
         default:      counter_data <= rsp_drop_count;
       endcase
     end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // The acknowledge is defined one cycle after the request has first been
+  // seen low. From then on it falls only after the request has fallen, and
+  // counter_data changes only while it is low, so the register side, which
+  // acts on the acknowledge while its request is up, takes a stable count
+  // whatever core resets come between.
+  logic        request_seen_low;
+  logic        check_ready;
+  logic        ack_last;
+  logic        request_last;
+  logic [15:0] data_last;
+
+  initial begin
+    request_seen_low = 1'b0;
+    check_ready      = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (check_ready) begin
+      assert (!(ack_last && request_last && !counter_ack));
+      assert (!(ack_last && counter_data != data_last));
+    end
+    request_seen_low <= request_seen_low || !counter_request_sync;
+    check_ready      <= request_seen_low;
+    ack_last         <= counter_ack;
+    request_last     <= counter_request_sync;
+    data_last        <= counter_data;
   end
 
 endmodule

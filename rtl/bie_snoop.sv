@@ -284,9 +284,14 @@ module bie_snoop
 
     // Registered, one cycle old. Only the entry moved at the last edge can
     // have emptied since, and it is in the next row, which the pick skips.
+    // Reset clears it with the allocated bits it is formed from, since a
+    // reset of one cycle would otherwise leave it holding the entries
+    // allocated before the reset.
     always_ff @(posedge clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc_select[e]) begin
+        if (!rst_n) begin
+          nonempty[e] <= 1'b0;
+        end else if (alloc_select[e]) begin
           nonempty[e] <= cv_any[k ^ (e % 2)];
         end else begin
           nonempty[e] <= allocated[e] && |half[e];

@@ -169,7 +169,6 @@ module nsanje_bie
   logic [1:0]                 rsp_drop;
   logic                       bist_request;
   logic                       bist_acknowledge;
-  logic                       bist_done;
   logic [MACROS-1:0]          bist_fail;
   logic                       intake_hold;
   logic                       bist_active;
@@ -407,7 +406,6 @@ module nsanje_bie
     .rst_n            (core_rst_n),
     .bist_request     (bist_request),
     .bist_acknowledge (bist_acknowledge),
-    .bist_done        (bist_done),
     .bist_fail        (bist_fail),
     .intake_idle      (intake_idle),
     .all_free         (all_free),
@@ -437,7 +435,6 @@ module nsanje_bie
     .cfg_correct_enable (cfg_correct_enable),
     .bist_request       (bist_request),
     .bist_acknowledge   (bist_acknowledge),
-    .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .ecc_correctable    (ecc_correctable),
     .ecc_uncorrectable  (ecc_uncorrectable),

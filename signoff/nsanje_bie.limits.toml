@@ -22,11 +22,10 @@ ir_drop_pct = 2.4
 # The power-virus run of the bench gives the activity for power and drop.
 # Each SRAM macro counts as 4 mW at one read and one write per cycle, which
 # the virus does on every macro in every cycle. The macro's Liberty already
-# gives it 5.5 mW under the virus, more than that estimate, and macro_mw is
-# added to the Liberty's figure, so nothing is added here.
+# gives it 5.5 mW under the virus, more than that estimate. macro_mw would be
+# added to the Liberty's figure and must be above zero, so it is not set.
 [power]
 workload                       = "test=virus"
-macro_mw.fakeregfile_64x64     = 0.0
 
 # ------------------------------------------------------------------------------
 # Routing layers
