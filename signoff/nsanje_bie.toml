@@ -108,11 +108,11 @@ reason = "write-data bits above the two that CTRL and BIST_CTRL take"
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 
-# BIST result, held on the core side while the acknowledge is high
+# BIST fail bits, held on the core side while the acknowledge is high
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.bist_acknowledge", "u_mbist.bist_fail"]
-to     = ["u_regs.result_done", "u_regs.result_fail"]
+from   = ["u_mbist.bist_fail"]
+to     = ["u_regs.result_fail"]
 reason = "taken on the register side only once u_bist_ack_sync shows the acknowledge"
 
 # Counter value, held on the core side while the counter acknowledge is high
