@@ -142,12 +142,12 @@ The review of the plan gave the thirteen findings below.
 |      |                                          |           | data arrives (Nsanje-BIE Interface,    |                                  |             |
 |      |                                          |           | section 8.2).                          |                                  |             |
 |      |                                          |           |                                        |                                  |             |
-|      |                                          |           | In the block the snoop leaves in cycle |                                  |             |
-|      |                                          |           | 7 at the earliest, one cycle after the |                                  |             |
-|      |                                          |           | hit data leaves the block. It can      |                                  |             |
-|      |                                          |           | still reach the core before the fill   |                                  |             |
-|      |                                          |           | that the LLC forwards, so the case     |                                  |             |
-|      |                                          |           | stands.                                |                                  |             |
+|      |                                          |           | In the block the snoop is on the port  |                                  |             |
+|      |                                          |           | in cycle 5 at the earliest, so it can  |                                  |             |
+|      |                                          |           | leave before the hit data, which       |                                  |             |
+|      |                                          |           | leaves in cycle 6. It can reach the    |                                  |             |
+|      |                                          |           | core before the fill that the LLC      |                                  |             |
+|      |                                          |           | forwards, so the case stands.          |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 
 

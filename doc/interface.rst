@@ -201,7 +201,7 @@ its own reset release and then grants its depth at one pulse a cycle.
 The block grants ``RSP_DEPTH`` = 4 on each response channel. Its first four pulses on
 ``rsp0_credit`` and ``rsp1_credit`` are in cycles R+16 to R+19, where R is the first cycle in which
 the core logic runs (section 6.1). After that the block returns one credit for each response it
-takes, stray or not, in the cycle after the response leaves its buffer at the earliest. It sends at
+takes, stray or not, in the cycle after the response leaves its buffer. It sends at
 most one pulse a cycle, so a return due in a cycle that already carries a pulse follows in the next
 one.
 
@@ -279,10 +279,12 @@ Writes to read-only registers are ignored, apart from the clearing of the counte
 behave as follows.
 
 - CTRL.INTAKE_EN opens intake while set. Clearing it drives ``vic_ready`` low within four ``clk``
-  cycles of the change of CTRL, and victims already taken are handled normally.
+  cycles of the change of CTRL, counted from the ``reg_clk`` edge at which ``reg_ack`` rises for
+  the write, and victims already taken are handled normally.
 - CTRL.CORRECT_EN, while set, corrects single-bit data errors on each read. While it is clear the
   data passes unchanged, and errors are still counted. Both CTRL bits are quasi-static and take
-  effect within three ``clk`` cycles of the write.
+  effect within three ``clk`` cycles of the ``reg_clk`` edge at which ``reg_ack`` rises for the
+  write.
 - STATUS has no reset value and shows the current state. STATUS.CORE_UP is 1 while the core logic
   runs, as seen through a two-flop synchronizer. It follows a core reset within three ``reg_clk``
   cycles, and a core reset shorter than that may not show.
@@ -301,7 +303,8 @@ behave as follows.
   that passes reads DONE = 1 and FAIL = 0.
 - ECC_CE, ECC_UE and RSP_DROP are counts of 16 bits held in the ``clk`` domain, which saturate at
   0xFFFF (Nsanje-BIE Specification, sections 3.5 and 4.3). A read returns the count as sampled in
-  the ``clk`` domain when the access crosses. While the core domain is in reset they read 0 and
+  one ``clk`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``, which includes every
+  counted read and every dropped response from five or more cycles before it. While the core domain is in reset they read 0 and
   ignore writes.
 - ECC_UE counts a read when any of its words has an error that cannot be corrected. This is a word
   with even overall parity and a non-zero syndrome, or a word with odd overall parity and a
@@ -323,7 +326,8 @@ because the LLC pipeline and the mesh stop are reset by the same ``rst_n``.
 
 If ``rst_n`` is first sampled high again at Er, the core logic runs from cycle R = r+2.
 ``lkp_ready`` is high from cycle R+1, and ``vic_ready`` from cycle R+1 at the earliest, by the rule
-of section 4.1. The first response credit pulses are in cycle R+16, and no snoop leaves before the
+of section 4.1. A core reset leaves the synchronized copies of CTRL as they are, so ``vic_ready`` is
+high from cycle R+1 when the synchronized CTRL.INTAKE_EN is set and no BIST request is up. The first response credit pulses are in cycle R+16, and no snoop leaves before the
 mesh stop has granted snoop credits. A lookup accepted in cycle R+1 answers MISS, because all
 entries are free.
 
@@ -486,9 +490,9 @@ the table says so.
   request would be snooped again without end, and the entry would never free.
 - A core with an outstanding request for the line must answer FILLPEND once the fill is committed
   as above, also when the snoop arrives before the hit data. The snoop that a HIT arms is on the
-  port in cycle 7 at the earliest, one cycle after the hit data leaves the block, and can reach the
-  core before the fill that the LLC forwards (finding R13 of the Nsanje-BIE Design Review). A core
-  that answered CLEAN would then receive a line that the block no longer tracks.
+  port in cycle 5 at the earliest, so it can leave before the hit data, which leaves in cycle 6, and
+  it can reach the core before the fill that the LLC forwards (finding R13 of the Nsanje-BIE Design
+  Review). A core that answered CLEAN would then receive a line that the block no longer tracks.
 - The mesh stop must order a memory write accepted on the memory-write port before any later read of
   the same address.
 - The mesh stop must keep memory writes to one address in the order in which they are accepted,

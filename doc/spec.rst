@@ -170,8 +170,8 @@ q+1    At the head of the buffer, at the earliest. A CLEAN or FILLPEND
 g      DIRTY response granted the write port (g is q+1 or later). The
        line is written, N is decremented and D and W are set at Eg, and
        the slot is freed.
-f+1    Credit pulse on ``rspK_credit`` at the earliest, where Ef is the
-       edge that freed the slot.
+f+1    Credit pulse on ``rspK_credit``, later only while earlier
+       pulses are due, where Ef is the edge that freed the slot.
 =====  ================================================================
 
 Each buffer applies one response a cycle from its head, in arrival order, so a DIRTY response that
@@ -219,10 +219,10 @@ through an arm.
 At most one snoop leaves on each channel per cycle, and only against a credit. A pulse on
 ``snpK_credit`` in cycle c can pay for a snoop on the port in cycle c+2 at the earliest. How pending
 pairs are shared between the channels, and in which order they leave, is free, but every pending
-pair must be sent eventually. A snoop created by a HIT resolved in cycle 2 is on the port in cycle 7
-at the earliest, one cycle after the hit data leaves the block. It can still reach the core before
-the fill that the LLC forwards, so the core answers FILLPEND and is snooped again (finding R13 of
-the Nsanje-BIE Design Review).
+pair must be sent eventually. A snoop created by a HIT resolved in cycle 2 is on the port in cycle 5
+at the earliest, so it can leave before the hit data, which leaves in cycle 6. It can reach the core
+before the fill that the LLC forwards, so the core answers FILLPEND and is snooped again (finding
+R13 of the Nsanje-BIE Design Review).
 
 2.5 Memory write
 ----------------
@@ -250,6 +250,7 @@ a memory-write read. The memory-write read goes to the next entry with W set, ro
 entries. The pick is registered, so an entry whose W is set at Ek is read in cycle k+2 at the
 earliest. The read is issued only when the queue has a free slot, counting the reads still in
 flight, and never to the entry written in the same cycle. Beats leave in the order of their reads.
+Beyond these bounds the cycle of each read is free.
 ``mw_addr`` is the entry's tag, which stays valid because the entry cannot free before its last
 write is accepted. Acceptance (``mw_valid`` and ``mw_ready`` high) in cycle a is registered at Ea
 and reaches the collector in cycle a+1, so the entry of the last write frees at E(a+1) at the
