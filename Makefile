@@ -50,6 +50,9 @@ RTL_REFERENCE ?= 99da787
 # allows up to 64, which takes about 10 minutes.
 EQUIVALENCE_ENTRIES ?= 32
 
+# The reference carries the same mends of later faults as the present RTL
+export EQUIVALENCE_REFERENCE_PATCH ?= tests/cases/equivalence_reference_mends.patch
+
 .PHONY: rtl-equivalence rtl-equivalence-bad
 rtl-equivalence:
 	EQUIVALENCE_ENTRIES=$(EQUIVALENCE_ENTRIES) \

@@ -298,14 +298,19 @@ behave as follows.
   START is written with 1 again. A write of 1 to START while STATUS.CORE_UP is 0 is ignored and
   leaves BIST_RESULT as it was. A core reset shorter than about three ``reg_clk`` cycles may not
   show in STATUS.CORE_UP. START and the request then stay as they were, and a request still up
-  starts a new run once the core logic runs again. This is a known limitation.
+  starts a new run once the core logic runs again, unless its run had already finished. This is a
+  known limitation.
 - BIST_RESULT captures DONE and FAIL when the acknowledge is seen while the request is up. A run
-  that passes reads DONE = 1 and FAIL = 0.
+  that passes reads DONE = 1 and FAIL = 0. A run that has finished keeps its acknowledge and its
+  FAIL bits over a core reset until the request falls, so BIST_RESULT never takes them while they
+  change.
 - ECC_CE, ECC_UE and RSP_DROP are counts of 16 bits held in the ``clk`` domain, which saturate at
   0xFFFF (Nsanje-BIE Specification, sections 3.5 and 4.3). A read returns the count as sampled in
   one ``clk`` cycle between the rise of ``reg_req`` and the rise of ``reg_ack``, which includes every
-  counted read and every dropped response from five or more cycles before it. While the core domain is in reset they read 0 and
-  ignore writes.
+  counted read and every dropped response from five or more cycles before it. The core side keeps
+  its acknowledge and the count it took over a core reset until the request falls, so a read across
+  a core reset of any length returns 0, the count before the reset or the count after it. While
+  STATUS.CORE_UP is 0 they read 0 and ignore writes.
 - ECC_UE counts a read when any of its words has an error that cannot be corrected. This is a word
   with even overall parity and a non-zero syndrome, or a word with odd overall parity and a
   syndrome of 72 to 127, which names no bit of the codeword. Such a word is passed unchanged.

@@ -381,8 +381,9 @@ are applied in arrival order, and the order between the two channels is free.
 
 A response is a stray when its entry is not live, or is live with N at 0, except in the cycle after
 a HIT of the entry, when it waits for the arm (section 3.4). A stray is dropped without a write or
-an arm, its credit is returned and RSP_DROP counts it. Responses during a BIST run are strays, and
-so is a response that names an entry at or above ``ENTRIES``.
+an arm. A stray DIRTY response does not request the write port. Its credit is returned and RSP_DROP
+counts it. Responses during a BIST run are strays, and so is a response that names an entry at or
+above ``ENTRIES``.
 
 When both buffer heads name one entry whose N is 1, the response on channel 0 goes first, so N
 cannot wrap. If it is CLEAN or FILLPEND, the response on channel 1 is a stray in the same cycle. If
@@ -1364,7 +1365,10 @@ clock tree check in every sign-off run (section 11 and the run records).
 
 ``make rtl-equivalence`` proves that the present RTL and the RTL of commit 99da787, the last one
 before the changes of the zero-wire runs ``synth_zw0`` to ``synth_zw6``, behave alike in every cycle
-from every state in which they agree. Both copies take the same inputs, and every output must be
+from every state in which they agree. The reference carries the later mends of the snoop issuer's
+``nonempty`` reset, the collector's write select for stray DIRTY heads and the acknowledges of the
+counter and BIST crossings (``tests/cases/equivalence_reference_mends.patch``), so the proof covers
+only the restructuring. Both copies take the same inputs, and every output must be
 equal in every cycle. The macros are cut out. Both copies read the same free data from each macro,
 and the enables of each macro must be equal, its row and data whenever it writes and its row
 whenever it reads. Clock gates are modelled as enables of their registers (ENA or SE) on the

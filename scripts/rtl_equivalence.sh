@@ -5,6 +5,7 @@
 # Usage: rtl_equivalence.sh REVISION OUT [PATCH]
 # EQUIVALENCE_ENTRIES sets the entries of both copies (default 32).
 # PATCH, if given, is applied to a copy of the present RTL first.
+# EQUIVALENCE_REFERENCE_PATCH, if set, is applied to the frozen RTL first.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,9 +20,18 @@ mkdir -p "${out}/gold" "${out}/gate"
 
 # Frozen RTL, modules renamed to gold_*
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-for file in $(git show "${revision}:design.json" | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'); do
-  git show "${revision}:${file}" \
-    | sed -E 's/\bbie_/gold_bie_/g; s/\bnsanje_bie\b/gold_nsanje_bie/g' > "${out}/gold/$(basename "${file}")"
+reference_patch=${EQUIVALENCE_REFERENCE_PATCH:-}
+mkdir -p "${out}/reference"
+reference_files=$(git show "${revision}:design.json" | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+for file in ${reference_files}; do
+  git show "${revision}:${file}" > "${out}/reference/$(basename "${file}")"
+done
+if [ -n "${reference_patch}" ]; then
+  patch -s -d "${out}/reference" -p2 < "${reference_patch}"
+fi
+for file in ${reference_files}; do
+  sed -E 's/\bbie_/gold_bie_/g; s/\bnsanje_bie\b/gold_nsanje_bie/g' \
+    "${out}/reference/$(basename "${file}")" > "${out}/gold/$(basename "${file}")"
 done
 
 # Present RTL
