@@ -84,8 +84,26 @@ elif [ "${SIGNOFF_ECO:-1}" = 1 ]; then
   variant=eco
 fi
 
+# The views and the own checks read only the final layout and the flow's
+# own parasitics, so they run beside the sign-off, each in its own folder.
+# Together they peak near 30 GB.
+background_step() {
+  local name=$1
+  shift
+  ( step "$@" > "build/signoff_steps/${name}.out" 2>&1
+    grep -q "^=== ${name}: passed" "build/signoff_steps/${name}.out" ) &
+}
+
 # Hand-off views of the final layout
-step views make --no-print-directory views check-liberty-ports FLOW_VARIANT=${variant}
+background_step views views make --no-print-directory views check-liberty-ports FLOW_VARIANT=${variant}
+views_job=$!
+
+# Own checks on the final layout
+background_step floorplan floorplan make --no-print-directory check-floorplan FLOW_STAGE=6_final \
+  FLOW_VARIANT=${variant}
+floorplan_job=$!
+background_step own own make --no-print-directory check-own FLOW_VARIANT=${variant}
+own_job=$!
 
 # The command's verdict is the last line of its output; only PASS counts.
 # The whole run writes its figures to runs/signoff.csv, to be committed with
@@ -94,9 +112,16 @@ step signoff bash -c "set -o pipefail; signoff run signoff/nsanje_bie.toml -D va
   -j ${cores} 2>&1 | tee /dev/stderr | tail -n 1 | grep -q '^SIGNOFF PASS'"
 tail -n 1 build/signoff_steps/signoff.log
 
-# Own checks on the final layout
-step floorplan make --no-print-directory check-floorplan FLOW_STAGE=6_final FLOW_VARIANT=${variant}
-step own make --no-print-directory check-own FLOW_VARIANT=${variant}
+for name in views floorplan own; do
+  job_var="${name}_job"
+  if wait "${!job_var}"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("${name}")
+  fi
+  cat "build/signoff_steps/${name}.out"
+done
 
 echo "signoff: ${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ]; then
