@@ -115,12 +115,17 @@ early:
 # The cells draw the virus run's standard-cell power of run full4, spread
 # evenly over the rows. GRID_DROP_ORIGIN places a VSS bump, in um from the
 # core's lower left corner, in place of the core centre.
-GRID_DROP_STAGE    ?= 2_floorplan
-GRID_DROP_MACRO_MW ?= 5.5
-GRID_DROP_CELLS_MW ?= 42.33
-GRID_DROP_SCALE    ?= 1.0
-GRID_DROP_ORIGIN   ?=
-GRID_DROP_OUT       = $(CURDIR)/$(FLOW_REPORTS)/grid_drop
+# GRID_DROP_ARRANGEMENT picks the bump array. With alternating, VDD and VSS
+# share one array as a checkerboard, 50 um between neighbours of either rail.
+# With split, each rail has its own 50 um grid and VSS sits 25 um from VDD in
+# x and y, which is a denser array.
+GRID_DROP_STAGE       ?= 2_floorplan
+GRID_DROP_MACRO_MW    ?= 5.5
+GRID_DROP_CELLS_MW    ?= 42.33
+GRID_DROP_SCALE       ?= 1.0
+GRID_DROP_ORIGIN      ?=
+GRID_DROP_ARRANGEMENT ?= alternating
+GRID_DROP_OUT          = $(CURDIR)/$(FLOW_REPORTS)/grid_drop
 
 .PHONY: grid-drop
 grid-drop:
@@ -128,7 +133,8 @@ grid-drop:
 	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(GRID_DROP_STAGE).odb BIE_OUT=$(GRID_DROP_OUT)/straps.json \
 	  $(call ORFS_RUN,dump_straps,grid_drop_straps) > /dev/null
 	python3 scripts/bump_sources.py $(GRID_DROP_OUT)/straps.json -o $(GRID_DROP_OUT)/power_sources.toml \
-	  --vsrc $(GRID_DROP_OUT)/sources $(if $(GRID_DROP_ORIGIN),--origin $(GRID_DROP_ORIGIN))
+	  --vsrc $(GRID_DROP_OUT)/sources --arrangement $(GRID_DROP_ARRANGEMENT) \
+	  $(if $(GRID_DROP_ORIGIN),--origin $(GRID_DROP_ORIGIN))
 	BIE_ODB=$(CURDIR)/$(FLOW_RESULTS)/$(GRID_DROP_STAGE).odb BIE_OUT=$(GRID_DROP_OUT) \
 	  BIE_SOURCES=$(GRID_DROP_OUT)/sources BIE_SUPPLY_V=0.70 BIE_SCALE=$(GRID_DROP_SCALE) \
 	  BIE_MACRO_MW=$(GRID_DROP_MACRO_MW) BIE_CELLS_MW=$(GRID_DROP_CELLS_MW) \
