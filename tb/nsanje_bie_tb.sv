@@ -1092,6 +1092,12 @@ module nsanje_bie_tb;
     end
     dut_credits[k]--;
 
+    // Every entry is free after a core reset and each victim takes the
+    // lowest free one, so entry e holds a victim only after e + 1 handovers.
+    if (int'(snp_entry[k]) >= handovers_since_reset)
+      fail($sformatf("snoop on channel %0d names entry %0d core %0d, but only %0d victims were handed over since the core reset released in cycle %0d",
+                     k, snp_entry[k], snp_core[k], handovers_since_reset, release_cycle));
+
     if (!addr_index.exists(snp_addr[k])) begin
       fail($sformatf("snoop of address %0h that no victim had", snp_addr[k]));
       return;
@@ -1525,8 +1531,14 @@ module nsanje_bie_tb;
   // Core clock: sample, check, decide
   // ==========================================================================
 
+  bit  port_log = 0;               // cycles of response credits and responses, for directed cases
+  int  port_credit_at [2][$];
+  int  port_response_at [2][$];
   bit  in_reset = 1;
   int  reset_low_since = 0;
+  int  reset_low_last = -3;
+  bit  reset_high_seen = 0;
+  int  handovers_since_reset = 0;
   int  release_cycle = NONE;      // R, first cycle in which the core logic runs
   bit  vic_accepted = 0;
   int  quiet_since = 0;
@@ -1677,13 +1689,23 @@ module nsanje_bie_tb;
     // Core reset: the LLC, the mesh stop and the memory share rst_n
     // ------------------------------------------------------------------------
 
-    if (!rst_n) begin
-      if (!in_reset) begin
-        in_reset = 1;
-        reset_low_since = x;
-        models_reset();
+    // A reset as short as one cycle loses the transfers of cycles a to a+2,
+    // so the ports are left alone until a+2 even when rst_n is already high.
+    if (!rst_n || x <= reset_low_last + 2) begin
+      if (!rst_n) begin
+        if (!in_reset) begin
+          in_reset = 1;
+          reset_low_since = x;
+          handovers_since_reset = 0;
+          models_reset();
+        end
+        reset_low_last = x;
+        reset_high_seen = 0;
+      end else if (!reset_high_seen) begin
+        reset_high_seen = 1;
+        release_cycle = x + 2;
       end
-      if (x >= reset_low_since + 3 && release_cycle != NONE) begin
+      if (!rst_n && x >= reset_low_since + 3 && release_cycle != NONE) begin
         if (vic_ready || lkp_ready || lkp_ans_valid || hit_valid || snp_valid != 0 || rsp_credit != 0 || mw_valid)
           fail("an output of the core domain is high three cycles into a core reset");
       end
@@ -1697,12 +1719,13 @@ module nsanje_bie_tb;
       rsp_valid     <= '0;
       snp_credit    <= '0;
       mw_ready      <= 1'b0;
-      release_cycle = x + 2;
+      if (!rst_n) release_cycle = x + 2;
     end else begin
       if (in_reset) begin
         in_reset = 0;
         // rst_n was first sampled high at the edge ending x, so R = x + 2
-        release_cycle = x + 2;
+        if (!reset_high_seen) release_cycle = x + 2;
+        reset_high_seen = 0;
         snoop_grant_at = release_cycle + CREDIT_START_DELAY + mesh_offset;
         last_progress = x;
       end
@@ -1724,6 +1747,8 @@ module nsanje_bie_tb;
         if (x < release_cycle + CREDIT_START_DELAY && rsp_credit[k]) fail($sformatf("response credit on channel %0d before R+16", k));
         if (x >= release_cycle + CREDIT_START_DELAY && x < release_cycle + CREDIT_START_DELAY + RSP_DEPTH && !rsp_credit[k])
           fail($sformatf("response credit on channel %0d missing in cycle R+%0d", k, x - release_cycle));
+        if (port_log && rsp_credit[k]) port_credit_at[k].push_back(x);
+        if (port_log && rsp_valid[k]) port_response_at[k].push_back(x);
         if (rsp_credit[k]) begin
           rsp_pulses[k]++;
           rsp_credits[k]++;
@@ -1742,6 +1767,7 @@ module nsanje_bie_tb;
           void'(open_life(v, x));
           if (trace) $display("TRACE %0d handover %0h cv %0h version %0d", x, a_addr[v.aidx], v.cv, v.version);
           handovers++;
+          handovers_since_reset++;
           last_handover = x;
           last_progress = x;
         end
@@ -1866,13 +1892,24 @@ module nsanje_bie_tb;
 
   // Credit and handshake rules also have procedural checks above, which do
   // not depend on assertions being enabled in the simulator.
+
+  // Rules that span the cycles a to a+3 of a reset first sampled at Ea skip
+  // the six edges after rst_n is last sampled low, since a reset of one
+  // cycle leaves the outputs running until a+2 and drops them in a+3.
+  logic [5:0] rst_history = '0;
+  logic       ports_live;
+
+  always @(posedge clk) rst_history <= {rst_history[4:0], rst_n};
+
+  assign ports_live = rst_n && &rst_history;
+
   property snoop_only_with_credit;
-    @(posedge clk) disable iff (!rst_n) snp_valid[0] |-> dut_credits[0] > 0;
+    @(posedge clk) disable iff (!ports_live) snp_valid[0] |-> dut_credits[0] > 0;
   endproperty
 
   assert property (snoop_only_with_credit) else $error("snoop on channel 0 beyond its credits");
 
-  assert property (@(posedge clk) disable iff (!rst_n) snp_valid[1] |-> dut_credits[1] > 0)
+  assert property (@(posedge clk) disable iff (!ports_live) snp_valid[1] |-> dut_credits[1] > 0)
     else $error("snoop on channel 1 beyond its credits");
 
   assert property (@(posedge clk) disable iff (!rst_n) rsp_credits[0] <= RSP_DEPTH && rsp_credits[1] <= RSP_DEPTH)
@@ -1881,7 +1918,7 @@ module nsanje_bie_tb;
   assert property (@(posedge clk) disable iff (!rst_n) lkp_ans_valid |-> $past(lkp_valid && lkp_ready, 3))
     else $error("lkp_ans_valid not three cycles after an accepted lookup");
 
-  assert property (@(posedge clk) disable iff (!rst_n) $past(lkp_valid && lkp_ready, 3) && !$past(in_reset, 3) |-> lkp_ans_valid)
+  assert property (@(posedge clk) disable iff (!ports_live) $past(lkp_valid && lkp_ready, 3) && !$past(in_reset, 3) |-> lkp_ans_valid)
     else $error("accepted lookup without an answer in cycle 3");
 
   assert property (@(posedge clk) disable iff (!rst_n) hit_valid |-> $past(lkp_ans_valid && lkp_ans == HIT, 3))
@@ -1890,7 +1927,7 @@ module nsanje_bie_tb;
   assert property (@(posedge clk) disable iff (!rst_n) lkp_ans_valid |-> lkp_ans != 2'd3)
     else $error("lookup answer code 3");
 
-  assert property (@(posedge clk) disable iff (!rst_n) mw_valid && !mw_ready |=> mw_valid && $stable(mw_addr) && $stable(mw_data))
+  assert property (@(posedge clk) disable iff (!ports_live) mw_valid && !mw_ready |=> mw_valid && $stable(mw_addr) && $stable(mw_data))
     else $error("memory-write beat changed or withdrawn before it was taken");
 
   assert property (@(posedge clk) disable iff (!rst_n) !$isunknown({vic_ready, lkp_ready, lkp_ans_valid, hit_valid, snp_valid, rsp_credit, mw_valid}))
@@ -3126,11 +3163,11 @@ module nsanje_bie_tb;
   // test=core_reset
   // --------------------------------------------------------------------------
 
-  task automatic first_after_reset(input string what);
-    int start;
+  // A victim and a lookup that the LLC offers from the first cycle in which
+  // their ready is high
+  function automatic int queue_first_accesses();
     int aidx;
     request_t q;
-    // queued now, offered from the first cycle after the reset ends
     aidx = new_address(A_LLC);
     set_core(aidx, 5, CORE_SHR, 0);
     make_victim(aidx, 64'(1) << 5, clean_version());
@@ -3142,19 +3179,267 @@ module nsanje_bie_tb;
     q.tag = next_tag++;
     requests.push_front(q);
     lkp_hold_until_ready = 1;
-    @(negedge clk);
-    rst_n = 1'b1;
+    return int'(q.tag);
+  endfunction
+
+  task automatic wait_first_lookup(input int tag, input string what);
+    int start;
     start = cyc;
-    while (!lookup_result.exists(int'(q.tag)) && cyc - start < 200) @(negedge clk);
-    if (!lookup_result.exists(int'(q.tag))) fail($sformatf("%s: first lookup after reset not answered", what));
+    while (!lookup_result.exists(tag) && cyc - start < 200) @(negedge clk);
+    if (!lookup_result.exists(tag)) fail($sformatf("%s: first lookup after reset not answered", what));
     lkp_hold_until_ready = 0;
     $display("REPORT %s: released with rst_n first high at E%0d, first lookup answered", what, release_cycle - 2);
   endtask
 
+  task automatic first_after_reset(input string what);
+    int tag;
+    // queued now, offered from the first cycle after the reset ends
+    tag = queue_first_accesses();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_first_lookup(tag, what);
+  endtask
+
+  // The accesses are queued once the low level has been sampled, because
+  // the bench's own reset of its models would drop them before that.
+  task automatic short_reset(input int length, input string what);
+    int tag;
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+    tag = queue_first_accesses();
+    wait_first_lookup(tag, what);
+  endtask
+
+  // One edge of rst_n low must clear every entry. Eight victims of eight
+  // cores each, among cores 0 to 55, wait with most of their snoops
+  // pending, because the mesh stop grants its first credits and returns
+  // none. A reset of length cycles follows settle cycles after the victims
+  // are queued, and fresh victims naming core 60 alone are offered from the
+  // first cycle after it. Every snoop after the reset must be core 60 of
+  // one of them.
+  task automatic stale_snoop_case(input int settle, input int length, input int fresh, input string what);
+    int          aidx;
+    int          first_life;
+    int          snoops_before;
+    logic [63:0] cv;
+    logic [63:0] entries;
+    holder_t     h;
+    stop_traffic();
+    wait_quiet(3000, {what, ": start"});
+    mesh_offset = 0;
+
+    credit_enable[0] = 0;
+    credit_enable[1] = 0;
+    hold_all = 1;
+    for (int i = 0; i < 8; i++) begin
+      aidx = new_address(A_LLC);
+      cv = '0;
+      for (int j = 0; j < 8; j++) begin
+        cv[(i + 7 * j) % 56] = 1'b1;
+        set_core(aidx, (i + 7 * j) % 56, CORE_SHR, 0);
+      end
+      make_victim(aidx, cv, clean_version());
+    end
+    cycles(settle);
+
+    // the mesh stop is reset with the block and grants its credits again
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+    credit_enable[0] = 1;
+    credit_enable[1] = 1;
+    hold_all = 0;
+    first_life = n_life;
+    snoops_before = snoops_seen;
+    for (int i = 0; i < fresh; i++) begin
+      aidx = new_address(A_LLC);
+      set_core(aidx, 60, CORE_SHR, 0);
+      make_victim(aidx, 64'(1) << 60, clean_version());
+    end
+    wait_quiet(2000, what);
+
+    if (n_life - first_life != fresh) fail($sformatf("%s: %0d victims taken after the reset, %0d offered", what, n_life - first_life, fresh));
+    if (snoops_seen - snoops_before != fresh)
+      fail($sformatf("%s: %0d snoops after the reset, expected %0d (core 60 of each new victim)", what, snoops_seen - snoops_before, fresh));
+    entries = '0;
+    for (int life = first_life; life < n_life; life++) begin
+      h = get_holder(life, 60);
+      if (h.snoops != 1) fail($sformatf("%s: new victim %0h snooped %0d times on core 60", what, a_addr[l_addr[life]], h.snoops));
+      if (l_entry[life] < 0 || l_entry[life] >= fresh || entries[l_entry[life]])
+        fail($sformatf("%s: new victim %0h in entry %0d, expected one of entries 0 to %0d", what, a_addr[l_addr[life]], l_entry[life], fresh - 1));
+      else entries[l_entry[life]] = 1'b1;
+    end
+    $display("REPORT %s: rst_n low for %0d cycle(s) %0d cycles after eight victims were queued, %0d snoops after the release in cycle %0d",
+             what, length, settle, snoops_seen - snoops_before, release_cycle);
+  endtask
+
+  // Counter reads across short core resets. A nonzero count is made first
+  // (a line with a correctable or an uncorrectable error, read by its memory
+  // write, or two strays), then rst_n falls offset cycles after reg_req
+  // rises and stays low for length cycles. Every read must be acknowledged
+  // and return 0, the count before the reset or the count after it.
+  int ce_case = -1;
+  int ue_case = -1;
+
+  function automatic int counter_expect(input int index);
+    int count;
+    case (index)
+      0:       count = expect_ce;
+      1:       count = expect_ue;
+      default: count = expect_drop;
+    endcase
+    return count > 32'hFFFF ? 32'hFFFF : count;
+  endfunction
+
+  task automatic counter_reset_read(input int index, input int offset, input int length, input string what);
+    logic [7:0]  address;
+    logic [31:0] value;
+    int          count_before;
+    int          count_after;
+    int          aidx;
+    int          beats;
+    int          start;
+    case (index)
+      0:       address = REG_ECC_CE;
+      1:       address = REG_ECC_UE;
+      default: address = REG_RSP_DROP;
+    endcase
+
+    // a settled nonzero count
+    start = cyc;
+    if (index == 2) begin
+      send_stray(0, ENTRIES + offset % 32, 1);
+      send_stray(1, ENTRIES + length, 2);
+      while (strays.size() > 0 && cyc - start < 100) @(negedge clk);
+      cycles(6);
+    end else begin
+      beats = beats_seen;
+      aidx = new_address(A_LLC);
+      make_victim(aidx, '0, ecc_line_version(index == 0 ? ce_case : ue_case));
+      while (beats_seen == beats && cyc - start < 100) @(negedge clk);
+      cycles(2);
+    end
+    count_before = counter_expect(index);
+    if (count_before == 0) fail($sformatf("%s: bench made no count before the read", what));
+
+    fork
+      reg_read(address, value);
+      begin
+        wait (reg_req === 1'b1);
+        @(negedge clk);
+        cycles(offset);
+        rst_n = 1'b0;
+        cycles(length);
+        rst_n = 1'b1;
+      end
+    join
+    count_after = counter_expect(index);
+    if (trace) $display("TRACE %0d counter read %02h, reset %0d cycles after reg_req for %0d: %0d (before %0d)",
+                        cyc, address, offset, length, value, count_before);
+    if (value != 0 && value != count_before && value != count_after)
+      fail($sformatf("%s: register %02h read %0d across a core reset %0d cycles after reg_req for %0d cycles; allowed 0, %0d before the reset or %0d after it",
+                     what, address, value, offset, length, count_before, count_after));
+
+    // running again, with the response credits granted
+    start = cyc;
+    while ((in_reset || cyc < release_cycle + CREDIT_START_DELAY + RSP_DEPTH) && cyc - start < 300) @(negedge clk);
+    if (in_reset) fail($sformatf("%s: core logic not running again after the reset", what));
+  endtask
+
+  task automatic counter_reset_sweep();
+    int points;
+    load_ecc();
+    for (int i = 0; i < ecc_cases; i++) begin
+      if (ce_case < 0 && ecc_mem[i][1601:1600] == 2'b01) ce_case = i;
+      if (ue_case < 0 && ecc_mem[i][1601:1600] == 2'b10) ue_case = i;
+    end
+    if (ce_case < 0 || ue_case < 0) begin
+      fail("counter reset sweep: no ECC case with a correctable and one with an uncorrectable error");
+      return;
+    end
+    stop_traffic();
+    wait_quiet(3000, "counter reset sweep: start");
+    mesh_offset = 0;
+    points = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int offset = 0; offset < 72; offset++) begin
+        counter_reset_read((offset + pass) % 3, offset, 1 + (7 * offset + 13 * pass) % 20,
+                           $sformatf("counter read, reset at %0d", offset));
+        points++;
+      end
+    end
+    $display("REPORT counter reads across a core reset: %0d reads, resets of 1 to 20 cycles from 0 to 71 cycles after reg_req", points);
+  endtask
+
+  // A BIST run ends next to a short core reset. The held line's memory write
+  // waits on mw_ready, so the run starts a fixed number of cycles after
+  // mw_ready rises, and rst_n falls offset cycles after that rise. Intake
+  // reopens once the request and the acknowledge are down, and BIST_RESULT
+  // must then show no DONE, or DONE with no FAIL bit. A length of 0 gives no
+  // reset.
+  task automatic bist_reset_point(input int offset, input int length, input string what, output int reopen);
+    int          aidx;
+    int          rise;
+    int          high;
+    logic [31:0] value;
+    hold_line(aidx);
+    intake_open = 0;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    cycles(40);
+    @(negedge clk);
+    rise = cyc;
+    mw_level = 1;
+    if (length > 0) begin
+      cycles(offset);
+      rst_n = 1'b0;
+      cycles(length);
+      rst_n = 1'b1;
+    end
+
+    // vic_ready can rise for a cycle as the core logic starts again with the
+    // request still up, so intake counts as open after four cycles high
+    high = 0;
+    while (high < 4 && cyc - rise < 3000) begin
+      @(negedge clk);
+      high = (vic_ready && !in_reset) ? high + 1 : 0;
+    end
+    reopen = cyc - rise - 4;
+    if (high < 4) fail($sformatf("%s: intake did not reopen after BIST", what));
+    reg_read(REG_BIST_RESULT, value);
+    if (trace) $display("TRACE %0d BIST reset %0d cycles after mw_ready for %0d, intake reopened after %0d, BIST_RESULT %08h",
+                        cyc, offset, length, reopen, value);
+    if (value != 32'h0 && value != 32'h0001_0000)
+      fail($sformatf("%s: BIST_RESULT %08h after a core reset %0d cycles into the run for %0d cycles, expected no DONE or DONE with no FAIL bit",
+                     what, value, offset, length));
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after the run"});
+    intake_open = 1;
+  endtask
+
+  task automatic bist_reset_sweep();
+    int reopen;
+    int ignored;
+    stop_traffic();
+    wait_quiet(3000, "BIST reset sweep: start");
+    mesh_offset = 0;
+    bist_reset_point(0, 0, "BIST without reset", reopen);
+    for (int i = 0; i < 44; i++) begin
+      bist_reset_point(reopen - 42 + i, 1 + (7 * i) % 20, $sformatf("BIST end, reset at %0d", reopen - 42 + i), ignored);
+    end
+    mw_mode  = 0;
+    mw_level = 1;
+    $display("REPORT BIST end across a core reset: intake reopened %0d cycles after mw_ready rose without reset, resets from %0d to %0d cycles",
+             reopen, reopen - 42, reopen + 1);
+  endtask
+
+  int stale_settle [4] = '{14, 18, 24, 40};
+
   task automatic run_core_reset();
     logic [31:0] value;
     int answer;
-    max_cycles = 20000;
+    max_cycles = 150000;
     start_run(108);
     random_traffic_settings();
     cycles(800);
@@ -3197,6 +3482,30 @@ module nsanje_bie_tb;
     first_after_reset("core reset 3");
     reg_expect(REG_STATUS, 32'h1, "STATUS after core reset");
     cycles(800);
+
+    // one cycle of rst_n with snoops pending: none of them may leave after it
+    stale_snoop_case(60, 1, 8, "one-cycle reset, eight new victims");
+    stale_snoop_case(60, 1, 2, "one-cycle reset, two new victims");
+    stale_snoop_case(60, 2, 8, "two-cycle reset, eight new victims");
+    for (int settle = 0; settle < 12; settle++)
+      stale_snoop_case(settle, 1, 8, $sformatf("one-cycle reset while victims are taken, %0d", settle));
+    foreach (stale_settle[i]) stale_snoop_case(stale_settle[i], 1, 8, $sformatf("one-cycle reset, %0d", stale_settle[i]));
+
+    // one-cycle resets under traffic with snoops left pending
+    random_traffic_settings();
+    vic_cv_max       = 8;
+    credit_delay_min = 10;
+    credit_delay_max = 30;
+    for (int i = 0; i < 8; i++) begin
+      cycles(pick(150, 300));
+      short_reset(1 + i / 4, $sformatf("core reset of %0d cycle(s) under traffic, %0d", 1 + i / 4, i));
+    end
+    cycles(300);
+
+    counter_reset_sweep();
+    bist_reset_sweep();
+    random_traffic_settings();
+    cycles(300);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3798,6 +4107,102 @@ module nsanje_bie_tb;
   // test=review
   // --------------------------------------------------------------------------
 
+  // A DIRTY stray at one buffer head beside a DIRTY answer at the other
+  // takes no turn of the write port. Lines X and Z wait for one DIRTY answer
+  // each. In cycle q the stray (entry 40) arrives on the stray channel and
+  // X's answer on the other, and Z's answer follows on the stray channel in
+  // q+1. X is written in q+1 and Z in q+2, so X's credit returns in q+2 and
+  // the stray channel's two credits in q+2 and q+3. The turn of the write
+  // port is not visible at the ports, so the case runs once with the stray
+  // on each channel.
+  task automatic stray_dirty_case(input int stray_channel, input string what);
+    int      x_addr;
+    int      z_addr;
+    int      x_life;
+    int      z_life;
+    int      x_slot;
+    int      z_slot;
+    int      other;
+    int      q;
+    int      start;
+    stray_t  s;
+    other = 1 - stray_channel;
+    wait_quiet(2000, {what, ": start"});
+    mw_mode  = 3;
+    mw_level = 1;
+    x_addr = new_address(A_LLC);
+    z_addr = new_address(A_LLC);
+    set_core(x_addr, 21, CORE_MOD, 0);
+    set_core(z_addr, 22, CORE_MOD, 0);
+    x_slot = x_addr * CORES + 21;
+    z_slot = z_addr * CORES + 22;
+    reply_channel[x_slot] = other;
+    reply_channel[z_slot] = stray_channel;
+    hold_until[x_slot] = cyc + 1000;
+    hold_until[z_slot] = cyc + 1000;
+    make_victim(x_addr, 64'(1) << 21, clean_version());
+    make_victim(z_addr, 64'(1) << 22, clean_version());
+
+    // both snoops out, buffers empty, nothing else in flight
+    start = cyc;
+    while (cyc - start < 100 && !(a_life[x_addr] >= 0 && a_life[z_addr] >= 0
+                                  && get_holder(a_life[x_addr], 21).snoops == 1 && get_holder(a_life[z_addr], 22).snoops == 1))
+      @(negedge clk);
+    x_life = a_life[x_addr];
+    z_life = a_life[z_addr];
+    if (x_life < 0 || z_life < 0 || get_holder(x_life, 21).snoops != 1 || get_holder(z_life, 22).snoops != 1) begin
+      fail($sformatf("%s: the snoops of X and Z were not seen", what));
+      hold_until.delete(x_slot);
+      hold_until.delete(z_slot);
+      return;
+    end
+    cycles(20);
+
+    q = cyc + 3;
+    hold_until[x_slot] = q;
+    hold_until[z_slot] = q + 1;
+    s.at      = q;
+    s.channel = stray_channel[0];
+    s.entry   = 6'd40;
+    s.core    = 6'd23;
+    s.kind    = DIRTY;
+    strays.push_back(s);
+    expect_drop++;
+    for (int k = 0; k < 2; k++) begin
+      port_credit_at[k].delete();
+      port_response_at[k].delete();
+    end
+    port_log = 1;
+    cycles(16);
+    port_log = 0;
+
+    if (port_response_at[stray_channel].size() != 2 || port_response_at[stray_channel][0] != q
+        || port_response_at[stray_channel][1] != q + 1 || port_response_at[other].size() != 1 || port_response_at[other][0] != q)
+      fail($sformatf("%s: bench did not send the stray and X's answer in cycle %0d and Z's answer in %0d", what, q, q + 1));
+    if (port_credit_at[other].size() != 1 || port_credit_at[other][0] != q + 2)
+      fail($sformatf("%s: credit of X's DIRTY answer (channel %0d, cycle %0d) in cycle %0d, expected %0d: the stray DIRTY head on channel %0d took the write port",
+                     what, other, q, port_credit_at[other].size() > 0 ? port_credit_at[other][0] : -1, q + 2, stray_channel));
+    if (port_credit_at[stray_channel].size() != 2 || port_credit_at[stray_channel][0] != q + 2 || port_credit_at[stray_channel][1] != q + 3)
+      fail($sformatf("%s: credits of the stray and of Z's answer on channel %0d in cycles %0d and %0d, expected %0d and %0d",
+                     what, stray_channel, port_credit_at[stray_channel].size() > 0 ? port_credit_at[stray_channel][0] : -1,
+                     port_credit_at[stray_channel].size() > 1 ? port_credit_at[stray_channel][1] : -1, q + 2, q + 3));
+
+    wait_quiet(2000, what);
+    hold_until.delete(x_slot);
+    hold_until.delete(z_slot);
+    reply_channel.delete(x_slot);
+    reply_channel.delete(z_slot);
+
+    // written in q+1 and q+2, so read and sent to memory in that order
+    if (l_last_write[x_life] == NONE || l_last_write[z_life] == NONE)
+      fail($sformatf("%s: X or Z never written to memory", what));
+    else if (l_last_write[x_life] >= l_last_write[z_life])
+      fail($sformatf("%s: memory write of Z (cycle %0d) not after that of X (cycle %0d)", what, l_last_write[z_life], l_last_write[x_life]));
+    $display("REPORT %s: entries %0d and %0d, responses in cycle %0d, credits on channel %0d in %0d, memory writes in %0d and %0d",
+             what, l_entry[x_life], l_entry[z_life], q, other, port_credit_at[other].size() > 0 ? port_credit_at[other][0] : -1,
+             l_last_write[x_life], l_last_write[z_life]);
+  endtask
+
   task automatic run_review();
     int aidx;
     int life;
@@ -3918,6 +4323,11 @@ module nsanje_bie_tb;
       reply_channel.delete(slot);
     end
     check_counters("FILLPEND strays on channel 1 at N at 1");
+
+    // a DIRTY stray beside a DIRTY answer, with the stray on each channel
+    stray_dirty_case(0, "DIRTY stray on channel 0 beside a DIRTY answer");
+    stray_dirty_case(1, "DIRTY stray on channel 1 beside a DIRTY answer");
+    check_counters("DIRTY strays beside DIRTY answers");
 
     intake_guard_phase();
     check_counters("intake guard");
