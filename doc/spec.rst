@@ -1095,12 +1095,25 @@ to the plan but are not yet part of the run.
 |                        | block, and a reset during a counter read. After  | first lookup answering MISS and the first victim   |
 |                        | each, a lookup and a victim in the first cycle   | handled normally.                                  |
 |                        | that their ready is high. In this run and in     |                                                    |
-|                        | test=reg_reset ``reg_clk`` runs at 10.03 ns, so  | Not in the bench yet: BIST back to idle with START |
-|                        | that its phase against ``clk`` drifts.           | cleared, and no run until START is written again.  |
+|                        | test=reg_reset ``reg_clk`` runs at 10.03 ns, so  | After a one-cycle reset only the cores of the new  |
+|                        | that its phase against ``clk`` drifts.           | victims are snooped, each once. Every counter read |
+|                        |                                                  | is acknowledged and returns 0, the count before    |
+|                        | Then resets of one ``clk`` cycle: eight victims  | the reset or the count after it, BIST_RESULT reads |
+|                        | of eight cores each with snoops still pending    | no DONE or DONE with FAIL at 0, and the RTL's      |
+|                        | and no snoop credit returned, ``rst_n`` low at   | assertions on the two acknowledges hold.           |
+|                        | one edge, and eight victims naming core 60       |                                                    |
+|                        | alone, again with two new victims and with a     | Not in the bench yet: BIST back to idle with START |
+|                        | reset of two cycles, then one-cycle resets swept | cleared, and no run until START is written again.  |
+|                        | over the queue and under traffic. Last, 288      |                                                    |
+|                        | counter reads with a core reset of 1 to 20       |                                                    |
+|                        | cycles starting 0 to 71 cycles after ``reg_req`` |                                                    |
+|                        | rises, and 44 BIST runs with a core reset of 1   |                                                    |
+|                        | to 20 cycles placed cycle by cycle over the end  |                                                    |
+|                        | of the march.                                    |                                                    |
 |                        |                                                  |                                                    |
-|                        | Not in the bench yet: a core reset during a BIST |                                                    |
-|                        | run, and a write of 1 to BIST_CTRL.START during  |                                                    |
-|                        | a core reset.                                    |                                                    |
+|                        | Not in the bench yet: a core reset early in a    |                                                    |
+|                        | BIST run, and a write of 1 to BIST_CTRL.START    |                                                    |
+|                        | during a core reset.                             |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=reg_reset``    | Random traffic, with CTRL.CORRECT_EN cleared and | Core traffic undisturbed, CTRL back to 0x00000003, |
 |                        | three strays counted in RSP_DROP first. Then     | the counter read dropped without an acknowledge    |
@@ -1139,21 +1152,18 @@ to the plan but are not yet part of the run.
 |                        | (finding R4), the cases of findings R5, S1 and   | each stray counted in RSP_DROP. A FILLPEND on      |
 |                        | S3, lookups resolving from one cycle before to   | channel 1 beside the last answer on channel 0 is a |
 |                        | two cycles after the acceptance of an entry's    | stray, so its core is never snooped (section 3.5). |
-|                        | only memory write, and strays (responses naming  |                                                    |
-|                        | a free entry, entry ENTRIES or 63, a live entry  |                                                    |
-|                        | with N at 0, and an entry in the cycles around   |                                                    |
-|                        | its free). Two responses to one entry with N at  |                                                    |
+|                        | only memory write, and strays (responses naming  | A DIRTY stray takes no write-port cycle, so the    |
+|                        | a free entry, entry ENTRIES or 63, a live entry  | credit of the DIRTY answer beside it comes in the  |
+|                        | with N at 0, and an entry in the cycles around   | second cycle after both arrive and its line is     |
+|                        | its free). Two responses to one entry with N at  | written first.                                     |
 |                        | 1 in one cycle follow, then three cases in which |                                                    |
 |                        | channel 1 carries a FILLPEND of another core     |                                                    |
 |                        | beside the entry's only answer on channel 0      |                                                    |
-|                        | (CLEAN, DIRTY or FILLPEND), then 1,500 cycles of |                                                    |
-|                        | random traffic with lookups.                     |                                                    |
-|                        |                                                  |                                                    |
-|                        | Not in the bench yet: a DIRTY response at a      |                                                    |
-|                        | buffer head while lookups of its address arrive  |                                                    |
-|                        | in every cycle, and the counterexamples of the   |                                                    |
-|                        | protocol models other than those of R5, R6, S1   |                                                    |
-|                        | and S3.                                          |                                                    |
+|                        | (CLEAN, DIRTY or FILLPEND), then a DIRTY stray   |                                                    |
+|                        | to entry 40 beside a DIRTY answer on the other   |                                                    |
+|                        | channel, with a second DIRTY answer behind the   |                                                    |
+|                        | stray, once on each channel, then 1,500 cycles   |                                                    |
+|                        | of random traffic with lookups.                  |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=lookup_sweep`` | Workload traffic with some empty core-valid      | STALL from the lookup accepted in the handover     |
 |                        | vectors, fills in flight, reused addresses and   | cycle on, never MISS for a queued victim, and hit  |
