@@ -33,11 +33,13 @@ if [ ! -f build/flow/results/asap7/nsanje_bie/base/6_final.gds ]; then
   exit 1
 fi
 
-# Repair round on the routed layout
+# Repair round on the routed layout, with SIGNOFF_ECO=1 only
 # The round reads sign-off's own extraction and DRC markers of the routed
 # layout, so those two checks run first on the base variant. Its database,
-# variant eco, is the one that is signed off. SIGNOFF_ECO=0 signs off the
-# base variant instead.
+# variant eco, is then the one that is signed off. By default the base
+# variant is signed off without the round, which adds about two hours and
+# gave back its setup repair when every net was routed again.
+SIGNOFF_ECO=${SIGNOFF_ECO:-0}
 variant=base
 results=build/flow/results/asap7/nsanje_bie
 eco_inputs() {
@@ -50,11 +52,11 @@ base_inputs() {
   sha256sum ${results}/base/6_final.odb signoff/nsanje_bie.toml signoff/nsanje_bie.limits.toml \
     | sha256sum
 }
-if [ "${SIGNOFF_ECO:-1}" = 1 ] && [ -f ${results}/eco/6_final.gds ] \
+if [ "${SIGNOFF_ECO}" = 1 ] && [ -f ${results}/eco/6_final.gds ] \
    && [ "$(cat ${results}/eco/inputs.sha256 2>/dev/null)" = "$(eco_inputs)" ]; then
   echo "signoff: the repair round is up to date"
   variant=eco
-elif [ "${SIGNOFF_ECO:-1}" = 1 ]; then
+elif [ "${SIGNOFF_ECO}" = 1 ]; then
   rm -f ${results}/eco/inputs.sha256 ${results}/eco/6_final.odb ${results}/eco/6_final.gds
   # A run that stopped inside the round keeps the base checks of its layout.
   if [ "$(cat build/signoff_base/inputs.sha256 2>/dev/null)" = "$(base_inputs)" ]; then
