@@ -1102,18 +1102,21 @@ to the plan but are not yet part of the run.
 |                        | of eight cores each with snoops still pending    | no DONE or DONE with FAIL at 0, and the RTL's      |
 |                        | and no snoop credit returned, ``rst_n`` low at   | assertions on the two acknowledges hold.           |
 |                        | one edge, and eight victims naming core 60       |                                                    |
-|                        | alone, again with two new victims and with a     | Not in the bench yet: BIST back to idle with START |
-|                        | reset of two cycles, then one-cycle resets swept | cleared, and no run until START is written again.  |
-|                        | over the queue and under traffic. Last, 288      |                                                    |
-|                        | counter reads with a core reset of 1 to 20       |                                                    |
-|                        | cycles starting 0 to 71 cycles after ``reg_req`` |                                                    |
-|                        | rises, and 44 BIST runs with a core reset of 1   |                                                    |
-|                        | to 20 cycles placed cycle by cycle over the end  |                                                    |
-|                        | of the march.                                    |                                                    |
-|                        |                                                  |                                                    |
-|                        | Not in the bench yet: a core reset early in a    |                                                    |
-|                        | BIST run, and a write of 1 to BIST_CTRL.START    |                                                    |
-|                        | during a core reset.                             |                                                    |
+|                        | alone, again with two new victims and with a     | A short reset that STATUS.CORE_UP does not show    |
+|                        | reset of two cycles, then one-cycle resets swept | starts the run again, with DONE and no FAIL bit a  |
+|                        | over the queue and under traffic. Then 288       | full run after the release, within two ``reg_clk`` |
+|                        | counter reads with a core reset of 1 to 20       | periods. A reset that it shows clears START,       |
+|                        | cycles starting 0 to 71 cycles after ``reg_req`` | leaves BIST_RESULT at 0 and lets intake reopen,    |
+|                        | rises, and 44 BIST runs with a core reset of 1   | and no run follows until START is written again. A |
+|                        | to 20 cycles placed cycle by cycle over the end  | write of 1 to START during a core reset is         |
+|                        | of the march.                                    | ignored, and a finished run keeps its DONE over a  |
+|                        |                                                  | later core reset.                                  |
+|                        | Last, on an idle block, an undisturbed BIST run  |                                                    |
+|                        | as reference, twelve core resets of 1 to 4       |                                                    |
+|                        | cycles placed over the march, a long core reset  |                                                    |
+|                        | 150 cycles into a run with a write of 1 to START |                                                    |
+|                        | during it, and a long core reset after a         |                                                    |
+|                        | finished run, again with a write of 1 to START.  |                                                    |
 +------------------------+--------------------------------------------------+----------------------------------------------------+
 | ``+test=reg_reset``    | Random traffic, with CTRL.CORRECT_EN cleared and | Core traffic undisturbed, CTRL back to 0x00000003, |
 |                        | three strays counted in RSP_DROP first. Then     | the counter read dropped without an acknowledge    |

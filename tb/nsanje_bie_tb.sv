@@ -3434,6 +3434,186 @@ module nsanje_bie_tb;
              reopen, reopen - 42, reopen + 1);
   endtask
 
+  // BIST runs cut by a core reset
+  int bist_span = 0;
+
+  // Intake counts as open after four cycles high, as in bist_reset_point,
+  // and opened is the first of them.
+  task automatic wait_intake_open(input int limit, input string what, output int opened);
+    int start;
+    int high;
+    start = cyc;
+    high  = 0;
+    while (high < 4 && cyc - start < limit) begin
+      @(negedge clk);
+      high = (vic_ready && !in_reset) ? high + 1 : 0;
+    end
+    opened = cyc - 3;
+    if (high < 4) fail($sformatf("%s: intake did not reopen within %0d cycles", what, limit));
+  endtask
+
+  // START on an idle block, with closed the first cycle of vic_ready low
+  task automatic bist_request_idle(input string what, output int closed);
+    int start;
+    intake_open = 0;
+    reg_write(REG_BIST_CTRL, 32'h1);
+    start = cyc;
+    while (vic_ready && cyc - start < 100) @(negedge clk);
+    if (vic_ready) fail($sformatf("%s: intake did not close after the START write", what));
+    closed = last_ready_cycle + 1;
+  endtask
+
+  task automatic bist_full_run(input string what, output int span);
+    int closed;
+    int opened;
+    bist_request_idle(what, closed);
+    wait_intake_open(3000, what, opened);
+    span = opened - closed;
+    reg_expect(REG_BIST_RESULT, 32'h0001_0000, {what, ": BIST_RESULT"});
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after the run"});
+    intake_open = 1;
+  endtask
+
+  // The spread of two measured spans is two reg_clk cycles at most, from the
+  // crossings of the acknowledge and of the falling request. A reset that
+  // the register side sees drops the request within five reg_clk cycles
+  // (three for STATUS.CORE_UP, one each for START and the request) and two
+  // clk cycles.
+  localparam int SPAN_SLACK  = 20;
+  localparam int SEEN_REOPEN = 52;
+
+  // rst_n falls just after a reg_clk edge, so that a reset of a few cycles
+  // normally ends before the register side samples it, or with across set
+  // seven cycles later, so that the reset spans the next edge and may be
+  // seen. Unseen, the request stays up and the run starts again from its
+  // beginning, so intake reopens a full run after the release, with DONE and
+  // no FAIL bit. Seen, START is cleared, BIST_RESULT shows no DONE and no run
+  // follows.
+  task automatic bist_cut_point(input int offset, input int length, input bit across, input string what, output bit restarted);
+    int          closed;
+    int          placed;
+    int          opened;
+    int          start;
+    int          after;
+    logic [31:0] value;
+    bist_request_idle(what, closed);
+    cycles(offset);
+    @(posedge reg_clk);
+    @(negedge clk);
+    if (across) cycles(7);
+    placed = cyc - closed;
+    rst_n = 1'b0;
+    cycles(length);
+    rst_n = 1'b1;
+    wait_intake_open(3000, what, opened);
+    after = opened - release_cycle;
+    reg_read(REG_BIST_RESULT, value);
+    restarted = value[16];
+    if (trace) $display("TRACE %0d BIST cut %0d cycles after the close for %0d, intake reopened %0d cycles after R, BIST_RESULT %08h",
+                        cyc, placed, length, after, value);
+
+    if (restarted) begin
+      if (value != 32'h0001_0000)
+        fail($sformatf("%s: BIST_RESULT %08h after a core reset of %0d cycles, %0d cycles into the run, expected DONE with no FAIL bit",
+                       what, value, length, placed));
+      if (after < bist_span - SPAN_SLACK)
+        fail($sformatf("%s: DONE %0d cycles after a core reset of %0d cycles, %0d cycles into the run, earlier than a full run (%0d cycles)",
+                       what, after, length, placed, bist_span));
+      if (after > bist_span + SPAN_SLACK)
+        fail($sformatf("%s: DONE %0d cycles after a core reset of %0d cycles, %0d cycles into the run, later than a full run (%0d cycles)",
+                       what, after, length, placed, bist_span));
+    end else if (value == 32'h0) begin
+      if (after > SEEN_REOPEN)
+        fail($sformatf("%s: intake reopened %0d cycles after a core reset that cleared START", what, after));
+      start = cyc;
+      while (cyc - start < bist_span + 40) begin
+        @(negedge clk);
+        if (!vic_ready) begin
+          fail($sformatf("%s: intake closed again without a START write", what));
+          break;
+        end
+      end
+      reg_expect(REG_BIST_RESULT, 32'h0, {what, ": BIST_RESULT after a seen reset"});
+    end else begin
+      fail($sformatf("%s: BIST_RESULT %08h after a core reset of %0d cycles, %0d cycles into the run, expected DONE with no FAIL bit or no DONE",
+                     what, value, length, placed));
+    end
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after the run"});
+    intake_open = 1;
+  endtask
+
+  // A reset long enough to show in STATUS.CORE_UP, during a run or on an
+  // idle block, with a write of 1 to START while it lasts. START stays 0,
+  // BIST_RESULT keeps result, and intake stays open over a full run after
+  // the release.
+  task automatic bist_long_cut(input bit running, input logic [31:0] result, input string what);
+    int closed;
+    int start;
+    if (running) begin
+      bist_request_idle(what, closed);
+      cycles(150);
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    cycles(40);
+    reg_expect(REG_STATUS, 32'h0, {what, ": STATUS in the reset"});
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START in the reset"});
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after a write of 1 in the reset"});
+    reg_expect(REG_BIST_RESULT, result, {what, ": BIST_RESULT in the reset"});
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    // no run without a new START write
+    start = cyc;
+    while ((in_reset || cyc < release_cycle + 1) && cyc - start < 100) @(negedge clk);
+    start = cyc;
+    while (cyc - start < bist_span + 40) begin
+      if (!vic_ready) begin
+        fail($sformatf("%s: vic_ready low in cycle R+%0d after a core reset that cleared START", what, cyc - release_cycle));
+        break;
+      end
+      @(negedge clk);
+    end
+    reg_expect(REG_BIST_RESULT, result, {what, ": BIST_RESULT after the reset"});
+    reg_expect(REG_BIST_CTRL, 32'h0, {what, ": START after the reset"});
+    reg_expect(REG_STATUS, 32'h1, {what, ": STATUS after the reset"});
+    intake_open = 1;
+  endtask
+
+  task automatic bist_cut_sweep();
+    int span;
+    int restarts_after;
+    int restarts_across;
+    bit restarted;
+    stop_traffic();
+    wait_quiet(3000, "BIST cut sweep: start");
+    mesh_offset = 0;
+    bist_full_run("BIST before the cuts", bist_span);
+
+    // short resets over the march, every other one across a reg_clk edge
+    restarts_after = 0;
+    restarts_across = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (i % 2 == 0) begin
+        bist_cut_point(30 + 26 * i, 1 + (i / 2) % 4, 1'b0, $sformatf("BIST cut %0d", i), restarted);
+        if (restarted) restarts_after++;
+      end else begin
+        bist_cut_point(30 + 26 * i, 2 + (i / 2) % 3, 1'b1, $sformatf("BIST cut %0d", i), restarted);
+        if (restarted) restarts_across++;
+      end
+    end
+    if (restarts_after < 3) fail($sformatf("BIST cut sweep: only %0d of 6 resets after a reg_clk edge left the request up", restarts_after));
+
+    bist_long_cut(1'b1, 32'h0, "BIST cut by a long reset");
+    bist_full_run("BIST after the long reset", span);
+    if (span < bist_span - SPAN_SLACK || span > bist_span + SPAN_SLACK)
+      fail($sformatf("BIST after the long reset: intake reopened %0d cycles after it closed, %0d before", span, bist_span));
+    bist_long_cut(1'b0, 32'h0001_0000, "long reset after a run");
+    $display("REPORT BIST cut by a core reset: full run %0d cycles from close to reopening, run started again by %0d of 6 short resets after a reg_clk edge and %0d of 6 across one",
+             bist_span, restarts_after, restarts_across);
+  endtask
+
   int stale_settle [4] = '{14, 18, 24, 40};
 
   task automatic run_core_reset();
@@ -3504,6 +3684,7 @@ module nsanje_bie_tb;
 
     counter_reset_sweep();
     bist_reset_sweep();
+    bist_cut_sweep();
     random_traffic_settings();
     cycles(300);
   endtask
