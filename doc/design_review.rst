@@ -123,12 +123,21 @@ The review of the plan gave the thirteen findings below.
 |      | the whole budget.                        |           | across it, which leaves M6 over the    |                                  |             |
 |      |                                          |           | macros to signals.                     |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
-| R12  | With VDD and VSS alternating on one 50   | serious   | Each rail has its own 50 um bump grid, | Grid-only drop run, then the     | run, misses |
-|      | um grid, the bumps of each rail are 70.7 |           | VSS offset by 25 um in x and y. The    | sign-off drop check at the virus |             |
-|      | um apart, and the macros alone drop      |           | drop is shared out by layer and        | power of ``+test=virus``.        |             |
-|      | about 3.7% at 1.25 times the virus       |           | checked on the grid alone before       |                                  |             |
-|      | power.                                   |           | placement. M8 and M9 straps are wide   |                                  |             |
+| R12  | With VDD and VSS alternating on one 50   | serious   | VDD and VSS share one 50 um array as a | Grid-only drop run, then the     | run, misses |
+|      | um grid, the bumps of each rail are 70.7 |           | checkerboard, a VSS bump at the core   | sign-off drop check at the virus |             |
+|      | um apart, and the macros alone drop      |           | centre (7 VSS and 8 VDD bumps over the | power of ``+test=virus``.        |             |
+|      | about 3.7% at 1.25 times the virus       |           | core), which is the requirement's      |                                  |             |
+|      | power.                                   |           | pitch. The drop is shared out by layer |                                  |             |
+|      |                                          |           | and checked on the grid alone before   |                                  |             |
+|      |                                          |           | placement. M8 and M9 straps are wide   |                                  |             |
 |      |                                          |           | and close.                             |                                  |             |
+|      |                                          |           |                                        |                                  |             |
+|      |                                          |           | On that array the grid-only drop is    |                                  |             |
+|      |                                          |           | 2.24% on VDD and 2.14% on VSS at the   |                                  |             |
+|      |                                          |           | virus power (run grid_drop5), under    |                                  |             |
+|      |                                          |           | 2.4% but over the 1.6% share at the    |                                  |             |
+|      |                                          |           | macro pins. Sign-off's drop check has  |                                  |             |
+|      |                                          |           | not yet run with these feed points.    |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | R13  | In the plan a snoop created by a HIT     | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | run, passes |
 |      | leaves in cycle 4, before the hit data   |           | sustained target has no lookups, and a | the extra snoops per HIT under   |             |
@@ -377,12 +386,12 @@ converged (run ``gap8``), and the cases hold for them too. The figures of G3 are
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | No.  | Failing case                             | Severity  | Fix, or reason for none                | Covered by                       | Status      |
 +======+==========================================+===========+========================================+==================================+=============+
-| G1   | The drop runs place a VSS bump at the    | moderate  | Every copy stands at the analysed      | Grid-only drop runs grid_drop3   | held        |
-|      | centre of the core, which gives VSS 15   |           | offset, its origin at the same         | and grid_drop4 with 8 bumps of   |             |
-|      | bumps, 6 of them 1.52 um inside the      |           | position modulo 50 um in x and y       | each rail: 1.94% on VDD and      |             |
-|      | south and north edges. A copy placed 1.6 |           | (Nsanje-BIE Interface, section 8.4,    | 1.64% on VSS, under 2.4%. The    |             |
-|      | um further in y keeps 12 VSS bumps, and  |           | and the integration notes, section     | own 1.6% bar at the macro pins   |             |
-|      | one shifted by 25 um keeps 8. Nothing    |           | 4.2).                                  | is missed.                       |             |
+| G1   | The drop runs place a VSS bump at the    | moderate  | Every copy stands at the analysed      | Grid-only drop run grid_drop5 on | held        |
+|      | centre of the core, which gives VSS 15   |           | offset, the centre of its core on a    | the shared array: 2.24% on VDD   |             |
+|      | bumps, 6 of them 1.52 um inside the      |           | VSS bump of the shared 50 um array     | and 2.14% on VSS, under 2.4%.    |             |
+|      | south and north edges. A copy placed 1.6 |           | (Nsanje-BIE Interface, section 8.4,    | The own 1.6% bar at the macro    |             |
+|      | um further in y keeps 12 VSS bumps, and  |           | and the integration notes, section     | pins is missed.                  |             |
+|      | one shifted by 25 um keeps 8. Nothing    |           | 4.2).                                  |                                  |             |
 |      | fixed where the 32 copies sit on the     |           |                                        |                                  |             |
 |      | die's 50 um bump grid.                   |           |                                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+

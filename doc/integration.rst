@@ -238,11 +238,12 @@ VSS   ground  M9     26      3.160 um to 133.160 um, one every 5.2 um
 4.2 Bumps
 ---------
 
-Each rail is fed from its own 50 um square grid of bumps, with the VSS grid offset from the VDD
-grid by 25 um in x and in y and a VSS bump at the centre of the block's core (the Nsanje-BIE
-Specification, section 8.4). The drop figures of the block hold for that alignment alone. A
-placement of the block at another offset from the bump grid is not covered by its drop analysis, so
-every copy must stand with its origin at the same position modulo 50 um in x and in y.
+The block is fed from one 50 um array of bumps that VDD and VSS share as a checkerboard, with a
+VSS bump at the centre of the block's core, which puts 7 VSS and 8 VDD bumps over the core (the
+Nsanje-BIE Specification, section 8.4). Neighbouring bumps of the two rails are 50 um apart. The
+drop figures of the block hold for that alignment alone. A placement of the block at another offset
+from the bump array is not covered by its drop analysis, so every copy must stand with the centre of
+its core on a VSS bump. A shift by 50 um in x or in y alone would put a VDD bump there.
 The block takes the whole drop limit of 3% at 1.25 times the virus power, because it is fed straight
 from the bumps. A chip grid between the bumps and the block's M9 straps would add its own drop, which
 that limit does not allow for.
@@ -254,8 +255,8 @@ Figure                                 Limit                                Meas
 =====================================  ===================================  ============  ==================================
 Virus power                            at least 1.3 times the workload's    1.24 times    run n1, own power-ratio check
                                        cell power                                         (45.675 mW over 36.765 mW at TT)
-Static drop at virus power, each rail  2.4% (3% at 1.25 times)              not measured  sign-off's drop check, which does
-                                                                                          not run with the present limits
+Static drop at virus power, each rail  2.4% (3% at 1.25 times)              2.24% VDD,    run grid_drop5, grid only; sign-off's
+                                                                            2.14% VSS     drop check not yet run on a layout
 =====================================  ===================================  ============  ==================================
 
 

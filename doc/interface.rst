@@ -527,6 +527,6 @@ the table says so.
   stop across the slice.
 - The drop figures hold for the bump alignment of the Nsanje-BIE Specification, section 8.4, with a
   VSS bump at the centre of the core. A placement of the block at another offset from the bump grid
-  is not covered by its drop analysis, so every copy must stand at that offset (its origin at the
-  same position modulo 50 um in x and y).
+  is not covered by its drop analysis, so every copy must stand at that offset, with the centre of
+  its core on a VSS bump of the shared 50 um array.
 - M8 and M9 over the block carry its power straps. Signals of the block stay on M1 to M7.

@@ -739,15 +739,13 @@ two M5 straps about 1.5 um wide per rail across it, which reach its M4 supply pi
 stays free for signals. M8 and M9 straps are 1.6 um wide and each rail repeats every 5.2 um, since
 straps every 10 um dropped 22.5 mV at macro 4 from the macros alone (run ``grid_drop``).
 
-The block is fed from bumps. Each rail has its own 50 um square grid, and the VSS grid is offset
-from the VDD grid by 25 um in x and in y. The drop runs place a VSS bump at the centre of the core
-and every 50 um from it, and a VDD bump 25 um away from each VSS grid point in both x and y, keeping
-the bumps that fall inside the core. At the 123 um by 184 um of the first estimate that gives 9 VSS
-and 8 VDD bumps, and on the core of 133.5 um by 203.0 um that synthesis gave, 15 VSS and 8 VDD
-bumps. Each bump's pad is 16 um square and feeds the M9 straps of its own rail beneath it, at least
-three of them at the 5.2 um pitch of each rail, and the M8 straps below them. The drop budget
-by layer is derived in section 9.7, and a grid-only drop run with the macros at 36 mW checks the
-grid before placement.
+The block is fed from bumps on one 50 um array that VDD and VSS share as a checkerboard, so
+neighbouring bumps of the two rails are 50 um apart and bumps of one rail 70.7 um apart on the
+diagonals. The drop runs place a VSS bump at the centre of the core and keep the sites of the array
+that fall inside the core, which on the core of 133.5 um by 203.0 um gives 7 VSS and 8 VDD bumps.
+Each bump's pad is 16 um square and feeds the M9 straps of its own rail beneath it, at least three
+of them at the 5.2 um pitch of each rail, and the M8 straps below them. The drop budget by layer is
+derived in section 9.7, and a grid-only drop run checks the grid before placement.
 
 8.5 Clock tree
 --------------
@@ -982,11 +980,24 @@ Total                                                    2.4%   16.8 mV
 
 The top straps carry the current of the whole block from a few bumps, and the M6 and M5 share
 includes the macro feeds, where the virus draws most. The rails carry the current of a cell only as
-far as the nearest strap. The grid-only drop run loads the nine macros at 4 mW each (36 mW) before
-any cell is placed, and the drop it shows at each macro supply pin must stay within the shares of
-the layers above M4 (1.6%). Cell current later adds to the same straps, so that run gives a lower
-bound, and the sign-off drop check at the virus power decides. The virus power is measured in run
-test=virus.
+far as the nearest strap. The grid-only drop run (``make grid-drop``) loads each macro with the
+5.5 mW that its Liberty gives it under the virus and spreads the cells' virus power of 42.33 mW
+evenly over the rows, before any cell is placed. The drop it shows at each macro supply pin should
+stay within the shares of the layers above M4 (1.6%), and the drop anywhere within 2.2%. The
+sign-off drop check at the virus power decides. The virus power is measured in run test=virus.
+
+The figures on the shared 50 um array are listed below.
+
+==============================  =========================  =========================
+Run                             VDD                        VSS
+==============================  =========================  =========================
+Grid-only drop, ``grid_drop5``  15.7 mV, 2.24%, macro 1    15.0 mV, 2.14%, macro 4
+==============================  =========================  =========================
+
+Both rails meet the 2.4% bar, and both miss the 1.6% share at the macro pins, VDD also the 2.2% of
+the whole grid. With every M9 node held at the supply the worst VDD macro pin still drops 1.38%, so
+the share at the macro pins cannot be met by the M8 and M9 straps alone. Sign-off's drop check has
+not yet run with these feed points.
 
 
 10. Test plan
@@ -1361,8 +1372,9 @@ clock tree check in every sign-off run (section 11 and the run records).
 +------------------------------------------+------------------------------------------------------------------------------+
 | Check                                    | What it must show                                                            |
 +==========================================+==============================================================================+
-| Grid-only drop run                       | Before placement, with the nine macros at 36 mW together, each macro supply  |
-|                                          | pin within 1.6% (section 9.7).                                               |
+| Grid-only drop run                       | Before placement, on the shared 50 um bump array, with each macro at 5.5 mW  |
+|                                          | and the cells' virus power spread over the rows, each macro supply pin       |
+|                                          | within 1.6% and the whole grid within 2.2% (section 9.7).                    |
 +------------------------------------------+------------------------------------------------------------------------------+
 | Placement utilization by region check    | At the first placement, the west and east regions each near 52%.             |
 +------------------------------------------+------------------------------------------------------------------------------+
