@@ -1,0 +1,70 @@
+.. ============================================================================
+.. m1.rst    Run m1, layout of the mended RTL, stopped at global route
+.. ============================================================================
+
+=========================================================
+Run m1: layout of the mended RTL, stopped at global route
+=========================================================
+
+Run ``m1`` is ``make layout`` in a clean clone of commit b9fadec, the first layout of the RTL
+mends of commit 6d160be (the snoop issuer's ``nonempty`` reset, the collector's write select for
+stray DIRTY heads, and the counter and BIST acknowledges kept over a core reset). The flow is that
+of runs ``n1`` and ``rel1``. It was stopped after the global route, because the route ended with
+2,580 overflows and its overflow grew over the last congestion rounds.
+
+1. Synthesis
+============
+
+Synthesis gave 73,502 cells, against 71,410 for the RTL of commit c94f0ce, the last one before the
+mends, synthesized on the same machine with the same flow (the figure of ``n1``). Area grew by less
+than 1% (1.28E+04 against 1.27E+04 um2). The change in cells is a different mapping of wide
+selects: 1,868 more AO222, 1,710 more OR2 and 1,823 more inverters, against 2,058 fewer OAI21 and
+1,754 fewer AO221. Leaving out any one of the three mends gave 73,605, 73,500 and 73,405 cells, so
+no single mend causes it; it is the synthesis noise of about 2,000 cells between small RTL steps
+that earlier runs saw too.
+
+2. Placement and tree
+=====================
+
+Placement, the tree and its repair ran in 27 minutes. The tree's repair ended at -116.2 ps on 2,672
+endpoints (``n1``: -42.4 ps on 940), and the hold repair added 4,565 cells (4.9%). The stage
+report on placement parasitics gives::
+
+    slow  setup WNS   -137.0 ps  TNS  -130951.9 ps   hold WNS     11.1 ps  TNS        0.0 ps
+    fast  setup WNS    111.8 ps  TNS        0.0 ps   hold WNS      4.0 ps  TNS        0.0 ps
+
+The worst path runs from ``u_match.valid_2`` through the resolve and the dirty write select into
+the write data of macro 0, with 47 ps of clock skew against it.
+
+The placement (``runs/m1_units.png``) puts the match unit in one block east of the columns at
+mid-height, where ``n1`` had it lower, and the snoop issuer over the west side and the channel.
+
+3. Global route
+===============
+
+The global route needed its 30 congestion rounds and ended with overflow on every layer from M2 to
+M7. The overflowed gcells after each fifth round were 4,222, 2,493, 2,430, 2,563 and 3,664, so the
+rounds stopped converging after the fifteenth. The final report gives::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              454636        299831           65.95%             2 /  0 / 54
+    M3              762537        631068           82.76%             0 /  2 / 404
+    M4              701159        478259           68.21%             2 /  1 / 102
+    M5              740864        556244           75.08%             1 /  2 / 660
+    M6              694036        419744           60.48%             4 /  2 / 894
+    M7              603692        328178           54.36%             1 /  2 / 466
+    Total          3956924       2713324           68.57%            10 /  9 / 2580
+
+    [INFO GRT-0018] Total wirelength: 1884720 um
+
+The wire is 20.5% longer than in ``n1`` (1,563,722 um, no overflow). The overflowed gcells lie in
+one band from 80 um to 160 um in y: west of x = 70 um around the west column and the channel, and
+east of it over the match unit. The placer's own routability rounds ended without reaching their
+target (GPL-0089), with 9.6% of its tiles over.
+
+4. Not done
+===========
+
+The global route was not taken to its repair or to the detailed route, so this run has no routed
+layout, no views and no sign-off, and sign-off's ``power`` and ``ir`` checks have not run on the
+present RTL.
