@@ -86,6 +86,11 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``n1e``          sign-off        -219.7    -212.1    -18.8 (FF)   ..        1          make eco on n1, from guides
 ``clk2``         global route    -144.6    -49.8     -70.9 (SS)   1         ..         rule, late trim, 416.0 ps
 ``rel1``         detailed route  ..        ..        ..           0         0          clean clone, 3 h 22 to GDS
+``grid_drop5``   floorplan       ..        ..        ..           ..        ..         2.24% VDD, shared 50 um array
+``m1``           global route    -137.0    -131.0    +4.0 (FF)    2,580     ..         mended RTL, 73,502 cells
+``m1_gpad``      clock tree      -72.0     ..        ..           ..        ..         GPL padding, DPL-0036
+``m1_d55``       global route    -91.3     ..        ..           3,483     ..         density 0.55, stopped
+``m1_ctl``       global route    -42.4     ..        ..           102 (5)   ..         RTL of c94f0ce, control
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -196,4 +201,11 @@ the repair's on sign-off's parasitics of ``n1`` and its DRC count the router's w
 Run ``clk2`` (``clk2.rst``) is the global-route stage with the trunk rule and the trim after the
 repair, on ``n1``'s tree database; its timing is the stage report on global-route parasitics.
 Run ``rel1`` (``rel1.rst``) is ``make signoff`` in a clean clone of 1c01e93, resumed at f872069; its
-layout equals ``n1``'s, and its later steps had not ended when the record was written.
+layout equals ``n1``'s, and it was stopped in its round with the session, so its later steps have no
+results.
+Run ``grid_drop5`` (``grid_drop5.rst``) is the grid-only drop on the shared 50 um bump array of
+the requirements. Run ``m1`` (``m1.rst``) is the first layout of the mended RTL of commit 6d160be,
+stopped at global route; its timing is the stage report after the tree, on placement parasitics.
+Runs ``m1_gpad``, ``m1_d55`` and ``m1_ctl`` are in ``m1.rst``: two placement settings for the
+mended RTL and the RTL before the mends as a control; their timing is the tree's repair, and the
+control's overflow is that after the fifth congestion round.

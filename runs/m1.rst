@@ -62,7 +62,30 @@ one band from 80 um to 160 um in y: west of x = 70 um around the west column and
 east of it over the match unit. The placer's own routability rounds ended without reaching their
 target (GPL-0089), with 9.6% of its tiles over.
 
-4. Not done
+4. Trials at placement and a control
+====================================
+
+Two placement settings were tried on ``m1``'s floorplan, and the RTL of commit c94f0ce (before the
+mends) was taken through the same flow on the same machine as a control. The results are listed
+below, with the overflowed gcells after the fifth congestion round of the global route.
+
+==================================  ===========  ==============  =============  ======================
+Run                                 Tree repair  Hold buffers    Round 5        End
+==================================  ===========  ==============  =============  ======================
+``m1``, density 0.60                -116.2 ps    4,565           4,222          2,580 overflows
+One site of padding in GPL          -72.0 ps     4,726           ..             DPL-0036 in the tree
+Density 0.55                        -91.3 ps     412             3,765          3,483 gcells at round 25
+Control, RTL of c94f0ce             -42.4 ps     594             102            not waited for
+==================================  ===========  ==============  =============  ======================
+
+With one site of padding the placer raised its target density to 0.708, and the legalisation after
+the tree's hold buffers failed on five cells. At density 0.55 the route converged no better and its
+overflow grew again after round 20, as in ``m1``. The control repeats ``n1``'s stages exactly
+(71,410 cells, the tree's repair at -42.4 ps on 940 endpoints, 594 hold buffers), so the machine and
+the flow are those of ``n1``, and the congestion comes from the new netlist, whose different
+mapping of the wide selects changes the placement. Neither setting is in the flow.
+
+5. Not done
 ===========
 
 The global route was not taken to its repair or to the detailed route, so this run has no routed

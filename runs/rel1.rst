@@ -1,5 +1,5 @@
 .. ============================================================================
-.. rel1.rst    Run rel1, make signoff in a clean clone (in progress)
+.. rel1.rst    Run rel1, make signoff in a clean clone, stopped in its round
 .. ============================================================================
 
 =================================================
@@ -75,8 +75,9 @@ final database passed with that change, and the resumed round passed the marker 
 gate moved by two sites again, then every signal wire was destroyed for the route from the
 guides).
 
-4. Not yet done
-===============
+4. Not done
+===========
 
-The repair round, views, sign-off and own checks of ``rel1`` had not ended when this record was
-written. Their figures go here and into the README when the run ends.
+The run was stopped with its session during the round's route from the guides, and its build
+folder did not survive, so the round, views, sign-off and own checks of ``rel1`` have no results.
+Whether the move clears the V1.S.2 marker is not known.
