@@ -23,39 +23,44 @@ their covering tests are in `doc/design_review.rst`. The protocol model results 
 
 ## Status
 
-The block is **not signed off**. The newest routed run is `n1` (`runs/n1.rst`): `make signoff` in
-a clean clone of commit 13a773c, from synthesis to GDS, the views, the whole `signoff run` and the
-own checks. It is the first routed run of the RTL of commit 2fbea65, which was changed for setup
-at SS (the Nsanje-BIE Specification, section 11). Its sign-off fails on one DRC marker (V1.S.2 at the east edge, on a clock-trim net), which the router did not report, and leaves power, ir, slack and electrical open. Its sign-off was stopped before the clock, constraint and fault checks reported.
+The block is **not signed off**, and the present RTL has no routed layout.
 
-Run `n1e` (`runs/n1e.rst`) is one `make eco` round on `n1`'s layout with sign-off's parasitics and
-DRC markers of `n1`, routed again from the guides and signed off as variant `eco`. It took hold at FF
-from -70.2 ps on 901 endpoints to -18.8 ps on 15, slew pins at SS from 1,242 to 119, capacitance
-pins from 3 to none and met output setup, but setup at SS stayed at -219.7 ps, because the repair's
-gain (-115.2 ps on `n1`'s wires) was lost when every net was routed again, and the V1.S.2 marker
-came back at the same place. Its sign-off's clock, constraint and fault checks had not reported when
-these figures were recorded. Since commit aed624d `make signoff` runs that round itself after the
-layout and signs off its variant; that whole sequence has not yet run from a clean checkout. The
-other commits after 13a773c change documents and run records, add `make power-breakdown` and let
-`make rtl-equivalence` prove 64 entries.
+Commit 6d160be mends three faults of the RTL. A one-cycle core reset left the snoop issuer's
+`nonempty` vector holding the entries allocated before the reset, so stale pairs were snooped
+against new victims. A stray DIRTY response took a turn of the write port from the other channel.
+A counter read or a BIST result taken across a short core reset could be captured while the core
+side loaded it again. The bench tests each case (runs `core_reset` and `review`), and each test
+fails on the RTL of commit c94f0ce and passes now. `make rtl-equivalence` proves the present RTL
+against the RTL of commit 99da787 with the same mends applied to it, at 32 and at 64 entries.
 
-Run `rel1` (`runs/rel1.rst`) is `make signoff` in a clean clone of commit 1c01e93, the first run of
-the whole sequence with the round. Its layout reproduced `n1` exactly in 3 hours 22 minutes, and
-sign-off's DRC found the V1.S.2 marker at the same place for the third time. The sequence then
-stopped before the round, because `scripts/drc_rules.py` read the open drc check (its failed rule
-is under a pending row) as one that had not run; that is fixed in commit 9f1e2f1. Resumed with the move of
-the cell under the marker (f8afa3b), its round repaired as in `n1e` and then stopped on the marker
-check, fixed in f872069, where it was resumed again. Its round, views and sign-off had not ended
-when these figures were recorded.
+The sign-off feed points are now the requirements' 50 um bump array, shared by VDD and VSS as a
+checkerboard with a VSS bump at the core centre. On it the grid-only drop run gives 2.24% on VDD
+and 2.14% on VSS at the virus power (`runs/grid_drop5.rst`), under the 2.4% bar. The locked limits
+no longer set a macro power, so sign-off's `power` and `ir` checks can run, but they need a routed
+layout of the present RTL.
 
-Against run `c12` (the RTL of commit 99da787), setup at SS went from -392.5 ps on 4,156 endpoints
-to -216.2 ps on 3,329, and setup now holds at TT and FF. Hold at FF got worse, from -42.9 ps on 61
-endpoints to -70.2 ps on 901. The clock tree still misses both caps after routing, with the
-P-vector rows at both ends. The timing views pass their port check (within 0.3 ps at SS and 0.2 ps
-at FF).
+Run `m1` (`runs/m1.rst`), the first layout of the mended RTL (`make layout` in a clean clone of
+commit b9fadec), was stopped at global route: synthesis gave 2,092 more cells than before the
+mends (synthesis noise, not one mend), and the route ended with 2,580 overflows and 20% more wire
+than `n1`. A control run of the RTL before the mends on the same machine repeated `n1`'s stages
+exactly (102 overflowed gcells after five congestion rounds, against 4,222), while a placement
+density of 0.55 and one site of padding in global placement did not help, so the congestion comes
+from the new netlist's placement.
+
+The newest routed run is still `n1` (`runs/n1.rst`, `make signoff` in a clean clone of commit
+13a773c, the RTL of commit 2fbea65 before the mends), with its `make eco` round `n1e`
+(`runs/n1e.rst`). Their figures below describe that RTL, not the present one. `n1`'s sign-off
+failed on one DRC marker (V1.S.2) and left power, ir, slack and electrical open, and was stopped
+before the clock, constraint and fault checks reported. The round of `n1e` took hold at FF from
+-70.2 ps on 901 endpoints to -18.8 ps on 15 and slew pins at SS from 1,242 to 119, but setup at SS
+stayed at -219.7 ps, because its gain (-115.2 ps on `n1`'s wires) was lost when every net was
+routed again. Run `rel1` (`runs/rel1.rst`), `make signoff` of commit 1c01e93 with the round,
+reproduced `n1`'s layout exactly and was stopped in its round by the end of a session, so it has no
+results beyond that. `make signoff` now signs off the routed layout without the round unless
+`SIGNOFF_ECO=1`, and runs the views and the own checks beside the sign-off run.
 
 The figures below come from run `n1` unless another run is named. Bench, coverage and mutant
-figures are that sign-off's.
+figures are those of the present RTL and bench, from the runs named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,31 +68,48 @@ figures are that sign-off's.
 | Hold at FF | slack at least 0 | -18.8 ps, 15 endpoints (memory-write slot words into the output stage), -8.4 ps on 2 in shift; met at TT and SS (-70.2 ps on 901 in `n1`) | `n1e` |
 | Clock insertion and skew | at most 350 ps and 80 ps at every corner | 436.8 ps and 164.2 ps at SS, 311.5 ps and 138.4 ps at FF (own check, extracted) | `n1` |
 | Clock-pin slew at TT, port registers | at most 60 ps, within 50 ps of the mean | 160.7 ps (311 pins over), 13 port registers up to 53.4 ps from the mean at SS; not yet reported for `n1` | `c12` |
-| Global-route overflow | none | 0 | `n1` |
+| Global-route overflow | none | 0 in `n1`; 2,580 for the present RTL, whose layout was stopped there | `n1`, `m1` |
 | Detailed route | no violation, no open or short | 0 router violations after 20 iterations, no open or short, LVS clean | `n1` |
 | DRC | no class beyond a stock block's | one marker beyond a stock block's: V1.S.2 (via corner spacing) at (127.01, 84.95) um, in 59 windows, in `n1` and again after the round | `n1e` |
 | Netlist against the RTL | proved equal | passes | `n1` |
-| RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`) | commit 740d6c0 |
+| RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`), the reference with the same mends | commit 1387bd3 |
 | Supply grid | every supply pin on its net | passes | `n1` |
 | Slew and capacitance | within the library limits | 119 pins over the slew limit at SS (worst 364.4 ps), 26 at TT, 32 at FF, none over capacitance (1,242 and 3 in `n1`) | `n1e` |
-| Static IR drop | at most 3% at 1.25 times virus power | not run by sign-off (locked macro power rejected); grid only 1.94% on VDD, 1.64% on VSS against 2.4% | `grid_drop3` |
+| Static IR drop | at most 3% at 1.25 times virus power, bumps on a 50 um pitch | not yet run by sign-off (no routed layout of the present RTL); grid only 2.24% on VDD, 2.14% on VSS against 2.4%, on the shared 50 um array | `grid_drop5` |
 | Virus to workload standard-cell power | at least 1.3 | 1.24 (45.675 mW over 36.765 mW at TT, extracted) | `n1` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 71,410 | `n1` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 73,502 for the present RTL (71,410 in `n1`) | `m1` |
 | Outline | 28,000 to 28,600 um2, height over width 1.45 to 1.55 | 28,576 um2 (137.8 um by 207.4 um), 1.505, frozen with the RTL | `n1` |
 | Utilization | 52% at floorplan, at most 60% after placement | 62.8% on the final database after the round (61.6% in `n1`) | `n1e` |
 | SLVT share | at most 25% of cells | 13.4% (own check) | `n1` |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `n1` |
 | Scan | full scan, 16 chains within one flop | 16 chains of 986 and 987 flops (15,778), one lock-up latch; shift passes through all 16 | `n1` |
-| Coverage | 90% of lines and branches | passes (2 of 487 points left out, with their reason) | `n1` |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `n1` |
+| Coverage | 90% of lines and branches | passes (2 of 487 points left out, with their reason) | CI, commit 066759a |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff run --only design,bench,mutants`, commit 900e6ef |
 | Bench on the netlist | passes | 24 of 24 runs on the final netlist, the memory BIST among them | `n1` |
 | No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `n1` |
 | Timing views against the block | within 5 ps at SS and FF | within 0.3 ps at SS and 0.2 ps at FF (`make check-liberty-ports`) | `n1` |
 
 Open items are listed in `signoff/pending` and below.
+
+- The present RTL has no routed layout. Run `m1` stopped at global route with 2,580 overflows
+  (`runs/m1.rst`), so its views, sign-off, power, drop and timing figures do not exist, and every
+  layout figure in the table is of the RTL before the mends. The mended netlist maps the wide
+  selects differently (2,092 more cells, less than 1% more area), its placement needs 20% more
+  global-route wire, and two placement settings did not bring the overflow down; the routability of
+  that netlist is open.
+- Found by the bench and not mended: after a core reset too short to show in STATUS.CORE_UP during a
+  BIST run, with the request still up, `vic_ready` is high for the one cycle R+1 before the
+  controller closes intake again, although the Nsanje-BIE Interface, section 4.1, wants no BIST
+  request seen. The reset clears `intake_hold` in `bie_mbist`. No victim was offered in that cycle,
+  so its handling is not tested.
+- The crossing tests of `core_reset` fail only through the RTL's assertions on the counter and BIST
+  acknowledges, so the gate-level runs, which have no assertions, cannot catch that fault. The BIST
+  runs of that sweep never see a FAIL bit, so a mixed capture of FAIL could not show.
+- The end-of-march withdrawals of `regs_bist` all abort (its report gives no first DONE), so the
+  case of a request falling just after the march is not reached there.
 
 - Setup misses by 216.2 ps at SS. The worst path runs from the HIT entry register to the write data
   of macro 3, launched from an east register leaf at 427.6 ps while the macro's clock arrives at
@@ -114,13 +136,12 @@ Open items are listed in `signoff/pending` and below.
   data inputs on nets that the route from the guides laid long again.
 - The V1.S.2 marker at (127.01, 84.95) um came back after every net was routed again in `n1e`, and
   again in `rel1`, on the clock pin of a bank clock gate one site off the same pin of the gate in
-  the next row. Since commit f8afa3b `make eco` moves the cell under such a marker two to six sites
-  along its row before its route; no routed round has judged that yet.
-- Sign-off's `power` and `ir` checks stop on the locked limit `macro_mw.fakeregfile_64x64 = 0.0`
-  ("must be a macro of the layout, with a power above zero", in `gap8`, `c12` and again in `n1`
-  with signoff 1.6d). The limit holds the macros at their Liberty power of 5.5 mW, which the
-  requirements' 4 mW estimate does not exceed, but the command does not accept it. The grid-only
-  drop run stands in (1.94% and 1.64% against 2.4%), and no IR map of sign-off exists.
+  the next row. `make eco` moves the cell under such a marker two to six sites along its row before
+  its route (commit f8afa3b, last run in `rel1`'s round at commit f872069, which did not finish); no
+  routed round has judged that, and `make signoff` runs the round only with `SIGNOFF_ECO=1`.
+- Sign-off's `power` and `ir` checks have not run on any layout: on the RTL before the mends they
+  stopped on the old locked limit `macro_mw.fakeregfile_64x64 = 0.0`, which the limits no longer
+  set, and the present RTL has no routed layout. No IR map of sign-off exists.
 - The virus-to-workload ratio of standard-cell power is 1.24 against at least 1.3. The response slot
   bank gates are open in every cycle of both power windows (finding T1 of the Nsanje-BIE Design
   Review). `make power-breakdown` puts gating them and the intake slots on transfers from the ports
@@ -136,9 +157,11 @@ Open items are listed in `signoff/pending` and below.
   Specification, section 10.5). CI proves the built size of 32 entries, and
   `make rtl-equivalence EQUIVALENCE_ENTRIES=64` proves the largest legal size in 10.5 minutes
   (finding E2 of the fifth review, now held).
-- At the worst alignment of the bump grid (8 bumps of a rail over the block) the grid-only drop is
-  1.94% on VDD (`grid_drop3`) and 1.64% on VSS (`grid_drop4`), under 2.4%, but over the own bar of
-  1.6% at the macro pins (finding G1 of the fourth review).
+- On the shared 50 um bump array the grid-only drop is 2.24% on VDD and 2.14% on VSS
+  (`grid_drop5`), under 2.4%, but over the own bar of 1.6% at the macro pins (finding G1 of the
+  fourth review), and VDD over the own 2.2% for the whole grid, so `make grid-drop` fails. With
+  every M9 node held at the supply the worst macro pin still drops 1.38%, so no change of the M8
+  and M9 straps alone meets the 1.6% bar.
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
 - The bench's stage-arm sweep and held-FILLPEND rounds steer through the present issue order and
@@ -146,9 +169,9 @@ Open items are listed in `signoff/pending` and below.
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
 - Run `n1` took 3 hours 52 minutes to GDS with other work on the machine (tree 38 minutes, global
   route and repair 56, detailed route 107 at 39.7 GB on 12 threads), 36 minutes for the views and
-  more than 100 for its sign-off, which did not end. CI (12 steps, the equivalence proof among them) passed in 38 minutes
-  in a clean clone of commit f872069 with an empty HOME, with run `rel1`'s repair round on the
-  machine beside it (26 minutes alone on 53bd8d0), against an aim of 20.
+  more than 100 for its sign-off, which did not end. CI (12 steps) passed in 28.3 minutes in a
+  clean clone of commit c414355 with an empty HOME, with placement trials beside it, against an aim
+  of 20. The later commits change records, the README and the pending rows only.
 
 ## Tools
 
@@ -165,7 +188,8 @@ The project needs these installed tools:
 | `make ci` | The test command: lock, bench, coverage and mutants through sign-off, the reference model tests, the RTL equivalence with the frozen RTL and on a bad input, the floorplan, view and congestion checks on bad inputs, the flow through global placement with its own checks, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run signoff/nsanje_bie.toml --only design,bench` |
 | `make model` | The Murphi message and pipeline models (about 5 minutes, outside CI) |
-| `make rtl-equivalence` | Unbounded proof that `rtl/` behaves as the RTL of commit 99da787 at every port and at the macros, at `EQUIVALENCE_ENTRIES` entries (32, about 3 minutes; 64 takes about 10); `make rtl-equivalence-bad` must see it fail on a changed RTL, in CI at 32 |
+| `make rtl-equivalence` | Unbounded proof that `rtl/` behaves as the RTL of commit 99da787, with the later mends of `tests/cases/equivalence_reference_mends.patch`, at every port and at the macros, at `EQUIVALENCE_ENTRIES` entries (32, about 3 minutes; 64 takes about 11); `make rtl-equivalence-bad` must see it fail on a changed RTL, in CI at 32 |
+| `make grid-drop` | Static drop of the floorplan's grid from the bumps (`GRID_DROP_ARRANGEMENT`: `alternating`, the shared 50 um array, by default, or `split`), with each macro at its Liberty power and the cells' virus power spread over the rows, against the own bars of 1.6% at the macro pins and 2.2% over the grid |
 | `make synth-timing` | Setup at SS without wires on the netlist of `make synth` (`FLOW_VARIANT`), with its worst paths |
 | `make synth`, `make floorplan`, `make place` | The flow stages, with databases under `build/flow` |
 | `make cts`, `make grt`, `make route`, `make finish` | The later stages, to GDS; `make congestion` maps the global route over the columns, and `make route-violations` the detailed route's violations by place and cause |
@@ -175,7 +199,7 @@ The project needs these installed tools:
 | `make power-breakdown` | Standard-cell power of both power windows by unit and clock gate, from the final database and the activity that `make check-power-ratio` left (`CHECKS_OUT`) |
 | `make check-liberty-ports` | Compares the SS and FF timing models' port arcs with the block's own timing at the ports, within 5 ps |
 | `make layout` | Synthesis to GDS: the stages up to global route on four threads, detailed route and finish on twelve |
-| `make signoff` | `make layout`; sign-off's extraction and DRC of that layout (`signoff run --only parasitics,drc`, in `build/signoff_base`) and one `make eco` round on them, with the failed DRC rules given by `scripts/drc_rules.py`; then the views of the round's database and their port check, the whole `signoff run` of variant `eco` with `--record`, and the project's own checks. The round is skipped when its inputs (the routed database, the ECO scripts and the flow settings) are unchanged since the last one, and `SIGNOFF_ECO=0` signs off the routed database without it. Run `n1` took 3 hours 52 minutes to GDS, 36 minutes of views and more than 100 of sign-off, with other work on the machine, before the round was part of the target |
+| `make signoff` | `make layout`, then the whole `signoff run` of the routed layout with `--record`, with the views and their port check, the floorplan check and the project's own checks running beside it. With `SIGNOFF_ECO=1` sign-off's extraction and DRC of the layout (`signoff run --only parasitics,drc`, in `build/signoff_base`) and one `make eco` round on them come first, with the failed DRC rules given by `scripts/drc_rules.py`, and variant `eco` is signed off; the round is skipped when its inputs (the routed database, the ECO scripts and the flow settings) are unchanged since the last one. Run `n1` took 3 hours 52 minutes to GDS, 36 minutes of views and more than 100 of sign-off, with other work on the machine |
 | `make eco` | One repair round on the routed database of variant `ECO_BASE` (default `base`), timed with the parasitics that sign-off extracted from it (`ECO_SPEF`, default `build/signoff/nsanje_bie/parasitics`). The round stops if a corner's file is missing or older than the database. Slew, setup and hold are repaired with the flow's margins and cells that kept their master stay where they are. The nets at sign-off's DRC markers of the rules in `ECO_DRC_RULES` (from the file `ECO_DRC`) are routed again too; a listed rule without a marker, or a marker without a net, stops the round. The detailed route then runs in a session of its own, over every signal net from the guides (`ECO_REROUTE = all`, the default) or only over the nets whose pins changed or moved (`touched`, which stopped at 9,258 violations in run `n1e`); after a third stop on a pin without access (DRT-1231) it falls back to every net. The result is the database of its own variant `ECO_VARIANT` (default `eco`), taken through the final report and GDS. Its logs (`6_eco.log`, `6_eco_route.log`) give the cells added and resized, the nets rerouted, the detailed-route violations and the slack before repair, after repair and on the new wires |
 
 `build/` holds every generated file. Nothing generated by the flow is committed.
