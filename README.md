@@ -86,8 +86,8 @@ figures are those of the present RTL and bench, from the runs named.
 | SLVT share | at most 25% of cells | 13.4% (own check) | `n1` |
 | Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `n1` |
 | Scan | full scan, 16 chains within one flop | 16 chains of 986 and 987 flops (15,778), one lock-up latch; shift passes through all 16 | `n1` |
-| Coverage | 90% of lines and branches | passes (2 of 487 points left out, with their reason) | CI, commit 066759a |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | `signoff run --only design,bench,mutants`, commit 900e6ef |
+| Coverage | 90% of lines and branches | 100% of 884 lines and 325 branches (one exclusion of 2 points, with its reason) | CI, commit c414355 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI, commit c414355 |
 | Bench on the netlist | passes | 24 of 24 runs on the final netlist, the memory BIST among them | `n1` |
 | No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `n1` |
 | Timing views against the block | within 5 ps at SS and FF | within 0.3 ps at SS and 0.2 ps at FF (`make check-liberty-ports`) | `n1` |
