@@ -90,7 +90,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``m1``           global route    -137.0    -131.0    +4.0 (FF)    2,580     ..         mended RTL, 73,502 cells
 ``m1_gpad``      clock tree      -72.0     ..        ..           ..        ..         GPL padding, DPL-0036
 ``m1_d55``       global route    -91.3     ..        ..           3,483     ..         density 0.55, stopped
-``m1_ctl``       global route    -42.4     ..        ..           102 (5)   ..         RTL of c94f0ce, control
+``m1_notd``      global route    -486.7    ..        ..           0         ..         timing-driven GPL off
+``m1_ctl``       global route    -42.4     ..        ..           0         ..         RTL of c94f0ce, control
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -206,6 +207,6 @@ results.
 Run ``grid_drop5`` (``grid_drop5.rst``) is the grid-only drop on the shared 50 um bump array of
 the requirements. Run ``m1`` (``m1.rst``) is the first layout of the mended RTL of commit 6d160be,
 stopped at global route; its timing is the stage report after the tree, on placement parasitics.
-Runs ``m1_gpad``, ``m1_d55`` and ``m1_ctl`` are in ``m1.rst``: two placement settings for the
-mended RTL and the RTL before the mends as a control; their timing is the tree's repair, and the
-control's overflow is that after the fifth congestion round.
+Runs ``m1_gpad``, ``m1_d55``, ``m1_notd`` and ``m1_ctl`` are in ``m1.rst``: three placement
+settings for the mended RTL and the RTL before the mends as a control; their timing is the tree's
+repair.

@@ -75,7 +75,9 @@ Run                                 Tree repair  Hold buffers    Round 5        
 ``m1``, density 0.60                -116.2 ps    4,565           4,222          2,580 overflows
 One site of padding in GPL          -72.0 ps     4,726           ..             DPL-0036 in the tree
 Density 0.55                        -91.3 ps     412             3,765          3,483 gcells at round 25
-Control, RTL of c94f0ce             -42.4 ps     594             102            not waited for
+Timing-driven placement off         -486.7 ps    4,652           607            0, 1,517,241 um
+Half the timing-driven nets         ..           ..              ..             same placement as m1
+Control, RTL of c94f0ce             -42.4 ps     594             102            0, 1,563,722 um
 ==================================  ===========  ==============  =============  ======================
 
 With one site of padding the placer raised its target density to 0.708, and the legalisation after
@@ -83,7 +85,14 @@ the tree's hold buffers failed on five cells. At density 0.55 the route converge
 overflow grew again after round 20, as in ``m1``. The control repeats ``n1``'s stages exactly
 (71,410 cells, the tree's repair at -42.4 ps on 940 endpoints, 594 hold buffers), so the machine and
 the flow are those of ``n1``, and the congestion comes from the new netlist, whose different
-mapping of the wide selects changes the placement. Neither setting is in the flow.
+mapping of the wide selects changes the placement.
+
+Without timing-driven global placement the mended netlist placed with 850,507 um of wire (m1:
+982,243 um, the control 895,783 um) and its global route converged to no overflow, but the tree's
+repair ended at -486.7 ps, so that placement is no use. With ``-timing_driven_nets_percentage 5``
+the placement was the same as ``m1``'s to the last digit, so the option changed nothing. The
+congestion therefore comes from the timing-driven weighting of the new netlist's nets. None of
+these settings is in the flow.
 
 5. Not done
 ===========

@@ -43,9 +43,10 @@ Run `m1` (`runs/m1.rst`), the first layout of the mended RTL (`make layout` in a
 commit b9fadec), was stopped at global route: synthesis gave 2,092 more cells than before the
 mends (synthesis noise, not one mend), and the route ended with 2,580 overflows and 20% more wire
 than `n1`. A control run of the RTL before the mends on the same machine repeated `n1`'s stages
-exactly (102 overflowed gcells after five congestion rounds, against 4,222), while a placement
-density of 0.55 and one site of padding in global placement did not help, so the congestion comes
-from the new netlist's placement.
+exactly (0 overflows and the same 1,563,722 um of wire), and a placement density of 0.55 or one
+site of padding in global placement did not help. Without timing-driven global placement the mended
+netlist routed with no overflow, but its setup after the tree fell to -486.7 ps, so the congestion
+comes from the timing-driven placement of the new netlist.
 
 The newest routed run is still `n1` (`runs/n1.rst`, `make signoff` in a clean clone of commit
 13a773c, the RTL of commit 2fbea65 before the mends), with its `make eco` round `n1e`
