@@ -202,7 +202,7 @@ the repair's on sign-off's parasitics of ``n1`` and its DRC count the router's w
 Run ``clk2`` (``clk2.rst``) is the global-route stage with the trunk rule and the trim after the
 repair, on ``n1``'s tree database; its timing is the stage report on global-route parasitics.
 Run ``rel1`` (``rel1.rst``) is ``make signoff`` in a clean clone of 1c01e93, resumed at f872069; its
-layout equals ``n1``'s, and it was stopped in its round with the session, so its later steps have no
+layout equals ``n1``'s, and it was stopped in its round when the machine ended its runs, so its later steps have no
 results.
 Run ``grid_drop5`` (``grid_drop5.rst``) is the grid-only drop on the shared 50 um bump array of
 the requirements. Run ``m1`` (``m1.rst``) is the first layout of the mended RTL of commit 6d160be,

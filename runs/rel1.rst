@@ -78,6 +78,6 @@ guides).
 4. Not done
 ===========
 
-The run was stopped with its session during the round's route from the guides, and its build
+The run was stopped when the machine ended its runs, during the round's route from the guides, and its build
 folder did not survive, so the round, views, sign-off and own checks of ``rel1`` have no results.
 Whether the move clears the V1.S.2 marker is not known.

@@ -56,7 +56,7 @@ before the clock, constraint and fault checks reported. The round of `n1e` took 
 -70.2 ps on 901 endpoints to -18.8 ps on 15 and slew pins at SS from 1,242 to 119, but setup at SS
 stayed at -219.7 ps, because its gain (-115.2 ps on `n1`'s wires) was lost when every net was
 routed again. Run `rel1` (`runs/rel1.rst`), `make signoff` of commit 1c01e93 with the round,
-reproduced `n1`'s layout exactly and was stopped in its round by the end of a session, so it has no
+reproduced `n1`'s layout exactly and was stopped in its round when the machine ended its runs, so it has no
 results beyond that. `make signoff` now signs off the routed layout without the round unless
 `SIGNOFF_ECO=1`, and runs the views and the own checks beside the sign-off run.
 
