@@ -14,7 +14,13 @@ FLOW_ROUTE_THREADS  = 12
 
 # The platform sets DONT_USE_CELLS itself, so only the command line overrides it.
 # DFFHQx4 has no scan twin, and SDF* come in by the swap at floorplan.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# AO222x2 is left out of mapping. In run m1 ABC mapped the set terms of
+# the 2,048 P bits (three arm terms each) to 1,897 AO222x2, with about 1,700
+# more OR2 and 1,800 more inverters and 3,800 fewer AO221 and OAI21 than in
+# run n1 (29 AO222x2), and m1's placement overflowed at global route (2,580
+# overflows). Without the cell (trial x4: 72,610 cells against 73,502) a
+# ten-round global route of the placement had no overflow, where m1's had 41.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* AO222x2_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
