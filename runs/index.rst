@@ -92,6 +92,10 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``m1_d55``       global route    -91.3     ..        ..           3,483     ..         density 0.55, stopped
 ``m1_notd``      global route    -486.7    ..        ..           0         ..         timing-driven GPL off
 ``m1_ctl``       global route    -42.4     ..        ..           0         ..         RTL of c94f0ce, control
+``m1_x1``        placement       ..        ..        ..           ..        ..         use_grt, GPL stopped (SIGFPE)
+``m1_x2``        global route    -334.6    ..        ..           4         ..         GPL buffers not kept, stopped
+``m1_x3``        placement       ..        ..        ..           63        ..         net weight 1.4, probe route
+``m1_x4``        placement       -57.9     ..        ..           0         ..         AO222x2 left out, 72,610 cells
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -210,3 +214,6 @@ stopped at global route; its timing is the stage report after the tree, on place
 Runs ``m1_gpad``, ``m1_d55``, ``m1_notd`` and ``m1_ctl`` are in ``m1.rst``: three placement
 settings for the mended RTL and the RTL before the mends as a control; their timing is the tree's
 repair.
+Runs ``m1_x1`` to ``m1_x4`` are the trials of ``m1.rst`` section 5, judged by a ten-round global
+route of the placement before the tree (its overflow is given for ``m1_x3`` and ``m1_x4``, and
+``m1_x2``'s is the flow's global route when it was stopped); their timing is the tree's repair.

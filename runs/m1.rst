@@ -90,11 +90,47 @@ mapping of the wide selects changes the placement.
 Without timing-driven global placement the mended netlist placed with 850,507 um of wire (m1:
 982,243 um, the control 895,783 um) and its global route converged to no overflow, but the tree's
 repair ended at -486.7 ps, so that placement is no use. With ``-timing_driven_nets_percentage 5``
-the placement was the same as ``m1``'s to the last digit, so the option changed nothing. The
-congestion therefore comes from the timing-driven weighting of the new netlist's nets. None of
-these settings is in the flow.
+the placement was the same as ``m1``'s to the last digit, so the option changed nothing. None of
+these settings is in the flow; section 5 finds the cause in the netlist's mapping.
 
-5. Not done
+5. Trials after the run: the cause
+==================================
+
+Each placement below was judged by a global route of ten congestion rounds on the placed database,
+before the tree (the flow's layers and capacities, ``route_pre.tcl``), which takes about six
+minutes. On the placements of ``m1`` and of the control it gave 41 overflows and 1,398,377 um, and
+1 overflow and 1,275,561 um, so it tells the two apart as the whole stage did.
+
+===============================================  ============  =========  =============  ==========
+Trial on the mended RTL                          Legal. HPWL   Ten-round  Wire (um)      Tree
+                                                 (um)          overflow                  repair
+===============================================  ============  =========  =============  ==========
+``m1``, the flow as it was                       982,243       41         1,398,377      -116.2 ps
+Control, RTL of c94f0ce                          895,783       1          1,275,561      -42.4 ps
+``x1``, ``-routability_use_grt``                 ..            ..         ..             ..
+``x2``, ``GPL_KEEP_OVERFLOW = 0``                840,300       2          1,223,842      -334.6 ps
+``x3``, ``-timing_driven_net_weight_max 1.4``    968,494       63         1,392,396      ..
+``x4``, AO222x2 left out of mapping              927,444       0          1,293,983      -57.9 ps
+===============================================  ============  =========  =============  ==========
+
+- ``x1``: global placement stopped on a floating-point exception (signal 8) after six minutes.
+- ``x2``: the repair buffers of the two timing-driven steps of global placement only weight the
+  nets and are not kept. The wire was the shortest, but the tree's repair ended at -334.6 ps (the
+  write data of macro 0) and the hold repair added 4,530 cells; its global route had 584, 102, 20
+  and 4 overflowed gcells after rounds 5, 10, 15 and 20 when it was stopped.
+- ``x3``: a lower weight on the critical nets left the placement as congested as ``m1``'s.
+- ``x4``: the synthesis leaves out AO222x2. The mended RTL then maps to 72,610 cells, with no
+  AO222x2, and its placement routed without overflow.
+
+The cells that ``m1`` has in place of the control's are the set terms of the P bits. Traced back
+to registers through up to six levels of logic from each input, every one of the 1,897
+AO222x2 of ``m1``'s netlist is fed from the arm rows and columns of the match unit and the
+collector and from the snoop issuer's stage bits, which make the set term of a P bit (three arm
+terms, 2,048 bits). That term is the same in the RTL before and after the mends; ABC's mapping of
+it changed, and section 1 found no single mend that causes the change. ``x4`` is in the flow since
+commit 0cfc228, and run ``m2`` (``m2.rst``) is its layout.
+
+6. Not done
 ===========
 
 The global route was not taken to its repair or to the detailed route, so this run has no routed
