@@ -132,12 +132,13 @@ The review of the plan gave the thirteen findings below.
 |      |                                          |           | placement. M8 and M9 straps are wide   |                                  |             |
 |      |                                          |           | and close.                             |                                  |             |
 |      |                                          |           |                                        |                                  |             |
-|      |                                          |           | On that array the grid-only drop is    |                                  |             |
-|      |                                          |           | 2.24% on VDD and 2.14% on VSS at the   |                                  |             |
-|      |                                          |           | virus power (run grid_drop5), under    |                                  |             |
-|      |                                          |           | 2.4% but over the 1.6% share at the    |                                  |             |
-|      |                                          |           | macro pins. Sign-off's drop check has  |                                  |             |
-|      |                                          |           | not yet run with these feed points.    |                                  |             |
+|      |                                          |           | On that array sign-off's drop check    |                                  |             |
+|      |                                          |           | gives 2.16% on VDD and 2.06% on VSS at |                                  |             |
+|      |                                          |           | the virus power on the routed layout   |                                  |             |
+|      |                                          |           | (run m2), under 2.4%. The grid-only    |                                  |             |
+|      |                                          |           | drop is 2.24% and 2.14% (run           |                                  |             |
+|      |                                          |           | grid_drop5), over the 1.6% share at    |                                  |             |
+|      |                                          |           | the macro pins.                        |                                  |             |
 +------+------------------------------------------+-----------+----------------------------------------+----------------------------------+-------------+
 | R13  | In the plan a snoop created by a HIT     | moderate  | None. FILLPEND keeps it correct, the   | ``+test=lookup_sweep`` reports   | run, passes |
 |      | leaves in cycle 4, before the hit data   |           | sustained target has no lookups, and a | the extra snoops per HIT under   |             |

@@ -253,10 +253,12 @@ The power figures are listed below.
 =====================================  ===================================  ============  ==================================
 Figure                                 Limit                                Measured      Run that gives it
 =====================================  ===================================  ============  ==================================
-Virus power                            at least 1.3 times the workload's    1.24 times    run n1, own power-ratio check
-                                       cell power                                         (45.675 mW over 36.765 mW at TT)
-Static drop at virus power, each rail  2.4% (3% at 1.25 times)              2.24% VDD,    run grid_drop5, grid only; sign-off's
-                                                                            2.14% VSS     drop check not yet run on a layout
+Virus power                            at least 1.3 times the workload's    1.23 times    run m2, own power-ratio check
+                                       cell power                                         (47.652 mW over 38.652 mW at TT)
+Static drop at virus power, each rail  2.4% (3% at 1.25 times)              2.16% VDD,    run m2, sign-off's drop check
+                                                                            2.06% VSS     on the routed layout; grid
+                                                                                          only 2.24% and 2.14%
+                                                                                          (run grid_drop5)
 =====================================  ===================================  ============  ==================================
 
 
@@ -693,26 +695,25 @@ Layout of the macros                      The GDS holds each macro as an empty c
 13. Status
 ==========
 
-The block is not signed off. The figures below come from run n1, ``make signoff`` in a clean
-checkout, whose views are those that section 1 describes.
+The block is not signed off. The figures below come from run m2, the layout and ``make
+signoff`` of the present RTL (flow of commit 0cfc228); the figures of sections 1 to 3 and 9 were
+written from run n1, the RTL before its mends, unless they name m2.
 
-- Setup misses by 216.2 ps at SS on 3,329 endpoints and holds at TT and FF, and seven ``mw_data``
-  outputs miss their budget by up to 111.2 ps at SS. Hold misses by 70.2 ps at FF on 901
+- Setup misses by 269.6 ps at SS on 3,597 endpoints and by 36.0 ps at TT on 39, and holds at FF;
+  one ``snp1_addr`` output misses its budget by 26.6 ps at SS. Hold misses by 38.9 ps at FF on 736
   endpoints. All of these are inside the block. The models and the block agree at the ports.
-- The insertion delay and skew of ``clk`` miss their caps on the routed tree (section 3.1).
-- The static drop at virus power is not measured, because sign-off's power and drop checks do not
-  run with the present limits. The virus power is 1.24 times the workload's standard-cell power
-  (section 4.2).
-- LVS (connectivity), the routing checks and the supply grid pass. DRC finds one via-spacing marker
-  (V1.S.2) at the east edge of the core, which an ECO reroute must clear. ASAP7 has no antenna
+- The insertion delay and skew of ``clk`` miss their caps on the routed tree (455.3 ps and
+  161.4 ps at SS).
+- The static drop at the virus power is 2.16% on VDD and 2.06% on VSS (sign-off), under 2.4%,
+  with every copy on the shared 50 um bump array as section 4.2 requires. The virus power is 1.23
+  times the workload's standard-cell power (section 4.2).
+- LVS (connectivity), the routing checks, the supply grid and DRC pass. ASAP7 has no antenna
   rules.
-- Memory BIST passes on the final netlist (four draws of ``+test=regs_bist``, among the 24 bench
-  runs of sign-off on that netlist).
-  The planted stuck bit of the sign-off's fault check turned the same BIST run to fail in run c12;
-  on run n1 that check had not reported when these notes were written.
-- ``make check-liberty-ports`` passes. Against the block's own timing at the ports, the largest
-  differences are -0.3 ps of clock-to-output at SS and -0.2 ps at FF, with setup and hold within
-  0.1 ps, over 1,943 setup, 1,943 hold and 1,217 clock-to-output figures at each corner.
-  ``make check-views`` passes on the whole set.
+- Sign-off's comparison of the final netlist with the RTL fails on run m2 (four registers with a
+  difference, 7,516 left unmatched); its cause is not yet known. The final netlist equals the
+  synthesized one and passes the 24 bench runs on the netlist, memory BIST among them, and the
+  fault check passes.
+- ``make check-liberty-ports`` passes on m2's views, every figure within 5 ps of the block's own
+  timing at SS and FF, and ``make check-views`` passes on the whole set.
 - The models carry only the latest arrival of each output (section 1.2), so hold at the top is
   optimistic where an output's early and late paths differ.

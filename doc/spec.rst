@@ -992,12 +992,14 @@ The figures on the shared 50 um array are listed below.
 Run                             VDD                        VSS
 ==============================  =========================  =========================
 Grid-only drop, ``grid_drop5``  15.7 mV, 2.24%, macro 1    15.0 mV, 2.14%, macro 4
+Sign-off drop, run ``m2``       15.1 mV, 2.16%, macro 1    14.4 mV, 2.06%, macro 4
 ==============================  =========================  =========================
 
-Both rails meet the 2.4% bar, and both miss the 1.6% share at the macro pins, VDD also the 2.2% of
-the whole grid. With every M9 node held at the supply the worst VDD macro pin still drops 1.38%, so
-the share at the macro pins cannot be met by the M8 and M9 straps alone. Sign-off's drop check has
-not yet run with these feed points.
+Both rails meet the 2.4% bar in both runs. The sign-off drop of run ``m2`` is that of the routed
+layout at the power of the virus run (93.98 mW at TT, 49.98 mW of it in the macros). The grid-only
+run misses the 1.6% share at the macro pins on both rails and, on VDD, the 2.2% of the whole grid.
+With every M9 node held at the supply the worst VDD macro pin still drops 1.38%, so the share at
+the macro pins cannot be met by the M8 and M9 straps alone.
 
 
 10. Test plan

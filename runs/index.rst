@@ -96,6 +96,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``m1_x2``        global route    -334.6    ..        ..           4         ..         GPL buffers not kept, stopped
 ``m1_x3``        placement       ..        ..        ..           63        ..         net weight 1.4, probe route
 ``m1_x4``        placement       -57.9     ..        ..           0         ..         AO222x2 left out, 72,610 cells
+``m2``           sign-off        -269.6    -255.7    -38.9 (FF)   0         0          mended RTL, ir 2.16%, rtl fails
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -217,3 +218,5 @@ repair.
 Runs ``m1_x1`` to ``m1_x4`` are the trials of ``m1.rst`` section 5, judged by a ten-round global
 route of the placement before the tree (its overflow is given for ``m1_x3`` and ``m1_x4``, and
 ``m1_x2``'s is the flow's global route when it was stopped); their timing is the tree's repair.
+Run ``m2`` (``m2.rst``) is the layout and ``make signoff`` of the mended RTL with the flow of commit
+0cfc228; its timing, drop and DRC are sign-off's.

@@ -9,12 +9,12 @@ SEC-DED correction on the read side. A register port on its own 100 MHz clock ca
 the error counters and the March C- memory BIST. The block is one flat level on ASAP7 at 1.0 GHz,
 placed 32 times on the die.
 
-<img src="runs/n1_units.png" width="240" alt="Routed block with its units coloured, run n1">
+<img src="runs/m2_units.png" width="240" alt="Routed block with its units coloured, run m2">
 
-The final database of run `n1` (137.8 um by 207.4 um), drawn by `make picture`: cells coloured by
+The final database of run `m2` (137.8 um by 207.4 um), drawn by `make picture`: cells coloured by
 unit, the nine macros in two facing columns west of the middle with 8 um gaps between them and the
 channel between the columns (dashed), and the clock trunk along the south edge with its branches.
-The routed layout with its supply straps is `runs/n1.png`.
+The routed layout with its supply straps is `runs/m2.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are specified in `doc/interface.rst`,
 the integration notes are in `doc/integration.rst`, and the findings of the design reviews with
@@ -23,7 +23,11 @@ their covering tests are in `doc/design_review.rst`. The protocol model results 
 
 ## Status
 
-The block is **not signed off**, and the present RTL has no routed layout.
+The block is **not signed off**. Run `m2` (`runs/m2.rst`) is the first routed layout of the
+present RTL and its `make signoff` (flow of commit 0cfc228, in a clone of the repository); its
+sign-off verdict is FAIL. Sign-off's comparison of the final netlist with the RTL (`rtl`) fails
+on four registers and leaves 7,516 unmatched, for a cause not yet found; setup, hold, slew and the
+clock tree miss their targets; power, drop and DRC pass.
 
 Commit 6d160be mends three faults of the RTL. A one-cycle core reset left the snoop issuer's
 `nonempty` vector holding the entries allocated before the reset, so stale pairs were snooped
@@ -33,74 +37,61 @@ side loaded it again. The bench tests each case (runs `core_reset` and `review`)
 fails on the RTL of commit c94f0ce and passes now. `make rtl-equivalence` proves the present RTL
 against the RTL of commit 99da787 with the same mends applied to it, at 32 and at 64 entries.
 
-The sign-off feed points are now the requirements' 50 um bump array, shared by VDD and VSS as a
-checkerboard with a VSS bump at the core centre. On it the grid-only drop run gives 2.24% on VDD
-and 2.14% on VSS at the virus power (`runs/grid_drop5.rst`), under the 2.4% bar. The locked limits
-no longer set a macro power, so sign-off's `power` and `ir` checks can run, but they need a routed
-layout of the present RTL.
+The first layout of the mended RTL, run `m1` (`runs/m1.rst`), overflowed at global route (2,580
+overflows). Its netlist mapped the set terms of the 2,048 P bits to 1,897 AO222x2 with more OR2
+and inverters (29 AO222x2 before the mends). Since commit 0cfc228 the flow leaves AO222x2 out of
+mapping: the netlist has 72,610 cells and `m2` routed with no overflow and no router violation.
 
-Run `m1` (`runs/m1.rst`), the first layout of the mended RTL (`make layout` in a clean clone of
-commit b9fadec), was stopped at global route: synthesis gave 2,092 more cells than before the
-mends (synthesis noise, not one mend), and the route ended with 2,580 overflows and 20% more wire
-than `n1`. A control run of the RTL before the mends on the same machine repeated `n1`'s stages
-exactly (0 overflows and the same 1,563,722 um of wire), and a placement density of 0.55 or one
-site of padding in global placement did not help. Without timing-driven global placement the mended
-netlist routed with no overflow, but its setup after the tree fell to -486.7 ps, so the congestion
-comes from the timing-driven placement of the new netlist.
+The sign-off feed points are the requirements' 50 um bump array, shared by VDD and VSS as a
+checkerboard with a VSS bump at the core centre. On it sign-off's drop check gives 2.16% on VDD
+and 2.06% on VSS at the power of the virus run (93.98 mW at TT), under the 2.4% bar (`m2`); the
+grid-only run gave 2.24% and 2.14% (`runs/grid_drop5.rst`).
 
-The newest routed run is still `n1` (`runs/n1.rst`, `make signoff` in a clean clone of commit
-13a773c, the RTL of commit 2fbea65 before the mends), with its `make eco` round `n1e`
-(`runs/n1e.rst`). Their figures below describe that RTL, not the present one. `n1`'s sign-off
-failed on one DRC marker (V1.S.2) and left power, ir, slack and electrical open, and was stopped
-before the clock, constraint and fault checks reported. The round of `n1e` took hold at FF from
--70.2 ps on 901 endpoints to -18.8 ps on 15 and slew pins at SS from 1,242 to 119, but setup at SS
-stayed at -219.7 ps, because its gain (-115.2 ps on `n1`'s wires) was lost when every net was
-routed again. Run `rel1` (`runs/rel1.rst`), `make signoff` of commit 1c01e93 with the round,
-reproduced `n1`'s layout exactly and was stopped in its round when the machine ended its runs, so it has no
-results beyond that. `make signoff` now signs off the routed layout without the round unless
-`SIGNOFF_ECO=1`, and runs the views and the own checks beside the sign-off run.
+`make signoff` signs off the routed layout without a `make eco` round unless `SIGNOFF_ECO=1`, and
+runs the views and the own checks beside the sign-off run; no round has run on `m2`.
 
-The figures below come from run `n1` unless another run is named. Bench, coverage and mutant
+The figures below come from run `m2` unless another run is named. Bench, coverage and mutant
 figures are those of the present RTL and bench, from the runs named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -219.7 ps (sign-off, extracted), 3,286 endpoints, TNS -212 ns; -2.5 ps at TT on one endpoint; output setup met (-216.2 ps and -111.2 ps on 7 `mw_data` outputs in `n1`) | `n1e` |
-| Hold at FF | slack at least 0 | -18.8 ps, 15 endpoints (memory-write slot words into the output stage), -8.4 ps on 2 in shift; met at TT and SS (-70.2 ps on 901 in `n1`) | `n1e` |
-| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 436.8 ps and 164.2 ps at SS, 311.5 ps and 138.4 ps at FF (own check, extracted) | `n1` |
-| Clock-pin slew at TT, port registers | at most 60 ps, within 50 ps of the mean | 160.7 ps (311 pins over), 13 port registers up to 53.4 ps from the mean at SS; not yet reported for `n1` | `c12` |
-| Global-route overflow | none | 0 in `n1`; 2,580 for the present RTL, whose layout was stopped there | `n1`, `m1` |
-| Detailed route | no violation, no open or short | 0 router violations after 20 iterations, no open or short, LVS clean | `n1` |
-| DRC | no class beyond a stock block's | one marker beyond a stock block's: V1.S.2 (via corner spacing) at (127.01, 84.95) um, in 59 windows, in `n1` and again after the round | `n1e` |
-| Netlist against the RTL | proved equal | passes | `n1` |
+| Setup at SS 0.63 V 100 C, 1.0 GHz | slack at least 0 | -269.6 ps (sign-off, extracted), 3,597 endpoints, TNS -256 ns; -36.0 ps at TT on 39 endpoints; met at FF; output setup -26.6 ps on one `snp1_addr` output | `m2` |
+| Hold at FF | slack at least 0 | -38.9 ps, 736 endpoints (memory-write slot words into the macro write data); -31.0 ps at TT, -28.1 ps at SS (scan inputs) | `m2` |
+| Clock insertion and skew | at most 350 ps and 80 ps at every corner | 455.3 ps and 161.4 ps at SS, 318.4 ps and 126.5 ps at FF (own check, extracted) | `m2` |
+| Clock-pin slew at TT, port registers | at most 60 ps, within 50 ps of the mean | 342.3 ps (133 pins over); 28 port registers up to 71.8 ps from the mean at SS | `m2` |
+| Global-route overflow | none | 0 (1,608,792 um of wire); 2,580 in `m1` before AO222x2 was left out | `m2` |
+| Detailed route | no violation, no open or short | 0 router violations, no open or short, LVS clean | `m2` |
+| DRC | no class beyond a stock block's | passes (0 markers beyond a stock block's, in 59 windows) | `m2` |
+| Netlist against the RTL | proved equal | fails: 4 registers and 6 outputs differ, 7,516 registers unmatched (594 RTL registers of two-dimensional arrays without a partner); cause not yet found; passed in `n1` | `m2` |
 | RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`), the reference with the same mends | commit 1387bd3 |
-| Supply grid | every supply pin on its net | passes | `n1` |
-| Slew and capacitance | within the library limits | 119 pins over the slew limit at SS (worst 364.4 ps), 26 at TT, 32 at FF, none over capacitance (1,242 and 3 in `n1`) | `n1e` |
-| Static IR drop | at most 3% at 1.25 times virus power, bumps on a 50 um pitch | not yet run by sign-off (no routed layout of the present RTL); grid only 2.24% on VDD, 2.14% on VSS against 2.4%, on the shared 50 um array | `grid_drop5` |
-| Virus to workload standard-cell power | at least 1.3 | 1.24 (45.675 mW over 36.765 mW at TT, extracted) | `n1` |
+| Supply grid | every supply pin on its net | passes | `m2` |
+| Slew and capacitance | within the library limits | 1,062 pins over the slew limit at SS (worst 665.8 ps), 155 at TT, 147 at FF, none over capacitance | `m2` |
+| Static IR drop | at most 3% at 1.25 times virus power, bumps on a 50 um pitch | 2.16% on VDD (macro 1), 2.06% on VSS (macro 4) at the virus power, against 2.4% (sign-off, shared 50 um array) | `m2` |
+| Virus to workload standard-cell power | at least 1.3 | 1.23 (47.652 mW over 38.652 mW at TT, extracted) | `m2` |
 | Sustained intake | at least 500 victims a kilocycle | 500 (victims are offered at exactly that rate) | bench `+test=workload` |
 | Lookup answer, uncontended | at most 3 cycles | 3 | bench `+test=latency` |
 | Hit data, uncontended | at most 6 cycles | 6 | bench `+test=latency` |
-| Synthesized cells | about 50,000 planned, at most 100,000 | 73,502 for the present RTL (71,410 in `n1`) | `m1` |
-| Outline | 28,000 to 28,600 um2, height over width 1.45 to 1.55 | 28,576 um2 (137.8 um by 207.4 um), 1.505, frozen with the RTL | `n1` |
-| Utilization | 52% at floorplan, at most 60% after placement | 62.8% on the final database after the round (61.6% in `n1`) | `n1e` |
-| SLVT share | at most 25% of cells | 13.4% (own check) | `n1` |
-| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `n1` |
-| Scan | full scan, 16 chains within one flop | 16 chains of 986 and 987 flops (15,778), one lock-up latch; shift passes through all 16 | `n1` |
-| Coverage | 90% of lines and branches | 100% of 884 lines and 325 branches (one exclusion of 2 points, with its reason) | CI, commit c414355 |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI, commit c414355 |
-| Bench on the netlist | passes | 24 of 24 runs on the final netlist, the memory BIST among them | `n1` |
-| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `n1` |
-| Timing views against the block | within 5 ps at SS and FF | within 0.3 ps at SS and 0.2 ps at FF (`make check-liberty-ports`) | `n1` |
+| Synthesized cells | about 50,000 planned, at most 100,000 | 72,610 (73,502 in `m1`, 71,410 in `n1`) | `m2` |
+| Outline | 28,000 to 28,600 um2, height over width 1.45 to 1.55 | 28,576 um2 (137.8 um by 207.4 um), 1.505, frozen with the RTL | `m2` |
+| Utilization | 52% at floorplan, at most 60% after placement | 62.0% on the final database | `m2` |
+| SLVT share | at most 25% of cells | 14.0% (own check) | `m2` |
+| Signal layers | M1 to M7 | M2 to M7 for signals, M8 and M9 supplies only | `m2` |
+| Scan | full scan, 16 chains within one flop | 16 chains of 986 and 987 flops (15,778); shift passes through all 16 | `m2` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | CI, commit 0cfc228; `m2` |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | CI, commit 0cfc228; `m2` |
+| Bench on the netlist | passes | 24 of 24 runs on the final netlist | `m2` |
+| No control output unknown after reset | passes (Icarus, four-state) | passes (0 unknown samples) | `m2` |
+| Timing views against the block | within 5 ps at SS and FF | every figure within 5 ps (`make check-liberty-ports`) | `m2` |
 
 Open items are listed in `signoff/pending` and below.
 
-- The present RTL has no routed layout. Run `m1` stopped at global route with 2,580 overflows
-  (`runs/m1.rst`), so its views, sign-off, power, drop and timing figures do not exist, and every
-  layout figure in the table is of the RTL before the mends. The mended netlist maps the wide
-  selects differently (2,092 more cells, less than 1% more area), its placement needs 20% more
-  global-route wire, and two placement settings did not bring the overflow down; the routability of
-  that netlist is open.
+- Sign-off's comparison of the final netlist with the RTL fails on `m2`: a difference in the next
+  state of the `added` counts of three collector entries and of `lkp_ans`, and 7,516 registers left
+  unmatched, while 594 RTL registers of two-dimensional arrays (`u_collect.head_select`,
+  `u_collect.outstanding` and others) have no partner among the netlist's flattened names. The
+  final netlist equals the synthesized one and passes the 24 bench runs on the netlist; the same
+  check passed in `n1`. The cause was not looked for, so it is not known whether the netlist or the
+  pairing is at fault.
 - Found by the bench and not mended: after a core reset too short to show in STATUS.CORE_UP during a
   BIST run, with the request still up, `vic_ready` is high for the one cycle R+1 before the
   controller closes intake again, although the Nsanje-BIE Interface, section 4.1, wants no BIST
@@ -112,44 +103,30 @@ Open items are listed in `signoff/pending` and below.
 - The end-of-march withdrawals of `regs_bist` all abort (its report gives no first DONE), so the
   case of a request falling just after the march is not reached there.
 
-- Setup misses by 216.2 ps at SS. The worst path runs from the HIT entry register to the write data
-  of macro 3, launched from an east register leaf at 427.6 ps while the macro's clock arrives at
-  327.7 ps, so 100 ps of clock skew stand against it, with 1,043 ps of data path through a 57-load
-  buffer. The units do not keep to the plan's regions: the P-vector rows of the snoop issuer spread
-  over the west side, the channel and the east side (`runs/n1_units.png`). Fence regions for the
-  registers alone stopped global placement (GPL-0301). The `make eco` round of `n1e` repaired setup
-  to -115.2 ps on `n1`'s wires, but the route from the guides gave it back (-219.7 ps), as in `gap8e2`;
-  a route that keeps the untouched wires stopped at 9,258 violations. Further RTL for the
-  groups of run `r1` takes setup without wires to +31.3 ps, but ended the tree's repair at about the
-  same figure as `r1` on its one placement, so it is not in the RTL.
-- The clock tree meets its caps on placement parasitics but not on the extracted layout (436.8 ps
-  and 164.2 ps at SS). The departure is already in the global route: the east trunk, 38 bent gate
-  nets and long channel leaves on M2 and M3 (run `clk1`). A double-width rule on the trunk and root
-  nets took `r1`'s tree at global route from 385.3/105.3 ps to 360.0/99.7 ps on its own, but the
-  whole global-route stage with that rule and the trim after the repair (run `clk2`) went only from
-  435.3/172.1 ps to 416.0/160.2 ps, with setup at SS 23.5 ps worse and one overflowed gcell, so
-  neither change is in the flow.
-- Hold missed by 70.2 ps at FF after routing in `n1`, on 901 endpoints. Every port register needs 30 to 60
-  ps of hold delay at FF, and a delay cell put ahead of an input's buffer for one late register
-  also delays its early neighbours, which then miss setup (`runs/gap8.rst`). After the round of
-  `n1e`, 15 endpoints at FF still miss by up to 18.8 ps, where a delay cell would break setup at SS.
-- 119 pins miss the slew limit at SS after the round of `n1e` (1,242 in `n1`), most of them scan and
-  data inputs on nets that the route from the guides laid long again.
-- The V1.S.2 marker at (127.01, 84.95) um came back after every net was routed again in `n1e`, and
-  again in `rel1`, on the clock pin of a bank clock gate one site off the same pin of the gate in
-  the next row. `make eco` moves the cell under such a marker two to six sites along its row before
-  its route (commit f8afa3b, last run in `rel1`'s round at commit f872069, which did not finish); no
-  routed round has judged that, and `make signoff` runs the round only with `SIGNOFF_ECO=1`.
-- Sign-off's `power` and `ir` checks have not run on any layout: on the RTL before the mends they
-  stopped on the old locked limit `macro_mw.fakeregfile_64x64 = 0.0`, which the limits no longer
-  set, and the present RTL has no routed layout. No IR map of sign-off exists.
-- The virus-to-workload ratio of standard-cell power is 1.24 against at least 1.3. The response slot
-  bank gates are open in every cycle of both power windows (finding T1 of the Nsanje-BIE Design
-  Review). `make power-breakdown` puts gating them and the intake slots on transfers from the ports
-  at about 1.30, but that needs input ports on the gate enables, which finding T2 and section 8.5 of
-  the specification forbid; the best change found within the rule gives about 1.24
-  (`runs/c12_power.rst`). The fix waits on a decision on that port exception.
-- Utilization is 62.8% on the final database of `n1e` (61.6% before the round), against at most 60%.
+- Setup misses by 269.6 ps at SS in `m2` (-216.2 ps in `n1`), the worst path from the collector's
+  fill arm row register to an entry's `added` count. The units do not keep to the plan's regions:
+  the P-vector rows of the snoop issuer spread over the west side, the channel and the east side
+  (`runs/m2_units.png`). Fence regions for the registers alone stopped global placement (GPL-0301).
+  No `make eco` round has run on `m2`; on `n1` the round of `n1e` repaired setup to -115.2 ps on
+  `n1`'s wires, but the route from the guides gave it back (-219.7 ps).
+- The clock tree meets its caps on placement parasitics but not on the extracted layout (455.3 ps
+  and 161.4 ps at SS in `m2`). The departure is already in the global route (run `clk1`, on `c12`);
+  a double-width rule on the trunk and root nets and the trim after the repair (run `clk2`) went
+  only from 435.3/172.1 ps to 416.0/160.2 ps, so neither change is in the flow.
+- Hold misses by 38.9 ps at FF on 736 endpoints in `m2`. Every port register needs 30 to 60 ps of
+  hold delay at FF, and a delay cell put ahead of an input's buffer for one late register also
+  delays its early neighbours, which then miss setup (`runs/gap8.rst`). The tree stage's hold repair
+  added 4,850 buffers by RSZ's count in `m2`, against 594 in `n1`; why is not known.
+- 1,062 pins miss the slew limit at SS in `m2`.
+- The virus-to-workload ratio of standard-cell power is 1.23 in `m2` against at least 1.3. The
+  response slot bank gates are open in every cycle of both power windows (finding T1 of the
+  Nsanje-BIE Design Review). `make power-breakdown` puts gating them and the intake slots on
+  transfers from the ports at about 1.30, but that needs input ports on the gate enables, which
+  finding T2 and section 8.5 of the specification forbid; the best change found within the rule
+  gives about 1.24 (`runs/c12_power.rst`). The fix waits on a decision on that port exception.
+- Utilization is 62.0% on the final database of `m2`, against at most 60%.
+- The V1.S.2 marker of `n1` is gone in `m2`, whose layout is new; `make eco`'s move of a cell under
+  such a marker (commit f8afa3b) has never been judged by a routed round.
 - The timing model carries only the latest arrival of each output, so hold at the top is optimistic
   (Nsanje-BIE Integration Notes, sections 1.2 and 11).
 - The equivalence proof of `make rtl-equivalence` steps both clocks together, models the clock
@@ -158,21 +135,21 @@ Open items are listed in `signoff/pending` and below.
   Specification, section 10.5). CI proves the built size of 32 entries, and
   `make rtl-equivalence EQUIVALENCE_ENTRIES=64` proves the largest legal size in 10.5 minutes
   (finding E2 of the fifth review, now held).
-- On the shared 50 um bump array the grid-only drop is 2.24% on VDD and 2.14% on VSS
-  (`grid_drop5`), under 2.4%, but over the own bar of 1.6% at the macro pins (finding G1 of the
-  fourth review), and VDD over the own 2.2% for the whole grid, so `make grid-drop` fails. With
-  every M9 node held at the supply the worst macro pin still drops 1.38%, so no change of the M8
-  and M9 straps alone meets the 1.6% bar.
+- The grid-only drop run on the shared 50 um array (`grid_drop5`: 2.24% on VDD, 2.14% on VSS)
+  is over the own bar of 1.6% at the macro pins (finding G1 of the fourth review), and VDD over the
+  own 2.2% for the whole grid, so `make grid-drop` fails, although sign-off's drop on the routed
+  layout meets 2.4% (`m2`). With every M9 node held at the supply the worst macro pin still drops
+  1.38%, so no change of the M8 and M9 straps alone meets the 1.6% bar.
 - One surviving mutant (the reset value of the collector's outstanding-write count) has no effect at
   the ports, because allocation loads that count before anything reads it. No test can catch it.
 - The bench's stage-arm sweep and held-FILLPEND rounds steer through the present issue order and
   pair sharing, which the specification leaves free, and the intake-guard phase breaks the LLC rule
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
-- Run `n1` took 3 hours 52 minutes to GDS with other work on the machine (tree 38 minutes, global
-  route and repair 56, detailed route 107 at 39.7 GB on 12 threads), 36 minutes for the views and
-  more than 100 for its sign-off, which did not end. CI (12 steps) passed in 28.3 minutes in a
-  clean clone of commit c414355 with an empty HOME, with placement trials beside it, against an aim
-  of 20. The later commits change records, the README and the pending rows only.
+- Run `m2` took 3 hours 9 minutes from synthesis to the final database (detailed route 69 minutes
+  on 12 threads), with placement trials and CI beside it for part of that, and its sign-off 59
+  minutes. CI (12 steps) passed in 30 minutes in a clean clone of commit 0cfc228 with an empty HOME,
+  against an aim of 20. The later commits change records, documents, the README and the pending
+  rows only.
 
 ## Tools
 
