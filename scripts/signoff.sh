@@ -33,13 +33,13 @@ if [ ! -f build/flow/results/asap7/nsanje_bie/base/6_final.gds ]; then
   exit 1
 fi
 
-# Repair round on the routed layout, with SIGNOFF_ECO=1 only
+# Repair round on the routed layout
 # The round reads sign-off's own extraction and DRC markers of the routed
 # layout, so those two checks run first on the base variant. Its database,
-# variant eco, is then the one that is signed off. By default the base
-# variant is signed off without the round, which adds about two hours and
-# gave back its setup repair when every net was routed again.
-SIGNOFF_ECO=${SIGNOFF_ECO:-0}
+# variant eco, is then the one that is signed off. The round mends the hold
+# and slew misses of the routed layout and adds about two hours.
+# SIGNOFF_ECO=0 signs off the base variant without it.
+SIGNOFF_ECO=${SIGNOFF_ECO:-1}
 variant=base
 results=build/flow/results/asap7/nsanje_bie
 eco_inputs() {
