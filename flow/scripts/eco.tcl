@@ -220,7 +220,19 @@ source_env_var_if_exists PRE_DETAIL_PLACE_TCL
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+
+# Hold buffers crowd the macros' write-data pins, and with every other cell
+# locked 304 of them found no site (run m2e). The locks then come off and
+# the whole placement is legalised again; the cells that move are counted
+# below, so their nets are routed again.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 989 "Placement of the new cells alone failed, so every cell may move: $message"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set locked {}
+  detailed_placement
+}
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED
