@@ -221,17 +221,19 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# Hold buffers crowd the macros' write-data pins, and with every other cell
-# locked 304 of them found no site (run m2e). The locks then come off and
-# the whole placement is legalised again; the cells that move are counted
-# below, so their nets are routed again.
+# Hold buffers crowd the macros' write-data pins. With every other cell
+# locked 304 of them found no site, and with none locked still 47 (run m2e).
+# The locks then come off, the padding is dropped and the search window
+# doubled, so that the whole placement is legalised again; the cells that
+# move are counted below, so their nets are routed again.
 if {[catch {detailed_placement} message]} {
   utl::warn FLW 989 "Placement of the new cells alone failed, so every cell may move: $message"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   set locked {}
-  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {1000 200}
 }
 
 foreach inst $locked {
