@@ -97,6 +97,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``m1_x3``        placement       ..        ..        ..           63        ..         net weight 1.4, probe route
 ``m1_x4``        placement       -57.9     ..        ..           0         ..         AO222x2 left out, 72,610 cells
 ``m2``           sign-off        -269.6    -255.7    -38.9 (FF)   0         0          mended RTL, ir 2.16%, rtl fails
+``m2_ct1``       clock tree      -61.8     -29.8     ..           ..        ..         leaf buffers moved, not kept
+``m2e``          detailed route  -177.2    -179.1    +10.0 (FF)   ..        99,400     eco round, route stopped
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -220,3 +222,8 @@ route of the placement before the tree (its overflow is given for ``m1_x3`` and 
 ``m1_x2``'s is the flow's global route when it was stopped); their timing is the tree's repair.
 Run ``m2`` (``m2.rst``) is the layout and ``make signoff`` of the mended RTL with the flow of commit
 0cfc228; its timing, drop and DRC are sign-off's.
+Run ``m2e`` (``m2e.rst``) is ``make signoff``'s repair round on ``m2``; its timing is the round's
+own on sign-off's parasitics after repair, and its DRC count the router's after the third
+iteration, when it was stopped. Run ``m2_ct1``, in the same record, is the tree stage alone from
+``m2``'s placement with the leaf buffers moved to their registers; its timing is that of the
+tree stage's database on placement parasitics.

@@ -49,7 +49,11 @@ grid-only run gave 2.24% and 2.14% (`runs/grid_drop5.rst`).
 
 `make signoff` runs one `make eco` round on the routed layout and signs off its result (variant
 `eco`), with the views and the own checks beside the sign-off run; `SIGNOFF_ECO=0` signs off the
-routed layout without the round, as in run `m2`.
+routed layout without the round, as in run `m2`. The round on `m2` (run `m2e`, `runs/m2e.rst`)
+repaired setup at SS to -177.2 ps and met hold on sign-off's parasitics, but its 5,717 delay cells
+at the macros' write-data pins left the route congested, and the route was stopped at 99,400
+violations after three iterations. So `m2` is still the layout of record, and `make signoff` of
+the present commit does not yet end in a routed round.
 
 The figures below come from run `m2` unless another run is named. Bench, coverage and mutant
 figures are those of the present RTL and bench, from the runs named.
@@ -116,9 +120,17 @@ Open items are listed in `signoff/pending` and below.
   only from 435.3/172.1 ps to 416.0/160.2 ps, so neither change is in the flow.
 - Hold misses by 38.9 ps at FF on 736 endpoints in `m2`. Every port register needs 30 to 60 ps of
   hold delay at FF, and a delay cell put ahead of an input's buffer for one late register also
-  delays its early neighbours, which then miss setup (`runs/gap8.rst`). The tree stage's hold repair
-  added 4,850 buffers by RSZ's count in `m2`, against 594 in `n1`; why is not known.
+  delays its early neighbours, which then miss setup (`runs/gap8.rst`). The tree stage adds about
+  4,700 delay cells (4,850 in `m2`, 4,662 for the RTL before the mends; the 594 quoted for `n1` was
+  RSZ's summary line, which counts only part of them, `runs/m2e.rst`).
 - 1,062 pins miss the slew limit at SS in `m2`.
+- The `make eco` round cannot route its hold repair on `m2` (run `m2e`): the macros' write-data,
+  address and enable pins all lie on their west edges, and about 5,700 delay cells in front of
+  them congest the route. The hold budget of those pins has to be met before the round.
+- The worst clock-pin slew of `m2` (342.3 ps at TT) is on leaf nets whose buffer the tree builder
+  left up to 93 um from its registers (56 nets, 557 registers over 30 um). Moving those buffers to
+  their registers cut the pins over 60 ps at the tree stage from 66 to 18, but cost 3.2 ps of setup
+  and 9 ns of TNS there (run `m2_ct1`), so it is not in the flow.
 - The virus-to-workload ratio of standard-cell power is 1.23 in `m2` against at least 1.3. The
   response slot bank gates are open in every cycle of both power windows (finding T1 of the
   Nsanje-BIE Design Review). `make power-breakdown` puts gating them and the intake slots on
