@@ -1,0 +1,76 @@
+# ============================================================================
+# synth_names.tcl    Register arrays keep the names of their elements
+# ============================================================================
+#
+# The flow reads the RTL with --no-implicit-memories, so an unpacked register
+# array is one vector, and its flip-flops are named after that vector's bits:
+# u_collect.count[100]. Read as a memory, as a plain read of the RTL does, the
+# same flip-flop is bit 2 of element 17, u_collect.count[17][2]. Sign-off's
+# comparison of the final netlist with the RTL pairs registers by name, and
+# with the vector names it found no partner for 594 of the RTL's registers
+# (run m2). This step gives each such flip-flop its element name.
+#
+# The shapes come from a second read of the same sources without the switch:
+# each memory that it infers is an array of SIZE elements of WIDTH bits, and
+# the vector holds element e (from OFFSET) at bits (SIZE-1-(e-OFFSET))*WIDTH
+# upwards, the last element at bit 0.
+
+# Array shapes: a dict from the flattened name to {width size offset}
+proc bie_array_shapes {} {
+  yosys design -push
+  set saved [env_var_or_empty SYNTH_SLANG_ARGS]
+  set ::env(SYNTH_SLANG_ARGS) ""
+  read_design_sources
+  set ::env(SYNTH_SLANG_ARGS) $saved
+  yosys hierarchy -top $::env(DESIGN_NAME)
+  yosys proc
+  yosys flatten
+  yosys memory_collect
+  set shapes [dict create]
+  set list [tee -q -s result.string select -list t:\$mem_v2]
+  foreach path [split [string trim $list] "\n"] {
+    if {$path eq ""} {
+      continue
+    }
+    set slash  [string first / $path]
+    set module [string range $path 0 [expr {$slash - 1}]]
+    set cell   [string range $path [expr {$slash + 1}] end]
+    dict set shapes $cell [list \
+      [rtlil::get_param -uint $module $cell WIDTH] \
+      [rtlil::get_param -uint $module $cell SIZE] \
+      [rtlil::get_param -int $module $cell OFFSET]]
+  }
+  yosys design -pop
+  return $shapes
+}
+
+# Renames the flip-flops of each array in the top module; returns the count
+proc bie_name_array_registers {shapes report} {
+  set top $::env(DESIGN_NAME)
+  set list [tee -q -s result.string select -list $top/c:*]
+  set renamed 0
+  set out [open $report w]
+  puts $out "# flip-flop as synthesized\telement name"
+  yosys cd $top
+  foreach path [split [string trim $list] "\n"] {
+    set name [string range $path [expr {[string length $top] + 1}] end]
+    if {![regexp {^(.+)\[([0-9]+)\](\$.*)?$} $name -> vector bit suffix]} {
+      continue
+    }
+    if {![dict exists $shapes $vector]} {
+      continue
+    }
+    lassign [dict get $shapes $vector] width size offset
+    if {$bit >= $width * $size} {
+      error "synth_names: $name is beyond the $size x $width array $vector"
+    }
+    set element [expr {$size - 1 - $bit / $width + $offset}]
+    set new "$vector\[$element\]\[[expr {$bit % $width}]\]$suffix"
+    yosys rename $name $new
+    puts $out "$name\t$new"
+    incr renamed
+  }
+  yosys cd
+  close $out
+  return $renamed
+}
