@@ -178,6 +178,13 @@ export BIE_DIRECT_SINKS      = 16
 export BIE_PAD               = BUFx4_ASAP7_75t_L 32
 export BIE_FINE_PAD          = BUFx12f_ASAP7_75t_L 19
 export BIE_BALANCE_TOLERANCE = 10
+# Macro branches are balanced this much (ps) ahead of the registers' target:
+# the macros' library hold time, which their inputs must otherwise get from
+# delay cells.
+export BIE_MACRO_EARLY       = 50
+# A leaf buffer farther than this (um) from the mean location of its registers
+# is moved there before the balance (clock.tcl).
+export BIE_LEAF_DISTANCE     = 20
 
 # Port budgets follow the built tree, so timing repair after the tree waits
 # for clock.tcl, which reads the constraints again. SDC_FILE is gone by then.

@@ -57,6 +57,59 @@ if {$designed} {
 utl::info FLW 938 "Builder root buffers merged into their drivers: $merged"
 
 # ----------------------------------------------------------------------------
+# Leaf buffers at their registers
+# ----------------------------------------------------------------------------
+
+# The builder leaves some buffers that drive registers directly at an upper
+# branch point, up to 93 um from the registers (run m2), and those leaf nets
+# gave the worst clock-pin slew (342 ps at TT). Such a buffer is moved to the
+# mean location of its loads, so that the long wire is on its input, driven
+# by the buffer above. The balance below sees the new latencies.
+set leaf_limit [bie::dbu $::env(BIE_LEAF_DISTANCE)]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|clkload)} [$inst getName]]} {
+    continue
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  set loads 0
+  set flops 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr loads
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops == 0 || $flops != $loads} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {round($sx / $loads) - [$box getDX] / 2}]
+  set y [expr {round($sy / $loads) - [$box getDY] / 2}]
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $leaf_limit} {
+    continue
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+utl::info FLW 955 "Leaf buffers moved to their registers: $moved"
+
+# ----------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 

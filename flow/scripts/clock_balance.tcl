@@ -110,6 +110,16 @@ proc bie_branches {} {
   return $branches
 }
 
+# A branch whose sinks are all macro clock pins
+proc bie_is_macro_branch {sinks} {
+  foreach iterm $sinks {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return [expr {[llength $sinks] > 0}]
+}
+
 proc bie_latest {sinks} {
   set latest -1e9
   foreach iterm $sinks {
@@ -148,10 +158,15 @@ proc bie_pad {iterm count master} {
 # Arrivals are the slow corner's, with clock wires at M5. Each pass pads a
 # branch by whole buffers towards the latest branch of the first pass, less
 # the tolerance, and never past it. The last pass pads with a faster cell
-# for the remainder.
+# for the remainder. Macro branches aim BIE_MACRO_EARLY ahead of that
+# target: the macros' inputs need 50 ps of hold at every corner, and
+# padded to the target like the registers, the macros were the latest sinks
+# after the route (455.3 ps at SS in run m2, 140 ps after the gated write-data
+# registers), so that the repair round put 5,717 delay cells at their pins.
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set tolerance $::env(BIE_BALANCE_TOLERANCE)
+set macro_early $::env(BIE_MACRO_EARLY)
 set passes    3
 for {set pass 0} {$pass < $passes} {incr pass} {
   estimate_parasitics -placement
@@ -183,7 +198,11 @@ for {set pass 0} {$pass < $passes} {incr pass} {
   set earliest 1e9
   foreach branch $branches latest $latencies {
     set earliest [expr {min($earliest, $latest)}]
-    set count [expr {int(floor(($target - $latest - $tolerance) / $step))}]
+    set goal $target
+    if {[bie_is_macro_branch [lindex $branch 1]]} {
+      set goal [expr {$target - $macro_early}]
+    }
+    set count [expr {int(floor(($goal - $latest - $tolerance) / $step))}]
     if {$count > 0} {
       bie_pad [lindex $branch 0] $count $master
       incr padded

@@ -33,6 +33,7 @@ proc bie_trim_tree {} {
   set order {}
   set children [dict create]
   set sinks    [dict create]
+  set registers [dict create]
   set queue {}
   foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
@@ -58,6 +59,9 @@ proc bie_trim_tree {} {
         if {$arrival ne ""} {
           dict lappend sinks $inst $arrival
         }
+        if {![[[$load getInst] getMaster] isBlock]} {
+          dict set registers $inst 1
+        }
       } elseif {[bie_trim_output [$load getInst]] ne ""} {
         dict lappend children $inst [$load getInst]
         lappend queue [$load getInst]
@@ -75,6 +79,9 @@ proc bie_trim_tree {} {
       set high [expr {max($high, $arrival)}]
     }
     foreach child [dict get $children $inst] {
+      if {[dict exists $registers $child]} {
+        dict set registers $inst 1
+      }
       if {[dict exists $range $child]} {
         lassign [dict get $range $child] child_low child_high
         set low  [expr {min($low, $child_low)}]
@@ -86,6 +93,8 @@ proc bie_trim_tree {} {
     }
   }
   set ::bie_trim_sinks $sinks
+  # Cells with a register below them; the others drive macro clock pins only
+  set ::bie_trim_registers $registers
   return [list $order $children $range]
 }
 
@@ -203,7 +212,8 @@ proc bie_trim_late {} {
 # ----------------------------------------------------------------------------
 
 # Pads go ahead of the highest cell whose sinks all lie early, so that one
-# pad serves a whole branch.
+# pad serves a whole branch. A branch of macro clock pins alone aims
+# BIE_MACRO_EARLY ahead of the target, as in the balance at the tree stage.
 proc bie_trim_early {} {
   set block [ord::get_db_block]
   lassign [bie_trim_tree] order children range
@@ -226,7 +236,11 @@ proc bie_trim_early {} {
       continue
     }
     lassign [dict get $range $inst] low high
-    set count [expr {int(floor(($target - $high - $above) / $pad_step))}]
+    set goal $target
+    if {![dict exists $::bie_trim_registers $inst]} {
+      set goal [expr {$target - $::env(BIE_MACRO_EARLY)}]
+    }
+    set count [expr {int(floor(($goal - $high - $above) / $pad_step))}]
     if {$count <= 0} {
       continue
     }
