@@ -178,10 +178,13 @@ export BIE_DIRECT_SINKS      = 16
 export BIE_PAD               = BUFx4_ASAP7_75t_L 32
 export BIE_FINE_PAD          = BUFx12f_ASAP7_75t_L 19
 export BIE_BALANCE_TOLERANCE = 10
-# Macro branches are balanced this much (ps) ahead of the registers' target:
-# the macros' library hold time, which their inputs must otherwise get from
-# delay cells.
-export BIE_MACRO_EARLY       = 50
+# Macro branches are balanced this much (ps) ahead of the registers' target.
+# The macros' inputs need 50 ps of hold at every corner, and in run m2 458
+# of them were under the repair's 10 ps margin at FF on sign-off's
+# parasitics; 35 ps earlier, 34 would have been, for 35 ps of setup on the
+# write data. With 50 ps the tree stage's repair ended at -122.5 ps against
+# -61.8 ps (trials m2_ct2 and m2_ct1 on m2's placement).
+export BIE_MACRO_EARLY       = 35
 # A leaf buffer farther than this (um) from the mean location of its registers
 # is moved there before the balance (clock.tcl).
 export BIE_LEAF_DISTANCE     = 20

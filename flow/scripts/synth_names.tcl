@@ -8,7 +8,10 @@
 # same flip-flop is bit 2 of element 17, u_collect.count[17][2]. Sign-off's
 # comparison of the final netlist with the RTL pairs registers by name, and
 # with the vector names it found no partner for 594 of the RTL's registers
-# (run m2). This step gives each such flip-flop its element name.
+# (run m2). This step gives each such flip-flop its element name, in the
+# written netlist and in place, so that the order of the cells stays as
+# synthesized: renamed in Yosys, the cells moved in the netlist's order, and
+# the placement of the same cells came out 3.3% longer in HPWL (run m3).
 #
 # The shapes come from a second read of the same sources without the switch:
 # each memory that it infers is an array of SIZE elements of WIDTH bits, and
@@ -44,14 +47,14 @@ proc bie_array_shapes {} {
   return $shapes
 }
 
-# Renames the flip-flops of each array in the top module; returns the count
-proc bie_name_array_registers {shapes report} {
+# Element names of the flip-flops of each array in the top module: a dict
+# from the name as synthesized to the element name, also written to report
+proc bie_array_register_names {shapes report} {
   set top $::env(DESIGN_NAME)
   set list [tee -q -s result.string select -list $top/c:*]
-  set renamed 0
+  set names [dict create]
   set out [open $report w]
   puts $out "# flip-flop as synthesized\telement name"
-  yosys cd $top
   foreach path [split [string trim $list] "\n"] {
     set name [string range $path [expr {[string length $top] + 1}] end]
     if {![regexp {^(.+)\[([0-9]+)\](\$.*)?$} $name -> vector bit suffix]} {
@@ -66,11 +69,31 @@ proc bie_name_array_registers {shapes report} {
     }
     set element [expr {$size - 1 - $bit / $width + $offset}]
     set new "$vector\[$element\]\[[expr {$bit % $width}]\]$suffix"
-    yosys rename $name $new
+    dict set names $name $new
     puts $out "$name\t$new"
-    incr renamed
   }
-  yosys cd
   close $out
-  return $renamed
+  return $names
+}
+
+# Renames the instances in the written netlist in place, so that the order of
+# its cells, and with it the placement, stays that of the synthesis. Each
+# name must occur exactly once, as an instance name.
+proc bie_rename_in_netlist {names file} {
+  set in [open $file r]
+  set text [read $in]
+  close $in
+  set map {}
+  dict for {old new} $names {
+    set token "\\$old "
+    set first [string first $token $text]
+    if {$first < 0 || [string first $token $text [expr {$first + 1}]] >= 0} {
+      error "synth_names: $old is not a single instance name in $file"
+    }
+    lappend map $token "\\$new "
+  }
+  set text [string map $map $text]
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
 }
