@@ -62,8 +62,9 @@ export SYNTH_ARGS             = -noabc
 # final netlist against the RTL then paired the wrong bits.
 export SYNTH_SLANG_ARGS       = --no-implicit-memories
 
-# Their flip-flops then take the names of the array elements, as a read of
-# the RTL that infers memories gives them (synth_names.tcl).
+# Their flip-flops take the names of the array elements, as a read of the
+# RTL that infers memories gives them, at the start of the tree stage, after
+# placement (synth_names.tcl, clock_pre.tcl).
 export SYNTH_SCRIPT           = $(BIE_ROOT)/flow/scripts/synth_top.tcl
 
 # ------------------------------------------------------------------------------

@@ -269,5 +269,5 @@ eco:
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $(ECO_DIR)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_BASE_DIR)/1_2_yosys.v $(ECO_DIR)/1_2_yosys.v
+	cp $(ECO_BASE_DIR)/1_2_yosys.v $(ECO_BASE_DIR)/1_2_yosys_named.v $(ECO_DIR)/
 	$(FLOW_MAKE) place-timing FLOW_STAGE=6_final FLOW_VARIANT=$(ECO_VARIANT)

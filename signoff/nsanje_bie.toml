@@ -14,7 +14,9 @@ patience = 6
 variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/nsanje_bie/$variant/1_2_yosys.v"
+# The synthesized netlist with the array flip-flops under their element names,
+# as the tree stage names them in the database (flow/scripts/synth_names.tcl)
+synth = "build/flow/results/asap7/nsanje_bie/$variant/1_2_yosys_named.v"
 odb   = "build/flow/results/asap7/nsanje_bie/$variant/6_final.odb"
 gds   = "build/flow/results/asap7/nsanje_bie/$variant/6_final.gds"
 

@@ -4,6 +4,33 @@
 
 source $::env(BIE_ROOT)/flow/scripts/setup.tcl
 
+# ----------------------------------------------------------------------------
+# Element names of the array flip-flops
+# ----------------------------------------------------------------------------
+
+# Synthesis lists the flip-flops of unpacked register arrays with their
+# element names (synth_names.tcl); they take them here, after placement.
+set renamed 0
+set names_file [open $::env(RESULTS_DIR)/synth_names.txt r]
+while {[gets $names_file line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} {
+    continue
+  }
+  lassign [split $line "\t"] old new
+  set escape {[ \\[ ] \\]}
+  set inst [[ord::get_db_block] findInst [string map $escape $old]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 956 "Array flip-flop $old of synth_names.txt is not in the database."
+  }
+  $inst rename [string map $escape $new]
+  incr renamed
+}
+close $names_file
+if {$renamed == 0} {
+  utl::error FLW 957 "No array flip-flop renamed from synth_names.txt."
+}
+utl::info FLW 958 "Array flip-flops given their element names: $renamed"
+
 # Trunk and branches are routed on M5 and above, so the builder estimates
 # clock wires with M5's resistance instead of the platform's average.
 set_wire_rc -clock -layer M5

@@ -8,10 +8,15 @@
 # same flip-flop is bit 2 of element 17, u_collect.count[17][2]. Sign-off's
 # comparison of the final netlist with the RTL pairs registers by name, and
 # with the vector names it found no partner for 594 of the RTL's registers
-# (run m2). This step gives each such flip-flop its element name, in the
-# written netlist and in place, so that the order of the cells stays as
-# synthesized: renamed in Yosys, the cells moved in the netlist's order, and
-# the placement of the same cells came out 3.3% longer in HPWL (run m3).
+# (run m2). This step gives each such flip-flop its element name.
+#
+# The global placer's result depends on instance names: the same netlist
+# with these 905 names changed, in the same order, placed 3.3% longer in
+# HPWL than run m2 (runs m3 and m3b). So the flow places the netlist as
+# synthesized (1_2_yosys.v), and the tree stage renames the flip-flops in
+# the database (clock_pre.tcl) from the list written here (synth_names.txt).
+# 1_2_yosys_named.v is the synthesized netlist with the same names, for the
+# comparisons with the final netlist.
 #
 # The shapes come from a second read of the same sources without the switch:
 # each memory that it infers is an array of SIZE elements of WIDTH bits, and
@@ -76,11 +81,11 @@ proc bie_array_register_names {shapes report} {
   return $names
 }
 
-# Renames the instances in the written netlist in place, so that the order of
-# its cells, and with it the placement, stays that of the synthesis. Each
-# name must occur exactly once, as an instance name.
-proc bie_rename_in_netlist {names file} {
-  set in [open $file r]
+# Writes a copy of the netlist with the instances renamed in place, so that
+# the order of its cells stays as synthesized. Each name must occur exactly
+# once, as an instance name.
+proc bie_write_named_netlist {names from to} {
+  set in [open $from r]
   set text [read $in]
   close $in
   set map {}
@@ -88,12 +93,11 @@ proc bie_rename_in_netlist {names file} {
     set token "\\$old "
     set first [string first $token $text]
     if {$first < 0 || [string first $token $text [expr {$first + 1}]] >= 0} {
-      error "synth_names: $old is not a single instance name in $file"
+      error "synth_names: $old is not a single instance name in $from"
     }
     lappend map $token "\\$new "
   }
-  set text [string map $map $text]
-  set out [open $file w]
-  puts -nonewline $out $text
+  set out [open $to w]
+  puts -nonewline $out [string map $map $text]
   close $out
 }
