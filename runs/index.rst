@@ -99,6 +99,10 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``m2``           sign-off        -269.6    -255.7    -38.9 (FF)   0         0          mended RTL, ir 2.16%, rtl fails
 ``m2_ct1``       clock tree      -61.8     -29.8     ..           ..        ..         leaf buffers moved, not kept
 ``m2e``          detailed route  -177.2    -179.1    +10.0 (FF)   ..        99,400     eco round, route stopped
+``rtl_fp``       sign-off rtl    ..        ..        ..           ..        ..         m2 floorplan odb, rtl passes
+``rtl_ren``      sign-off rtl    ..        ..        ..           ..        ..         m2 final, names mended, passes
+``m3``           clock tree      -137.0    -173.1    +5.3 (SS)    ..        ..         names in Yosys, HPWL +3.3%
+``m2_ct2``       clock tree      -122.5    -76.0     +7.3 (SS)    ..        ..         leaf move, macros 50 ps early
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -227,3 +231,9 @@ own on sign-off's parasitics after repair, and its DRC count the router's after 
 iteration, when it was stopped. Run ``m2_ct1``, in the same record, is the tree stage alone from
 ``m2``'s placement with the leaf buffers moved to their registers; its timing is that of the
 tree stage's database on placement parasitics.
+Probes ``rtl_fp`` and ``rtl_ren`` (``rtl_names.rst``) are sign-off's ``rtl`` check alone on
+databases of ``m2``: its floorplan database, and its final database with the array flip-flops
+renamed to their element names.
+Runs ``m3``, ``m2_ct2`` and ``m3b`` (``m3.rst``) lay out ``m2``'s RTL again with the element names,
+the leaf move and the macro clock lead; the timing of ``m3`` and ``m2_ct2`` is the tree stage's on
+placement parasitics, with hold at SS from the same report.

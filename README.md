@@ -26,8 +26,9 @@ their covering tests are in `doc/design_review.rst`. The protocol model results 
 The block is **not signed off**. Run `m2` (`runs/m2.rst`) is the first routed layout of the
 present RTL and its `make signoff` (flow of commit 0cfc228, in a clone of the repository); its
 sign-off verdict is FAIL. Sign-off's comparison of the final netlist with the RTL (`rtl`) fails
-on four registers and leaves 7,516 unmatched, for a cause not yet found; setup, hold, slew and the
-clock tree miss their targets; power, drop and DRC pass.
+on `m2` because the netlist named the flip-flops of unpacked register arrays after the bits of one
+flattened vector, so that 594 of the RTL's registers found no partner; since commit a21324a
+the flow gives them their element names, but no layout of that flow has been signed off yet. Setup, hold, slew and the clock tree miss their targets; power, drop and DRC pass.
 
 Commit 6d160be mends three faults of the RTL. A one-cycle core reset left the snoop issuer's
 `nonempty` vector holding the entries allocated before the reset, so stale pairs were snooped
@@ -67,7 +68,7 @@ figures are those of the present RTL and bench, from the runs named.
 | Global-route overflow | none | 0 (1,608,792 um of wire); 2,580 in `m1` before AO222x2 was left out | `m2` |
 | Detailed route | no violation, no open or short | 0 router violations, no open or short, LVS clean | `m2` |
 | DRC | no class beyond a stock block's | passes (0 markers beyond a stock block's, in 59 windows) | `m2` |
-| Netlist against the RTL | proved equal | fails: 4 registers and 6 outputs differ, 7,516 registers unmatched (594 RTL registers of two-dimensional arrays without a partner); cause not yet found; passed in `n1` | `m2` |
+| Netlist against the RTL | proved equal | fails: 4 registers and 6 outputs differ, 7,516 registers unmatched (594 RTL registers of unpacked arrays without a partner, named after a flattened vector in the netlist); the same check passed on `m2`'s final database once its 905 array flip-flops took their element names, as the flow gives them since commit a21324a (`runs/rtl_names.rst`) | `m2` |
 | RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`), the reference with the same mends | commit 1387bd3 |
 | Supply grid | every supply pin on its net | passes | `m2` |
 | Slew and capacitance | within the library limits | 1,062 pins over the slew limit at SS (worst 665.8 ps), 155 at TT, 147 at FF, none over capacitance | `m2` |
@@ -90,13 +91,17 @@ figures are those of the present RTL and bench, from the runs named.
 
 Open items are listed in `signoff/pending` and below.
 
-- Sign-off's comparison of the final netlist with the RTL fails on `m2`: a difference in the next
-  state of the `added` counts of three collector entries and of `lkp_ans`, and 7,516 registers left
-  unmatched, while 594 RTL registers of two-dimensional arrays (`u_collect.head_select`,
-  `u_collect.outstanding` and others) have no partner among the netlist's flattened names. The
-  final netlist equals the synthesized one and passes the 24 bench runs on the netlist; the same
-  check passed in `n1`. The cause was not looked for, so it is not known whether the netlist or the
-  pairing is at fault.
+- Sign-off's comparison of the final netlist with the RTL fails on `m2`. The flow reads the RTL
+  with `--no-implicit-memories`, so each unpacked register array became one vector and its
+  flip-flops took that vector's bit names (`u_collect.count[100]`), while sign-off reads the arrays
+  as memories, whose flip-flops are element bits (`u_collect.count[17][2]`); 594 of the RTL's
+  registers then had no partner, and what they feed was left unproved or compared from unequal
+  states. The netlist is not at fault: with the 905 flip-flops of the 25 arrays renamed on `m2`'s
+  final database, the check passed all its items (`runs/rtl_names.rst`). Since commit a21324a
+  synthesis lists the element names and writes the named netlist that sign-off reads as the
+  synthesized one (`1_2_yosys_named.v`), and the tree stage renames the flip-flops in the database
+  after placement, since the placer's result depends on instance names (`runs/m3.rst`). The check
+  passes only once a layout of that flow is signed off.
 - Found by the bench and not mended: after a core reset too short to show in STATUS.CORE_UP during a
   BIST run, with the request still up, `vic_ready` is high for the one cycle R+1 before the
   controller closes intake again, although the Nsanje-BIE Interface, section 4.1, wants no BIST
