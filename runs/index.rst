@@ -103,6 +103,8 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``rtl_ren``      sign-off rtl    ..        ..        ..           ..        ..         m2 final, names mended, passes
 ``m3``           clock tree      -137.0    -173.1    +5.3 (SS)    ..        ..         names in Yosys, HPWL +3.3%
 ``m2_ct2``       clock tree      -122.5    -76.0     +7.3 (SS)    ..        ..         leaf move, macros 50 ps early
+``m3b``          clock tree      -135.8    -158.5    +5.7 (SS)    ..        ..         names in place, HPWL +3.3%
+``m3c``          clock tree      -92.6     -52.1     +7.4 (SS)    ..        ..         names after placement
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -234,6 +236,7 @@ tree stage's database on placement parasitics.
 Probes ``rtl_fp`` and ``rtl_ren`` (``rtl_names.rst``) are sign-off's ``rtl`` check alone on
 databases of ``m2``: its floorplan database, and its final database with the array flip-flops
 renamed to their element names.
-Runs ``m3``, ``m2_ct2`` and ``m3b`` (``m3.rst``) lay out ``m2``'s RTL again with the element names,
-the leaf move and the macro clock lead; the timing of ``m3`` and ``m2_ct2`` is the tree stage's on
-placement parasitics, with hold at SS from the same report.
+Runs ``m3``, ``m2_ct2``, ``m3b`` and ``m3c`` (``m3.rst``) lay out ``m2``'s RTL again with the
+element names, the leaf move and the macro clock lead; ``m3c`` names the flip-flops after
+placement. Their timing is the tree stage's on placement parasitics, with hold at SS from the same
+report.

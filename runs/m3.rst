@@ -63,11 +63,29 @@ Its placement equals ``m3``'s: legalised HPWL 957,822 um again. Global placement
 floorplan (the skip-IO placement was identical to ``m2``'s for all 70,441 instances) diverged from
 ``m2``'s at the first iteration of its initial placement, so the placer's result depends on the
 instance names. Since commit a21324a the flow places the netlist as synthesized and renames the
-flip-flops at the start of the tree stage.
+flip-flops at the start of the tree stage. With the 35 ps macro lead, ``m3b``'s tree repair ended
+at -135.8 ps, TNS -158.5 ns, 3,074 endpoints (4,355 hold cells); it was stopped in its global
+route.
 
 4. Run ``m3c``: names after placement
 =====================================
 
 ``make layout`` of commit a21324a. Its synthesis, floorplan and placement equal ``m2``'s (the
 netlist byte for byte), so they were taken from ``m2``'s build, and the run started at the tree
-stage, which renamed the 905 flip-flops (FLW-0958). Its results are added here as its stages end.
+stage, which renamed the 905 flip-flops (FLW-0958).
+
+==============================================  =====================  =====================
+Tree stage (placement parasitics, SS)           ``m3b``                ``m3c``
+==============================================  =====================  =====================
+Legalised HPWL after placement                  957,822 um             927,444 um
+Leaf buffers moved                              90                     85
+Setup WNS                                       -135.8 ps              -92.6 ps
+Setup TNS                                       -158.5 ns              -52.1 ns
+Endpoints under 0                               3,074                  1,865
+Hold cells of the tree stage                    4,355                  4,487
+==============================================  =====================  =====================
+
+The worst paths of ``m3c`` are ``u_match.valid_2`` into the macros' write data (-92.6 ps, against
+-122.5 ps with the 50 ps lead of ``m2_ct2``), ``u_collect.count_zero`` into the macros (-79.8 ps)
+and the snoop pointers into the P-vector rows (-71.2 ps). ``m2``'s tree stage ended at -57.9 ps on
+1,143 endpoints without the lead and the leaf move.
