@@ -104,7 +104,7 @@ Run              Stage reached   WNS (ps)  TNS (ns)  Hold (ps)    Overflow  DRC 
 ``m3``           clock tree      -137.0    -173.1    +5.3 (SS)    ..        ..         names in Yosys, HPWL +3.3%
 ``m2_ct2``       clock tree      -122.5    -76.0     +7.3 (SS)    ..        ..         leaf move, macros 50 ps early
 ``m3b``          clock tree      -135.8    -158.5    +5.7 (SS)    ..        ..         names in place, HPWL +3.3%
-``m3c``          clock tree      -92.6     -52.1     +7.4 (SS)    ..        ..         names after placement
+``m3c``          detailed route  -329.9    -390.5    -57.3 (FF)   0         0          names after placement, rtl passes
 ===============  ==============  ========  ========  ===========  ========  =========  ============================
 
 The records are ``synth_first.rst`` (the first syntheses and the choice of ``ENTRIES``),
@@ -238,5 +238,6 @@ databases of ``m2``: its floorplan database, and its final database with the arr
 renamed to their element names.
 Runs ``m3``, ``m2_ct2``, ``m3b`` and ``m3c`` (``m3.rst``) lay out ``m2``'s RTL again with the
 element names, the leaf move and the macro clock lead; ``m3c`` names the flip-flops after
-placement. Their timing is the tree stage's on placement parasitics, with hold at SS from the same
-report.
+placement. The timing of ``m3``, ``m2_ct2`` and ``m3b`` is the tree stage's on placement
+parasitics, with hold at SS from the same report; that of ``m3c`` is the flow's report on its final
+database (OpenRCX parasitics), before any repair round, and its DRC count the router's.

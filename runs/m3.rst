@@ -34,7 +34,7 @@ the netlist then equals ``m2``'s byte for byte once the 905 names are mapped. ``
 further.
 
 2. Trial ``m2_ct2``: the tree changes on ``m2``'s placement
-==========================================================
+===========================================================
 
 The tree stage of commit d1612aa (leaf move, macro branches 50 ps ahead) from ``m2``'s placement,
 beside ``m2_ct1`` (leaf move alone, ``runs/m2e.rst`` section 4):
@@ -89,3 +89,43 @@ The worst paths of ``m3c`` are ``u_match.valid_2`` into the macros' write data (
 -122.5 ps with the 50 ps lead of ``m2_ct2``), ``u_collect.count_zero`` into the macros (-79.8 ps)
 and the snoop pointers into the P-vector rows (-71.2 ps). ``m2``'s tree stage ended at -57.9 ps on
 1,143 endpoints without the lead and the leaf move.
+
+The run went on through global and detailed route to the final database and GDS (``make
+layout``, detailed route on twelve threads):
+
+==============================================  =====================  =====================
+Figure                                          ``m2``                 ``m3c``
+==============================================  =====================  =====================
+Clock sinks at SS before the trim (global rte)  324.7 to 487.1 ps      332.8 to 432.1 ps
+Trim: early branches padded up to               455.4 ps               398.0 ps
+Global-route overflow                           0                      0
+Setup at SS after the global-route repair       -155.0 ps, 2,753 ep.   -245.2 ps, 3,521 ep.
+Detailed-route violations, by iteration         52,137 / 12,079 / ...  52,315 / 11,593 / ...
+Iterations to 0 violations                      10                     15
+Detailed route, elapsed                         69 minutes             102 minutes
+==============================================  =====================  =====================
+
+The worst path after the global-route repair, ``u_match.hit_arm_row[27]`` to
+``u_collect.write_needed[31]``, has one wire stage of 208.5 ps (a BUFx16f driving 55.7 fF, 626 ps
+of slew at the next input), and the clock reaches its capture register 52 ps before its launch.
+
+On the final database the flow's own report (OpenRCX parasitics, ``make place-timing
+FLOW_STAGE=6_final``) gives setup at SS of -329.9 ps on 4,001 endpoints (TNS -390.5 ns), the worst
+again ``u_match.hit_arm_row`` into ``u_collect.write_needed``, hold at FF of -57.3 ps on 323
+endpoints, and output setup down to -169.5 ps on ``mw_data``, where a memory-write output register
+drives 47 fF through 607 ps of slew without a buffer. These are before the ``make eco`` round,
+which repairs slew, setup and hold on sign-off's extraction; ``m2``'s report of this kind was not
+kept, so the comparison with ``m2`` is sign-off's, which has not run on ``m3c``.
+
+Sign-off's ``rtl`` and ``equiv`` checks ran alone on the final database (signoff 1.6d):
+
+- ``rtl`` (272 s): the same port bits, 1,212 of 1,212 outputs, 15,756 of 15,784 registers' next
+  states, every clock, reset and set, and 1,296 of 1,296 macro inputs proved equal to the RTL,
+  and 0 differences in 64 random runs of 20,000 cycles; the 28 registers left to the random runs
+  are the SECDED stage registers of ``u_vbuf``. The one failure was the pending row of the check,
+  which had no failure under it.
+- ``equiv`` (43 s): ports, 1,212 outputs, 15,778 registers' next states, clocks, resets and
+  1,296 macro inputs proved equal to the synthesized netlist (``1_2_yosys_named.v``).
+
+The layout picture is ``m3c.png``. ``m3c`` has not been through ``make signoff``: its repair round
+and the whole sign-off are the next step, in the same clone, from these databases.

@@ -56,6 +56,14 @@ at the macros' write-data pins left the route congested, and the route was stopp
 violations after three iterations. So `m2` is still the layout of record, and `make signoff` of
 the present commit does not yet end in a routed round.
 
+Run `m3c` (`runs/m3.rst`) is `make layout` of commit a21324a, with the flip-flops renamed after
+placement, the leaf buffers moved and the macro clock lead; its placement equals `m2`'s. It routed
+with no overflow and no router violation, and sign-off's `rtl` and `equiv` checks, run alone on its
+final database, passed every item. Before any repair round the flow's own report on its final
+database gives setup at SS of -329.9 ps and hold at FF of -57.3 ps. Its `make signoff`, with the
+repair round, has not run, so none of its figures below are sign-off's, and `m2` stays the layout
+of record.
+
 The figures below come from run `m2` unless another run is named. Bench, coverage and mutant
 figures are those of the present RTL and bench, from the runs named.
 
@@ -68,7 +76,7 @@ figures are those of the present RTL and bench, from the runs named.
 | Global-route overflow | none | 0 (1,608,792 um of wire); 2,580 in `m1` before AO222x2 was left out | `m2` |
 | Detailed route | no violation, no open or short | 0 router violations, no open or short, LVS clean | `m2` |
 | DRC | no class beyond a stock block's | passes (0 markers beyond a stock block's, in 59 windows) | `m2` |
-| Netlist against the RTL | proved equal | fails: 4 registers and 6 outputs differ, 7,516 registers unmatched (594 RTL registers of unpacked arrays without a partner, named after a flattened vector in the netlist); the same check passed on `m2`'s final database once its 905 array flip-flops took their element names, as the flow gives them since commit a21324a (`runs/rtl_names.rst`) | `m2` |
+| Netlist against the RTL | proved equal | fails: 4 registers and 6 outputs differ, 7,516 registers unmatched (594 RTL registers of unpacked arrays without a partner, named after a flattened vector in the netlist); the same check passed on `m2`'s final database once its 905 array flip-flops took their element names, as the flow gives them since commit a21324a (`runs/rtl_names.rst`); on the final database of `m3c`, a layout of that flow not yet through `make signoff`, the check alone passed every item (`runs/m3.rst`) | `m2`; `m3c` |
 | RTL against the RTL of 99da787 | proved equal | passes at 32 and at 64 entries (`make rtl-equivalence`), the reference with the same mends | commit 1387bd3 |
 | Supply grid | every supply pin on its net | passes | `m2` |
 | Slew and capacitance | within the library limits | 1,062 pins over the slew limit at SS (worst 665.8 ps), 155 at TT, 147 at FF, none over capacitance | `m2` |
@@ -131,11 +139,16 @@ Open items are listed in `signoff/pending` and below.
 - 1,062 pins miss the slew limit at SS in `m2`.
 - The `make eco` round cannot route its hold repair on `m2` (run `m2e`): the macros' write-data,
   address and enable pins all lie on their west edges, and about 5,700 delay cells in front of
-  them congest the route. The hold budget of those pins has to be met before the round.
+  them congest the route. In `m2` the balance padded the macro branches so that the macros were
+  the latest sinks after the route (455.3 ps at SS), 140 ps after the write-data registers. Since
+  commit 2119bbb the macro branches are balanced 35 ps ahead of the registers' target
+  (`BIE_MACRO_EARLY`), at the cost of as much setup on the write data; no repair round has yet run
+  on a layout with that lead.
 - The worst clock-pin slew of `m2` (342.3 ps at TT) is on leaf nets whose buffer the tree builder
-  left up to 93 um from its registers (56 nets, 557 registers over 30 um). Moving those buffers to
-  their registers cut the pins over 60 ps at the tree stage from 66 to 18, but cost 3.2 ps of setup
-  and 9 ns of TNS there (run `m2_ct1`), so it is not in the flow.
+  left up to 93 um from its registers (56 nets, 557 registers over 30 um). Since commit d1612aa the
+  tree stage moves such buffers to their registers (`BIE_LEAF_DISTANCE`); on `m2`'s placement that
+  cut the clock pins over 60 ps at the tree stage from 66 to 18, for 3.2 ps of setup and 9 ns of
+  TNS there (run `m2_ct1`). No sign-off has yet measured it on a routed layout.
 - The virus-to-workload ratio of standard-cell power is 1.23 in `m2` against at least 1.3. The
   response slot bank gates are open in every cycle of both power windows (finding T1 of the
   Nsanje-BIE Design Review). `make power-breakdown` puts gating them and the intake slots on
@@ -165,9 +178,10 @@ Open items are listed in `signoff/pending` and below.
   of interface section 8.1 on purpose, since no legal sequence reaches the guard.
 - Run `m2` took 3 hours 9 minutes from synthesis to the final database (detailed route 69 minutes
   on 12 threads), with placement trials and CI beside it for part of that, and its sign-off 59
-  minutes. CI (12 steps) passed in 30 minutes in a clean clone of commit 0cfc228 with an empty HOME,
-  against an aim of 20. The later commits change records, documents, the README and the pending
-  rows only.
+  minutes. CI (12 steps) passed in 28 minutes in a clean clone of commit a21324a with an empty
+  HOME, against an aim of 20. The later commits change records, the README and the pending rows
+  only. Run `m3c` took 27 minutes for the tree stage, 32 for global route and 102 for detailed
+  route on 12 threads, with other runs and CI beside it.
 
 ## Tools
 
