@@ -127,5 +127,11 @@ Sign-off's ``rtl`` and ``equiv`` checks ran alone on the final database (signoff
 - ``equiv`` (43 s): ports, 1,212 outputs, 15,778 registers' next states, clocks, resets and
   1,296 macro inputs proved equal to the synthesized netlist (``1_2_yosys_named.v``).
 
+Sign-off's extraction and DRC of the final database, which ``make signoff`` runs ahead of its
+repair round (``signoff run --only parasitics,drc`` into ``build/signoff_base``), ran too: the
+extraction passed its 3 items (424 s), and DRC (546 s, 59 of 294 windows) found one marker of
+V1.S.2 at (126.25, 76.85) that stock blocks do not have; 75,937 markers in 17 rules that stock
+blocks break too are not judged. The round's rule list from that report is V1.S.2.
+
 The layout picture is ``m3c.png``. ``m3c`` has not been through ``make signoff``: its repair round
 and the whole sign-off are the next step, in the same clone, from these databases.
